@@ -1,0 +1,143 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst    Review findings and their fixes
+.. -----------------------------------------------------------------------------
+
+=========================
+Sigulda-LCU Design Review
+=========================
+
+
+1. Findings
+===========
+
+Before design work the plan was checked against the specification by working
+concrete cases through it, recomputing its budgets and looking for its hazards.
+Each finding below comes with a failing case, and the plan was changed for each.
+No limit of the specification was eased. Findings DR-9 to DR-12 came up while
+the micro-architecture was worked out and were handled the same way. The bench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 13 30 8 24 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Walk job deadlock
+     - A burst of releases fills the job buffer while each walker holds an end
+       operation whose new job would need room there. No walker takes a job,
+       and all banks and request ports stop.
+     - high
+     - The new job of an end operation goes back to the walker that sent it.
+       Only releases need a free job entry.
+     - ``model/lcu_messages.m`` (deadlock), ``handoff`` with more hand-offs at
+       once than job entries and walkers
+   * - DR-2
+     - Reader count wraps
+     - A writer holds a frame with 600 shared waiters. The walk grants 512
+       readers, the 9-bit count wraps to 0, and a writer is granted beside 512
+       readers.
+     - high
+     - A reader grant at 511 is refused and ends the walk. A release from 511
+       dispatches again, and a shared acquire at 511 waits.
+     - ``readers``, ``model/lcu_messages.m`` with a reduced count width
+   * - DR-3
+     - Slot supply
+     - A bank with one slot takes a first waiter that needs two, and the
+       unallocated tail ends up in two lists. A single free list gives one slot
+       every two cycles, so bursts were refused busy with 1,000 slots free.
+     - high
+     - Four free lists popped in turn give two slots a cycle. An acquire issues
+       only with two slots in its bank unless the pool is exhausted, and busy
+       is sent only then.
+     - ``pool``, slot conservation in ``model/lcu_messages.m``
+   * - DR-4
+     - Walk of an empty list
+     - A writer hands the frame to its only waiting reader. The list is empty,
+       the walk is dispatched again, and a walker spins for the whole hold.
+     - high
+     - A re-dispatch needs a non-empty list. Otherwise the handoff bit clears.
+     - ``model/lcu_messages.m``, ``handoff`` (frame state and counters)
+   * - DR-5
+     - Eight-cycle limit
+     - Four ports send acquires of free frames to one bank in one cycle. With a
+       separate queue register the fourth is granted at edge 9, and walker
+       operations that always win delay port requests by hundreds of cycles.
+     - high
+     - The switch loads an empty bank's Issue register directly. Issue takes
+       the oldest operation, port requests first within a cycle.
+     - ``collide``, ``workload`` (limit on every uncontended acquire, latency
+       histogram), ``model/lcu_pipeline.m``
+   * - DR-6
+     - Ring packets lost in reset
+     - The ring had valid without ready, so packets that arrived during a ring
+       reset, or for a core in reset, were taken and lost.
+     - high
+     - Ring links use valid/ready. The node is not ready in its reset or while
+       a write waits, and a write that finds the core in reset or
+       initialization is answered with retry.
+     - ``reset_core``, ``reset_ring``, ``reset_both``, ``ring``
+   * - DR-7
+     - One grant port blocks all
+     - A shared outbox filled with grants for port 0 while ``gnt0_ready`` was
+       low, and acquires of port 1 and all releases stalled behind them.
+     - medium
+     - One outbox lane for each grant port. An operation needs room only in
+       the lane of its grant, and a release needs none.
+     - ``grant_stall``
+   * - DR-8
+     - Floorplan arithmetic
+     - 13,000 um2 in a 150 x 150 um core is 57.8%, not 56%. Two bank pipelines
+       need a channel of about 30 um beside 42 um macros, so the rows as drawn
+       did not fit.
+     - medium
+     - The outline is set at RTL freeze from the scan-inserted area at 56%. The
+       wait macros move into the macro rows, and bank logic beyond the SRAM
+       interface lies in the middle band.
+     - Floorplan check in CI, first placement run record (congestion map and
+       picture)
+   * - DR-9
+     - Walker read overtakes slot write
+     - A release dispatches a walk while the slot write of the newest waiter
+       still waits in the bank's write queue. The walker reads the old slot and
+       grants a wrong tag.
+     - high
+     - A bank releases a job only after its earlier slot writes were taken by
+       their controllers. A pushed free slot is popped only after its linking
+       write was taken.
+     - ``model/lcu_messages.m`` (counterexample without the rule), ``handoff``,
+       ``pool``
+   * - DR-10
+     - Refused reader skipped
+     - Reader R1 is refused at 511. A release lowers the count before the grant
+       of the next reader R2 reaches the bank, so R2 is granted ahead of R1.
+     - high
+     - Each grant carries its slot and is refused unless it is the head. After
+       a count-full refusal the end operation re-dispatches when the count is
+       below 511.
+     - ``model/lcu_messages.m`` (counterexample without the check), ``readers``
+   * - DR-11
+     - Short reset replays a ring write
+     - No minimum reset length was given. A core reset right after a seed
+       write, shorter than the synchronizer delays, leaves the ring half
+       waiting, and the write is applied again after the reset.
+     - high
+     - Each reset lasts at least 8 ``ring_clk`` periods with both clocks
+       running. Both bridge halves are held idle while either domain's reset
+       is seen.
+     - ``reset_core``, ``reset_both`` (minimum length, each cycle of a bridge
+       transfer)
+   * - DR-12
+     - Stalled grant port blocks others
+     - An acquire that can't issue for lack of room in its lane holds its bank
+       queue, and requests of other ports behind it stall, which contradicts
+       the claim that a stalled port delays only its own grants.
+     - medium
+     - Interface rule that each grant port keeps accepting. The claim was
+       removed.
+     - ``grant_stall``
