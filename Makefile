@@ -1,0 +1,155 @@
+# ------------------------------------------------------------------------------
+# Makefile    Build of the lock unit from RTL to layout
+# ------------------------------------------------------------------------------
+
+BUILD   ?= build/lcu
+THREADS ?= 4
+export BUILD THREADS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+-include model/model.mk
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# $(call design,EXPRESSION) over the design description d
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+RTL          := $(call design," ".join(d["files"]))
+BENCH        := $(call design," ".join(d["bench"]["files"]))
+BENCH_TOP    := $(call design,d["bench"]["top"])
+CORE_PERIOD  := $(call design,d["clocks"][0]["period_ns"])
+CONSTRAINTS  := constraints/lcu_func.sdc constraints/lcu_shift.sdc constraints/lcu_common.sdc
+
+TECH         := $(BUILD)/tech/tech.tcl $(BUILD)/tech/rc.tcl
+SETUP        := flow/setup.tcl $(TECH)
+FLOORPLAN    := flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
+PLACE        := flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: all synth floorplan place ci-flow netlist equiv equiv-synth sim early signoff clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Content hashes
+# ------------------------------------------------------------------------------
+
+# $(call stamp,NAME,FILES,WORDS) rewrites $(BUILD)/hash/NAME only when the
+# contents of FILES or WORDS change. Stages depend on these stamps and never on
+# source dates, since the checkout is laid anew while build/ is kept.
+define stamp
+	@mkdir -p $(BUILD)/hash
+	@for file in $(2); do [ -f $$file ] || { echo "$(1): $$file is missing"; exit 1; }; done
+	@new=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	  if [ "$$(cat $(BUILD)/hash/$(1) 2>/dev/null)" != "$$new" ]; then \
+	    echo "$$new" > $(BUILD)/hash/$(1); echo "$(1): inputs changed"; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------------------
+
+$(BUILD)/hash/tech: FORCE
+	$(call stamp,tech,flow/tech.py,$(FLOW_HOME))
+
+$(TECH) &: $(BUILD)/hash/tech
+	python3 flow/tech.py generate $(BUILD)/tech
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(BUILD)/hash/synth: $(TECH) FORCE
+	$(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl $(TECH),$(SYNTH_VERSION) $(RTL))
+
+$(BUILD)/1_synth.v: $(BUILD)/hash/synth
+	@mkdir -p $(BUILD)/logs
+	$(SYNTH_RUN) $(BUILD) $(RTL) > $(BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
+	@cat $(BUILD)/reports/1_synth_results.txt
+	python3 flow/tech.py vt-share $@
+
+synth: $(BUILD)/1_synth.v
+
+# ------------------------------------------------------------------------------
+# Floorplan, power grid and scan flops
+# ------------------------------------------------------------------------------
+
+$(BUILD)/hash/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call stamp,floorplan,$(BUILD)/1_synth.v $(FLOORPLAN) $(SETUP) $(CONSTRAINTS),$(PNR_VERSION))
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/hash/floorplan
+	@mkdir -p $(BUILD)/logs
+	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/logs/2_floorplan.log; exit 1)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# ------------------------------------------------------------------------------
+# Global placement, scan stitching and detailed placement
+# ------------------------------------------------------------------------------
+
+$(BUILD)/hash/place: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,place,$(BUILD)/2_floorplan.odb $(PLACE) $(SETUP) $(CONSTRAINTS),$(PNR_VERSION))
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/hash/place
+	@mkdir -p $(BUILD)/logs
+	$(PNR_RUN) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
+	python3 flow/tech.py vt-share $(BUILD)/3_place.def
+
+place: $(BUILD)/3_place.odb
+
+ci-flow: place
+
+# ------------------------------------------------------------------------------
+# Netlists of layout stages
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%.v: $(BUILD)/%.odb
+	STAGE=$* $(PNR_RUN) flow/netlist.tcl > $(BUILD)/logs/$*_netlist.log 2>&1 || (tail -20 $(BUILD)/logs/$*_netlist.log; exit 1)
+
+netlist: $(BUILD)/3_place.v
+
+# ------------------------------------------------------------------------------
+# Equivalence with the RTL
+# ------------------------------------------------------------------------------
+
+EQUIV_LIBS = $(shell sed -n '/^set ::tech(libs,slow)/,/]/p' $(BUILD)/tech/tech.tcl | grep -o '/[^ ]*\.lib[.gz]*')
+
+# The last netlist of the CI flow
+equiv: $(BUILD)/3_place.v
+	$(call equiv_run,$<,$(BUILD)/equiv/3_place)
+
+equiv-synth: $(BUILD)/1_synth.v
+	$(call equiv_run,$<,$(BUILD)/equiv/1_synth)
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+# One run for each plusargs entry of the design description
+sim:
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	  while read -r plusargs; do \
+	    echo "run $$plusargs"; \
+	    $(SIM_RUN) $(RTL) $(BENCH) --top $(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD) || exit 1; \
+	  done
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+early: $(BUILD)/3_place.def
+	signoff run signoff/lcu.toml --early $<
+
+signoff:
+	signoff run signoff/lcu.toml
+
+clean:
+	rm -rf $(BUILD)

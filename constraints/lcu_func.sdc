@@ -1,0 +1,37 @@
+# -----------------------------------------------------------------------------
+# lcu_func.sdc    Functional mode constraints, also used by the flow
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+set core_period 1176
+set ring_period 10000
+create_clock -name clk      -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+source constraints/lcu_common.sdc
+
+# -----------------------------------------------------------------------------
+# Scan ports
+# -----------------------------------------------------------------------------
+
+# scan_en is left free here, so that the flow times and repairs the shift paths
+# together with the functional ones. The shift mode holds it by case analysis.
+set_input_delay  {*}$core_outside -max 530 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+
+# Chains 0 to 6 (clk)
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_outside -max 530 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
+set_output_delay {*}$core_outside -max 590 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0   $core_scan_outputs
+
+# Chain 7 (ring_clk)
+set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]

@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------------------
+# lcu.toml    Sign-off configuration of the lock unit
+# ------------------------------------------------------------------------------
+
+include = "signoff/lcu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/lcu/1_synth.v"
+def   = "build/lcu/6_final.def"
+gds   = "build/lcu/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lcu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lcu_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
+
+# Scan ports in the functional mode, where the flow leaves scan_en free. Chain 7
+# runs on ring_clk and takes the ring budget.
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_en", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.590]
+
+# Shift mode, at 100 MHz on both clocks
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["req*", "gnt*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name      = ["ring_in*", "ring_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, each taken through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.core_ready_source", "u_ring_bridge.ring_active",
+          "u_ring_bridge.write_request", "u_ring_bridge.write_ack",
+          "u_ring_bridge.refresh_request", "u_ring_bridge.refresh_ack"]
+reason = "ring bridge handshake and domain-ready bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.write_address_hold", "u_ring_bridge.write_data_hold",
+          "u_ring_bridge.refresh_address_hold", "u_ring_bridge.refresh_data_hold"]
+reason = "words held stable while the request toggles through its synchronizer, taken on the synchronized request"
