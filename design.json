@@ -22,24 +22,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lcu_tb",
-    "files": ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/lcu_ref_model.sv", "tb/lcu_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/lcu_ref_model.sv",
+      "tb/lcu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/lcu_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/lcu_func.sdc"]},
-  "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lcu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

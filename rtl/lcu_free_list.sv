@@ -77,7 +77,15 @@ module lcu_free_list
     end
   end
 
-  assign init_done = !init_active;
+  // Ports open only once every bank holds its slots, so that the first
+  // acquire after a reset meets the uncontended latency
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_done <= 1'b0;
+    end else if (!init_active && slot_want == '0) begin
+      init_done <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Pop returns and link takes

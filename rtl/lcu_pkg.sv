@@ -24,6 +24,7 @@ package lcu_pkg;
   localparam int RING_W     = 44;
   localparam int REG_ADDR_W = 6;
   localparam int SEED_W     = 32;
+  localparam int HASH_W     = 12;
 
   // Bank pipeline resources
   localparam int DIRTY_ENTRIES = 4;
@@ -192,7 +193,7 @@ package lcu_pkg;
 
   // Any function of frame[11:3] keeps the mapping a bijection
   function automatic logic [2:0] bank_of(input logic [FRAME_W-1:0] frame,
-                                         input logic [SEED_W-1:0]  seed);
+                                         input logic [HASH_W-1:0]  seed);
     logic [8:0] mixed;
     mixed = frame[11:3] ^ seed[8:0];
     return frame[2:0] ^ mixed[2:0] ^ mixed[5:3] ^ mixed[8:6] ^ seed[11:9];
