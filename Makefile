@@ -16,6 +16,8 @@ comma := ,
 
 include tools/tools.mk
 -include model/model.mk
+-include scripts/checks.mk
+include ci.mk
 
 # ------------------------------------------------------------------------------
 # Sources

@@ -58,8 +58,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=collision",
+      "+test=readers",
+      "+test=conflict",
+      "+test=exhaust",
+      "+test=handoff",
+      "+test=stall",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_bridge",
+      "+test=ring",
+      "+test=seed"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/lcu_ref_model.sv",

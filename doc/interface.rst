@@ -407,7 +407,7 @@ Address  Name         Access  Idle value    Content
 0x02     SEED         RW      0             Applied bank hash seed
 0x03     HELD         RO      0             Holds granted and not released
 0x04     WAITING      RO      0             Parked acquires
-0x05     FREE_SLOTS   RO      960           Slots in the free lists
+0x05     FREE_SLOTS   RO      960           Free slots outside the banks
 0x06     ACQUIRES     RO      0             Acquires that reached a bank
 0x07     GRANTS       RO      0             Acquires granted at once
 0x08     WAKEUPS      RO      0             Acquires granted by a hand-off
@@ -430,9 +430,10 @@ STATUS bit 1. The pending seed is applied in the first cycle in which the unit
 is idle, and STATUS bit 1 then clears and SEED reads the new value. All 32 bits
 of SEED are stored. Bits 11:0 enter the bank hash.
 
-FREE_SLOTS counts the slots in the free lists. It equals 1,024 less the slots of
-parked acquires, their tail slots, the slots of running hand-offs and the slots
-in the banks' buffers. A bank refills its buffer of eight slots whenever it
+FREE_SLOTS counts the slots in the free lists and the popped slots that wait in
+the free-list manager's output buffer of eight. It equals 1,024 less the slots
+of parked acquires, their tail slots, the slots of running hand-offs and the
+slots in the banks' buffers. A bank refills its buffer of eight slots whenever it
 holds fewer, so an idle unit with no parked acquire reads the idle value.
 
 The counters and the two occupancy registers obey the equations below, modulo

@@ -414,16 +414,17 @@ freed.
 The free slots form four linked free lists, one started in each macro. Each is
 popped at its head and pushed at its tail and keeps at least one slot. A pop
 reads the head slot through its wait controller, and the slot's next becomes the
-new head. The lists are popped in turn, which supplies up to two slots a cycle,
-and each popped slot goes to a bank whose slot buffer wants one, round robin,
-one slot a cycle for each bank. A walker returns its granted slots as one linked
+new head. The lists are popped in turn, which supplies up to two slots a cycle.
+Popped slots wait in an output buffer of eight, and each goes to a bank whose
+slot buffer wants one, round robin, one slot a cycle for each bank. A walker returns its granted slots as one linked
 chain with one write that links the chain to the tail of a free list. The tail
 moves to the end of the chain when the controller takes that write, and a pushed
 slot can be popped only after that.
 
-The pool is exhausted when every free list holds one slot and no pop is in
-flight. Up to 64 slots sit in bank slot buffers and four stay in the free lists,
-so the wait lists can always grow to 956 slots before an acquire is refused.
+The pool is exhausted when every free list holds one slot, the output buffer is
+empty and no pop is in flight. Up to 64 slots sit in bank slot buffers and four
+stay in the free lists, so the wait lists can always grow to 956 slots before an
+acquire is refused.
 
 6.2 Wait controllers
 --------------------
@@ -625,7 +626,7 @@ Address  Name         Access  Content
 0x02     SEED         RW      Bank hash seed
 0x03     HELD         RO      Holds granted and not released
 0x04     WAITING      RO      Parked acquires
-0x05     FREE_SLOTS   RO      Slots in the free lists
+0x05     FREE_SLOTS   RO      Free slots outside the banks
 0x06     ACQUIRES     RO      Acquires issued at the banks
 0x07     GRANTS       RO      Acquires granted at once
 0x08     WAKEUPS      RO      Acquires granted by walkers

@@ -394,8 +394,9 @@ module lcu_free_list
     end
   end
 
+  // Slots popped but not yet handed to a bank still count as free
   always_comb begin
-    free_count = '0;
+    free_count = 11'(pool_count);
     for (int list = 0; list < LISTS; list++) begin
       free_count = free_count + length[list];
     end

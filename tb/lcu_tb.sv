@@ -1,0 +1,2137 @@
+// -----------------------------------------------------------------------------
+// lcu_tb.sv    Self-checking top-level testbench
+// -----------------------------------------------------------------------------
+
+module lcu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lcu_pkg::*;
+  import lcu_ref_model::*;
+
+  // ---------------------------------------------------------------------------
+  // Settings
+  // ---------------------------------------------------------------------------
+
+  localparam int    KIND_ACQUIRE     = 0;
+  localparam int    KIND_RELEASE     = 1;
+  localparam int    KIND_BAD_RELEASE = 2;
+  localparam int    QUIET_CYCLES     = 8;
+  localparam int    SYNC_CYCLES      = 6;
+  localparam int    INIT_CYCLES      = 256;
+  localparam real   RING_PERIOD      = 10.0;
+  localparam real   RESET_LENGTH     = 80.0;
+  localparam real   RING_SYNC_NS     = 50.0;
+  localparam int    REFRESH_WAIT     = 130;
+
+  // ---------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // ---------------------------------------------------------------------------
+
+  real          period_ns  = 1.176;
+  logic         clk        = 1'b0;
+  logic         ring_clk   = 1'b0;
+  logic         rst_n      = 1'b0;
+  logic         ring_rst_n = 1'b0;
+
+  logic [3:0]   req_valid  = '0;
+  logic [47:0]  req_data [PORTS];
+  logic [3:0]   req_ready;
+  logic [3:0]   gnt_valid;
+  logic [31:0]  gnt_data [PORTS];
+  logic [3:0]   gnt_ready  = '0;
+
+  logic         ring_in_valid  = 1'b0;
+  logic [43:0]  ring_in_data   = '0;
+  logic         ring_in_ready;
+  logic         ring_out_valid;
+  logic [43:0]  ring_out_data;
+  logic         ring_out_ready = 1'b0;
+
+  logic         scan_en  = 1'b0;
+  logic [7:0]   scan_in  = '0;
+  logic [7:0]   scan_out;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++)
+      req_data[p] = '0;
+  end
+
+  lcu_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req0_valid     (req_valid[0]),
+    .req0_data      (req_data[0]),
+    .req0_ready     (req_ready[0]),
+    .req1_valid     (req_valid[1]),
+    .req1_data      (req_data[1]),
+    .req1_ready     (req_ready[1]),
+    .req2_valid     (req_valid[2]),
+    .req2_data      (req_data[2]),
+    .req2_ready     (req_ready[2]),
+    .req3_valid     (req_valid[3]),
+    .req3_data      (req_data[3]),
+    .req3_ready     (req_ready[3]),
+    .gnt0_valid     (gnt_valid[0]),
+    .gnt0_data      (gnt_data[0]),
+    .gnt0_ready     (gnt_ready[0]),
+    .gnt1_valid     (gnt_valid[1]),
+    .gnt1_data      (gnt_data[1]),
+    .gnt1_ready     (gnt_ready[1]),
+    .gnt2_valid     (gnt_valid[2]),
+    .gnt2_data      (gnt_data[2]),
+    .gnt2_ready     (gnt_ready[2]),
+    .gnt3_valid     (gnt_valid[3]),
+    .gnt3_data      (gnt_data[3]),
+    .gnt3_ready     (gnt_ready[3]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_ready (ring_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts off phase on an odd picosecond, so that its edges
+  // never meet those of clk and no simulator has to order the two.
+  initial begin
+    #3.301;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  longint cycle;
+  longint ring_cycle;
+
+  initial begin
+    cycle = 0;
+    forever begin
+      @(posedge clk);
+      cycle = cycle + 1;
+    end
+  end
+
+  initial begin
+    ring_cycle = 0;
+    forever begin
+      @(posedge ring_clk);
+      ring_cycle = ring_cycle + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+  // ---------------------------------------------------------------------------
+
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return int'((random_state >> 16) % longint'(limit));
+  endfunction
+
+  // The ring agent draws from its own sequence, so that the core traffic does
+  // not depend on how the simulator interleaves the two clocks.
+  longint unsigned ring_random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned ring_random_below(int unsigned limit);
+    ring_random_state = ring_random_state ^ (ring_random_state << 13);
+    ring_random_state = ring_random_state ^ (ring_random_state >> 7);
+    ring_random_state = ring_random_state ^ (ring_random_state << 17);
+    return int'((ring_random_state >> 16) % longint'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_below(high - low + 1));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard, request items and traffic settings
+  // ---------------------------------------------------------------------------
+
+  class request_item;
+    int            kind;
+    logic [11:0]   frame;
+    bit            exclusive;
+    logic [2:0]    source;
+    logic [15:0]   tag;
+    acquire_record holder;
+    acquire_record record;
+    bit            accepted;
+    longint        accepted_at;
+  endclass
+
+  lock_model     model;
+  string         test_name;
+
+  request_item   port_queue [PORTS][$];
+  request_item   offer [PORTS];
+  logic [15:0]   next_tag [PORTS];
+  acquire_record release_holder [PORTS][$];
+  longint        release_due [PORTS][$];
+
+  bit [3:0]      traffic_on        = '0;
+  int            exclusive_percent = 70;
+  int            hold_min          = 8;
+  int            hold_max          = 80;
+  bit            auto_release      = 1'b1;
+  int            outstanding_limit = 48;
+  bit            log_grants        = 1'b0;
+  acquire_record granted_log [$];
+
+  bit [3:0]      gnt_hold          = '0;
+  int            gnt_stall_percent = 0;
+  bit [3:0]      gnt_shown         = '0;
+  logic [31:0]   gnt_word_shown [PORTS];
+  longint        gnt_appeared [PORTS];
+  longint        last_gnt_block [PORTS];
+
+  longint        accepted_count [PORTS];
+  longint        last_accept       = 0;
+  longint        acquire_count [PORTS];
+  int            latency_histogram [64];
+  int            uncontended_seen  = 0;
+
+  logic [31:0]   seed              = '0;
+  bit            seed_known        = 1'b1;
+  int            bank_frames [BANKS][$];
+  request_item   bank_last [BANKS][PORTS];
+  request_item   bank_last_before [BANKS][PORTS];
+  longint        bank_walk_cycle [BANKS];
+  int            bank_waiting [BANKS];
+  int            port_stalls [PORTS][$];
+  int            port_stall_total [PORTS];
+  longint        grant_seen [PORTS][$];
+
+  // core reset tracking
+  bit            core_in_reset     = 1'b1;
+  longint        core_clear_at     = -1;
+  longint        core_quiet_until  = -1;
+  longint        core_ready_after  = -1;
+  realtime       core_down_time [$];
+  realtime       core_up_time [$];
+  bit            core_waiting_ready = 1'b1;
+
+  event          stepped;
+  event          ring_stepped;
+  int            free_slots_idle   = -1;
+  bit            probe_enabled     = 1'b0;
+  int            probe_bank        = -1;
+  int            probe_stage       = 0;
+  longint        probe_next        = 0;
+  request_item   probe_items [$];
+  int            workload_cycles   = 20000;
+
+  initial begin
+    model = new();
+    for (int p = 0; p < PORTS; p++) begin
+      next_tag[p]       = 16'(p * 16'h1000);
+      gnt_word_shown[p] = '0;
+      gnt_appeared[p]   = 0;
+      last_gnt_block[p] = -1;
+      accepted_count[p] = 0;
+      acquire_count[p]  = 0;
+      offer[p]          = null;
+      port_stall_total[p] = 0;
+    end
+    for (int i = 0; i < 64; i++)
+      latency_histogram[i] = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bank_last[b][p]        = null;
+        bank_last_before[b][p] = null;
+      end
+      bank_walk_cycle[b]   = -1000;
+      bank_waiting[b]      = 0;
+    end
+    map_banks();
+  end
+
+  function automatic void error(string message);
+    model.error($sformatf("[cycle %0d, %0t] %s", cycle, $realtime, message));
+  endfunction
+
+  function automatic int bank_for(int frame);
+    return int'(bank_of(12'(frame), seed[HASH_W-1:0]));
+  endfunction
+
+  function automatic void map_banks();
+    for (int b = 0; b < BANKS; b++)
+      bank_frames[b].delete();
+    for (int f = 0; f < FRAMES; f++)
+      bank_frames[bank_for(f)].push_back(f);
+  endfunction
+
+  function automatic logic [15:0] allocate_tag(int port);
+    logic [15:0] tag = next_tag[port];
+    while (model.tag_busy(port, tag))
+      tag = tag + 16'd1;
+    next_tag[port] = tag + 16'd1;
+    return tag;
+  endfunction
+
+  function automatic request_item acquire_item(int frame, bit exclusive);
+    request_item item = new();
+    item.kind      = KIND_ACQUIRE;
+    item.frame     = 12'(frame);
+    item.exclusive = exclusive;
+    item.source    = 3'(random_below(8));
+    return item;
+  endfunction
+
+  // The tag and source of a release carry no meaning and are drawn at random
+  function automatic request_item release_item(acquire_record holder);
+    request_item item = new();
+    item.kind      = KIND_RELEASE;
+    item.frame     = holder.frame;
+    item.exclusive = holder.exclusive;
+    item.holder    = holder;
+    item.tag       = 16'(random_below(65536));
+    item.source    = 3'(random_below(8));
+    return item;
+  endfunction
+
+  function automatic request_item bad_release_item(int frame, bit exclusive);
+    request_item item = new();
+    item.kind      = KIND_BAD_RELEASE;
+    item.frame     = 12'(frame);
+    item.exclusive = exclusive;
+    item.tag       = 16'(random_below(65536));
+    item.source    = 3'(random_below(8));
+    return item;
+  endfunction
+
+  function automatic void send(int port, request_item item);
+    port_queue[port].push_back(item);
+  endfunction
+
+  function automatic void schedule_release(acquire_record holder, longint due);
+    int port = holder.port;
+    int at   = release_due[port].size();
+    for (int i = 0; i < release_due[port].size(); i++) begin
+      if (release_due[port][i] > due) begin
+        at = i;
+        break;
+      end
+    end
+    release_due[port].insert(at, due);
+    release_holder[port].insert(at, holder);
+  endfunction
+
+  function automatic int outstanding(int port);
+    return model.by_tag[port].num();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request and grant ports, stepped at the falling next_cycle of clk
+  // ---------------------------------------------------------------------------
+
+  function automatic request_item next_offer(int port, longint next_cycle);
+    request_item item;
+    if (port_queue[port].size() != 0) begin
+      item = port_queue[port].pop_front();
+    end else if (release_due[port].size() != 0 && release_due[port][0] <= next_cycle) begin
+      acquire_record holder = release_holder[port][0];
+      void'(release_due[port].pop_front());
+      void'(release_holder[port].pop_front());
+      // releases wait while a bank is cleared for a latency probe
+      if (bank_for(int'(holder.frame)) == probe_bank) begin
+        schedule_release(holder, next_cycle + 8);
+        return null;
+      end
+      item = release_item(holder);
+    end else if (traffic_on[port] && outstanding(port) < outstanding_limit) begin
+      int frame;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        frame = int'(random_below(FRAMES));
+        if (bank_for(frame) != probe_bank)
+          break;
+      end
+      item = acquire_item(frame, random_below(100) < exclusive_percent);
+    end else begin
+      return null;
+    end
+    if (item.kind == KIND_ACQUIRE)
+      item.tag = allocate_tag(port);
+    return item;
+  endfunction
+
+  function automatic logic [47:0] request_word(request_item item);
+    logic [1:0]  op;
+    logic [14:0] reserved = 15'(random_below(32768));
+    case (item.kind)
+      KIND_ACQUIRE: op = item.exclusive ? OP_ACQUIRE_EXCLUSIVE : OP_ACQUIRE_SHARED;
+      default:      op = item.exclusive ? OP_RELEASE_EXCLUSIVE : OP_RELEASE_SHARED;
+    endcase
+    return {reserved, item.source, item.tag, op, item.frame};
+  endfunction
+
+  // Nothing from an earlier cycle waits in the bank of an acquire, as far as
+  // the ports can tell: the last earlier request of every port to the bank is
+  // an acquire already answered, no frame of the bank has a waiter or a walk
+  // that may still send operations, and the prediction for the frame is exact.
+  function automatic bit bank_quiet(int bank, longint next_cycle);
+    if (!seed_known || bank_waiting[bank] != 0)
+      return 1'b0;
+    if (bank_walk_cycle[bank] + SETTLE_CYCLES >= next_cycle)
+      return 1'b0;
+    for (int q = 0; q < PORTS; q++) begin
+      request_item last = bank_last[bank][q];
+      if (last != null)
+        if (last.accepted_at == next_cycle)
+          last = bank_last_before[bank][q];
+      if (last == null)
+        continue;
+      if (last.kind != KIND_ACQUIRE)
+        return 1'b0;
+      if (!last.record.answered)
+        return 1'b0;
+      if (last.record.appeared > next_cycle)
+        return 1'b0;
+    end
+    foreach (model.uncertain_frames[i])
+      if (bank_for(model.uncertain_frames[i]) == bank)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void note_bank_op(int bank, int port, request_item item);
+    bank_last_before[bank][port] = bank_last[bank][port];
+    bank_last[bank][port]        = item;
+  endfunction
+
+  // Stalls of one request port up to a cycle, counted
+  function automatic void note_port_stall(int port, longint next_cycle);
+    while (longint'(port_stalls[port].size()) < next_cycle)
+      port_stalls[port].push_back(port_stall_total[port]);
+    port_stall_total[port]++;
+  endfunction
+
+  function automatic bit port_stalled(int port, longint first, longint last);
+    int through;
+    int earlier;
+    if (last >= longint'(port_stalls[port].size()))
+      through = port_stall_total[port];
+    else
+      through = port_stalls[port][last];
+    if (first - 1 >= longint'(port_stalls[port].size()))
+      earlier = port_stall_total[port];
+    else if (first <= 0)
+      earlier = 0;
+    else
+      earlier = port_stalls[port][first - 1];
+    return through != earlier;
+  endfunction
+
+  // The uncontended latency is judged only where the ingress of the acquire
+  // and its grant port had nothing else to do.
+  function automatic bit path_free(int port, acquire_record record, longint appeared);
+    if (port_stalled(port, record.accepted - longint'(QUIET_CYCLES), record.accepted + 2))
+      return 1'b0;
+    if (last_gnt_block[port] >= record.accepted)
+      return 1'b0;
+    for (int i = 0; i < grant_seen[port].size(); i++)
+      if (grant_seen[port][i] >= record.accepted + 5 && grant_seen[port][i] < appeared)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  int trace_frame = -1;
+  int trace_bank  = -1;
+
+  function automatic void accept(int port, request_item item, longint next_cycle);
+    int bank = bank_for(int'(item.frame));
+    if (int'(item.frame) == trace_frame || bank == trace_bank)
+      $display("trace %0d: frame 0x%03h port %0d kind %0d exclusive %0d tag 0x%04h holder %0d", next_cycle, item.frame, port,
+               item.kind, item.exclusive, item.tag, item.holder == null ? -1 : int'(item.holder.id));
+    item.accepted    = 1'b1;
+    item.accepted_at = next_cycle;
+    last_accept      = next_cycle;
+    accepted_count[port]++;
+    case (item.kind)
+      KIND_ACQUIRE: begin
+        bit candidate = model.frame_clear(int'(item.frame), next_cycle) && gnt_hold[port] == 1'b0 &&
+                        gnt_stall_percent == 0 && !core_in_reset;
+        if (candidate)
+          candidate = bank_quiet(bank, next_cycle);
+        item.record = model.acquire(port, item.tag, item.frame, item.exclusive, item.source, bank, next_cycle);
+        item.record.uncontended = candidate && item.record.exact && !item.record.parks;
+        if (!item.record.exact || item.record.parks) begin
+          item.record.counted_waiting = 1'b1;
+          bank_waiting[bank]++;
+        end
+        acquire_count[port]++;
+      end
+      KIND_RELEASE:
+        model.release_lock(item.holder, bank, next_cycle);
+      default:
+        model.bad_release(port, item.frame, item.exclusive, bank, next_cycle);
+    endcase
+    note_bank_op(bank, port, item);
+  endfunction
+
+  function automatic void take_grant(int port, logic [31:0] word, longint appeared, longint next_cycle);
+    grant_t        grant = grant_t'(word);
+    acquire_record record;
+    if (model.by_tag[port].exists(grant.tag)) begin
+      record = model.by_tag[port][grant.tag];
+      if (record.uncontended && !path_free(port, record, appeared))
+        record.uncontended = 1'b0;
+      if (record.counted_waiting)
+        bank_waiting[bank_for(int'(record.frame))]--;
+    end
+    record = model.response(port, grant, appeared, next_cycle);
+    if (record == null)
+      return;
+    if (int'(record.frame) == trace_frame || bank_for(int'(record.frame)) == trace_bank)
+      $display("trace %0d: port %0d grant 0x%08h for %s", next_cycle, port, word, record.describe());
+    if (record.uncontended) begin
+      longint latency = appeared - record.accepted;
+      uncontended_seen++;
+      latency_histogram[latency < 63 ? int'(latency) : 63]++;
+    end
+    if (!record.granted)
+      return;
+    if (record.waited)
+      bank_walk_cycle[bank_for(int'(record.frame))] = next_cycle;
+    if (log_grants)
+      granted_log.push_back(record);
+    if (auto_release)
+      schedule_release(record, next_cycle + longint'(random_range(hold_min, hold_max)));
+  endfunction
+
+  function automatic void drop_core_state();
+    model.reset();
+    for (int b = 0; b < BANKS; b++)
+      bank_waiting[b] = 0;
+    for (int b = 0; b < BANKS; b++)
+      for (int p = 0; p < PORTS; p++) begin
+        bank_last[b][p]        = null;
+        bank_last_before[b][p] = null;
+      end
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].delete();
+      release_due[p].delete();
+      release_holder[p].delete();
+      offer[p] = null;
+    end
+    gnt_shown = '0;
+    granted_log.delete();
+    seed       = '0;
+    seed_known = 1'b1;
+    map_banks();
+  endfunction
+
+  // A free frame of a bank that no test request names
+  function automatic int clear_frame_in_bank(int bank, int avoid[$]);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      int frame = bank_frames[bank][random_below(bank_frames[bank].size())];
+      bit named = 1'b0;
+      foreach (avoid[i])
+        if (avoid[i] == frame)
+          named = 1'b1;
+      if (!named && model.frame_clear(frame, cycle) && model.holders_of(frame) == 0)
+        return frame;
+    end
+    return -1;
+  endfunction
+
+  // Latency probe in the workload: the bank is cleared by one answered
+  // acquire from every port, then a single acquire measures the latency.
+  function automatic void probe_step(longint next_cycle);
+    int avoid[$];
+    bit done = 1'b1;
+    if (!probe_enabled)
+      return;
+    foreach (probe_items[i]) begin
+      avoid.push_back(int'(probe_items[i].frame));
+      if (!probe_items[i].accepted)
+        done = 1'b0;
+      else if (!probe_items[i].record.answered)
+        done = 1'b0;
+    end
+    case (probe_stage)
+      0: begin
+        if (next_cycle < probe_next)
+          return;
+        probe_bank = int'(random_below(BANKS));
+        probe_items.delete();
+        for (int p = 0; p < PORTS; p++) begin
+          int frame = clear_frame_in_bank(probe_bank, avoid);
+          if (frame < 0)
+            continue;
+          avoid.push_back(frame);
+          probe_items.push_back(acquire_item(frame, 1'b1));
+          port_queue[p].push_back(probe_items[$]);
+        end
+        probe_stage = 1;
+      end
+      1: begin
+        int frame;
+        if (!done)
+          return;
+        frame = clear_frame_in_bank(probe_bank, avoid);
+        if (frame >= 0) begin
+          probe_items.push_back(acquire_item(frame, random_below(2) == 0));
+          port_queue[random_below(PORTS)].push_back(probe_items[$]);
+        end
+        probe_stage = 2;
+      end
+      default: begin
+        if (!done)
+          return;
+        probe_bank  = -1;
+        probe_stage = 0;
+        probe_next  = next_cycle + longint'(random_range(8, 40));
+      end
+    endcase
+  endfunction
+
+  function automatic void core_step();
+    longint next_cycle = cycle + 1;
+
+    // a core reset reaches every port within SYNC_CYCLES
+    if (core_clear_at == cycle)
+      drop_core_state();
+    if (core_in_reset && cycle > core_clear_at && core_clear_at >= 0) begin
+      if (req_ready !== 4'b0000 && (cycle < core_ready_after || core_ready_after < 0))
+        error($sformatf("request ready 0b%04b during core reset or initialization", req_ready));
+      if (gnt_valid !== 4'b0000 && cycle < core_quiet_until)
+        error($sformatf("grant valid 0b%04b during core reset", gnt_valid));
+    end
+    if (core_waiting_ready && rst_n && req_ready !== 4'b0000 && req_ready !== 4'bxxxx) begin
+      core_waiting_ready = 1'b0;
+      core_in_reset      = 1'b0;
+      core_up_time.push_back($realtime);
+      $display("request ports ready at cycle %0d", cycle);
+    end
+
+    // grant ports
+    for (int p = 0; p < PORTS; p++) begin
+      bit ready = !gnt_hold[p] && (gnt_stall_percent == 0 || random_below(100) >= gnt_stall_percent);
+      if (gnt_valid[p] === 1'b1) begin
+        if (!gnt_shown[p]) begin
+          gnt_shown[p]      = 1'b1;
+          gnt_appeared[p]   = cycle;
+          grant_seen[p].push_back(cycle);
+          if (grant_seen[p].size() > 16)
+            void'(grant_seen[p].pop_front());
+          gnt_word_shown[p] = gnt_data[p];
+        end else if (gnt_data[p] !== gnt_word_shown[p]) begin
+          error($sformatf("port %0d grant word changed from 0x%08h to 0x%08h previous it was taken",
+                          p, gnt_word_shown[p], gnt_data[p]));
+        end
+        if (ready) begin
+          if (!core_in_reset || cycle <= core_clear_at)
+            take_grant(p, gnt_data[p], gnt_appeared[p], next_cycle);
+          gnt_shown[p] = 1'b0;
+        end else begin
+          last_gnt_block[p] = next_cycle;
+        end
+      end else if (gnt_shown[p]) begin
+        if (!core_in_reset)
+          error($sformatf("port %0d grant valid fell previous the grant was taken", p));
+        gnt_shown[p] = 1'b0;
+      end
+      gnt_ready[p] = ready;
+    end
+
+    // request ports
+    probe_step(next_cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      if (offer[p] == null)
+        offer[p] = next_offer(p, next_cycle);
+      if (offer[p] == null) begin
+        req_valid[p] = 1'b0;
+        req_data[p]  = 48'(random_below(1 << 30));
+        continue;
+      end
+      req_valid[p] = 1'b1;
+      req_data[p]  = request_word(offer[p]);
+      if (req_ready[p] === 1'b1) begin
+        accept(p, offer[p], next_cycle);
+        offer[p] = null;
+      end else begin
+        note_port_stall(p, next_cycle);
+      end
+    end
+
+    model.tick(next_cycle);
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      core_step();
+      ->stepped;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register ring, stepped at the falling next_cycle of ring_clk
+  // ---------------------------------------------------------------------------
+
+  class ring_item;
+    packet_t sent;
+    bit      accepted;
+    longint  accepted_at;
+    realtime accepted_time;
+    bit      done;
+    bit      dropped;
+    bit      may_drop;
+    packet_t received;
+    longint  received_at;
+  endclass
+
+  // A packet taken at one ring edge is in the output register after the next
+  // edge, and leaves at the edge after that.
+
+  ring_item ring_queue [$];
+  ring_item ring_flight [$];
+  ring_item ring_offer       = null;
+  bit       ring_out_random  = 1'b0;
+  bit       ring_out_shown   = 1'b0;
+  logic [43:0] ring_out_word_shown = '0;
+  bit       ring_out_always  = 1'b1;
+  bit       ring_in_reset    = 1'b1;
+  longint   ring_reset_check_from = -1;
+  int       ring_latency_checked = 0;
+  int       ring_retry_checked   = 0;
+
+  function automatic packet_t expected_pass(packet_t sent);
+    packet_t result = sent;
+    if (!sent.response)
+      result.hops = sent.hops - 3'd1;
+    return result;
+  endfunction
+
+  // Core state seen by a ring write: 0 in reset or initialization when taken,
+  // 1 running from before it was taken until it was answered, 2 either
+  function automatic int core_state_at(realtime taken, realtime answered);
+    realtime last_down = -1.0;
+    realtime last_up   = -1.0;
+    realtime next_up   = -1.0;
+    foreach (core_down_time[i])
+      if (core_down_time[i] <= taken)
+        last_down = core_down_time[i];
+    foreach (core_up_time[i]) begin
+      if (core_up_time[i] <= taken)
+        last_up = core_up_time[i];
+      else if (next_up < 0.0)
+        next_up = core_up_time[i];
+    end
+    if (last_up > last_down && last_up + RING_SYNC_NS <= taken) begin
+      foreach (core_down_time[i])
+        if (core_down_time[i] > taken && core_down_time[i] <= answered)
+          return 2;
+      return 1;
+    end
+    if (last_down >= last_up && last_down + RING_SYNC_NS <= taken &&
+        (next_up < 0.0 || taken + RING_SYNC_NS <= next_up) && core_down_time.size() != 0)
+      return 0;
+    return 2;
+  endfunction
+
+  function automatic bit ring_match(ring_item item, packet_t packet);
+    packet_t sent = item.sent;
+    if (sent.response || sent.hops != 3'd0)
+      return packet == expected_pass(sent);
+    if (!packet.response || packet.write != sent.write || packet.address != sent.address ||
+        packet.hops != sent.hops)
+      return 1'b0;
+    if (sent.write)
+      return packet.data == sent.data;
+    return packet.status == 1'b0;
+  endfunction
+
+  function automatic void ring_output(packet_t packet, longint next_cycle);
+    while (ring_flight.size() != 0) begin
+      ring_item item = ring_flight[0];
+      if (ring_match(item, packet)) begin
+        void'(ring_flight.pop_front());
+        item.done        = 1'b1;
+        item.received    = packet;
+        item.received_at = next_cycle;
+        if (item.sent.write && !item.sent.response && item.sent.hops == 3'd0) begin
+          int state = core_state_at(item.accepted_time, $realtime);
+          if (state == 0 && packet.status != 1'b1)
+            error($sformatf("ring write to 0x%02h during core reset answered with status 0",
+                            item.sent.address));
+          if (state == 0)
+            ring_retry_checked++;
+          if (state == 1 && packet.status != 1'b0)
+            error($sformatf("ring write to 0x%02h with the core running answered retry",
+                            item.sent.address));
+        end else if (ring_out_always && !item.may_drop) begin
+          ring_latency_checked++;
+          if (next_cycle - item.accepted_at != 2)
+            error($sformatf("ring packet 0x%011h left after %0d ring cycles",
+                            item.sent, next_cycle - item.accepted_at));
+        end
+        return;
+      end
+      if (!item.may_drop)
+        break;
+      void'(ring_flight.pop_front());
+      item.dropped = 1'b1;
+    end
+    error($sformatf("ring output 0x%011h matches no packet in flight", packet));
+  endfunction
+
+  function automatic void ring_step();
+    longint next_cycle  = ring_cycle + 1;
+    bit     ready = !ring_out_random || ring_random_below(4) != 0;
+
+    if (ring_reset_check_from >= 0 && ring_cycle >= ring_reset_check_from && ring_rst_n === 1'b0) begin
+      if (ring_in_ready !== 1'b0)
+        error($sformatf("ring input ready %0d ring cycles into a ring reset",
+                        ring_cycle - ring_reset_check_from + 3));
+      if (ring_out_valid !== 1'b0)
+        error($sformatf("ring output valid %0d ring cycles into a ring reset",
+                        ring_cycle - ring_reset_check_from + 3));
+    end
+
+    if (ring_out_valid === 1'b1 && !ring_in_reset) begin
+      if (!ring_out_shown) begin
+        ring_out_shown      = 1'b1;
+        ring_out_word_shown = ring_out_data;
+      end else if (ring_out_data !== ring_out_word_shown) begin
+        error("ring output changed previous it was taken");
+      end
+      if (ready) begin
+        ring_output(packet_t'(ring_out_data), next_cycle);
+        ring_out_shown = 1'b0;
+      end else begin
+        ring_out_always = 1'b0;
+      end
+    end else if (ring_out_shown && !ring_in_reset) begin
+      error("ring output valid fell previous the packet was taken");
+      ring_out_shown = 1'b0;
+    end
+    ring_out_ready = ready;
+
+    if (ring_offer == null)
+      if (ring_queue.size() != 0)
+        ring_offer = ring_queue.pop_front();
+    if (ring_offer == null) begin
+      ring_in_valid = 1'b0;
+      ring_in_data  = 44'(ring_random_below(1 << 30));
+    end else begin
+      ring_in_valid = 1'b1;
+      ring_in_data  = ring_offer.sent;
+      if (ring_in_ready === 1'b1 && ring_rst_n === 1'b1) begin
+        ring_offer.accepted      = 1'b1;
+        ring_offer.accepted_at   = next_cycle;
+        ring_offer.accepted_time = $realtime;
+        ring_flight.push_back(ring_offer);
+        ring_offer = null;
+      end
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge ring_clk);
+      ring_step();
+      ->ring_stepped;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  // Methods of one object, so that every test compiles on its own
+  class bench_tests;
+
+    // -------------------------------------------------------------------------
+    // Waits
+    // -------------------------------------------------------------------------
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(stepped);
+    endtask
+
+    task automatic wait_ring_cycles(int count);
+      repeat (count) @(ring_stepped);
+    endtask
+
+    function automatic bit ports_empty();
+      for (int p = 0; p < PORTS; p++)
+        if (offer[p] != null)
+          return 1'b0;
+        else if (port_queue[p].size() != 0 || release_due[p].size() != 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Every acquire answered and every release sent
+    task automatic wait_drained(int limit, string where);
+      int waited = 0;
+      while (!(ports_empty() && model.pending_count() == 0 && model.held_count() == 0)) begin
+        @(stepped);
+        waited++;
+        if (waited > limit) begin
+          error($sformatf("%s: not drained after %0d cycles, %0d acquires pending, %0d held",
+                          where, limit, model.pending_count(), model.held_count()));
+          model.list_pending(8);
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_sent(int limit, string where);
+      int waited = 0;
+      while (!(ports_empty())) begin
+        @(stepped);
+        waited++;
+        if (waited > limit) begin
+          error($sformatf("%s: requests not taken after %0d cycles", where, limit));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_answered(request_item item, int limit, string where);
+      int waited = 0;
+      while (!(item.accepted && item.record.answered)) begin
+        @(stepped);
+        waited++;
+        if (waited > limit) begin
+          error($sformatf("%s: acquire of frame 0x%03h not answered after %0d cycles",
+                          where, item.frame, limit));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_pending_at_most(int count, int limit, string where);
+      int waited = 0;
+      while (!(ports_empty() && model.pending_count() <= count)) begin
+        @(stepped);
+        waited++;
+        if (waited > limit) begin
+          error($sformatf("%s: %0d acquires pending after %0d cycles, expected %0d",
+                          where, model.pending_count(), limit, count));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_core_ready(int limit);
+      int waited = 0;
+      while (core_in_reset || rst_n !== 1'b1) begin
+        @(stepped);
+        waited++;
+        if (waited > limit) begin
+          error($sformatf("request ports not ready %0d cycles after reset", limit));
+          return;
+        end
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ring accesses
+    // -------------------------------------------------------------------------
+
+    function automatic ring_item ring_packet(bit response, bit status, int hops, bit write,
+                                             logic [5:0] address, logic [31:0] data);
+      ring_item item = new();
+      item.sent.response = response;
+      item.sent.status   = status;
+      item.sent.hops     = 3'(hops);
+      item.sent.write    = write;
+      item.sent.address  = address;
+      item.sent.data     = data;
+      ring_queue.push_back(item);
+      return item;
+    endfunction
+
+    task automatic ring_wait(ring_item item, string where);
+      int waited = 0;
+      while (!item.done && !item.dropped) begin
+        @(ring_stepped);
+        waited++;
+        if (waited > 400) begin
+          error($sformatf("%s: ring packet 0x%011h not answered", where, item.sent));
+          return;
+        end
+      end
+    endtask
+
+    task automatic register_read(logic [5:0] address, output logic [31:0] value);
+      ring_item item = ring_packet(1'b0, 1'b0, 0, 1'b0, address, '0);
+      ring_wait(item, $sformatf("read of register 0x%02h", address));
+      value = item.received.data;
+    endtask
+
+    task automatic register_write(logic [5:0] address, logic [31:0] value, output bit status);
+      ring_item item = ring_packet(1'b0, 1'b0, 0, 1'b1, address, value);
+      if (address == REG_SEED)
+        seed_known = 1'b0;
+      ring_wait(item, $sformatf("write of register 0x%02h", address));
+      status = item.received.status;
+    endtask
+
+    task automatic expect_register(logic [5:0] address, logic [31:0] expected, string name);
+      logic [31:0] value;
+      register_read(address, value);
+      if (value !== expected)
+        error($sformatf("register %s reads 0x%08h, expected 0x%08h", name, value, expected));
+    endtask
+
+    // The seed reads back once applied, and only then maps the banks
+    task automatic confirm_seed(logic [31:0] expected, string where);
+      logic [31:0] value;
+      wait_ring_cycles(REFRESH_WAIT);
+      register_read(REG_SEED, value);
+      if (value !== expected)
+        error($sformatf("%s: SEED reads 0x%08h, expected 0x%08h", where, value, expected));
+      seed = expected;
+      map_banks();
+      seed_known = 1'b1;
+    endtask
+
+    // Registers once the shadows have caught up with a quiet core
+    task automatic check_registers(string where);
+      logic [31:0] value;
+      int          waiting_slots = 0;
+      longint      quiet_from    = cycle + 2;
+      wait_ring_cycles(REFRESH_WAIT);
+      expect_register(REG_ID,         ID_VALUE,                       "ID");
+      expect_register(REG_HELD,       32'(model.held_count()),        "HELD");
+      expect_register(REG_WAITING,    32'(model.pending_count()),     "WAITING");
+      expect_register(REG_ACQUIRES,   32'(model.acquires),            "ACQUIRES");
+      expect_register(REG_GRANTS,     32'(model.grants),              "GRANTS");
+      expect_register(REG_WAKEUPS,    32'(model.wakeups),             "WAKEUPS");
+      expect_register(REG_BUSY,       32'(model.busy_count),          "BUSY");
+      expect_register(REG_RELEASES,   32'(model.releases),            "RELEASES");
+      expect_register(REG_REL_ERRORS, 32'(model.release_errors),      "REL_ERRORS");
+      register_read(REG_STATUS, value);
+      if (value[0] !== 1'b1)
+        error($sformatf("%s: STATUS 0x%08h without init_done", where, value));
+      if (value[2] !== (model.held_count() == 0 && model.pending_count() == 0))
+        error($sformatf("%s: STATUS 0x%08h idle bit wrong with %0d held and %0d waiting",
+                        where, value, model.held_count(), model.pending_count()));
+      if (value[2] === 1'b1 && last_accept < quiet_from)
+        model.settle(quiet_from, cycle);
+      for (int f = 0; f < FRAMES; f++)
+        if (model.frames[f].pending.size() != 0)
+          waiting_slots += model.frames[f].pending.size() + 1;
+      // bank slot buffers refill from the free lists, which keep four slots
+      register_read(REG_FREE_SLOTS, value);
+      if (free_slots_idle < 0 && waiting_slots == 0) begin
+        free_slots_idle = int'(value);
+        if (free_slots_idle > 1024 || free_slots_idle < 1024 - BANKS * SLOT_BUFFER)
+          error($sformatf("%s: FREE_SLOTS %0d when idle", where, free_slots_idle));
+      end else if (free_slots_idle >= 0) begin
+        int expected = free_slots_idle - waiting_slots;
+        if (expected < 4)
+          expected = 4;
+        if (int'(value) != expected)
+          error($sformatf("%s: FREE_SLOTS %0d, expected %0d with %0d slots in wait lists",
+                          where, value, expected, waiting_slots));
+      end
+      $display("registers %s: held %0d waiting %0d acquires %0d grants %0d wakeups %0d busy %0d releases %0d errors %0d free %0d",
+               where, model.held_count(), model.pending_count(), model.acquires, model.grants,
+               model.wakeups, model.busy_count, model.releases, model.release_errors, value);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Resets
+    // -------------------------------------------------------------------------
+
+    task automatic core_reset_begin();
+      rst_n = 1'b0;
+      core_down_time.push_back($realtime);
+      core_in_reset      = 1'b1;
+      core_waiting_ready = 1'b0;
+      core_clear_at      = cycle + longint'(SYNC_CYCLES);
+      core_quiet_until   = cycle + 100000000;
+      core_ready_after   = -1;
+    endtask
+
+    task automatic core_reset_end();
+      rst_n              = 1'b1;
+      core_waiting_ready = 1'b1;
+      core_ready_after   = cycle + longint'(INIT_CYCLES);
+    endtask
+
+    task automatic ring_reset_begin();
+      ring_rst_n    = 1'b0;
+      ring_in_reset = 1'b1;
+      foreach (ring_flight[i])
+        ring_flight[i].may_drop = 1'b1;
+      ring_out_shown        = 1'b0;
+      ring_reset_check_from = ring_cycle + 3;
+    endtask
+
+    task automatic ring_reset_end();
+      ring_rst_n = 1'b1;
+      fork
+        begin
+          wait_ring_cycles(3);
+          ring_in_reset = 1'b0;
+        end
+      join_none
+    endtask
+
+    // Reset of the core alone, of the ring alone, or of both, at the minimum length
+    task automatic pulse_resets(bit core, bit ring);
+      if (core)
+        core_reset_begin();
+      if (ring)
+        ring_reset_begin();
+      #(RESET_LENGTH);
+      if (core)
+        core_reset_end();
+      if (ring)
+        ring_reset_end();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Common test steps
+    // -------------------------------------------------------------------------
+
+    function automatic void reset_statistics();
+      for (int p = 0; p < PORTS; p++) begin
+        accepted_count[p] = 0;
+        acquire_count[p]  = 0;
+      end
+    endfunction
+
+    function automatic longint total_accepted();
+      longint total = 0;
+      for (int p = 0; p < PORTS; p++)
+        total += accepted_count[p];
+      return total;
+    endfunction
+
+    // Four frames of one bank: distinct words, or two pairs sharing a word
+    function automatic void pick_bank_frames(int bank, bit pairs, output int frames[4]);
+      int start = int'(random_below(bank_frames[bank].size()));
+      int found = 0;
+      for (int i = 0; i < bank_frames[bank].size() && found < 4; i++) begin
+        int  frame = bank_frames[bank][(start + i) % bank_frames[bank].size()];
+        bit  clash = 1'b0;
+        for (int j = 0; j < found; j++)
+          if (frames[j][11:4] == frame[11:4] || frames[j] == frame)
+            clash = 1'b1;
+        if (clash)
+          continue;
+        if (!pairs) begin
+          frames[found++] = frame;
+        end else begin
+          for (int k = 0; k < bank_frames[bank].size(); k++) begin
+            int partner = bank_frames[bank][k];
+            if (partner != frame && partner[11:4] == frame[11:4]) begin
+              frames[found++] = frame;
+              frames[found++] = partner;
+              break;
+            end
+          end
+        end
+      end
+    endfunction
+
+    function automatic int frame_in_bank(int bank);
+      return bank_frames[bank][random_below(bank_frames[bank].size())];
+    endfunction
+
+    task automatic wait_idle_bank(int cycles);
+      wait_drained(20000, "idle");
+      wait_cycles(cycles);
+    endtask
+
+    // Four acquires in one cycle, one on each port
+    task automatic send_four(int frames[4], bit exclusive[4], output request_item items[4]);
+      for (int p = 0; p < PORTS; p++) begin
+        items[p] = acquire_item(frames[p], exclusive[p]);
+        send(p, items[p]);
+      end
+    endtask
+
+    function automatic void check_same_cycle(request_item items[4], string where);
+      longint first = items[0].accepted_at;
+      for (int p = 1; p < PORTS; p++)
+        if (items[p].accepted_at != first)
+          error($sformatf("%s: the four acquires were not taken in one cycle", where));
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Test: sustained workload
+    // -------------------------------------------------------------------------
+
+    task automatic test_workload();
+      longint start_accepted;
+      real    rate;
+      traffic_on        = 4'hF;
+      exclusive_percent = 70;
+      hold_min          = 4;
+      hold_max          = 96;
+      probe_enabled     = 1'b1;
+      wait_cycles(600);
+      reset_statistics();
+      wait_cycles(workload_cycles);
+      rate = real'(total_accepted()) / real'(workload_cycles);
+      traffic_on    = '0;
+      probe_enabled = 1'b0;
+      probe_bank    = -1;
+      $display("FIGURE requests_per_cycle %0.3f", rate);
+      $display("accepted per port: %0d %0d %0d %0d, acquires %0d, waited %0d, exact checks %0d",
+               accepted_count[0], accepted_count[1], accepted_count[2], accepted_count[3],
+               acquire_count[0] + acquire_count[1] + acquire_count[2] + acquire_count[3],
+               model.waited_seen, model.exact_checks);
+      if (rate < 2.0)
+        error($sformatf("workload sustained %0.3f requests per cycle, below 2.0", rate));
+      $display("uncontended acquire latency (cycles: count)");
+      for (int i = 0; i < 64; i++)
+        if (latency_histogram[i] != 0)
+          $display("  %2d: %0d", i, latency_histogram[i]);
+      if (uncontended_seen < 50)
+        error($sformatf("only %0d uncontended acquires measured", uncontended_seen));
+      if (model.waited_seen < 10)
+        error($sformatf("workload parked only %0d acquires", model.waited_seen));
+      wait_drained(20000, "workload drain");
+      check_registers("after workload");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: four-way collisions on one bank, same-frame acquires
+    // -------------------------------------------------------------------------
+
+    // Proves to the scoreboard that nothing waits in a bank: an answered
+    // acquire from every port, held while the bank is used
+    task automatic clear_bank(int bank, int frames[4]);
+      request_item items[4];
+      int          avoid[$];
+      probe_bank = bank;
+      for (int p = 0; p < PORTS; p++)
+        avoid.push_back(frames[p]);
+      for (int p = 0; p < PORTS; p++) begin
+        int frame = clear_frame_in_bank(bank, avoid);
+        avoid.push_back(frame);
+        items[p] = acquire_item(frame, 1'b1);
+        send(p, items[p]);
+      end
+      for (int p = 0; p < PORTS; p++)
+        wait_answered(items[p], 200, "clearing a bank");
+      wait_cycles(QUIET_CYCLES);
+    endtask
+
+    task automatic test_collision();
+      request_item items[4];
+      int          frames[4];
+      bit          exclusive[4];
+      longint      latency[4];
+      hold_min = 4;
+      hold_max = 24;
+
+      for (int round = 0; round < 24; round++) begin
+        int  bank  = round % BANKS;
+        int  shape = round % 3;
+        wait_idle_bank(QUIET_CYCLES + 8);
+        if (shape == 2) begin
+          for (int p = 0; p < PORTS; p++)
+            frames[p] = frame_in_bank((bank + 2 * p) % BANKS);
+        end else begin
+          pick_bank_frames(bank, shape == 1, frames);
+        end
+        for (int p = 0; p < PORTS; p++)
+          exclusive[p] = random_below(2) == 0;
+        if (shape != 2)
+          clear_bank(bank, frames);
+        send_four(frames, exclusive, items);
+        for (int p = 0; p < PORTS; p++)
+          wait_answered(items[p], 200, "collision");
+        probe_bank = -1;
+        check_same_cycle(items, "collision");
+        for (int p = 0; p < PORTS; p++) begin
+          latency[p] = items[p].record.appeared - items[p].record.accepted;
+          if (shape != 2 && !items[p].record.uncontended)
+            error($sformatf("collision round %0d: port %0d acquire not taken as uncontended", round, p));
+        end
+        if (shape == 2) begin
+          for (int p = 1; p < PORTS; p++)
+            if (latency[p] != latency[0])
+              error($sformatf("collision round %0d: latencies %0d %0d %0d %0d on four banks",
+                              round, latency[0], latency[1], latency[2], latency[3]));
+        end else begin
+          for (int p = 0; p < PORTS; p++)
+            for (int q = p + 1; q < PORTS; q++)
+              if (latency[p] == latency[q])
+                error($sformatf("collision round %0d: ports %0d and %0d granted in one cycle from one bank",
+                                round, p, q));
+        end
+      end
+
+      // one frame from every port in one cycle, then in successive cycles
+      for (int round = 0; round < 16; round++) begin
+        int frame = int'(random_below(FRAMES));
+        wait_idle_bank(QUIET_CYCLES + 8);
+        for (int p = 0; p < PORTS; p++) begin
+          frames[p]    = frame;
+          exclusive[p] = round < 4 ? round[0] : random_below(2) == 0;
+        end
+        if (round < 8) begin
+          send_four(frames, exclusive, items);
+        end else begin
+          int order[4] = '{0, 1, 2, 3};
+          for (int i = PORTS - 1; i > 0; i--) begin
+            int j    = int'(random_below(i + 1));
+            int swap = order[i];
+            order[i] = order[j];
+            order[j] = swap;
+          end
+          for (int i = 0; i < PORTS; i++) begin
+            items[order[i]] = acquire_item(frame, exclusive[order[i]]);
+            send(order[i], items[order[i]]);
+            wait_cycles(1 + int'(random_below(3)));
+          end
+        end
+        for (int p = 0; p < PORTS; p++)
+          wait_answered(items[p], 2000, "same frame");
+      end
+      wait_drained(5000, "collision drain");
+      check_registers("after collisions");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: more than 511 readers, and a reader refused at the maximum count
+    // -------------------------------------------------------------------------
+
+    task automatic release_now(acquire_record holder);
+      send(holder.port, release_item(holder));
+    endtask
+
+    task automatic test_readers();
+      request_item writer;
+      request_item readers[$];
+      int          frame = int'(random_below(FRAMES));
+      int          granted;
+      auto_release = 1'b0;
+      log_grants   = 1'b1;
+
+      // a writer holds while 600 readers park behind it, all from one port so
+      // that their order is known
+      writer = acquire_item(frame, 1'b1);
+      send(0, writer);
+      wait_answered(writer, 100, "writer");
+      for (int i = 0; i < 600; i++) begin
+        request_item item = acquire_item(frame, 1'b0);
+        readers.push_back(item);
+        send(1, item);
+      end
+      wait_sent(2000, "readers");
+      wait_cycles(50);
+      if (model.pending_count() != 600)
+        error($sformatf("%0d of 600 readers parked", model.pending_count()));
+      check_registers("600 readers parked");
+
+      // the walk stops at 511
+      granted_log.delete();
+      release_now(writer.record);
+      wait_pending_at_most(600 - MAX_COUNT, 4000, "walk to 511");
+      wait_cycles(300);
+      if (granted_log.size() != MAX_COUNT)
+        error($sformatf("walk granted %0d readers, expected %0d", granted_log.size(), MAX_COUNT));
+      check_registers("511 readers");
+
+      // each release lets one more reader in
+      for (int i = 0; i < 40; i++) begin
+        int previous = granted_log.size();
+        release_now(granted_log[i]);
+        wait_pending_at_most(600 - MAX_COUNT - i - 1, 400, "one more reader");
+        wait_cycles(20 + int'(random_below(20)));
+        if (granted_log.size() != previous + 1)
+          error($sformatf("release %0d at the maximum count let %0d readers in",
+                          i, granted_log.size() - previous));
+      end
+      auto_release = 1'b1;
+      hold_min     = 2;
+      hold_max     = 40;
+      foreach (granted_log[i])
+        if (!granted_log[i].released)
+          schedule_release(granted_log[i], cycle + 1 + longint'(random_below(200)));
+      wait_drained(20000, "readers drain");
+      check_registers("after 600 readers");
+
+      // a reader refused at the count of 511 keeps its place
+      for (int trial = 0; trial < 12; trial++) begin
+        request_item holders[$];
+        request_item waiters[$];
+        frame        = int'(random_below(FRAMES));
+        auto_release = 1'b0;
+        granted_log.delete();
+        for (int i = 0; i < MAX_COUNT; i++) begin
+          request_item item = acquire_item(frame, 1'b0);
+          holders.push_back(item);
+          send(i < 500 ? i % PORTS : 0, item);
+          if (i == 499)
+            wait_pending_at_most(0, 2000, "500 immediate readers");
+        end
+        wait_pending_at_most(0, 2000, "511 immediate readers");
+        for (int i = 0; i < 4; i++) begin
+          request_item item = acquire_item(frame, 1'b0);
+          waiters.push_back(item);
+          send(3, item);
+        end
+        wait_pending_at_most(4, 200, "readers at 511");
+        wait_cycles(10);
+        release_now(holders[0].record);
+        wait_cycles(trial);
+        release_now(holders[1].record);
+        wait_cycles(trial % 3);
+        release_now(holders[2].record);
+        wait_pending_at_most(1, 400, "three readers handed over");
+        wait_cycles(40);
+        for (int i = 0; i < 3; i++)
+          if (!waiters[i].record.granted)
+            error($sformatf("trial %0d: waiter %0d not granted after three releases", trial, i));
+        if (waiters[3].record.answered)
+          error($sformatf("trial %0d: fourth waiter granted with 511 readers", trial));
+        auto_release = 1'b1;
+        foreach (holders[i])
+          if (i >= 3)
+            schedule_release(holders[i].record, cycle + 1 + longint'(random_below(64)));
+        foreach (waiters[i])
+          if (waiters[i].record.granted)
+            schedule_release(waiters[i].record, cycle + 1 + longint'(random_below(64)));
+        wait_drained(5000, "count trial drain");
+      end
+      check_registers("after count trials");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: conflicting bursts, single-reader hand-off, invalid releases
+    // -------------------------------------------------------------------------
+
+    task automatic test_conflict();
+      request_item writer;
+      request_item item;
+      int          frame;
+      int          frames[$];
+      request_item writers[$];
+      request_item readers[$];
+
+      // a burst of 400 acquires on one frame
+      auto_release = 1'b0;
+      frame  = int'(random_below(FRAMES));
+      writer = acquire_item(frame, 1'b1);
+      send(0, writer);
+      wait_answered(writer, 100, "burst writer");
+      for (int i = 0; i < 400; i++)
+        send(i % PORTS, acquire_item(frame, random_below(3) == 0));
+      wait_sent(3000, "burst");
+      wait_cycles(40);
+      if (model.busy_seen != 0)
+        error("busy answer while slots were free");
+      check_registers("burst parked");
+      auto_release = 1'b1;
+      hold_min     = 2;
+      hold_max     = 12;
+      schedule_release(writer.record, cycle + 1);
+      wait_drained(30000, "burst drain");
+
+      // bursts on 200 frames, three waiters each
+      auto_release = 1'b0;
+      for (int i = 0; i < 200; i++) begin
+        frame = int'(random_below(FRAMES));
+        if (frame inside {frames})
+          continue;
+        frames.push_back(frame);
+        item = acquire_item(frame, 1'b1);
+        writers.push_back(item);
+        send(i % PORTS, item);
+      end
+      wait_pending_at_most(0, 2000, "writers");
+      for (int k = 0; k < 3; k++)
+        foreach (frames[i])
+          send((i + k + 1) % PORTS, acquire_item(frames[i], random_below(2) == 0));
+      wait_sent(3000, "many bursts");
+      wait_cycles(40);
+      if (model.busy_seen != 0)
+        error("busy answer while slots were free");
+      check_registers("many frames parked");
+      auto_release = 1'b1;
+      foreach (writers[i])
+        schedule_release(writers[i].record, cycle + 1 + longint'(random_below(100)));
+      wait_drained(30000, "many bursts drain");
+
+      // a writer hands a frame to a single reader, for more frames than walkers
+      auto_release = 1'b0;
+      log_grants   = 1'b1;
+      writers.delete();
+      readers.delete();
+      frames.delete();
+      for (int i = 0; i < 6; i++) begin
+        frame = int'(random_below(FRAMES));
+        if (frame inside {frames}) begin
+          i--;
+          continue;
+        end
+        frames.push_back(frame);
+        item = acquire_item(frame, 1'b1);
+        writers.push_back(item);
+        send(0, item);
+      end
+      wait_pending_at_most(0, 200, "single-reader writers");
+      foreach (frames[i]) begin
+        item = acquire_item(frames[i], 1'b0);
+        readers.push_back(item);
+        send(1, item);
+      end
+      wait_pending_at_most(6, 200, "single readers parked");
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++)
+        release_now(writers[i].record);
+      wait_pending_at_most(2, 300, "four hand-offs");
+      wait_cycles(200);
+      check_registers("four single readers hold");
+      for (int i = 4; i < 6; i++)
+        release_now(writers[i].record);
+      wait_pending_at_most(0, 300, "hand-offs after held readers");
+      wait_cycles(100);
+      foreach (readers[i])
+        if (!readers[i].record.waited)
+          error("single reader not granted by a walk");
+      // the frame must be plainly shared now: a second reader enters at once
+      item = acquire_item(frames[0], 1'b0);
+      send(2, item);
+      wait_answered(item, 100, "second reader");
+      if (item.record.waited)
+        error("second reader waited on a frame held by one reader");
+      check_registers("single readers hold");
+      auto_release = 1'b1;
+      foreach (readers[i])
+        schedule_release(readers[i].record, cycle + 1);
+      schedule_release(item.record, cycle + 1);
+      wait_drained(2000, "single reader drain");
+      check_registers("before invalid releases");
+
+      // releases that match nothing
+      auto_release = 1'b0;
+      frames.delete();
+      for (int i = 0; i < 3; i++)
+        frames.push_back(int'(random_below(FRAMES)));
+      if (frames[1] == frames[0] || frames[2] == frames[0] || frames[2] == frames[1]) begin
+        frames[1] = (frames[0] + 1) % FRAMES;
+        frames[2] = (frames[0] + 2) % FRAMES;
+      end
+      send(0, bad_release_item(frames[0], 1'b1));
+      send(1, bad_release_item(frames[0], 1'b0));
+      wait_sent(100, "bad releases");
+      writer = acquire_item(frames[1], 1'b1);
+      send(2, writer);
+      item = acquire_item(frames[2], 1'b0);
+      send(3, item);
+      wait_answered(writer, 100, "error writer");
+      wait_answered(item, 100, "error reader");
+      wait_cycles(10);
+      send(1, bad_release_item(frames[1], 1'b0));
+      send(0, bad_release_item(frames[2], 1'b1));
+      wait_sent(100, "bad releases on held frames");
+      wait_cycles(20);
+      begin
+        request_item reader = acquire_item(frames[1], 1'b0);
+        request_item second = acquire_item(frames[2], 1'b1);
+        send(3, reader);
+        send(2, second);
+        wait_sent(100, "after bad releases");
+        wait_cycles(60);
+        if (reader.record.answered || second.record.answered)
+          error("an invalid release freed a held frame");
+        check_registers("after invalid releases");
+        auto_release = 1'b1;
+        schedule_release(writer.record, cycle + 1);
+        schedule_release(item.record, cycle + 1);
+      end
+      wait_drained(2000, "error drain");
+      check_registers("after conflicts");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: pool exhaustion
+    // -------------------------------------------------------------------------
+
+    task automatic test_exhaust();
+      request_item writer;
+      request_item blocker;
+      request_item item;
+      int          frame = int'(random_below(FRAMES));
+      int          other;
+      int          busy_before;
+      auto_release = 1'b0;
+      check_registers("idle previous exhaustion");
+
+      writer = acquire_item(frame, 1'b1);
+      send(0, writer);
+      wait_answered(writer, 100, "exhaust writer");
+      for (int i = 0; i < 1040; i++)
+        send(2, acquire_item(frame, 1'b0));
+      wait_sent(4000, "exhaust burst");
+      wait_cycles(60);
+      $display("exhaustion: %0d busy, %0d parked", model.busy_seen, model.pending_count());
+      if (model.busy_seen < 1040 - 1019)
+        error($sformatf("only %0d of 1040 acquires refused busy", model.busy_seen));
+
+      // a conflicting acquire elsewhere is refused, a free frame is still granted
+      // a frame of the same bank, whose slot buffer the burst has emptied
+      do
+        other = frame_in_bank(bank_for(frame));
+      while (other == frame);
+      blocker = acquire_item(other, 1'b1);
+      send(1, blocker);
+      wait_answered(blocker, 100, "free frame while exhausted");
+      if (!blocker.record.granted)
+        error("free frame refused while the pool is exhausted");
+      busy_before = model.busy_seen;
+      item = acquire_item(other, 1'b1);
+      send(2, item);
+      wait_answered(item, 100, "conflict while exhausted");
+      if (model.busy_seen != busy_before + 1)
+        error("conflicting acquire not refused while the pool is exhausted");
+      check_registers("exhausted");
+
+      auto_release = 1'b1;
+      hold_min     = 1;
+      hold_max     = 30;
+      schedule_release(writer.record, cycle + 1);
+      schedule_release(blocker.record, cycle + 1);
+      wait_drained(40000, "exhaust drain");
+      wait_cycles(200);
+      check_registers("after exhaustion");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: more hand-offs at once than job entries and walkers
+    // -------------------------------------------------------------------------
+
+    task automatic test_handoff();
+      for (int round = 0; round < 4; round++) begin
+        request_item writers[$];
+        int          frames[$];
+        int          count = round == 0 ? 12 : 40;
+        auto_release = 1'b0;
+        while (frames.size() < count) begin
+          int frame = round == 0 ? frame_in_bank(3) : int'(random_below(FRAMES));
+          if (!(frame inside {frames}))
+            frames.push_back(frame);
+        end
+        foreach (frames[i]) begin
+          request_item item = acquire_item(frames[i], 1'b1);
+          writers.push_back(item);
+          send(i % PORTS, item);
+        end
+        wait_pending_at_most(0, 1000, "hand-off writers");
+        foreach (frames[i]) begin
+          int waiters = 1 + int'(random_below(4));
+          for (int k = 0; k < waiters; k++)
+            send((i + k + 1) % PORTS, acquire_item(frames[i], random_below(3) == 0));
+        end
+        wait_sent(2000, "hand-off waiters");
+        wait_cycles(40);
+        // every writer released within a few cycles
+        auto_release = 1'b1;
+        hold_min     = 1;
+        hold_max     = round == 3 ? 200 : 6;
+        foreach (writers[i])
+          release_now(writers[i].record);
+        wait_drained(30000, "hand-off drain");
+      end
+      check_registers("after hand-offs");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: one grant port held not ready
+    // -------------------------------------------------------------------------
+
+    task automatic test_stall();
+      real    rate_free;
+      real    rate_stalled;
+      int     span = 3000;
+      traffic_on = 4'hF;
+      hold_min   = 4;
+      hold_max   = 64;
+      wait_cycles(500);
+      reset_statistics();
+      wait_cycles(span);
+      rate_free = real'(accepted_count[1] + accepted_count[2] + accepted_count[3]) / real'(span);
+
+      traffic_on[0] = 1'b0;
+      gnt_hold[0]   = 1'b1;
+      wait_cycles(200);
+      reset_statistics();
+      wait_cycles(span);
+      rate_stalled = real'(accepted_count[1] + accepted_count[2] + accepted_count[3]) / real'(span);
+      $display("ports 1 to 3: %0.3f requests per cycle, %0.3f with grant port 0 stalled",
+               rate_free, rate_stalled);
+      if (acquire_count[0] != 0)
+        error("port 0 sent an acquire while its grant port was stalled");
+      if (rate_stalled < 0.9 * rate_free)
+        error($sformatf("ports 1 to 3 fell to %0.3f requests per cycle from %0.3f",
+                        rate_stalled, rate_free));
+      gnt_hold[0] = 1'b0;
+      wait_cycles(400);
+      traffic_on = '0;
+      wait_drained(20000, "stall drain");
+
+      // all grant ports stalling at random
+      traffic_on        = 4'hF;
+      gnt_stall_percent = 40;
+      wait_cycles(2000);
+      traffic_on        = '0;
+      wait_drained(20000, "random stall drain");
+      gnt_stall_percent = 0;
+      check_registers("after stalls");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: core reset
+    // -------------------------------------------------------------------------
+
+    task automatic first_access_after_core_reset(string where);
+      request_item items[4];
+      // acquires wait at every port for the first ready cycle
+      for (int p = 0; p < PORTS; p++) begin
+        items[p] = acquire_item(int'(random_below(FRAMES)), random_below(2) == 0);
+        send(p, items[p]);
+      end
+      wait_core_ready(2000);
+      for (int p = 0; p < PORTS; p++) begin
+        wait_answered(items[p], 200, where);
+        if (items[p].record.appeared - items[p].record.accepted > LATENCY_LIMIT &&
+            items[p].record.granted && !items[p].record.waited)
+          error($sformatf("%s: first acquire on port %0d granted after %0d cycles", where, p,
+                          items[p].record.appeared - items[p].record.accepted));
+      end
+    endtask
+
+    task automatic test_reset_core();
+      bit          status;
+      logic [31:0] value;
+
+      // mid-traffic, with ring reads going on
+      for (int round = 0; round < 3; round++) begin
+        traffic_on = 4'hF;
+        hold_min   = 4;
+        hold_max   = 64;
+        wait_cycles(300 + int'(random_below(300)));
+        for (int i = 0; i < 4; i++)
+          void'(ring_packet(1'b0, 1'b0, 0, 1'b0, 6'(random_below(16)), '0));
+        #(real'(random_below(1000)) / 100.0);
+        traffic_on = '0;
+        pulse_resets(1'b1, 1'b0);
+        first_access_after_core_reset("first access after core reset");
+        traffic_on = 4'hF;
+        wait_cycles(400);
+        traffic_on = '0;
+        wait_drained(20000, "core reset drain");
+        check_registers("after core reset");
+      end
+
+      // writes during reset and initialization are refused with retry
+      fork
+        pulse_resets(1'b1, 1'b0);
+      join_none
+      #(RING_SYNC_NS);
+      for (int i = 0; i < 12; i++) begin
+        register_write(REG_SEED, 32'h0000_0100 + 32'(i), status);
+        wait_ring_cycles(1);
+      end
+      wait_core_ready(2000);
+      wait_ring_cycles(10);
+      if (ring_retry_checked == 0)
+        error("no ring write was taken during core reset or initialization");
+      register_write(REG_SEED, 32'h0000_0000, status);
+      if (status !== 1'b0)
+        error("seed write refused with the core running");
+      confirm_seed(32'h0, "after retry writes");
+
+      // a short core reset right after a seed write must not replay it
+      for (int gap = 0; gap < 6; gap++) begin
+        wait_ring_cycles(REFRESH_WAIT);
+        expect_register(REG_SEED, seed, "SEED previous write");
+        register_write(REG_SEED, 32'h0000_0A5A + 32'(gap), status);
+        if (status !== 1'b0)
+          error("seed write refused with the core running");
+        wait_ring_cycles(gap);
+        pulse_resets(1'b1, 1'b0);
+        wait_core_ready(2000);
+        wait_ring_cycles(REFRESH_WAIT);
+        expect_register(REG_SEED, seed, "SEED after core reset");
+        register_read(REG_STATUS, value);
+        if (value[1] !== 1'b0)
+          error("seed pending after core reset");
+        wait_ring_cycles(REFRESH_WAIT);
+        expect_register(REG_SEED, seed, "SEED long after core reset");
+      end
+      first_access_after_core_reset("access after seed reset");
+      wait_drained(2000, "after seed resets");
+      check_registers("after core resets");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: ring reset
+    // -------------------------------------------------------------------------
+
+    task automatic test_reset_ring();
+      logic [31:0] value;
+      ring_item    first;
+      traffic_on = 4'hF;
+      hold_min   = 4;
+      hold_max   = 64;
+      for (int round = 0; round < 6; round++) begin
+        wait_cycles(200);
+        for (int i = 0; i < 6; i++)
+          void'(ring_packet(random_below(2) == 0, 1'b0, int'(random_below(3)), 1'b0,
+                            6'(random_below(16)), 32'(random_below(1 << 30))));
+        wait_ring_cycles(int'(random_below(6)));
+        #(real'(random_below(1000)) / 100.0);
+        ring_reset_begin();
+        first = ring_packet(1'b0, 1'b0, 0, 1'b0, REG_ID, '0);
+        #(RESET_LENGTH);
+        ring_reset_end();
+        ring_wait(first, "first ring access after ring reset");
+        if (first.done && first.received.data !== ID_VALUE)
+          error($sformatf("ID read 0x%08h after ring reset", first.received.data));
+      end
+      traffic_on = '0;
+      wait_drained(20000, "ring reset drain");
+      check_registers("after ring resets");
+      register_read(REG_SEED, value);
+      if (value !== seed)
+        error($sformatf("SEED 0x%08h after ring resets, expected 0x%08h", value, seed));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: resets in each cycle of a bridge transfer, and both resets together
+    // -------------------------------------------------------------------------
+
+    task automatic test_reset_bridge();
+      ring_item    item;
+      logic [31:0] value;
+      logic [31:0] written;
+      bit          status;
+      int          transfer;
+
+      // both resets at once in mid-traffic
+      for (int round = 0; round < 2; round++) begin
+        traffic_on = 4'hF;
+        wait_cycles(300);
+        void'(ring_packet(1'b0, 1'b0, 0, 1'b0, REG_HELD, '0));
+        traffic_on = '0;
+        pulse_resets(1'b1, 1'b1);
+        first_access_after_core_reset("first access after both resets");
+        wait_drained(2000, "both resets drain");
+        check_registers("after both resets");
+      end
+
+      // length of one write through the bridge
+      wait_ring_cycles(20);
+      item = ring_packet(1'b0, 1'b0, 0, 1'b1, REG_SEED, seed);
+      ring_wait(item, "bridge timing write");
+      transfer = int'(item.received_at - item.accepted_at);
+      $display("ring write answered after %0d ring cycles", transfer);
+
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset <= transfer + 1; offset++) begin
+          bit core = kind != 1;
+          bit ring = kind != 0;
+          logic [31:0] old_seed = seed;
+          written = 32'h0000_0100 | 32'(offset + 16 * kind);
+          $display("bridge transfer: %s reset %0d ring cycles after the write was taken",
+                   kind == 0 ? "core" : kind == 1 ? "ring" : "both", offset);
+          wait_ring_cycles(4);
+          item = ring_packet(1'b0, 1'b0, 0, 1'b1, REG_SEED, written);
+          while (!item.accepted)
+            @(ring_stepped);
+          wait_ring_cycles(offset);
+          pulse_resets(core, ring);
+          if (core)
+            wait_core_ready(2000);
+          wait_ring_cycles(10);
+          if (!ring && !item.done)
+            error($sformatf("write cut by a core reset at offset %0d got no answer", offset));
+          wait_ring_cycles(2 * REFRESH_WAIT);
+          register_read(REG_SEED, value);
+          if (core) begin
+            if (value !== seed)
+              error($sformatf("offset %0d: SEED 0x%08h after core reset, expected 0x%08h",
+                              offset, value, seed));
+          end else if (value !== old_seed && value !== written) begin
+            error($sformatf("offset %0d: SEED 0x%08h after ring reset, neither 0x%08h nor 0x%08h",
+                            offset, value, old_seed, written));
+          end
+          // a fresh write must win; nothing old may come back
+          register_write(REG_SEED, 32'h0, status);
+          if (status !== 1'b0)
+            error("seed write refused after reset");
+          wait_ring_cycles(REFRESH_WAIT);
+          confirm_seed(32'h0, "SEED after fresh write");
+          register_read(REG_STATUS, value);
+          if (value[1] !== 1'b0)
+            error("seed still pending after fresh write");
+        end
+      end
+      first_access_after_core_reset("access after bridge resets");
+      wait_drained(2000, "bridge drain");
+      check_registers("after bridge resets");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: ring node and register map
+    // -------------------------------------------------------------------------
+
+    task automatic test_ring();
+      ring_item    items[$];
+      logic [31:0] value;
+      bit          status;
+
+      // passing packets, back to back
+      for (int i = 0; i < 200; i++)
+        items.push_back(ring_packet(random_below(2) == 0, random_below(2) == 0, 1 + int'(random_below(7)),
+                                    random_below(2) == 0, 6'(random_below(64)), 32'(random_below(1 << 30))));
+      for (int i = 0; i < 40; i++)
+        items.push_back(ring_packet(1'b1, random_below(2) == 0, 0, random_below(2) == 0,
+                                    6'(random_below(64)), 32'(random_below(1 << 30))));
+      foreach (items[i])
+        ring_wait(items[i], "ring pass");
+      if (ring_latency_checked < 200)
+        error("ring latency not checked");
+
+      // register map
+      expect_register(REG_ID, ID_VALUE, "ID");
+      for (int address = REG_COUNT; address < 64; address++)
+        expect_register(6'(address), 32'h0, "unmapped");
+      register_read(REG_STATUS, value);
+      if (value[0] !== 1'b1 || value[1] !== 1'b0 || value[2] !== 1'b1)
+        error($sformatf("STATUS 0x%08h on an idle core", value));
+
+      // writes to read-only and unmapped addresses are taken and ignored
+      for (int address = 0; address < 16; address++) begin
+        if (address == int'(REG_SEED))
+          continue;
+        register_write(6'(address), 32'hFFFF_FFFF, status);
+        if (status !== 1'b0)
+          error($sformatf("write to read-only register 0x%02h answered retry", address));
+      end
+      check_registers("after read-only writes");
+
+      // traffic and ring reads with the ring output stalling
+      ring_out_random = 1'b1;
+      traffic_on      = 4'hF;
+      items.delete();
+      for (int i = 0; i < 300; i++)
+        items.push_back(ring_packet(random_below(4) == 0, 1'b0, int'(random_below(3)), 1'b0,
+                                    6'(random_below(64)), 32'(random_below(1 << 30))));
+      foreach (items[i])
+        ring_wait(items[i], "ring under stall");
+      traffic_on      = '0;
+      ring_out_random = 1'b0;
+      wait_drained(20000, "ring drain");
+      check_registers("after ring stalls");
+
+      // retry during core reset and initialization
+      pulse_resets(1'b1, 1'b0);
+      for (int i = 0; i < 8; i++)
+        register_write(REG_SEED, 32'h55, status);
+      wait_core_ready(2000);
+      wait_ring_cycles(10);
+      register_write(REG_SEED, 32'h0, status);
+      if (status !== 1'b0)
+        error("seed write refused after initialization");
+      confirm_seed(32'h0, "after retry writes");
+      check_registers("after retry writes");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: seed change under traffic
+    // -------------------------------------------------------------------------
+
+    task automatic check_mapping(string where);
+      request_item items[4];
+      int          frames[4];
+      bit          exclusive[4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+      longint      latency[4];
+      for (int round = 0; round < 8; round++) begin
+        wait_idle_bank(QUIET_CYCLES + 8);
+        if (round % 2 == 0) begin
+          pick_bank_frames(round % BANKS, 1'b0, frames);
+        end else begin
+          for (int p = 0; p < PORTS; p++)
+            frames[p] = frame_in_bank((round + 2 * p) % BANKS);
+        end
+        send_four(frames, exclusive, items);
+        for (int p = 0; p < PORTS; p++)
+          wait_answered(items[p], 200, where);
+        for (int p = 0; p < PORTS; p++)
+          latency[p] = items[p].record.appeared - items[p].record.accepted;
+        if (round % 2 == 0) begin
+          if (latency[0] == latency[1] || latency[1] == latency[2] || latency[2] == latency[3] ||
+              latency[0] == latency[2] || latency[0] == latency[3] || latency[1] == latency[3])
+            error($sformatf("%s: frames of one bank answered as if on several banks", where));
+        end else if (latency[1] != latency[0] || latency[2] != latency[0] || latency[3] != latency[0]) begin
+          error($sformatf("%s: frames of four banks answered as if sharing one", where));
+        end
+      end
+    endtask
+
+    task automatic change_seed(logic [31:0] value_new);
+      logic [31:0] value;
+      bit          status;
+      traffic_on = 4'hF;
+      hold_min   = 20;
+      hold_max   = 120;
+      wait_cycles(300);
+      register_write(REG_SEED, value_new, status);
+      if (status !== 1'b0)
+        error("seed write refused");
+      wait_ring_cycles(REFRESH_WAIT);
+      register_read(REG_STATUS, value);
+      if (value[1] !== 1'b1)
+        error($sformatf("seed applied under traffic, STATUS 0x%08h", value));
+      expect_register(REG_SEED, seed, "SEED while pending");
+      seed_known = 1'b1;
+      traffic_on = '0;
+      wait_drained(20000, "seed drain");
+      seed_known = 1'b0;
+      wait_ring_cycles(REFRESH_WAIT);
+      register_read(REG_STATUS, value);
+      if (value[1] !== 1'b0)
+        error($sformatf("seed still pending on an idle core, STATUS 0x%08h", value));
+      confirm_seed(value_new, "SEED after idle");
+    endtask
+
+    task automatic test_seed();
+      request_item items[$];
+      check_mapping("reset seed");
+      wait_drained(2000, "mapping drain");
+      change_seed(32'h0000_0E3A);
+      check_mapping("first seed");
+      wait_drained(2000, "mapping drain");
+
+      // every frame held at once: the mapping must be a bijection
+      auto_release = 1'b0;
+      for (int f = 0; f < FRAMES; f++) begin
+        request_item item = acquire_item(f, 1'b1);
+        items.push_back(item);
+        send(f % PORTS, item);
+      end
+      wait_pending_at_most(0, 6000, "all frames");
+      foreach (items[i])
+        if (!items[i].record.granted || items[i].record.waited)
+          error($sformatf("frame 0x%03h not granted at once with every frame held", items[i].frame));
+      check_registers("all frames held");
+      auto_release = 1'b1;
+      hold_min     = 1;
+      hold_max     = 4;
+      foreach (items[i])
+        schedule_release(items[i].record, cycle + 1);
+      wait_drained(8000, "all frames drain");
+
+      change_seed(32'hFFFF_F5C3);
+      check_mapping("second seed");
+      wait_drained(2000, "mapping drain");
+      check_registers("after seed changes");
+    endtask
+
+    task run(string name);
+      // power-on: both resets, both clocks running
+      #(RESET_LENGTH + 20.0);
+      core_down_time.push_back(0.0);
+      core_reset_end();
+      ring_reset_end();
+      wait_core_ready(2000);
+      wait_ring_cycles(REFRESH_WAIT);
+      expect_register(REG_SEED, seed, "SEED after power-on");
+      check_registers("after power-on");
+
+      case (name)
+        "workload":     test_workload();
+        "collision":    test_collision();
+        "readers":      test_readers();
+        "conflict":     test_conflict();
+        "exhaust":      test_exhaust();
+        "handoff":      test_handoff();
+        "stall":        test_stall();
+        "reset_core":   test_reset_core();
+        "reset_ring":   test_reset_ring();
+        "reset_bridge": test_reset_bridge();
+        "ring":         test_ring();
+        "seed":         test_seed();
+        default:        error($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  bench_tests tests;
+
+  initial begin
+    longint unsigned seed_value;
+    real             limit_us;
+    seed_value = 1;
+    limit_us   = 3000.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed_value))
+      random_state = random_state ^ (seed_value * 64'h9E37_79B9_7F4A_7C15);
+    void'($value$plusargs("workload_cycles=%d", workload_cycles));
+    void'($value$plusargs("trace_frame=%h", trace_frame));
+    void'($value$plusargs("trace_bank=%d", trace_bank));
+    model.verbose = $test$plusargs("verbose");
+
+    fork
+      begin
+        #(limit_us * 1000.0);
+        error($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+
+    tests = new();
+    tests.run(test_name);
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    if (ring_flight.size() != 0 && !ring_in_reset)
+      foreach (ring_flight[i])
+        if (!ring_flight[i].may_drop)
+          error($sformatf("ring packet 0x%011h never answered", ring_flight[i].sent));
+    $display("test %s: %0d cycles, %0d exact checks, %0d waited grants, %0d busy",
+             test_name, cycle, model.exact_checks, model.waited_seen, model.busy_seen);
+    if (model.error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", model.error_count, model.first_error);
+      $error("%0d checks failed", model.error_count);
+    end
+    $finish;
+  endfunction
+
+endmodule
