@@ -140,7 +140,8 @@ module lcu_free_list
     push_found = 1'b0;
     push_index = push_pointer;
     for (int offset = 0; offset < WALKERS; offset++) begin
-      int walker;
+      // Unsigned, so that the narrowed index below never reads as negative
+      int unsigned walker;
       walker = int'(push_pointer) + offset;
       if (walker >= WALKERS) begin
         walker = walker - WALKERS;
