@@ -22,7 +22,7 @@ early-ci: $(BUILD)/3_place.def
 
 # Function checks, the flow through placement, its equivalence with the RTL,
 # the early sign-off on the placed design and the floorplan targets
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/lcu.toml --only $(CI_CHECKS) --out build/signoff/ci

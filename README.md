@@ -58,7 +58,7 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs `signoff run signoff/lcu.toml --only lock,design,bench`, the flow
+It runs `signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, the floorplan check and its test, the equivalence of the
 placed netlist with the RTL, and the early sign-off on the placed design.
 
