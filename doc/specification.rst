@@ -483,7 +483,30 @@ banks, wait controllers, free lists and walkers, and treats an unexpected
 message as an error. ``model/lcu_pipeline.m`` models a bank pipeline cycle by
 cycle with its queues, dirty word buffer and only the stalls and bypasses of
 section 5. Both check ownership, slot contents, FIFO order and deadlock. Each
-model file states in its header what it leaves out.
+model file states in its header what it leaves out. ``make model`` runs them
+outside CI (run 003 gives the sizes, state counts and times).
+
+The runs found no error under the rules of this specification. The message
+model with two frames and two walkers is explored to a depth of 45 rules only,
+because the full space did not finish in five minutes. Three hazards planted on
+purpose (``make model-hazards``) each give a counterexample, and each trace is a
+testbench case:
+
+* a job released to a walker before its bank's earlier slot writes were taken
+  lets the walker read an unfilled slot (finding DR-9);
+* a walker grant accepted with a slot other than the head after a count-full
+  refusal, with a reader release in between, grants out of parking order
+  (finding DR-10);
+* a write-back while an operation for the same word is in Memory makes Update
+  use a stale word.
+
+Writing the models settled these rules. An older walker operation that cannot
+issue also holds back a younger port request. A refusal makes the end reason
+COUNT_FULL. The whole end result, not only its new job, waits for the bank's
+earlier slot writes. A grant that a walker has formed when a refusal arrives is
+still sent and is refused. Issue needs as many free buffer entries as the
+operations in Issue, Memory and Update plus the new one, where an entry that is
+written back two cycles later counts as free.
 
 
 7. Latency and Throughput

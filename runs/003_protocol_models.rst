@@ -1,0 +1,32 @@
+.. -----------------------------------------------------------------------------
+.. 003_protocol_models.rst    Protocol model runs
+.. -----------------------------------------------------------------------------
+
+=============================
+Run 003: protocol models
+=============================
+
+Both Murphi models were run by ``make model model-hazards`` on four threads
+(8 minutes 43 seconds in all), on the model sources committed with this record.
+
+.. table:: Model runs
+
+   ===================  ===============================================  =========  ======  ====================
+   Variant              Size                                             States     Time    Result
+   ===================  ===============================================  =========  ======  ====================
+   messages_base        3 requesters, 1 frame, 1 walker, 2 readers max,  790,610    76 s    no error
+                        6 slots
+   messages_count_full  4 requesters, 1 reader max                       1,815,798  198 s   no error
+   messages_two_frames  2 frames, 2 walkers, depth 45, no liveness       4,422,067  148 s   no error (bounded)
+   pipeline_base        3 frames in 2 words, 2 buffer entries            2,047,272  29 s    no error
+   messages_early_job   job released before its slot writes              172        < 1 s   counterexample
+   messages_skip_head   grant accepted with slot other than head         16,583     < 1 s   counterexample
+   pipeline_early_wb    write-back under an operation in Memory          -          < 1 s   counterexample
+   ===================  ===============================================  =========  ======  ====================
+
+Not checked: two frames and two walkers beyond 45 rules, more than one bank,
+lane and slot-write back-pressure in the message model, and more than two
+operations in flight in the pipeline model. The model headers list the rest.
+The three counterexamples are the traces behind findings DR-9 and DR-10 and the
+write-back rule of the bank pipeline; the bench runs ``readers`` and
+``conflict`` cover the first two at the ports.
