@@ -29,5 +29,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
 	python3 tests/test_check_floorplan.py
+	$(MAKE) check-tests
+	$(MAKE) check-reset
 	$(MAKE) equiv
 	$(MAKE) early-ci

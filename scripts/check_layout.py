@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_layout.py    Layout targets that sign-off does not measure
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT.parent / "flow"))
+import check_floorplan  # noqa: E402
+import tech             # noqa: E402
+
+WIRE_DELAY_TOLERANCE = 0.05
+NET_CAP_TOLERANCE    = 0.10
+ROUTED_WORSE_PS      = 15.0
+ROUTED_BETTER_PS     = 60.0
+CLOCKS               = ["clk", "ring_clk"]
+CORNERS              = ["slow", "typical", "fast"]
+DEFAULT_SDC          = sorted((ROOT.parent / "constraints").glob("*.sdc"))
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+
+def read_figures(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2:
+            figures[words[0]] = words[1].strip()
+    return figures
+
+
+def number(figures, name):
+    if name not in figures:
+        raise KeyError(f"figure {name} is missing")
+    return float(figures[name])
+
+
+def read_paths(path):
+    paths = []
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        _, arcs, extracted, estimated = line.split()
+        paths.append((int(arcs), float(extracted), float(estimated)))
+    return paths
+
+
+def setup_margin(report):
+    match = re.search(r"^setup margin\s+(-?[\d.]+) ps", Path(report).read_text(), re.M)
+    if not match:
+        raise KeyError(f"no setup margin in {report}")
+    return float(match.group(1))
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+def check_outline(report, floorplan_def, stage_def):
+    library = check_floorplan.read_library()
+    check_floorplan.check_utilization(report, check_floorplan.Design(floorplan_def), library)
+    check_floorplan.check_aspect(report, check_floorplan.Design(stage_def))
+
+
+def check_slvt(report, stage_def):
+    try:
+        tech.vt_share(stage_def)
+        report.check("slvt share", True, f"at most {100 * tech.SLVT_MAX_SHARE:.0f}% of the cells")
+    except SystemExit as stop:
+        report.check("slvt share", False, str(stop))
+
+
+def clock_slew_limits(sdc_files):
+    limits = []
+    for path in sdc_files:
+        for line in Path(path).read_text().splitlines():
+            if re.match(r"\s*set_max_transition\b", line) and "-clock_path" in line:
+                limits.append(f"{Path(path).name}: {line.strip()}")
+    return limits
+
+
+def check_clock_slew(report, sdc_files):
+    limits = clock_slew_limits(sdc_files)
+    if not limits:
+        print(f"N/A   {'clock slew':<14} the constraints set no clock-path slew limit")
+        return
+    # A clock-path limit needs the slew at every tree pin at each corner and mode
+    report.check("clock slew", False, f"limit set ({limits[0]}) but not measured by this script")
+
+
+def print_clocks(figures):
+    if "skew_ps.clk.slow" not in figures:
+        print(f"N/A   {'clock trees':<14} no clock tree in this layout")
+        return
+    print(f"      {'clock':<10} {'corner':<8} {'insertion min':>14} {'insertion max':>14} {'skew':>8}")
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            early = number(figures, f"insertion_min_ps.{clock}.{corner}")
+            late = number(figures, f"insertion_max_ps.{clock}.{corner}")
+            skew = number(figures, f"skew_ps.{clock}.{corner}")
+            print(f"      {clock:<10} {corner:<8} {early:11.1f} ps {late:11.1f} ps {skew:5.1f} ps")
+
+
+def check_correlation(report, figures, paths):
+    timed = [(extracted, estimated) for _, extracted, estimated in paths if extracted > 0]
+    if len(timed) < number(figures, "correlation_paths") * 0.9 or not timed:
+        report.check("wire delay", False, f"only {len(timed)} of {len(paths)} paths carry wire delay")
+    else:
+        errors = [(estimated - extracted) / extracted for extracted, estimated in timed]
+        mean = sum(errors) / len(errors)
+        spread = sum(abs(error) for error in errors) / len(errors)
+        total = sum(estimated for _, estimated in timed) / sum(extracted for extracted, _ in timed) - 1
+        report.check("wire delay", abs(mean) <= WIRE_DELAY_TOLERANCE,
+                     f"estimate {100 * mean:+.1f}% on average over {len(timed)} worst routed paths, "
+                     f"limit {100 * WIRE_DELAY_TOLERANCE:.0f}% (mean deviation {100 * spread:.1f}%, "
+                     f"sum {100 * total:+.1f}%)")
+
+    extracted = number(figures, "net_cap_ff.extracted")
+    estimated = number(figures, "net_cap_ff.estimated")
+    error = estimated / extracted - 1
+    wire_error = number(figures, "wire_cap_ff.estimated") / number(figures, "wire_cap_ff.extracted") - 1
+    report.check("net cap", abs(error) <= NET_CAP_TOLERANCE,
+                 f"estimate {estimated / 1000:.1f} pF against {extracted / 1000:.1f} pF extracted, "
+                 f"{100 * error:+.1f}%, limit {100 * NET_CAP_TOLERANCE:.0f}% (wire alone {100 * wire_error:+.1f}%)")
+
+
+def check_margins(report, figures, cts_figures, margin):
+    routed = number(figures, "setup_wns_ps.slow")
+    cts = number(cts_figures, "setup_wns_ps.slow")
+    expected = cts - margin
+    change = routed - expected
+    ok = -ROUTED_WORSE_PS <= change <= ROUTED_BETTER_PS
+    report.check("stage margin", ok,
+                 f"routed WNS {routed:.1f} ps against post-CTS {cts:.1f} ps less its {margin:.0f} ps margin, "
+                 f"{change:+.1f} ps, allowed -{ROUTED_WORSE_PS:.0f} to +{ROUTED_BETTER_PS:.0f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a layout stage to the targets that sign-off leaves out")
+    parser.add_argument("--figures", required=True, help="figures of the stage from layout_figures.tcl")
+    parser.add_argument("--def", dest="stage_def", help="DEF of the stage, for aspect and SLVT share")
+    parser.add_argument("--floorplan", help="floorplan DEF, for the starting utilization")
+    parser.add_argument("--cts-figures", help="figures of the clock tree stage, for the stage margin")
+    parser.add_argument("--cts-report", help="slack report of the clock tree stage, which gives its margin")
+    parser.add_argument("--sdc", nargs="*", default=DEFAULT_SDC, help="constraints searched for a clock slew limit")
+    parser.add_argument("--report", help="copy of the output")
+    args = parser.parse_args()
+
+    report = check_floorplan.Report()
+    lines = []
+    original = sys.stdout
+
+    class Tee:
+        def write(self, text):
+            lines.append(text)
+            original.write(text)
+
+        def flush(self):
+            original.flush()
+
+    sys.stdout = Tee()
+    try:
+        figures = read_figures(args.figures)
+        print(f"layout {figures.get('layout', args.figures)}, parasitics {figures.get('parasitics')}")
+        if args.floorplan and args.stage_def:
+            check_outline(report, args.floorplan, args.stage_def)
+        if args.stage_def:
+            check_slvt(report, args.stage_def)
+        check_clock_slew(report, args.sdc)
+        print_clocks(figures)
+        if figures.get("parasitics") == "extracted":
+            check_correlation(report, figures, read_paths(Path(args.figures).with_suffix(".paths")))
+            if not (args.cts_figures and args.cts_report):
+                raise KeyError("the stage margin needs --cts-figures and --cts-report")
+            check_margins(report, figures, read_figures(args.cts_figures), setup_margin(args.cts_report))
+        else:
+            print(f"N/A   {'correlation':<14} needs a routed and extracted layout")
+            print(f"N/A   {'stage margin':<14} needs a routed and extracted layout")
+    except (KeyError, OSError, ValueError) as error:
+        report.check("figures", False, f"cannot run: {error}")
+    print(f"{report.passed} passed, {report.failed} failed")
+    sys.stdout = original
+
+    if args.report:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text("".join(lines))
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# checks.mk    Own checks beside sign-off
+# ------------------------------------------------------------------------------
+
+# Included by the Makefile after tools/tools.mk, so BUILD, THREADS and SIM_RUN
+# are set. Every target fails on a miss and on a step that cannot run. The
+# figures land in $(CHECKS).
+
+CHECKS       := $(BUILD)/reports/checks
+SCAN_STAGE   ?= 6_final
+LAYOUT_STAGE ?= 6_final
+RCX_RULES    := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+PATH_COUNT   := 1000
+
+.PHONY: checks check-scan check-reset check-layout check-tests
+
+checks: check-scan check-reset check-layout
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of a layout netlist
+# ------------------------------------------------------------------------------
+
+check-scan: $(BUILD)/$(SCAN_STAGE).v
+	python3 scripts/scan_flush.py $< --threads $(THREADS) --work $(BUILD)/checks/scan_flush \
+	  --report $(CHECKS)/$(SCAN_STAGE)_scan.txt
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset, in four states
+# ------------------------------------------------------------------------------
+
+check-reset:
+	python3 scripts/reset_unknowns.py --simulator "$(SIM_RUN)" --work $(BUILD)/checks/reset_unknowns \
+	  --report $(CHECKS)/reset_unknowns.txt
+
+# ------------------------------------------------------------------------------
+# Layout targets of a stage
+# ------------------------------------------------------------------------------
+
+# Routed stages are extracted with the kit's rules, earlier ones estimated.
+# The clock tree stage gives the reference for the stage margin.
+$(CHECKS)/%_figures.txt: $(BUILD)/%.def scripts/layout_figures.tcl \
+                       constraints/lcu_func.sdc constraints/lcu_common.sdc
+	@mkdir -p $(CHECKS)
+	BUILD=$(BUILD) LAYOUT=$< FIGURES=$@ THREADS=$(THREADS) SDC=constraints/lcu_func.sdc \
+	  CLOCK_TREE=$(if $(filter 2_% 3_%,$*),0,1) EXTRACT=$(if $(filter 5_% 6_%,$*),1,0) \
+	  RCX_RULES=$(RCX_RULES) PATH_COUNT=$(PATH_COUNT) \
+	  openroad -no_init -no_splash -exit scripts/layout_figures.tcl > $(CHECKS)/$*_figures.log 2>&1 \
+	  || (tail -20 $(CHECKS)/$*_figures.log; rm -f $@; exit 1)
+
+LAYOUT_INPUTS := $(CHECKS)/$(LAYOUT_STAGE)_figures.txt
+ifneq ($(filter 5_% 6_%,$(LAYOUT_STAGE)),)
+LAYOUT_INPUTS += $(CHECKS)/4_cts_figures.txt
+LAYOUT_MARGIN := --cts-figures $(CHECKS)/4_cts_figures.txt --cts-report $(BUILD)/reports/4_cts_slack.rpt
+endif
+
+check-layout: $(LAYOUT_INPUTS)
+	python3 scripts/check_layout.py --figures $< --def $(BUILD)/$(LAYOUT_STAGE).def \
+	  --floorplan $(BUILD)/2_floorplan.def $(LAYOUT_MARGIN) --report $(CHECKS)/$(LAYOUT_STAGE)_layout.txt
+
+# ------------------------------------------------------------------------------
+# Each check against its bad input
+# ------------------------------------------------------------------------------
+
+check-tests:
+	python3 tests/test_scan_flush.py
+	python3 tests/test_reset_unknowns.py
+	python3 tests/test_check_layout.py

@@ -1,0 +1,212 @@
+# -----------------------------------------------------------------------------
+# layout_figures.tcl    Timing, clock and RC figures of a layout stage
+# -----------------------------------------------------------------------------
+
+set build   $::env(BUILD)
+set layout  $::env(LAYOUT)
+set figures $::env(FIGURES)
+source $build/tech/tech.tcl
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::tech(libs,$corner) {
+    read_liberty -corner $corner $library
+  }
+}
+read_lef $::tech(tech_lef)
+foreach lef [concat $::tech(cell_lefs) $::tech(macro_lefs)] {
+  read_lef $lef
+}
+read_def $layout
+
+# Behind a tree the clocks are propagated and the port budgets follow it
+set ::clock_tree_built $::env(CLOCK_TREE)
+read_sdc $::env(SDC)
+source $build/tech/rc.tcl
+
+set stream [open $figures w]
+puts $stream "layout $layout"
+
+proc figure {name value} {
+  puts $::stream [format "%-36s %s" $name $value]
+}
+
+proc captured {command} {
+  sta::redirect_string_begin
+  uplevel 1 $command
+  return [sta::redirect_string_end]
+}
+
+proc ps {seconds} {
+  return [format %.2f [expr {$seconds * 1e12}]]
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# A routed layout is extracted with the kit's rules, anything earlier is
+# estimated with the wire values of the technology set-up. The extraction
+# reaches the timer only through a SPEF file.
+if {$::env(EXTRACT)} {
+  set spef [file rootname $figures].spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  figure parasitics extracted
+} else {
+  estimate_parasitics -placement
+  figure parasitics estimated
+}
+
+# -----------------------------------------------------------------------------
+# Slack by corner
+# -----------------------------------------------------------------------------
+
+proc worst_slack_of {corner min_max} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack -scenes $corner] {
+    set slack [$path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+foreach corner $corners {
+  figure setup_wns_ps.$corner [ps [worst_slack_of $corner max]]
+  figure hold_wns_ps.$corner [ps [worst_slack_of $corner min]]
+}
+
+# -----------------------------------------------------------------------------
+# Clock trees by corner
+# -----------------------------------------------------------------------------
+
+# Insertion delay is the network latency at register and macro clock pins,
+# skew the spread between its earliest and latest value, both rise to rise.
+if {$::env(CLOCK_TREE)} {
+  foreach corner $corners {
+    foreach clock {clk ring_clk} {
+      set text [captured [list report_clock_latency -clocks $clock -scenes $corner -digits 2]]
+      if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\s*\n\s*(-?[\d.]+) skew} $text -> early late spread]} {
+        error "no clock latency of $clock at $corner in:\n$text"
+      }
+      figure insertion_min_ps.$clock.$corner $early
+      figure insertion_max_ps.$clock.$corner $late
+      figure skew_ps.$clock.$corner $spread
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Wire delay of the worst paths
+# -----------------------------------------------------------------------------
+
+# Worst wire delay of a net arc over its transitions and analysis points
+proc wire_delay {driver load} {
+  set worst 0.0
+  foreach edge [get_timing_edges -from $driver -to $load] {
+    foreach arc [$edge timing_arcs] {
+      foreach delay [$edge arc_delays $arc] {
+        set worst [expr {max($worst, $delay)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Net arcs of the data part of a path. The pins come from the endpoint
+# backwards and run on through the launching clock tree, which is left out.
+proc wire_arcs {path} {
+  set start [[$path start_path] pin]
+  set arcs {}
+  set load ""
+  foreach pin [$path pins] {
+    if {$load ne ""} {
+      foreach edge [get_timing_edges -from $pin -to $load] {
+        if {[$edge role] eq "wire"} {
+          lappend arcs [list $pin $load]
+          break
+        }
+      }
+    }
+    if {$pin eq $start} {
+      break
+    }
+    set load $pin
+  }
+  return $arcs
+}
+
+proc total_capacitance {corner} {
+  set wire 0.0
+  set total 0.0
+  foreach net [get_nets *] {
+    set wire  [expr {$wire + [$net wire_capacitance $corner max]}]
+    set total [expr {$total + [$net capacitance $corner max]}]
+  }
+  return [list $wire $total]
+}
+
+# Paths are picked on the extracted routes, and the same net arcs are then
+# timed again on the estimate that the flow uses before routing.
+if {$::env(EXTRACT)} {
+  set count $::env(PATH_COUNT)
+  set slow [sta::find_scene slow]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+                      -sort_by_slack -scenes slow] {
+    lappend ends [list [$path_end slack] [$path_end path]]
+  }
+  set ends [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]]
+
+  set paths {}
+  foreach entry $ends {
+    lappend paths [wire_arcs [lindex $entry 1]]
+  }
+  foreach arcs $paths {
+    foreach arc $arcs {
+      set extracted($arc) [wire_delay {*}$arc]
+    }
+  }
+  lassign [total_capacitance $slow] extracted_wire extracted_total
+
+  estimate_parasitics -placement
+  foreach arc [array names extracted] {
+    set estimated($arc) [wire_delay {*}$arc]
+  }
+  lassign [total_capacitance $slow] estimated_wire estimated_total
+
+  set path_file [open [file rootname $figures].paths w]
+  puts $path_file "# path  arcs  extracted_ps  estimated_ps"
+  set index 0
+  foreach arcs $paths {
+    set sum_extracted 0.0
+    set sum_estimated 0.0
+    foreach arc $arcs {
+      set sum_extracted [expr {$sum_extracted + $extracted($arc)}]
+      set sum_estimated [expr {$sum_estimated + $estimated($arc)}]
+    }
+    puts $path_file [format "%5d %4d %10.3f %10.3f" $index [llength $arcs] \
+      [ps $sum_extracted] [ps $sum_estimated]]
+    incr index
+  }
+  close $path_file
+
+  figure correlation_paths [llength $paths]
+  figure correlation_arcs [array size extracted]
+  figure wire_cap_ff.extracted [format %.1f [expr {$extracted_wire * 1e15}]]
+  figure wire_cap_ff.estimated [format %.1f [expr {$estimated_wire * 1e15}]]
+  figure net_cap_ff.extracted [format %.1f [expr {$extracted_total * 1e15}]]
+  figure net_cap_ff.estimated [format %.1f [expr {$estimated_total * 1e15}]]
+}
+
+close $stream

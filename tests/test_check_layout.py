@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# test_check_layout.py    Layout targets against a routed WNS drop
+# -----------------------------------------------------------------------------
+
+import shutil
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "check_layout.py"
+CASE = ROOT / "tests" / "cases" / "routed_wns_drop"
+
+# The case is a routed stage whose WNS fell 25 ps below the post-CTS WNS less
+# its margin, and whose estimated wire delay is 8% short of the extracted one.
+ROUTED_WNS = "setup_wns_ps.slow                    -20.00"
+REPAIRED_WNS = "setup_wns_ps.slow                    2.00"
+
+
+def run_check(folder, sdc=()):
+    command = [sys.executable, str(CHECK),
+               "--figures", str(folder / "6_final_figures.txt"),
+               "--cts-figures", str(folder / "4_cts_figures.txt"),
+               "--cts-report", str(folder / "4_cts_slack.rpt")]
+    if sdc:
+        command += ["--sdc", *map(str, sdc)]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout.splitlines()
+
+
+def failures(lines):
+    return [line for line in lines if line.startswith("FAIL")]
+
+
+class RoutedWnsDrop(unittest.TestCase):
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp())
+        self.addCleanup(shutil.rmtree, self.folder)
+        for path in CASE.iterdir():
+            shutil.copy(path, self.folder)
+
+    def edit(self, name, old, new):
+        path = self.folder / name
+        text = path.read_text()
+        self.assertEqual(text.count(old), 1, old)
+        path.write_text(text.replace(old, new))
+
+    def test_drop_fails(self):
+        code, lines = run_check(CASE)
+        self.assertEqual(code, 1, lines)
+        failed = failures(lines)
+        self.assertEqual(len(failed), 2, lines)
+        self.assertIn("wire delay", failed[0])
+        self.assertIn("-8.0% on average", failed[0])
+        self.assertIn("stage margin", failed[1])
+        self.assertIn("-25.0 ps", failed[1])
+
+    def test_repaired_passes(self):
+        self.edit("6_final_figures.txt", ROUTED_WNS, REPAIRED_WNS)
+        paths = self.folder / "6_final_figures.paths"
+        rows = [line.split() for line in paths.read_text().splitlines()[1:]]
+        paths.write_text("# path  arcs  extracted_ps  estimated_ps\n" +
+                         "".join(f"{index} {arcs} {extracted} {float(extracted) * 1.03:.3f}\n"
+                                 for index, arcs, extracted, _ in rows))
+        code, lines = run_check(self.folder)
+        self.assertEqual(code, 0, lines)
+        self.assertEqual(lines[-1], "3 passed, 0 failed")
+
+    def test_missing_margin_fails(self):
+        (self.folder / "4_cts_slack.rpt").write_text("hold margin  15 ps at both corners\n")
+        code, lines = run_check(self.folder)
+        self.assertEqual(code, 1, lines)
+        self.assertIn("no setup margin", failures(lines)[-1])
+
+    def test_clock_slew_limit_fails_unmeasured(self):
+        sdc = self.folder / "limit.sdc"
+        sdc.write_text("set_max_transition -clock_path 60 [all_clocks]\n")
+        code, lines = run_check(self.folder, [sdc])
+        self.assertEqual(code, 1, lines)
+        self.assertTrue(any("clock slew" in line for line in failures(lines)), lines)
+
+
+if __name__ == "__main__":
+    outcome = unittest.main(exit=False, verbosity=2).result
+    failed = len(outcome.failures) + len(outcome.errors)
+    print(f"{outcome.testsRun - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)

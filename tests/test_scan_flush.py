@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# test_scan_flush.py    Scan flush against a stopped and a broken chain
+# -----------------------------------------------------------------------------
+
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "scan_flush.py"
+CASE = ROOT / "tests" / "cases" / "gated_chain_stopped" / "netlist.v"
+
+# The case holds eight short chains. The clock gate of chain 5 has its test
+# enable tied low, so that chain holds its state during shift.
+STOPPED = ".SE(zero), .GCLK(clk_gated)"
+RUNNING = ".SE(scan_en), .GCLK(clk_gated)"
+THIRD_FLOP_INPUT = ".SI(chain2_q1)"
+FIRST_FLOP_OUTPUT = ".SI(chain2_q0)"
+RING_FLOP = "chain7_flop1 (.CLK(ring_clk)"
+CORE_FLOP = "chain7_flop1 (.CLK(clk_leaf)"
+
+
+def run_check(netlist, work):
+    result = subprocess.run([sys.executable, str(CHECK), str(netlist), "--work", str(work)],
+                            capture_output=True, text=True, check=False, cwd=ROOT)
+    return result.returncode, result.stdout.splitlines()
+
+
+def failures(lines):
+    return [line for line in lines if line.startswith("FAIL")]
+
+
+class ScanFlush(unittest.TestCase):
+
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.addCleanup(self.folder.cleanup)
+        self.work = Path(self.folder.name)
+        self.text = CASE.read_text()
+
+    def edited(self, *pairs):
+        text = self.text
+        for old, new in pairs:
+            self.assertEqual(text.count(old), 1, old)
+            text = text.replace(old, new)
+        path = self.work / "netlist.v"
+        path.write_text(text)
+        return path
+
+    def test_stopped_chain_fails(self):
+        code, lines = run_check(CASE, self.work / "stopped")
+        self.assertEqual(code, 1, lines)
+        self.assertEqual(len(failures(lines)), 1, lines)
+        self.assertIn("chain 5", failures(lines)[0])
+        self.assertIn("1 failed", lines[-1])
+
+    def test_running_chain_passes(self):
+        code, lines = run_check(self.edited((STOPPED, RUNNING)), self.work / "running")
+        self.assertEqual(code, 0, lines)
+        self.assertFalse(failures(lines))
+        self.assertEqual(lines[-1], "8 passed, 0 failed")
+
+    def test_forked_chain_fails(self):
+        # The third flop of chain 2 takes the first one's output, so the chain forks
+        netlist = self.edited((STOPPED, RUNNING), (THIRD_FLOP_INPUT, FIRST_FLOP_OUTPUT))
+        code, lines = run_check(netlist, self.work / "skipped")
+        self.assertEqual(code, 1, lines)
+        self.assertTrue(any("chain 2" in line for line in failures(lines)), lines)
+
+    def test_mixed_clock_chain_fails(self):
+        # A clk flop in chain 7 shifts at the other clock's rate
+        netlist = self.edited((STOPPED, RUNNING), (RING_FLOP, CORE_FLOP))
+        code, lines = run_check(netlist, self.work / "mixed")
+        self.assertEqual(code, 1, lines)
+        self.assertEqual(len(failures(lines)), 1, lines)
+        self.assertIn("chain 7", failures(lines)[0])
+
+
+if __name__ == "__main__":
+    outcome = unittest.main(exit=False, verbosity=2).result
+    failed = len(outcome.failures) + len(outcome.errors)
+    print(f"{outcome.testsRun - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
