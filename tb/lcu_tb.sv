@@ -190,6 +190,7 @@ module lcu_tb;
   longint        release_due [PORTS][$];
 
   bit [3:0]      traffic_on        = '0;
+  int            traffic_bank      = -1;
   int            exclusive_percent = 70;
   int            hold_min          = 8;
   int            hold_max          = 80;
@@ -362,7 +363,10 @@ module lcu_tb;
     end else if (traffic_on[port] && outstanding(port) < outstanding_limit) begin
       int frame;
       for (int attempt = 0; attempt < 8; attempt++) begin
-        frame = int'(random_below(FRAMES));
+        if (traffic_bank >= 0)
+          frame = bank_frames[traffic_bank][random_below(bank_frames[traffic_bank].size())];
+        else
+          frame = int'(random_below(FRAMES));
         if (bank_for(frame) != probe_bank)
           break;
       end
@@ -1626,6 +1630,58 @@ module lcu_tb;
     // Test: more hand-offs at once than job entries and walkers
     // -------------------------------------------------------------------------
 
+    // A writer holding a frame of a bank, with readers parked behind it
+    task automatic park_list(int frame, int readers, ref request_item writer);
+      writer = acquire_item(frame, 1'b1);
+      send(int'(random_below(PORTS)), writer);
+      wait_answered(writer, 200, "list writer");
+      for (int k = 0; k < readers; k++)
+        send(k % PORTS, acquire_item(frame, 1'b0));
+    endtask
+
+    // Four walks of long reader lists keep the wait controllers busy while
+    // the ports park a burst on one frame of the bank, so that its slot
+    // writes queue up. Then that frame is walked while the ports keep the
+    // bank busy with requests ahead of the walker's operations.
+    task automatic flood_round(int bank);
+      request_item walk_writers[4];
+      request_item writer;
+      int          frames[$];
+      int          frame;
+      auto_release = 1'b0;
+      for (int i = 0; i <= 4; i++) begin
+        frame = clear_frame_in_bank(i == 4 ? bank : (bank + 1 + 2 * i) % BANKS, frames);
+        if (frame < 0) begin
+          error($sformatf("flood round on bank %0d: no free frame found", bank));
+          return;
+        end
+        frames.push_back(frame);
+        if (i == 4)
+          park_list(frame, 4, writer);
+        else
+          park_list(frame, 90, walk_writers[i]);
+      end
+      wait_sent(2000, "flood lists");
+      wait_cycles(20);
+      auto_release = 1'b1;
+      hold_min     = 2;
+      hold_max     = 40;
+      foreach (walk_writers[i])
+        release_now(walk_writers[i].record);
+      for (int k = 0; k < 160; k++)
+        send(k % PORTS, acquire_item(frame, k >= 60 && random_below(5) == 0));
+      wait_sent(3000, "flood burst");
+      wait_pending_at_most(160 + 4, 4000, "flood walks");
+      traffic_bank = bank;
+      traffic_on   = 4'hF;
+      wait_cycles(20);
+      release_now(writer.record);
+      wait_cycles(400);
+      traffic_on   = '0;
+      traffic_bank = -1;
+      wait_drained(30000, "flood drain");
+    endtask
+
     task automatic test_handoff();
       for (int round = 0; round < 4; round++) begin
         request_item writers[$];
@@ -1659,6 +1715,9 @@ module lcu_tb;
         wait_drained(30000, "hand-off drain");
       end
       check_registers("after hand-offs");
+      for (int bank = 0; bank < BANKS; bank++)
+        flood_round(bank);
+      check_registers("after flooded walks");
     endtask
 
     // -------------------------------------------------------------------------
