@@ -36,9 +36,14 @@ TECH         := $(BUILD)/tech/tech.tcl $(BUILD)/tech/rc.tcl
 SETUP        := flow/setup.tcl $(TECH)
 FLOORPLAN    := flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
 PLACE        := flow/place.tcl flow/scan_stitch.tcl
+CTS          := flow/cts.tcl
+ROUTE        := flow/route.tcl
+FINAL        := flow/final.tcl
+ECO          := flow/eco.tcl
+GDS_MERGE    := scripts/gds_merge.py
 
-.PHONY: all synth floorplan place ci-flow netlist equiv equiv-synth sim early signoff clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route final eco netlist-final ci-flow netlist equiv equiv-synth sim early signoff clean FORCE
+all: final
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -107,6 +112,67 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/hash/place
 
 place: $(BUILD)/3_place.odb
 
+# ------------------------------------------------------------------------------
+# Clock trees, timing repair and legal placement
+# ------------------------------------------------------------------------------
+
+$(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
+	$(call stamp,cts,$(BUILD)/3_place.odb $(CTS) $(SETUP) $(CONSTRAINTS),$(PNR_VERSION))
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/hash/cts
+	@mkdir -p $(BUILD)/logs
+	$(PNR_RUN) $(CTS) > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
+	@cat $(BUILD)/reports/4_cts_slack.rpt
+	python3 flow/tech.py vt-share $(BUILD)/4_cts.def
+
+cts: $(BUILD)/4_cts.odb
+
+# ------------------------------------------------------------------------------
+# Global route, repair, detailed route and fill
+# ------------------------------------------------------------------------------
+
+$(BUILD)/hash/route: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,route,$(BUILD)/4_cts.odb $(ROUTE) $(SETUP) $(CONSTRAINTS),$(PNR_VERSION))
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/hash/route
+	@mkdir -p $(BUILD)/logs
+	$(PNR_RUN) $(ROUTE) > $(BUILD)/logs/5_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
+	@cat $(BUILD)/reports/5_route_slack.rpt
+
+route: $(BUILD)/5_route.odb
+
+# ------------------------------------------------------------------------------
+# Final layout and GDS
+# ------------------------------------------------------------------------------
+
+# FINISH=eco repairs timing and limits on the routed layout, with the routing
+# stage's parasitics, before it writes the final one in place of the plain
+# final stage.
+FINISH ?= final
+FINISH_RUN    := $(if $(filter eco,$(FINISH)),$(ECO),$(FINAL))
+FINISH_INPUTS := $(if $(filter eco,$(FINISH)),$(ECO) $(BUILD)/5_route.spef) $(FINAL)
+
+$(BUILD)/hash/final: $(BUILD)/5_route.odb FORCE
+	$(call stamp,final,$(BUILD)/5_route.odb $(FINISH_INPUTS) $(SETUP) $(CONSTRAINTS),$(PNR_VERSION) $(FINISH_RUN))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/hash/final
+	@mkdir -p $(BUILD)/logs
+	$(PNR_RUN) $(FINISH_RUN) > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
+	@cat $(BUILD)/reports/6_final_slack.rpt
+	python3 flow/tech.py vt-share $(BUILD)/6_final.def
+
+$(BUILD)/hash/gds: $(BUILD)/6_final.def FORCE
+	$(call stamp,gds,$(BUILD)/6_final.def $(GDS_MERGE) $(TECH),$(PYTHON_EXE))
+
+$(BUILD)/6_final.gds: $(BUILD)/hash/gds
+	$(PYTHON_EXE) $(GDS_MERGE) $(BUILD)/tech/tech.tcl $(BUILD)/6_final.def $@ > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; exit 1)
+	@tail -1 $(BUILD)/logs/6_gds.log
+
+final: $(BUILD)/6_final.gds
+
+eco:
+	$(MAKE) final FINISH=eco
+
 ci-flow: place
 
 # ------------------------------------------------------------------------------
@@ -150,8 +216,15 @@ sim:
 early: $(BUILD)/3_place.def
 	signoff run signoff/lcu.toml --early $<
 
-signoff:
-	signoff run signoff/lcu.toml
+# Every level from the sources to GDS, the sign-off command, then the
+# project's own checks. A failure of either is the next work.
+signoff: final
+	$(MAKE) netlist-final
+	signoff run signoff/lcu.toml -j 4; status=$$?; \
+	  $(MAKE) checks; checks=$$?; \
+	  [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+netlist-final: $(BUILD)/6_final.v
 
 clean:
 	rm -rf $(BUILD)

@@ -103,3 +103,16 @@ scheme = "qualified"
 from   = ["u_ring_bridge.write_address_hold", "u_ring_bridge.write_data_hold",
           "u_ring_bridge.refresh_address_hold", "u_ring_bridge.refresh_data_hold"]
 reason = "words held stable while the request toggles through its synchronizer, taken on the synchronized request"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+          "req0_data[33]", "req0_data[34]", "req0_data[35]", "req0_data[36]", "req0_data[37]", "req0_data[38]", "req0_data[39]", "req0_data[40]", "req0_data[41]", "req0_data[42]", "req0_data[43]", "req0_data[44]", "req0_data[45]", "req0_data[46]", "req0_data[47]",
+          "req1_data[33]", "req1_data[34]", "req1_data[35]", "req1_data[36]", "req1_data[37]", "req1_data[38]", "req1_data[39]", "req1_data[40]", "req1_data[41]", "req1_data[42]", "req1_data[43]", "req1_data[44]", "req1_data[45]", "req1_data[46]", "req1_data[47]",
+          "req2_data[33]", "req2_data[34]", "req2_data[35]", "req2_data[36]", "req2_data[37]", "req2_data[38]", "req2_data[39]", "req2_data[40]", "req2_data[41]", "req2_data[42]", "req2_data[43]", "req2_data[44]", "req2_data[45]", "req2_data[46]", "req2_data[47]",
+          "req3_data[33]", "req3_data[34]", "req3_data[35]", "req3_data[36]", "req3_data[37]", "req3_data[38]", "req3_data[39]", "req3_data[40]", "req3_data[41]", "req3_data[42]", "req3_data[43]", "req3_data[44]", "req3_data[45]", "req3_data[46]", "req3_data[47]"]
+reason = "request bits 47:33 are reserved and ignored by the interface specification"

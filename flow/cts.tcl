@@ -1,0 +1,246 @@
+# -----------------------------------------------------------------------------
+# cts.tcl    Clock trees, timing repair and legal placement
+# -----------------------------------------------------------------------------
+
+source flow/setup.tcl
+load_design $::build/3_place.odb
+
+set block [ord::get_db_block]
+set reports $::build/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching input meets a buffer first, as the sign-off electrical rules
+# ask. The outputs leave from registers and repair buffers already.
+buffer_ports -inputs
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the root
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers that they talk to. Their clock pins leave the
+# root here and join the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::tech(macros) [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated with the clock values of the wire set-up, which
+# stand for the upper layers that the tree is routed on, not for the kit's
+# mean of the lower ones. The builder balances the branches behind the clock
+# gates against the free ones by itself.
+clock_tree_synthesis \
+  -root_buf $::tech(clock_root_buffer) \
+  -buf_list $::tech(clock_buffers)
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+
+# Walks up from a net through buffers to the root; returns the root net, or
+# NULL where a clock gate or other logic lies on the way.
+proc ungated_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set next NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next == "NULL"} {
+      return NULL
+    }
+    set net $next
+  }
+}
+
+# Leaf buffers of each free (ungated) tree: they drive register clock pins
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getInst] isCore] && [[$iterm getMTerm] getName] == "CLK"
+              && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver == "NULL" || $registers == 0} {
+    continue
+  }
+  set root [ungated_root $net]
+  if {$root != "NULL"} {
+    lappend leaves [list $net $root [$driver getInst]]
+  }
+}
+
+# Each SRAM gets a buffer of its own beside the leaf buffer of its clock that
+# is nearest to its clock pin, driven from the same net as that leaf buffer.
+# The SRAM then sits at the leaves' depth, and its clock pin, which loads as
+# much as 40 registers, slows no leaf net.
+set sram_buffer [[ord::get_db] findMaster [lindex $::tech(clock_buffers) end]]
+set report [open $reports/4_cts_srams.rpt w]
+set count 0
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  set pin_box [$iterm getBBox]
+  set best NULL
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_root driver
+    if {$leaf_root != $root} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    if {$best == "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best == "NULL"} {
+    error "cts: no register leaf of [$root getName] for [[$iterm getInst] getName]"
+  }
+  set parent [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
+  lassign [$best getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr count
+
+  puts $report [format "%-44s %-28s %6.1f um" [[$iterm getInst] getName] [$parent getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+close $report
+global_connect
+
+# ------------------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------------------
+
+# Propagated clocks, and port budgets taken from the mean arrival at the
+# registers of the built tree, once its wires are estimated
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::sdc
+
+# Runs each command and appends what it prints to a report
+proc report_to {file args} {
+  foreach command $args {
+    tee -append -file $file $command
+  }
+}
+
+set tree_report $reports/4_cts_tree.rpt
+close [open $tree_report w]
+report_to $tree_report \
+  {report_clock_skew -setup -digits 1} \
+  {report_clock_skew -hold -digits 1} \
+  {report_clock_latency -corner slow -digits 1} \
+  {report_clock_latency -corner fast -digits 1}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Setup is repaired to 25 ps over the limit, about 2% of the period, because
+# the step from placement estimates to extracted routes costs up to that on
+# the longer bank paths.
+set setup_margin 25
+
+# Hold is repaired to 15 ps over the limit at both corners. The SRAM inputs
+# carry 50 ps of hold of their own, and the floorplan keeps room for their
+# buffers in front of the pin edges.
+set hold_margin 15
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set cells_before [llength [$block getInsts]]
+unset_dont_use $::tech(hold_cells)
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $::tech(hold_cells)
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+repair_timing -setup -setup_margin $setup_margin
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::build/4_cts.odb
+write_def $::build/4_cts.def
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set slack_report $reports/4_cts_slack.rpt
+set stream [open $slack_report w]
+puts $stream "setup margin $setup_margin ps, for placement estimates against extracted routes"
+puts $stream "hold margin  $hold_margin ps at both corners"
+puts $stream "hold buffers $hold_buffers"
+close $stream
+report_to $slack_report \
+  {report_worst_slack -max -digits 1} \
+  {report_tns -max -digits 1} \
+  {report_worst_slack -min -digits 1} \
+  {report_tns -min -digits 1} \
+  {report_checks -path_delay max -corner slow -format slack_only -digits 1} \
+  {report_checks -path_delay max -corner fast -format slack_only -digits 1} \
+  {report_checks -path_delay min -corner slow -format slack_only -digits 1} \
+  {report_checks -path_delay min -corner fast -format slack_only -digits 1} \
+  {report_design_area}
+set stream [open $tree_report a]
+puts $stream "\nAfter timing repair"
+close $stream
+report_to $tree_report \
+  {report_clock_skew -setup -digits 1} \
+  {report_clock_skew -hold -digits 1} \
+  {report_clock_latency -corner slow -digits 1} \
+  {report_clock_latency -corner fast -digits 1}
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $reports/4_cts_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 >> $reports/4_cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_limits.rpt

@@ -1,0 +1,143 @@
+# -----------------------------------------------------------------------------
+# eco.tcl    Timing and limit repair on the routed layout
+# -----------------------------------------------------------------------------
+
+# Propagated clocks and port budgets from the built trees
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_design $::build/5_route.odb
+
+set block [ord::get_db_block]
+set reports $::build/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so the routing stage's parasitics
+# are read instead of extracting again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::build/5_route.spef
+}
+read_sdc $::sdc
+
+set misses [dict create \
+  setup  [expr {min(0, [sta::worst_slack -max])}] \
+  hold   [expr {min(0, [sta::worst_slack -min])}] \
+  slew   [sta::max_slew_violation_count] \
+  load   [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count]]
+set repair 0
+dict for {kind value} $misses {
+  if {$value != 0} {
+    set repair 1
+  }
+}
+
+set stream [open $reports/6_eco.rpt w]
+puts $stream "misses before: $misses"
+close $stream
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Pins and places of every net, to find the nets that the repair touched
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# Counts the markers of a rule check report
+proc drc_count {file} {
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Margins are small, since the wires are final
+set setup_margin 5
+set hold_margin 10
+
+set touched {}
+if {$repair} {
+  set old_shapes [net_shapes $block]
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $::tech(hold_cells)
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $::tech(hold_cells)
+  detailed_placement
+  check_placement
+
+  # Wires of every net whose pins changed or moved are taken up, so that the
+  # incremental route gives them new guides and the router wires them anew.
+  set new_shapes [net_shapes $block]
+  dict for {name pins} $new_shapes {
+    if {[dict exists $old_shapes $name] && [dict get $old_shapes $name] == $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
+  }
+  global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+  set_thread_count 8
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
+  set_thread_count $::threads
+
+  set violations [drc_count $reports/6_eco_drc.rpt]
+  if {$violations > 0} {
+    write_db $::build/6_eco_unfinished.odb
+    error "eco: $violations violations left after detailed routing"
+  }
+
+  set fillers {}
+  foreach cell $::tech(fill_cells) {
+    foreach flavour {R L SL} {
+      lappend fillers [regsub {_R$} $cell _$flavour]
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+
+  drt::check_drc -output_file $reports/6_eco_fill_drc.rpt
+  set markers [drc_count $reports/6_eco_fill_drc.rpt]
+  if {$markers > 0} {
+    write_db $::build/6_eco_unfinished.odb
+    error "eco: $markers violations after fill"
+  }
+}
+
+set stream [open $reports/6_eco.rpt a]
+puts $stream "nets rerouted [llength $touched]"
+close $stream
+
+# ------------------------------------------------------------------------------
+# Final layout
+# ------------------------------------------------------------------------------
+
+# The final stage writes the layout and its reports from the design in hand
+set ::eco_design_loaded 1
+source flow/final.tcl

@@ -1,0 +1,169 @@
+# -----------------------------------------------------------------------------
+# route.tcl    Global and detailed routing, repair and fill
+# -----------------------------------------------------------------------------
+
+# Propagated clocks and port budgets from the built trees
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_design $::build/4_cts.odb
+
+set reports $::build/reports
+file mkdir $reports
+
+# Runs each command and appends what it prints to a report
+proc report_to {file args} {
+  foreach command $args {
+    tee -append -file $file $command
+  }
+}
+
+# Counts the markers of a rule check report
+proc drc_count {file} {
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Capacity held back for the detailed router, most on the layers that carry
+# the pin access and the rails. The run stops here on any overflow left.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.10
+
+tee -file $reports/5_route_global.log {
+  global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+}
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+# Setup keeps half the clock tree stage's margin, now that the wires have
+# their layers. Hold keeps 20 ps, since extraction of the routed wires took
+# up to 7 ps off the slack that these estimates give.
+set setup_margin 12
+set hold_margin 20
+
+# The port budgets follow the tree's arrivals on the routed clock nets
+estimate_parasitics -global_routing
+read_sdc $::sdc
+
+set global_slack $reports/5_route_global_slack.rpt
+close [open $global_slack w]
+report_to $global_slack \
+  {report_worst_slack -max -digits 1} \
+  {report_tns -max -digits 1} \
+  {report_worst_slack -min -digits 1} \
+  {report_tns -min -digits 1}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $::tech(hold_cells)
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $::tech(hold_cells)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_to $global_slack \
+  {report_worst_slack -max -digits 1} \
+  {report_tns -max -digits 1} \
+  {report_worst_slack -min -digits 1} \
+  {report_tns -min -digits 1} \
+  {report_design_area}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# A route that has not closed within its iterations is saved apart for
+# inspection, and the stage fails.
+set_thread_count 8
+set drc_report $reports/5_route_drc.rpt
+detailed_route \
+  -output_drc $drc_report \
+  -droute_end_iter 40 \
+  -verbose 1
+set_thread_count $::threads
+
+set violations [drc_count $drc_report]
+if {$violations > 0} {
+  write_db $::build/5_route_unfinished.odb
+  error "route: $violations violations left after detailed routing"
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The ASAP7 technology LEF carries no antenna rules, so this check can find
+# nothing. It stays so that a kit release with rules is seen at once.
+check_antennas -report_file $reports/5_route_antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Gaps take a filler of the threshold flavour of their neighbours, so the
+# RVT list of the set-up is widened to LVT and SLVT.
+set fillers {}
+foreach cell $::tech(fill_cells) {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+drt::check_drc -output_file $reports/5_route_fill_drc.rpt
+set markers [drc_count $reports/5_route_fill_drc.rpt]
+if {$markers > 0} {
+  write_db $::build/5_route_unfinished.odb
+  error "route: $markers violations after fill"
+}
+
+# The router's patches are lost in extraction, so the layout is saved first
+write_db $::build/5_route.odb
+write_def $::build/5_route.def
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, read for both corners
+extract_parasitics -ext_model_file $::tech(platform)/rcx_patterns.rules
+write_spef $::build/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::build/5_route.spef
+}
+read_sdc $::sdc
+
+set slack_report $reports/5_route_slack.rpt
+close [open $slack_report w]
+report_to $slack_report \
+  {report_worst_slack -max -digits 1} \
+  {report_tns -max -digits 1} \
+  {report_worst_slack -min -digits 1} \
+  {report_tns -min -digits 1} \
+  {report_checks -path_delay max -corner slow -format slack_only -digits 1} \
+  {report_checks -path_delay max -corner fast -format slack_only -digits 1} \
+  {report_checks -path_delay min -corner slow -format slack_only -digits 1} \
+  {report_checks -path_delay min -corner fast -format slack_only -digits 1} \
+  {report_design_area} \
+  {report_clock_skew -setup -digits 1} \
+  {report_clock_skew -hold -digits 1} \
+  {report_clock_latency -corner slow -digits 1} \
+  {report_clock_latency -corner fast -digits 1}
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $reports/5_route_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 >> $reports/5_route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_limits.rpt
