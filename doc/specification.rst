@@ -505,8 +505,12 @@ issue also holds back a younger port request. A refusal makes the end reason
 COUNT_FULL. The whole end result, not only its new job, waits for the bank's
 earlier slot writes. A grant that a walker has formed when a refusal arrives is
 still sent and is refused. Issue needs as many free buffer entries as the
-operations in Issue, Memory and Update plus the new one, where an entry that is
-written back two cycles later counts as free.
+operations in Issue, Memory and Update plus the new one. An operation short of
+one entry holds Issue two cycles after it, so the Issue register is empty in its
+own Update cycle, and it takes the entry that is written back in that cycle.
+The operations behind it count that write-back as free. An entry written back
+is chosen a cycle ahead, so with four entries at least two are eligible when
+an operation in Update misses a full buffer.
 
 
 7. Latency and Throughput

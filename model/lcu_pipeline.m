@@ -5,12 +5,14 @@
 -- Every operation adds one to its frame entry modulo VALUES, so a stale word
 -- shows as a wrong value in Update. With two values a word stale by exactly
 -- two updates would pass. The outcome resources of a port request and of a
--- walker grant are free inputs of each cycle, and so are the write-back cycle
--- and entry. At most one port request and WALKERS walker operations arrive in
--- a cycle, both queues are cut to two entries, and the dirty word buffer to
--- DIRTY entries over WORDS words so that write-backs are forced. Issue stalls
--- unless the buffer has a free entry for the new operation and for every one
--- in Issue, Memory and Update.
+-- walker grant are free inputs of each cycle. At most one port request and
+-- WALKERS walker operations arrive in a cycle, both queues are cut to two
+-- entries, and the dirty word buffer to DIRTY entries over WORDS words so that
+-- write-backs are forced. The write-back follows the bank exactly, because
+-- Issue counts on it: the lowest eligible entry is written back in every cycle
+-- without read. With as many words as entries a miss always finds a free
+-- entry, so the buffer overflow check needs more words than entries, and at
+-- least three entries, because a full buffer of two can have none eligible.
 
 const
   FRAMES     : 3;
@@ -52,6 +54,9 @@ type
 var
   sram        : array [Word] of Data;
   dirty       : array [Entry] of Line;
+  settled     : array [Entry] of boolean;
+  hold        : boolean;
+  reserve     : boolean;
   issue       : Stage;
   memory      : Stage;
   update      : Stage;
@@ -97,9 +102,16 @@ begin
   return 0;
 end;
 
-function in_flight(): 0..3;
+function matches(s: Stage; w: Word): boolean;
+begin
+  return s.valid & word_of(s.frame) = w;
+end;
+
+-- Operations in flight that may still need a free entry
+function pending(): 0..3;
 var
   n : 0..3;
+  hit : boolean;
 begin
   n := 0;
   if issue.valid then
@@ -108,7 +120,13 @@ begin
   if memory.valid then
     n := n + 1;
   endif;
-  if update.valid then
+  hit := false;
+  for e: Entry do
+    if dirty[e].valid & matches(update, dirty[e].word) then
+      hit := true;
+    endif;
+  end;
+  if update.valid & !hit then
     n := n + 1;
   endif;
   return n;
@@ -125,11 +143,6 @@ begin
     endif;
   end;
   return n;
-end;
-
-function matches(s: Stage; w: Word): boolean;
-begin
-  return s.valid & word_of(s.frame) = w;
 end;
 
 procedure order_remove(k: Kind);
@@ -151,14 +164,16 @@ begin
   undefine order[order_count];
 end;
 
+-- Only an entry that was in the buffer a cycle ago and not written back then
+-- can be chosen
 function eligible(e: Entry): boolean;
 begin
-  return dirty[e].valid & !issue.valid
+  return dirty[e].valid & settled[e] & !issue.valid
        & !matches(memory, dirty[e].word) & !matches(update, dirty[e].word);
 end;
 
--- Write-back choice while draining: the lowest eligible entry
-function drain_choice(): 0..DIRTY;
+-- Lowest eligible entry, 0 for none
+function writeback_choice(): 0..DIRTY;
 begin
   for e: Entry do
     if eligible(e) then
@@ -187,13 +202,10 @@ ruleset arrive_port: 0..FRAMES do
 ruleset arrive_walk: 0..FRAMES do
 ruleset port_blocked: boolean do
 ruleset walk_blocked: boolean do
-ruleset write_back: 0..DIRTY do
   rule "clock"
     (arrive_port = 0 | port_count < PORT_DEPTH)
     & (arrive_walk = 0 | walk_count + WALKERS <= WALK_DEPTH)
-    & (write_back = 0 | dirty[write_back - 1].valid)
-    & (!drain | (arrive_port = 0 & arrive_walk = 0 & !port_blocked & !walk_blocked
-                 & write_back = drain_choice()))
+    & (!drain | (arrive_port = 0 & arrive_walk = 0 & !port_blocked & !walk_blocked))
   ==>
   var
     port_valid : boolean;
@@ -209,6 +221,9 @@ ruleset write_back: 0..DIRTY do
     e          : Entry;
     taken      : 0..1;
     next_issue : Stage;
+    short      : boolean;
+    was_valid  : array [Entry] of boolean;
+    write_back : 0..DIRTY;
   begin
     -- Port head, an arrival falls through to an empty queue
     fall := port_count = 0 & arrive_port > 0;
@@ -225,8 +240,10 @@ ruleset write_back: 0..DIRTY do
       order_count := order_count + 1;
     endif;
 
-    -- Issue selection
-    room := free_lines() >= in_flight() + 1;
+    -- Issue selection. An operation may count on the write-back that a hold
+    -- two cycles after its issue reserves for its own Update cycle.
+    room := !hold & free_lines() + (reserve ? 1 : 0) >= pending();
+    short := free_lines() + (reserve ? 1 : 0) = pending();
     take_port := false;
     take_walk := false;
     if room then
@@ -248,6 +265,23 @@ ruleset write_back: 0..DIRTY do
       assert !older_than(WALK) | port_blocked
         "walker operation passes a port request that could issue";
       order_remove(WALK);
+    endif;
+
+    -- Write-back in a cycle without read, never under a matching operation,
+    -- on the buffer as it stood at the start of the cycle. Its entry is free
+    -- for Update in the same cycle.
+    for i: Entry do
+      was_valid[i] := dirty[i].valid;
+    end;
+    write_back := writeback_choice();
+    if write_back > 0 then
+      e := write_back - 1;
+      w := dirty[e].word;
+      if eligible(e) then
+        sram[w] := dirty[e].data;
+        undefine dirty[e];
+        dirty[e].valid := false;
+      endif;
     endif;
 
     -- Update: compare, forward, apply, write the whole word into the buffer
@@ -279,17 +313,11 @@ ruleset write_back: 0..DIRTY do
       dirty[slot].data := base;
     endif;
 
-    -- Write-back in a cycle without read, never under a matching operation,
-    -- on the buffer as it stood at the start of the cycle
-    if write_back > 0 then
-      e := write_back - 1;
-      w := dirty[e].word;
-      if eligible(e) then
-        sram[w] := dirty[e].data;
-        undefine dirty[e];
-        dirty[e].valid := false;
-      endif;
-    endif;
+    for i: Entry do
+      settled[i] := was_valid[i] & !(write_back = i + 1);
+    end;
+    hold := reserve;
+    reserve := (take_port | take_walk) & short;
 
     -- Issue register loads
     undefine next_issue;
@@ -367,7 +395,7 @@ ruleset write_back: 0..DIRTY do
       endif;
     endif;
   end;
-end; end; end; end; end;
+end; end; end; end;
 
 -- From any state the pipeline must empty once arrivals stop and every
 -- resource is free
@@ -392,7 +420,10 @@ begin
   for e: Entry do
     undefine dirty[e];
     dirty[e].valid := false;
+    settled[e] := false;
   end;
+  hold := false;
+  reserve := false;
   undefine issue;
   issue.valid := false;
   undefine memory;

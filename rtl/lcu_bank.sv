@@ -135,6 +135,7 @@ module lcu_bank
   logic                   walk_ready;
   logic                   dirty_room;
   logic                   dirty_hold;
+  logic                   dirty_reserve;
 
   // Credits
   logic [2:0]             lane_used [PORTS];
@@ -285,11 +286,13 @@ module lcu_bank
   assign issue_op = take_walk ? from_walker(walk_head) : from_port(port_request);
 
   // Dirty word room
-  // Every op in flight may claim an entry. An op may also count on the entry
-  // freed by the write-back two cycles later, which the one-cycle hold after it
-  // guarantees, so a burst of four reaches Issue back to back.
+  // Every op in flight may claim an entry. An op short of one reserves the
+  // write-back in its own Update cycle by holding Issue two cycles after it,
+  // and the ops behind it count on that write-back too. A collision of four
+  // then issues back to back even behind two ops already in flight.
   logic [2:0] dirty_free;
   logic [2:0] dirty_pending;
+  logic [2:0] dirty_supply;
 
   always_comb begin
     dirty_free = '0;
@@ -299,13 +302,16 @@ module lcu_bank
   end
 
   assign dirty_pending = 3'(issued) + 3'(memory_valid) + 3'(update_valid && !update_hit_any);
-  assign dirty_room = !dirty_hold && dirty_free >= dirty_pending;
+  assign dirty_supply = dirty_free + 3'(dirty_reserve);
+  assign dirty_room = !dirty_hold && dirty_supply >= dirty_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      dirty_reserve <= 1'b0;
       dirty_hold <= 1'b0;
     end else begin
-      dirty_hold <= issue_valid && dirty_free == dirty_pending;
+      dirty_reserve <= issue_valid && dirty_supply == dirty_pending;
+      dirty_hold <= dirty_reserve;
     end
   end
 
@@ -521,10 +527,11 @@ module lcu_bank
   // Dirty word buffer
   // ---------------------------------------------------------------------------
 
+  // An entry written back in this cycle is free for Update
   always_comb begin
     update_alloc = '0;
     for (int k = DIRTY_ENTRIES - 1; k >= 0; k--) begin
-      if (!dirty_valid[k]) begin
+      if (!dirty_valid[k] || writeback_pick[k]) begin
         update_alloc = '0;
         update_alloc[k] = 1'b1;
       end
@@ -581,7 +588,7 @@ module lcu_bank
     if (reset) begin
       dirty_valid <= '0;
     end else begin
-      dirty_valid <= (dirty_valid | dirty_write) & ~writeback_pick;
+      dirty_valid <= dirty_valid & ~writeback_pick | dirty_write;
     end
   end
 

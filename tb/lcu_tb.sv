@@ -1157,6 +1157,21 @@ module lcu_tb;
       end
     endfunction
 
+    // Six frames of one bank in six distinct words
+    function automatic void pick_spread_frames(int bank, output int frames[6]);
+      int start = int'(random_below(bank_frames[bank].size()));
+      int found = 0;
+      for (int i = 0; i < bank_frames[bank].size() && found < 6; i++) begin
+        int frame = bank_frames[bank][(start + i) % bank_frames[bank].size()];
+        bit clash = 1'b0;
+        for (int j = 0; j < found; j++)
+          if (frames[j][11:4] == frame[11:4])
+            clash = 1'b1;
+        if (!clash)
+          frames[found++] = frame;
+      end
+    endfunction
+
     function automatic int frame_in_bank(int bank);
       return bank_frames[bank][random_below(bank_frames[bank].size())];
     endfunction
@@ -1242,6 +1257,18 @@ module lcu_tb;
       wait_cycles(QUIET_CYCLES);
     endtask
 
+    // Takes a holder's automatic release back, so the test sends it itself
+    function automatic void cancel_release(acquire_record holder);
+      int port = holder.port;
+      for (int i = 0; i < release_holder[port].size(); i++)
+        if (release_holder[port][i] == holder) begin
+          release_holder[port].delete(i);
+          release_due[port].delete(i);
+          return;
+        end
+      error($sformatf("no release scheduled for %s", holder.describe()));
+    endfunction
+
     task automatic test_collision();
       request_item items[4];
       int          frames[4];
@@ -1315,6 +1342,53 @@ module lcu_tb;
         for (int p = 0; p < PORTS; p++)
           wait_answered(items[p], 2000, "same frame");
       end
+      // Four-way collision on distinct words while a release issued three
+      // cycles earlier and an acquire issued one cycle earlier are still in
+      // the bank. Both have issued, so the four acquires are uncontended.
+      for (int round = 0; round < BANKS; round++) begin
+        int          spread[6];
+        request_item holder;
+        request_item leaving;
+        request_item earlier;
+        bit          late;
+        wait_idle_bank(QUIET_CYCLES + 8);
+        pick_spread_frames(round, spread);
+        holder = acquire_item(spread[0], round[0]);
+        send(0, holder);
+        wait_answered(holder, 200, "collision behind traffic");
+        cancel_release(holder.record);
+        wait_cycles(QUIET_CYCLES);
+
+        leaving = release_item(holder.record);
+        send(0, leaving);
+        wait_cycles(2);
+        earlier = acquire_item(spread[1], random_below(2) == 0);
+        send(1, earlier);
+        wait_cycles(1);
+        for (int p = 0; p < PORTS; p++) begin
+          frames[p]    = spread[p + 2];
+          exclusive[p] = random_below(2) == 0;
+        end
+        send_four(frames, exclusive, items);
+        for (int p = 0; p < PORTS; p++)
+          wait_answered(items[p], 200, "collision behind traffic");
+        wait_answered(earlier, 200, "collision behind traffic");
+
+        check_same_cycle(items, "collision behind traffic");
+        if (leaving.accepted_at != items[0].accepted_at - 3 || earlier.accepted_at != items[0].accepted_at - 1)
+          error($sformatf("collision behind traffic round %0d: release and acquire taken at %0d and %0d, four at %0d",
+                          round, leaving.accepted_at, earlier.accepted_at, items[0].accepted_at));
+        late = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          latency[p] = items[p].record.appeared - items[p].record.accepted;
+          if (!items[p].record.granted || items[p].record.waited || latency[p] > LATENCY_LIMIT)
+            late = 1'b1;
+        end
+        if (late)
+          error($sformatf("collision behind traffic on bank %0d: grants at edges %0d %0d %0d %0d, limit %0d",
+                          round, latency[0], latency[1], latency[2], latency[3], LATENCY_LIMIT));
+      end
+
       wait_drained(5000, "collision drain");
       check_registers("after collisions");
     endtask
