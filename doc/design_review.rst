@@ -55,7 +55,7 @@ runs are named by their ``+test`` argument.
      - Four free lists popped in turn give two slots a cycle. An acquire issues
        only with two slots in its bank unless the pool is exhausted, and busy
        is sent only then.
-     - ``pool``, slot conservation in ``model/lcu_messages.m``
+     - ``conflict``, ``exhaust``, slot conservation in ``model/lcu_messages.m``
    * - DR-4
      - Walk of an empty list
      - A writer hands the frame to its only waiting reader. The list is empty,
@@ -71,7 +71,7 @@ runs are named by their ``+test`` argument.
      - high
      - The switch loads an empty bank's Issue register directly. Issue takes
        the oldest operation, port requests first within a cycle.
-     - ``collide``, ``workload`` (limit on every uncontended acquire, latency
+     - ``collision``, ``workload`` (limit on every uncontended acquire, latency
        histogram), ``model/lcu_pipeline.m``
    * - DR-6
      - Ring packets lost in reset
@@ -81,7 +81,7 @@ runs are named by their ``+test`` argument.
      - Ring links use valid/ready. The node is not ready in its reset or while
        a write waits, and a write that finds the core in reset or
        initialization is answered with retry.
-     - ``reset_core``, ``reset_ring``, ``reset_both``, ``ring``
+     - ``reset_core``, ``reset_ring``, ``reset_bridge``, ``ring``
    * - DR-7
      - One grant port blocks all
      - A shared outbox filled with grants for port 0 while ``gnt0_ready`` was
@@ -89,7 +89,7 @@ runs are named by their ``+test`` argument.
      - medium
      - One outbox lane for each grant port. An operation needs room only in
        the lane of its grant, and a release needs none.
-     - ``grant_stall``
+     - ``stall``
    * - DR-8
      - Floorplan arithmetic
      - 13,000 um2 in a 150 x 150 um core is 57.8%, not 56%. Two bank pipelines
@@ -111,7 +111,7 @@ runs are named by their ``+test`` argument.
        their controllers. A pushed free slot is popped only after its linking
        write was taken.
      - ``model/lcu_messages.m`` (counterexample without the rule), ``handoff``,
-       ``pool``
+       ``conflict``, ``exhaust``
    * - DR-10
      - Refused reader skipped
      - Reader R1 is refused at 511. A release lowers the count before the grant
@@ -130,7 +130,7 @@ runs are named by their ``+test`` argument.
      - Each reset lasts at least 8 ``ring_clk`` periods with both clocks
        running. Both bridge halves are held idle while either domain's reset
        is seen.
-     - ``reset_core``, ``reset_both`` (minimum length, each cycle of a bridge
+     - ``reset_core``, ``reset_bridge`` (minimum length, each cycle of a bridge
        transfer)
    * - DR-12
      - Stalled grant port blocks others
@@ -140,4 +140,4 @@ runs are named by their ``+test`` argument.
      - medium
      - Interface rule that each grant port keeps accepting. The claim was
        removed.
-     - ``grant_stall``
+     - ``stall``

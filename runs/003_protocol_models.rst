@@ -18,15 +18,23 @@ Both Murphi models were run by ``make model model-hazards`` on four threads
                         6 slots
    messages_count_full  4 requesters, 1 reader max                       1,815,798  198 s   no error
    messages_two_frames  2 frames, 2 walkers, depth 45, no liveness       4,422,067  148 s   no error (bounded)
-   pipeline_base        3 frames in 2 words, 2 buffer entries            2,047,272  29 s    no error
+   pipeline_base        3 frames in 2 words, 2 buffer entries            2,047,272  29 s    no error (1)
    messages_early_job   job released before its slot writes              172        < 1 s   counterexample
    messages_skip_head   grant accepted with slot other than head         16,583     < 1 s   counterexample
    pipeline_early_wb    write-back under an operation in Memory          -          < 1 s   counterexample
    ===================  ===============================================  =========  ======  ====================
 
+(1) After the write-back reuse rule of commit da45ff3 the same variant passes
+with 17,053,512 states in 197 s, with three operations in flight. With two
+buffer entries over two words a miss always finds a free entry, so the model
+at this size cannot show a buffer overflow; a run with three entries over four
+words was stopped after 15 minutes without an error and without finishing.
+
 Not checked: two frames and two walkers beyond 45 rules, more than one bank,
-lane and slot-write back-pressure in the message model, and more than two
-operations in flight in the pipeline model. The model headers list the rest.
+lane and slot-write back-pressure in the message model, and buffer overflow
+in the pipeline model. The model headers list the rest.
 The three counterexamples are the traces behind findings DR-9 and DR-10 and the
-write-back rule of the bank pipeline; the bench runs ``readers`` and
-``conflict`` cover the first two at the ports.
+write-back rule of the bank pipeline. The bench run ``readers`` replays the
+DR-10 trace at the ports (a reader release between the refusal and the next
+grant); DR-9 has no directed bench case, and the runs ``conflict`` and
+``handoff`` only exercise dispatches behind queued slot writes.
