@@ -141,3 +141,23 @@ runs are named by their ``+test`` argument.
      - Interface rule that each grant port keeps accepting. The claim was
        removed.
      - ``stall``
+   * - DR-13
+     - Walker push lost in the netlist
+     - The free-list push arbiter narrowed a signed loop index to the walker
+       count's width, so walker 1's index read as -1. The four-state
+       simulation and the first synthesized netlist never took walker 1's
+       pushed chain, lost its slots and never reached idle.
+     - high
+     - The index is unsigned. The netlist is rebuilt from the fixed RTL.
+     - All runs in the four-state simulator, gate-level runs of sign-off
+   * - DR-14
+     - Collision behind traffic exceeds the limit
+     - A four-way collision of uncontended acquires on one bank, arriving
+       while a release and an acquire to other words were still in the
+       pipeline, put six words in flight for four dirty entries, and the
+       fourth grant came at edge 10.
+     - high
+     - An operation that issues one entry short reserves the write-back that
+       Update reuses in the same cycle, and Issue holds for one cycle so that
+       the write-back is sure.
+     - ``collision`` (every bank), ``model/lcu_pipeline.m``
