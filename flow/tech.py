@@ -32,9 +32,11 @@ SLVT_MAX_SHARE = 0.25
 SIGNAL_LAYERS = ("M2", "M7")
 CLOCK_LAYERS = ("M4", "M7")
 POWER_LAYERS = ["M8", "M9"]
-CLOCK_WIRE_LAYER = "M5"
 
 TAP_DISTANCE_UM = 25
+
+# Layer and wire RC fitted to this block's extraction (scripts/correlate_rc.py)
+CORRELATED_RC = Path(__file__).resolve().parent / "rc_correlated.tcl"
 
 # Cells barred everywhere, by pattern over every flavour
 DONT_USE = [
@@ -97,20 +99,21 @@ def routing_layers(tech_lef):
 
 
 def platform_rc(set_rc):
+    """Layer, via and wire values of a set-up in set_layer_rc and set_wire_rc lines."""
     layers, vias, wires = {}, {}, {}
     for line in read_text(set_rc).splitlines():
-        words = line.split()
+        words = line.split(";")[0].split()
         if not words or words[0].startswith("#"):
             continue
+        kind = "clock" if "-clock" in words else "signal"
+        words = [word for word in words if word not in ("-clock", "-signal")]
         values = dict(zip(words[1::2], words[2::2]))
         if words[0] == "set_layer_rc" and "-layer" in values:
             layers[values["-layer"]] = (float(values["-resistance"]), float(values["-capacitance"]))
         elif words[0] == "set_layer_rc" and "-via" in values:
             vias[values["-via"]] = float(values["-resistance"])
         elif words[0] == "set_wire_rc":
-            kind = "clock" if "-clock" in words else "signal"
-            numbers = dict(zip(words[2::2], words[3::2]))
-            wires[kind] = (float(numbers["-resistance"]), float(numbers["-capacitance"]))
+            wires[kind] = {option: float(value) for option, value in values.items()}
     return layers, vias, wires
 
 
@@ -155,11 +158,15 @@ def generate(out_dir):
 
     layers = routing_layers(tech_lef)
     names = [name for name, _, _ in layers]
-    for layer in [*SIGNAL_LAYERS, *CLOCK_LAYERS, *POWER_LAYERS, CLOCK_WIRE_LAYER]:
+    for layer in [*SIGNAL_LAYERS, *CLOCK_LAYERS, *POWER_LAYERS]:
         if layer not in names:
             sys.exit(f"tech.py: layer {layer} is not in {tech_lef}")
 
-    layer_rc, via_rc, wire_rc = platform_rc(platform / "setRC.tcl")
+    if not CORRELATED_RC.exists():
+        sys.exit(f"tech.py: {CORRELATED_RC} is missing")
+    layer_rc, via_rc, wire_rc = platform_rc(CORRELATED_RC)
+    if set(wire_rc) != {"signal", "clock"}:
+        sys.exit(f"tech.py: {CORRELATED_RC} lacks the signal or clock wire values")
     for layer in POWER_LAYERS:
         if layer not in layer_rc:
             level = int(layer[1:])
@@ -260,8 +267,8 @@ def generate(out_dir):
         "# -----------------------------------------------------------------------------",
         "# rc.tcl    Wire and via RC for estimates (generated)",
         "# -----------------------------------------------------------------------------",
-        "# Per um, in kilohm and pF of the kit's correlated set-up. M8 and M9 take the",
-        "# extraction rules' resistance, since the set-up gives them none.",
+        f"# Written by flow/tech.py from {CORRELATED_RC.name}, per um in kilohm and fF.",
+        "# M8 and M9 carry no signal wire and take the extraction rules' resistance.",
         "",
     ]
     for name, _, _ in layers:
@@ -276,12 +283,9 @@ def generate(out_dir):
     for name in sorted(via_rc):
         rc.append(f"set_layer_rc -via {name} -resistance {via_rc[name]:.6g}")
     rc.append("")
-    signal_resistance, signal_capacitance = wire_rc["signal"]
-    rc.append(f"set_wire_rc -signal -resistance {signal_resistance:.6g} -capacitance {signal_capacitance:.6g}")
-    rc.append("")
-    rc.append("# Clock nets run on the upper layers, so the tree is estimated on M5 rather")
-    rc.append("# than on the platform's mean, which is close to M2.")
-    rc.append(f"set_wire_rc -clock -layer {CLOCK_WIRE_LAYER}")
+    for kind in ("signal", "clock"):
+        words = " ".join(f"{option} {value:.6g}" for option, value in wire_rc[kind].items())
+        rc.append(f"set_wire_rc -{kind:<6} {words}")
     rc.append("")
     (out_dir / "rc.tcl").write_text("\n".join(rc))
 
