@@ -18,6 +18,7 @@ include tools/tools.mk
 -include model/model.mk
 -include scripts/checks.mk
 include ci.mk
+-include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Sources

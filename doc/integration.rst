@@ -114,8 +114,8 @@ LEF      ``lcu.lef``                              Abstract with pins and blockag
 Liberty  ``lcu_SS.lib``, ``lcu_TT.lib``,          Timing model, one for each corner
          ``lcu_FF.lib``
 Netlist  ``lcu.v``                                Routed netlist with scan chains
-SPEF     ``lcu_SS.spef``, ``lcu_TT.spef``,        Extracted parasitics
-         ``lcu_FF.spef``
+SPEF     ``lcu.spef``                             Extracted parasitics, one set for
+                                                  every corner
 SDC      ``lcu_func.sdc``, ``lcu_shift.sdc``      Block constraints for each mode
 =======  =======================================  ================================
 
