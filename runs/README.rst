@@ -17,7 +17,12 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    =====  ========  ===========  =========  ========  =========  ========  =====  ==========
    001    ab7433a   synthesis    -104 (1)   -19,801   -          -         -      19,665
    002    81056a3   placement    +32.8      0         -6.1 (2)   0         -      22,054
+   004    f72558a   cts          +59.6      0         +14.4      -         -      22,441
+   004    f72558a   route        +53.6      0         +15.9      0         0 (3)  22,610
+   004    f72558a   sign-off     +65.8      0         +15.2      0         42 (4) 22,610
    =====  ========  ===========  =========  ========  =========  ========  =====  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
 (2) Ideal clocks, before the clock tree.
+(3) Router markers.
+(4) Markers of the kit's DRC deck outside the stock rules (M4.S.2).
