@@ -45,8 +45,7 @@ def main(argv):
     lefdef = options.lefdef_config
     lefdef.lef_files = tech["tech_lef"] + tech["cell_lefs"] + tech["macro_lefs"]
     lefdef.read_lef_with_def = False
-    # LEF views for every cell, since the macros have no GDS and would be left
-    # as empty ghost cells
+    # LEF views for every cell, so that a kit cell left without a GDS is seen
     lefdef.macro_resolution_mode = 1
     options.lefdef_config = lefdef
 
@@ -56,12 +55,17 @@ def main(argv):
     macros = set(tech["macros"])
 
     # Cells whose layout the kit ships lose their LEF view and take the GDS.
-    # The SRAM macros have no GDS and keep their LEF pins.
+    # The SRAM macros have no GDS and go out as empty cells, so that sign-off
+    # takes them as black boxes drawn from their LEF pins. Drawn as layout,
+    # their abstracts break M4.S.2, since some signal pins end 24 nm short of
+    # a supply pin on the same track.
     replaced = set()
     for cell in layout.each_cell():
-        if cell.cell_index() == top.cell_index() or cell.name in macros:
+        if cell.cell_index() == top.cell_index():
             continue
-        if re.match(r"^\w+_ASAP7_75t_(R|L|SL)$", cell.name):
+        if cell.name in macros:
+            cell.clear()
+        elif re.match(r"^\w+_ASAP7_75t_(R|L|SL)$", cell.name):
             cell.clear()
             replaced.add(cell.name)
     for gds in tech["gds"]:
@@ -73,7 +77,7 @@ def main(argv):
     output_top = output.create_cell(top.name)
     output_top.copy_tree(top)
 
-    used = [name for name in replaced | macros if output.has_cell(name)]
+    used = [name for name in replaced if output.has_cell(name)]
     empty = sorted(name for name in used if output.cell(name).bbox().empty())
     if empty:
         sys.exit(f"gds_merge.py: no layout for {', '.join(empty[:10])}")
