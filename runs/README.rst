@@ -20,6 +20,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    004    f72558a   cts          +59.6      0         +14.4      -         -      22,441
    004    f72558a   route        +53.6      0         +15.9      0         0 (3)  22,610
    004    f72558a   sign-off     +65.8      0         +15.2      0         42 (4) 22,610
+   005    6c4f8b8   sign-off     +88.1      0         +13.0      0         0      22,245
    =====  ========  ===========  =========  ========  =========  ========  =====  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
