@@ -14,13 +14,13 @@ netlists were expected to fail; the run was made to find the layout faults.
 
 .. table:: Stage figures (slow corner setup, worst corner hold, ps)
 
-   ===============  =======  ====  ========  ==================  ======  ===========
-   Stage            WNS      TNS   Hold WNS  Overflow / markers  Cells   Area (um2)
-   ===============  =======  ====  ========  ==================  ======  ===========
-   cts              +59.6    0     +14.4     -                   95,093  22,441
-   global route     +40.6    0     +20.0     0                   -       22,610
-   route, extracted +53.6    0     +15.9     0 router markers    98,029  22,610
-   ===============  =======  ====  ========  ==================  ======  ===========
+   ================  =======  ====  ========  ==================  ======  ===========
+   Stage             WNS      TNS   Hold WNS  Overflow / markers  Cells   Area (um2)
+   ================  =======  ====  ========  ==================  ======  ===========
+   cts               +59.6    0     +14.4     -                   95,093  22,441
+   global route      +40.6    0     +20.0     0                   -       22,610
+   route, extracted  +53.6    0     +15.9     0 router markers    98,029  22,610
+   ================  =======  ====  ========  ==================  ======  ===========
 
 The sign-off report gave these results.
 
