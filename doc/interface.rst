@@ -469,9 +469,10 @@ frame state before the reset.
 The ring side keeps running during a core reset. Reads are answered from the
 shadow copies and writes with retry (section 6).
 
-After ``rst_n`` rises, the unit initializes for 256 cycles. The request ports
-become ready no later than 264 ``clk`` edges after the first edge that samples
-``rst_n`` high, and the first request taken is handled as on a free unit.
+After ``rst_n`` rises, the unit initializes for 256 cycles and then fills the
+banks' slot buffers. The request ports become ready no later than 320 ``clk``
+edges after the first edge that samples ``rst_n`` high (295 in simulation of
+commit ebe8692), and the first request taken is handled as on a free unit.
 
 11.3 Ring reset alone
 ---------------------
