@@ -161,13 +161,6 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::sdc
 
-# Runs each command and appends what it prints to a report
-proc report_to {file args} {
-  foreach command $args {
-    tee -append -file $file $command
-  }
-}
-
 set tree_report $reports/4_cts_tree.rpt
 close [open $tree_report w]
 report_to $tree_report \

@@ -61,14 +61,6 @@ proc net_shapes {block} {
   return $shapes
 }
 
-# Counts the markers of a rule check report
-proc drc_count {file} {
-  set stream [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  return $count
-}
-
 # Margins are small, since the wires are final
 set setup_margin 5
 set hold_margin 10
@@ -112,15 +104,7 @@ if {$repair} {
     error "eco: $violations violations left after detailed routing"
   }
 
-  set fillers {}
-  foreach cell $::tech(fill_cells) {
-    foreach flavour {R L SL} {
-      lappend fillers [regsub {_R$} $cell _$flavour]
-    }
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement
+  place_fillers
 
   drt::check_drc -output_file $reports/6_eco_fill_drc.rpt
   set markers [drc_count $reports/6_eco_fill_drc.rpt]

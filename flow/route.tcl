@@ -10,21 +10,6 @@ load_design $::build/4_cts.odb
 set reports $::build/reports
 file mkdir $reports
 
-# Runs each command and appends what it prints to a report
-proc report_to {file args} {
-  foreach command $args {
-    tee -append -file $file $command
-  }
-}
-
-# Counts the markers of a rule check report
-proc drc_count {file} {
-  set stream [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  return $count
-}
-
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
@@ -111,17 +96,7 @@ check_antennas -report_file $reports/5_route_antenna.rpt
 # Fill
 # ------------------------------------------------------------------------------
 
-# Gaps take a filler of the threshold flavour of their neighbours, so the
-# RVT list of the set-up is widened to LVT and SLVT.
-set fillers {}
-foreach cell $::tech(fill_cells) {
-  foreach flavour {R L SL} {
-    lappend fillers [regsub {_R$} $cell _$flavour]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
+place_fillers
 
 drt::check_drc -output_file $reports/5_route_fill_drc.rpt
 set markers [drc_count $reports/5_route_fill_drc.rpt]
@@ -138,32 +113,4 @@ write_def $::build/5_route.def
 # Reports
 # ------------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, read for both corners
-extract_parasitics -ext_model_file $::tech(platform)/rcx_patterns.rules
-write_spef $::build/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::build/5_route.spef
-}
-read_sdc $::sdc
-
-set slack_report $reports/5_route_slack.rpt
-close [open $slack_report w]
-report_to $slack_report \
-  {report_worst_slack -max -digits 1} \
-  {report_tns -max -digits 1} \
-  {report_worst_slack -min -digits 1} \
-  {report_tns -min -digits 1} \
-  {report_checks -path_delay max -corner slow -format slack_only -digits 1} \
-  {report_checks -path_delay max -corner fast -format slack_only -digits 1} \
-  {report_checks -path_delay min -corner slow -format slack_only -digits 1} \
-  {report_checks -path_delay min -corner fast -format slack_only -digits 1} \
-  {report_design_area} \
-  {report_clock_skew -setup -digits 1} \
-  {report_clock_skew -hold -digits 1} \
-  {report_clock_latency -corner slow -digits 1} \
-  {report_clock_latency -corner fast -digits 1}
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
-  -digits 1 > $reports/5_route_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
-  -digits 1 >> $reports/5_route_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_limits.rpt
+report_routed 5_route

@@ -54,3 +54,70 @@ proc load_design {file} {
     read_sdc $::sdc
     source $::build/tech/rc.tcl
 }
+
+# -----------------------------------------------------------------------------
+# Stage reports and fill
+# -----------------------------------------------------------------------------
+
+# Runs each command and appends what it prints to a report
+proc report_to {file args} {
+    foreach command $args {
+        tee -append -file $file $command
+    }
+}
+
+# Counts the markers of a rule check report
+proc drc_count {file} {
+    set stream [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+# Fills the rows. Gaps take a filler of the threshold flavour of their
+# neighbours, so the RVT list of the set-up is widened to LVT and SLVT.
+proc place_fillers {} {
+    set fillers {}
+    foreach cell $::tech(fill_cells) {
+        foreach flavour {R L SL} {
+            lappend fillers [regsub {_R$} $cell _$flavour]
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement
+}
+
+# Extracts a routed stage, reads its parasitics at both corners and writes
+# its slack, path and limit reports. The kit has one set of extraction rules.
+proc report_routed {stage} {
+    set reports $::build/reports
+    extract_parasitics -ext_model_file $::tech(platform)/rcx_patterns.rules
+    write_spef $::build/$stage.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/$stage.spef
+    }
+    read_sdc $::sdc
+
+    set slack_report $reports/${stage}_slack.rpt
+    close [open $slack_report w]
+    report_to $slack_report \
+        {report_worst_slack -max -digits 1} \
+        {report_tns -max -digits 1} \
+        {report_worst_slack -min -digits 1} \
+        {report_tns -min -digits 1} \
+        {report_checks -path_delay max -corner slow -format slack_only -digits 1} \
+        {report_checks -path_delay max -corner fast -format slack_only -digits 1} \
+        {report_checks -path_delay min -corner slow -format slack_only -digits 1} \
+        {report_checks -path_delay min -corner fast -format slack_only -digits 1} \
+        {report_design_area} \
+        {report_clock_skew -setup -digits 1} \
+        {report_clock_skew -hold -digits 1} \
+        {report_clock_latency -corner slow -digits 1} \
+        {report_clock_latency -corner fast -digits 1}
+    report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+        -digits 1 > $reports/${stage}_paths.rpt
+    report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
+        -digits 1 >> $reports/${stage}_paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
+}
