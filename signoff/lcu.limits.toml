@@ -67,3 +67,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_requests_per_cycle"
 min    = 2.0
+
+# Outline fixed at RTL freeze: a die of 198.936 x 199.800 um at 56% starting
+# utilization and aspect 1.004:1.
+[[goal]]
+figure = "die_area_um2"
+max    = 39748
