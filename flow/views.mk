@@ -6,14 +6,19 @@
 
 VIEWS        := $(BUILD)/views
 VIEW_SDC     := $(BUILD)/views_sdc
+VIEW_COMPARE := $(BUILD)/views_compare
 VIEW_CORNERS := SS TT FF
 
 VIEW_FILES := $(VIEWS)/lcu.gds $(VIEWS)/lcu.lef $(VIEWS)/lcu.v $(VIEWS)/lcu.spef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lcu_$(corner).lib) \
   $(VIEWS)/lcu_func.sdc $(VIEWS)/lcu_shift.sdc
 
-.PHONY: views
-views: $(VIEW_FILES)
+# Views that a chip team reads, committed under views/
+COMMITTED_VIEWS := lcu.lef $(foreach corner,$(VIEW_CORNERS),lcu_$(corner).lib) \
+  lcu_func.sdc lcu_shift.sdc
+
+.PHONY: views views-commit views-compare
+views: $(VIEW_FILES) $(VIEWS)/SHA256SUMS
 
 $(BUILD)/hash/views: $(BUILD)/tech/tech.tcl FORCE
 	$(call stamp,views,flow/views.tcl flow/views.mk $(SETUP) $(CONSTRAINTS),$(PNR_VERSION))
@@ -43,9 +48,13 @@ $(VIEWS)/lcu.lef: $(BUILD)/6_final.odb $(BUILD)/hash/views
 	@mkdir -p $(BUILD)/logs
 	VIEW=abstract $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_abstract.log 2>&1 || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
 
+# The mode constraints go to the chip team on their own, so they must hold
+# plain values and source no file, such as the port budget helper.
 $(VIEWS)/lcu_%.sdc: $(BUILD)/6_final.odb $(BUILD)/hash/views
 	@mkdir -p $(BUILD)/logs
 	VIEW=$* $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+	@if grep -n '^[[:space:]]*source[[:space:]]\|mean_arrival\|/opt/\|constraints/' $@; then \
+	  echo "$@: the view must stand alone"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Timing models
@@ -66,3 +75,36 @@ $(VIEW_SDC)/lcu_func.sdc $(VIEW_SDC)/lcu_common.sdc &: $(BUILD)/hash/views
 $(VIEWS)/lcu_%.lib: $(BUILD)/6_final.odb $(BUILD)/hash/views $(VIEW_SDC)/lcu_func.sdc
 	@mkdir -p $(BUILD)/logs
 	VIEW=$* SDC=$(VIEW_SDC)/lcu_func.sdc $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Checksums and committed copies
+# ------------------------------------------------------------------------------
+
+$(VIEWS)/SHA256SUMS: $(VIEW_FILES)
+	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
+
+# Netlist, GDS and SPEF stay in the build. The copies keep the label that
+# the build wrote, so that a rebuild compares equal with them.
+views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# ------------------------------------------------------------------------------
+# Models against the block
+# ------------------------------------------------------------------------------
+
+$(BUILD)/hash/views-compare: $(BUILD)/hash/views FORCE
+	$(call stamp,views-compare,$(BUILD)/hash/views scripts/compare_views.py,)
+
+$(VIEW_COMPARE)/ports_%.rpt $(VIEW_COMPARE)/underated_%.rpt: $(BUILD)/6_final.odb $(BUILD)/hash/views $(VIEW_SDC)/lcu_func.sdc
+	@mkdir -p $(BUILD)/logs
+	VIEW=$*_ports SDC=$(VIEW_SDC)/lcu_func.sdc $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*_ports.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*_ports.log; exit 1)
+
+$(VIEWS)/compare.rst: $(BUILD)/hash/views-compare \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lcu_$(corner).lib $(VIEW_COMPARE)/ports_$(corner).rpt)
+	python3 scripts/compare_views.py --layout $(BUILD)/6_final.odb --out $@ \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/lcu_$(corner).lib \
+	    $(VIEW_COMPARE)/ports_$(corner).rpt $(VIEW_COMPARE)/underated_$(corner).rpt)
+
+views-compare: $(VIEWS)/compare.rst
+	@cat $<
