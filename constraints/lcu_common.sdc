@@ -15,6 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock pins are held to 80 ps, a characterization point of every clock pin
+# table in the library, so their delays and checks are read inside the tables.
+set_max_transition -clock_path 80 [all_clocks]
+
 # -----------------------------------------------------------------------------
 # Port electrical environment
 # -----------------------------------------------------------------------------
