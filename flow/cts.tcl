@@ -178,18 +178,10 @@ report_to $tree_report \
 # the longer bank paths.
 set setup_margin 25
 
-# Hold is repaired to 15 ps over the limit at both corners. The SRAM inputs
-# carry 50 ps of hold of their own, and the floorplan keeps room for their
-# buffers in front of the pin edges.
-set hold_margin 15
-
+# Hold is left to the routing stage, which times the clock wires on their
+# layers. Repaired here as well, on placement estimates, it took 1,700
+# buffers, most of them on scan chain links that met hold once routed.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-set cells_before [llength [$block getInsts]]
-unset_dont_use $::tech(hold_cells)
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $::tech(hold_cells)
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 repair_timing -setup -setup_margin $setup_margin
 
 # ------------------------------------------------------------------------------
@@ -211,8 +203,7 @@ estimate_parasitics -placement
 set slack_report $reports/4_cts_slack.rpt
 set stream [open $slack_report w]
 puts $stream "setup margin $setup_margin ps, for placement estimates against extracted routes"
-puts $stream "hold margin  $hold_margin ps at both corners"
-puts $stream "hold buffers $hold_buffers"
+puts $stream "hold margin  none, hold is repaired on global routes"
 close $stream
 report_to $slack_report \
   {report_worst_slack -max -digits 1} \
