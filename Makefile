@@ -52,11 +52,13 @@ all: final
 
 # $(call stamp,NAME,FILES,WORDS) rewrites $(BUILD)/hash/NAME only when the
 # contents of FILES or WORDS change. Stages depend on these stamps and never on
-# source dates, since the checkout is laid anew while build/ is kept.
+# source dates, since the checkout is laid anew while build/ is kept. Only
+# contents are hashed, not paths, so a build folder copied under another name
+# keeps its stages.
 define stamp
 	@mkdir -p $(BUILD)/hash
 	@for file in $(2); do [ -f $$file ] || { echo "$(1): $$file is missing"; exit 1; }; done
-	@new=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	@new=$$( { for file in $(2); do sha256sum < $$file; done; echo '$(3)'; } | sha256sum | cut -c1-64 ); \
 	  if [ "$$(cat $(BUILD)/hash/$(1) 2>/dev/null)" != "$$new" ]; then \
 	    echo "$$new" > $(BUILD)/hash/$(1); echo "$(1): inputs changed"; fi
 endef
@@ -217,11 +219,16 @@ sim:
 early: $(BUILD)/3_place.def
 	signoff run signoff/lcu.toml --early $<
 
-# Every level from the sources to GDS, the sign-off command, then the
-# project's own checks. A failure of either is the next work.
+# Every level from the sources to GDS and the hand-off views, the sign-off
+# command, then the project's own checks. A failure of either is the next
+# work. SIGNOFF_FLAGS=--record renews the run record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 4
+
 signoff: final
 	$(MAKE) netlist-final
-	signoff run signoff/lcu.toml -j 4; status=$$?; \
+	$(MAKE) views
+	signoff run signoff/lcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) checks; checks=$$?; \
 	  [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
