@@ -17,6 +17,7 @@ comma := ,
 include tools/tools.mk
 -include model/model.mk
 -include scripts/checks.mk
+include scripts/reports.mk
 include ci.mk
 -include flow/views.mk
 

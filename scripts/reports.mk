@@ -1,0 +1,65 @@
+# ------------------------------------------------------------------------------
+# reports.mk    Worst paths, hold buffer census and final pictures
+# ------------------------------------------------------------------------------
+
+# Included by the Makefile after tools/tools.mk, so BUILD, THREADS and PNR_RUN
+# are set. The layouts are only read; results land in $(BUILD)/reports and
+# $(BUILD)/images.
+
+# The layouts are checked in the recipes and are no prerequisites, so that a
+# report never starts a stage of the flow again.
+need = @for file in $(1); do [ -f $$file ] || { echo "$$file is missing"; exit 1; }; done
+
+PATHS_STAGE  ?= 6_final
+PATHS_REPORT := $(BUILD)/reports/worst_paths.rst
+HOLD_REPORT  := $(BUILD)/reports/hold_census.txt
+IMAGES       := $(BUILD)/images
+
+.PHONY: worst-paths hold-census pictures-final
+
+# ------------------------------------------------------------------------------
+# Worst setup paths at the slow corner, hold paths at the fast one
+# ------------------------------------------------------------------------------
+
+# One timing session a corner, each with that corner's libraries alone
+worst-paths:
+	$(call need,$(BUILD)/$(PATHS_STAGE).odb $(BUILD)/$(PATHS_STAGE).spef $(BUILD)/tech/tech.tcl)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	for corner in slow fast; do \
+	  BUILD=$(BUILD) STAGE=$(PATHS_STAGE) CORNER=$$corner THREADS=$(THREADS) \
+	    OUTPUT=$(BUILD)/reports/worst_paths_$$corner.rst \
+	    $(PNR_RUN) scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/worst_paths_$$corner.log; exit 1; }; \
+	done
+	{ echo "Worst paths of $(PATHS_STAGE)"; echo "Worst paths of $(PATHS_STAGE)" | tr '[:print:]' '='; echo; \
+	  echo "Written by scripts/worst_paths.tcl from $(BUILD)/$(PATHS_STAGE).odb and its SPEF."; echo; \
+	  cat $(BUILD)/reports/worst_paths_slow.rst $(BUILD)/reports/worst_paths_fast.rst; } > $(PATHS_REPORT)
+	@echo "wrote $(PATHS_REPORT)"
+
+# ------------------------------------------------------------------------------
+# Hold buffers of the route stage and the margins that call for them
+# ------------------------------------------------------------------------------
+
+# The clock tree stage is timed without its hold buffers, then repaired at
+# rising margins, with and without them, before the routed buffers are classed.
+hold-census:
+	$(call need,$(BUILD)/4_cts.odb $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/tech/tech.tcl)
+	@mkdir -p $(BUILD)/logs
+	for step in before route census; do \
+	  BUILD=$(BUILD) THREADS=$(THREADS) HOLD_STEP=$$step \
+	    $(PNR_RUN) scripts/hold_buffers.tcl > $(BUILD)/logs/hold_$$step.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/hold_$$step.log; exit 1; }; \
+	done
+	@cat $(HOLD_REPORT)
+
+# ------------------------------------------------------------------------------
+# Unit and clock tree pictures of the final layout
+# ------------------------------------------------------------------------------
+
+pictures-final:
+	$(call need,$(BUILD)/6_final.def)
+	@mkdir -p $(IMAGES) $(BUILD)/logs
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_NAME=$(IMAGES)/6_final PICTURE_WIDTH=2000 PICTURES="hierarchy clock" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/picture.tcl \
+	  > $(BUILD)/logs/6_final_pictures.log 2>&1 || (tail -20 $(BUILD)/logs/6_final_pictures.log; exit 1)
+	@for kind in hierarchy clock; do [ -s $(IMAGES)/6_final_$$kind.png ] || { echo "no $$kind picture"; exit 1; }; done
