@@ -14,11 +14,7 @@ file mkdir $reports
 # Global route
 # ------------------------------------------------------------------------------
 
-# Capacity held back for the detailed router, most on the layers that carry
-# the pin access and the rails
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.10
+set_route_adjustments
 
 # The router ends without an error while edges exceed the held-back capacity
 # but still have free tracks, and then writes its congestion report. The

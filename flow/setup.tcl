@@ -88,6 +88,14 @@ proc place_fillers {} {
     check_placement
 }
 
+# Capacity held back for the detailed router, most on the layers that carry
+# the pin access and the rails
+proc set_route_adjustments {} {
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3 0.20
+    set_global_routing_layer_adjustment M4-M7 0.10
+}
+
 # Extracts a routed stage, reads its parasitics at both corners and writes
 # its slack, path and limit reports. The kit has one set of extraction rules.
 proc report_routed {stage} {

@@ -178,15 +178,16 @@ if {$step eq "before" || $step eq "route"} {
     set stream [open $work/cts_hold_buffers.txt w]
     puts $stream [join $names \n]
     close $stream
+    # remove_buffers with no cells would strip every buffer, the trees too
     set cells_before [llength [$block getInsts]]
-    remove_buffers [get_cells $names]
+    if {[llength $names] > 0} {
+      remove_buffers [get_cells $names]
+    }
     set removed [expr {$cells_before - [llength [$block getInsts]]}]
   }
 
   # Same layer adjustments as the route stage
-  set_global_routing_layer_adjustment M2 0.30
-  set_global_routing_layer_adjustment M3 0.20
-  set_global_routing_layer_adjustment M4-M7 0.10
+  set_route_adjustments
   global_route
   estimate_parasitics -global_routing
   read_sdc $::sdc

@@ -7,6 +7,8 @@
 #     openroad -no_splash -gui -exit scripts/picture.tcl
 # PICTURES picks the kinds, by default "layout congestion units"; each writes
 # NAME_KIND.png, and hierarchy also writes its colour key to NAME_hierarchy.txt.
+# The kind overflow marks the edges of the congestion reports in
+# OVERFLOW_REPORTS.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -171,4 +173,36 @@ if {"clock" in $kinds} {
   save_image -area $area -resolution $resolution ${name}_clock.png
   gui::clear_highlights -1
   puts "clock tree of clk: [llength $nets] nets, [llength $tree] buffers and gates"
+}
+
+# -----------------------------------------------------------------------------
+# Global route overflow
+# -----------------------------------------------------------------------------
+
+# The gcell edges of congestion reports, marked on the estimated demand.
+# OVERFLOW_REPORTS lists the reports; each edge is labelled x1, x2 and so on
+# by the place of its report in that list.
+if {"overflow" in $kinds} {
+  show_cells
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  gui::set_heatmap RUDY ShowLegend 1
+  gui::set_heatmap RUDY GridX 4
+  gui::set_heatmap RUDY GridY 4
+  gui::set_display_controls "Misc/Labels" visible true
+  set index 0
+  foreach report $::env(OVERFLOW_REPORTS) {
+    set stream [open $report]
+    set edges [regexp -all -inline -line {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $stream]]
+    close $stream
+    foreach {match x0 y0 x1 y1} $edges {
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      gui::add_label $x $y "x[expr {$index + 1}]"
+    }
+    puts "$report: [expr {[llength $edges] / 5}] gcell edges"
+    incr index
+  }
+  save_image -area $area -resolution $resolution ${name}_overflow.png
+  gui::clear_labels
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
 }

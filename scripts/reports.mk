@@ -15,7 +15,7 @@ PATHS_REPORT := $(BUILD)/reports/worst_paths.rst
 HOLD_REPORT  := $(BUILD)/reports/hold_census.txt
 IMAGES       := $(BUILD)/images
 
-.PHONY: worst-paths hold-census pictures-final
+.PHONY: worst-paths hold-census pictures-final congestion-rounds
 
 # ------------------------------------------------------------------------------
 # Worst setup paths at the slow corner, hold paths at the fast one
@@ -63,3 +63,24 @@ pictures-final:
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/picture.tcl \
 	  > $(BUILD)/logs/6_final_pictures.log 2>&1 || (tail -20 $(BUILD)/logs/6_final_pictures.log; exit 1)
 	@for kind in hierarchy clock; do [ -s $(IMAGES)/6_final_$$kind.png ] || { echo "no $$kind picture"; exit 1; }; done
+
+# ------------------------------------------------------------------------------
+# Global route overflow by round
+# ------------------------------------------------------------------------------
+
+# The clock tree stage is routed again, stopped after its main phase and
+# after the first round of overflow removal, and the edges left over are
+# marked on the congestion map.
+congestion-rounds:
+	$(call need,$(BUILD)/4_cts.odb $(BUILD)/4_cts.def $(BUILD)/tech/tech.tcl)
+	@mkdir -p $(BUILD)/logs $(IMAGES)
+	for rounds in 0 1; do \
+	  BUILD=$(BUILD) THREADS=$(THREADS) ROUNDS=$$rounds REPORT=$(BUILD)/reports/congestion_round_$$rounds.rpt \
+	    $(PNR_RUN) scripts/congestion_rounds.tcl > $(BUILD)/logs/congestion_round_$$rounds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/congestion_round_$$rounds.log; exit 1; }; \
+	  grep "global route overflow" $(BUILD)/logs/congestion_round_$$rounds.log; \
+	done
+	PICTURE_DEF=$(BUILD)/4_cts.def PICTURE_NAME=$(IMAGES)/4_cts PICTURE_WIDTH=1200 PICTURES=overflow \
+	  OVERFLOW_REPORTS="$(BUILD)/reports/congestion_round_0.rpt $(BUILD)/reports/congestion_round_1.rpt" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/picture.tcl \
+	  > $(BUILD)/logs/4_cts_pictures.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts_pictures.log; exit 1)
