@@ -110,8 +110,10 @@ runs are named by their ``+test`` argument.
      - A bank releases a job only after its earlier slot writes were taken by
        their controllers. A pushed free slot is popped only after its linking
        write was taken.
-     - ``model/lcu_messages.m`` (counterexample without the rule), ``handoff``,
-       ``conflict``, ``exhaust``
+     - ``model/lcu_messages.m`` (counterexample without the rule),
+       ``handoff`` (a first waiter parked behind three slot writes of its bank
+       while the wait controllers are busy, and its frame released in the next
+       cycle, which fails with the rule removed), ``conflict``, ``exhaust``
    * - DR-10
      - Refused reader skipped
      - Reader R1 is refused at 511. A release lowers the count before the grant

@@ -313,6 +313,29 @@ sustains at least two requests a cycle in total (the specification's figure).
 A port's ready falls when its requests back up behind a bank queue, so one busy
 bank can hold back a port whose next request targets it.
 
+The hand-off latency runs from edge 0 of the release that starts a hand-off to
+the rise of ``gnt<N>_valid`` for the first parked acquire. It holds while the
+grant ports keep accepting, the release leaves its ingress in the next cycle
+(section 6) and no further request for the frame's bank arrives before that
+grant. Waiting jobs of different banks are taken by the walkers in a free
+order. The bounds with the two walkers of this build are listed below.
+
+=========================================================  ==========================
+Walkers and other traffic                                  Hand-off latency
+=========================================================  ==========================
+A walker idle, the rest of the unit idle                   14 cycles
+A walker idle, any traffic on other banks and ports        at most 81 cycles
+Every walker busy, the rest of the unit idle               at most 18 cycles after
+                                                           the last grant of the
+                                                           walk whose walker takes
+                                                           the job
+=========================================================  ==========================
+
+On one grant port the grant switch serves the eight banks in turn, so a grant
+at the head of its bank's outbox lane is sent after at most seven grants of
+other banks, one from each, and after the two grants that the port's output
+registers may already hold.
+
 
 8. Grant Port Rule
 ==================

@@ -579,7 +579,6 @@ package lcu_ref_model;
         end
       end
 
-      if (cycle == 2766) $display("dbg %0d frame %h compatible %0d %0d writer %0d", cycle, frame, state.compatible(exclusive), state.compatible(1), state.writer != null);
       // bank view
       if (state.exact && state.settling) begin
         if (state.walking.size() == 0 && cycle > state.settle_until)

@@ -25,6 +25,11 @@ module lcu_tb;
   localparam real   RING_SYNC_NS     = 50.0;
   localparam int    REFRESH_WAIT     = 130;
 
+  // Hand-off latency bounds
+  localparam longint HANDOFF_IDLE       = 14;
+  localparam longint HANDOFF_LOADED     = 81;
+  localparam longint HANDOFF_AFTER_WALK = 18;
+
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
   // ---------------------------------------------------------------------------
@@ -1792,11 +1797,352 @@ module lcu_tb;
       for (int bank = 0; bank < BANKS; bank++)
         flood_round(bank);
       check_registers("after flooded walks");
+      test_walker_rate();
+      test_write_before_walk();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: walker grant rate, one walk and walks at once
+    // -------------------------------------------------------------------------
+
+    longint walk_widest       = 0;
+    longint handoff_worst     = 0;
+    longint after_walk_worst  = 0;
+    int     bypass_worst      = 0;
+
+    // Release accepted to the first waited grant of the frame that followed
+    function automatic longint handoff_of(int frame, request_item freeing);
+      longint first = -1;
+      foreach (granted_log[i])
+        if (int'(granted_log[i].frame) == frame && granted_log[i].waited &&
+            granted_log[i].appeared > freeing.accepted_at)
+          if (first < 0 || granted_log[i].appeared < first)
+            first = granted_log[i].appeared;
+      return first < 0 ? -1 : first - freeing.accepted_at;
+    endfunction
+
+    // Cycles between the waited grants of one frame, as they appeared
+    function automatic void walk_spacing(int frame, output real mean, output longint widest,
+                                         output longint first, output longint last, output int count);
+      longint seen[$];
+      foreach (granted_log[i])
+        if (int'(granted_log[i].frame) == frame && granted_log[i].waited)
+          seen.push_back(granted_log[i].appeared);
+      seen.sort();
+      count  = seen.size();
+      widest = 0;
+      mean   = 0.0;
+      first  = count != 0 ? seen[0] : -1;
+      last   = count != 0 ? seen[$] : -1;
+      for (int i = 1; i < count; i++)
+        if (seen[i] - seen[i - 1] > widest)
+          widest = seen[i] - seen[i - 1];
+      if (count > 1)
+        mean = real'(last - first) / real'(count - 1);
+    endfunction
+
+    // Each frame gets a writer and a list of readers on its own port, on
+    // banks of its own. All writers release in one cycle once the wait
+    // controllers have gone quiet.
+    task automatic walk_rate_round(int walks, int readers, string where);
+      request_item writers[4];
+      request_item releases[4];
+      int          frames[4];
+      real         mean;
+      longint      widest;
+      longint      first[4];
+      longint      last[4];
+      longint      handoff[4];
+      int          count;
+      int          at_once = 0;
+      auto_release = 1'b0;
+      log_grants   = 1'b1;
+      granted_log.delete();
+      for (int k = 0; k < walks; k++) begin
+        int avoid[$];
+        for (int j = 0; j < k; j++)
+          avoid.push_back(frames[j]);
+        frames[k] = clear_frame_in_bank((2 * k + 1) % BANKS, avoid);
+        writers[k] = acquire_item(frames[k], 1'b1);
+        send(k, writers[k]);
+      end
+      for (int k = 0; k < walks; k++)
+        wait_answered(writers[k], 200, where);
+      for (int i = 0; i < readers; i++)
+        for (int k = 0; k < walks; k++)
+          send(k, acquire_item(frames[k], 1'b0));
+      wait_sent(4 * readers, where);
+      wait_pending_at_most(walks * readers, 400, where);
+      wait_cycles(200);
+      for (int k = 0; k < walks; k++) begin
+        releases[k] = release_item(writers[k].record);
+        send(k, releases[k]);
+      end
+      wait_pending_at_most(0, 4 * readers * walks + 400, where);
+      wait_cycles(20);
+      for (int k = 0; k < walks; k++) begin
+        walk_spacing(frames[k], mean, widest, first[k], last[k], count);
+        $display("%s: walk of frame 0x%03h granted %0d readers from cycle %0d to %0d, mean interval %0.3f, widest %0d",
+                 where, frames[k], count, first[k], last[k], mean, widest);
+        if (count != readers)
+          error($sformatf("%s: walk of frame 0x%03h granted %0d of %0d readers", where, frames[k], count, readers));
+        if (mean > 2.0)
+          error($sformatf("%s: walk of frame 0x%03h granted one reader every %0.3f cycles, above 2.0",
+                          where, frames[k], mean));
+        if (walks == 1)
+          $display("FIGURE walker_grant_interval_cycles %0.3f", mean);
+        if (widest > walk_widest)
+          walk_widest = widest;
+        handoff[k] = handoff_of(frames[k], releases[k]);
+      end
+
+      // a walk that started after another ended waited for a walker
+      for (int k = 0; k < walks; k++) begin
+        longint freed = -1;
+        for (int j = 0; j < walks; j++)
+          if (last[j] < first[k] && last[j] > freed)
+            freed = last[j];
+        if (freed < 0) begin
+          $display("%s: hand-off of frame 0x%03h after %0d cycles", where, frames[k], handoff[k]);
+          if (handoff[k] > handoff_worst)
+            handoff_worst = handoff[k];
+          if (walks == 1 && handoff[k] != HANDOFF_IDLE)
+            error($sformatf("%s: hand-off on an idle unit after %0d cycles, expected %0d",
+                            where, handoff[k], HANDOFF_IDLE));
+          if (handoff[k] > HANDOFF_LOADED)
+            error($sformatf("%s: hand-off after %0d cycles, bound %0d", where, handoff[k], HANDOFF_LOADED));
+        end else begin
+          $display("%s: hand-off of frame 0x%03h %0d cycles after the last grant of the walk before",
+                   where, frames[k], first[k] - freed);
+          if (first[k] - freed > after_walk_worst)
+            after_walk_worst = first[k] - freed;
+          if (first[k] - freed > HANDOFF_AFTER_WALK)
+            error($sformatf("%s: walk started %0d cycles after a walker was freed, bound %0d",
+                            where, first[k] - freed, HANDOFF_AFTER_WALK));
+        end
+      end
+      for (int k = 0; k < walks; k++) begin
+        int running = 0;
+        for (int j = 0; j < walks; j++)
+          if (first[j] <= first[k] && last[j] >= first[k])
+            running++;
+        if (running > at_once)
+          at_once = running;
+      end
+      $display("%s: %0d walks at once", where, at_once);
+      if (walks > 1 && at_once < 2)
+        error($sformatf("%s: no two walks ran at once", where));
+      auto_release = 1'b1;
+      hold_min     = 1;
+      hold_max     = 40;
+      foreach (granted_log[i])
+        if (!granted_log[i].released)
+          schedule_release(granted_log[i], cycle + 1 + longint'(random_below(100)));
+      log_grants = 1'b0;
+      wait_drained(20000, where);
+    endtask
+
+    task automatic test_walker_rate();
+      walk_rate_round(1, 200, "one walk");
+      walk_rate_round(2, 150, "two walks");
+      walk_rate_round(4, 100, "four walks");
+      $display("FIGURE walker_grant_interval_cycles_max %0d", walk_widest);
+      $display("FIGURE handoff_after_walk_cycles_max %0d", after_walk_worst);
+      check_registers("after walker rate");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: walk released while its first slot write waits
+    // -------------------------------------------------------------------------
+
+    // Ports 0 to 2 park acquires on held frames of the other banks, so that
+    // every wait controller is busy with slot writes and slot pops. Port 3
+    // parks three acquires on a second held frame of the bank, so that their
+    // slot writes queue ahead, then a first waiter on the target frame, and
+    // releases the target frame in the next cycle. The walk must not read
+    // the waiter's slot before the bank's write has filled it.
+    task automatic write_before_walk_round(int bank, int lead, output bit adjacent);
+      request_item holders[$];
+      request_item target;
+      request_item blocker;
+      request_item waiter;
+      request_item freeing;
+      int          frames[$];
+      int          frame;
+      longint      latency;
+      auto_release = 1'b0;
+      log_grants   = 1'b1;
+      granted_log.delete();
+      for (int b = 0; b <= BANKS; b++) begin
+        frame = clear_frame_in_bank(b % BANKS, frames);
+        frames.push_back(frame);
+        if (b == BANKS) begin
+          blocker = acquire_item(frame, 1'b1);
+          send(3, blocker);
+        end else if (b == bank) begin
+          target = acquire_item(frame, 1'b1);
+          send(3, target);
+        end else begin
+          holders.push_back(acquire_item(frame, 1'b1));
+          send(b % 3, holders[$]);
+        end
+      end
+      wait_pending_at_most(0, 400, "walk behind writes");
+      wait_cycles(QUIET_CYCLES);
+      for (int i = 0; i < 3 * 40; i++) begin
+        int other = int'(random_below(holders.size()));
+        send(i % 3, acquire_item(int'(holders[other].frame), random_below(2) == 0));
+      end
+      wait_cycles(lead);
+      for (int i = 0; i < 3; i++)
+        send(3, acquire_item(int'(blocker.frame), 1'b0));
+      waiter  = acquire_item(int'(target.frame), 1'b0);
+      freeing = release_item(target.record);
+      send(3, waiter);
+      send(3, freeing);
+      wait_answered(waiter, 2000, "walk behind writes");
+      adjacent = freeing.accepted_at == waiter.accepted_at + 1;
+      if (!waiter.record.granted || !waiter.record.waited)
+        error("walk behind writes: first waiter not granted by the walk");
+      latency = waiter.record.appeared - freeing.accepted_at;
+      if (latency > handoff_worst)
+        handoff_worst = latency;
+      if (latency > HANDOFF_LOADED)
+        error($sformatf("walk behind writes: hand-off after %0d cycles, bound %0d", latency, HANDOFF_LOADED));
+      wait_sent(2000, "walk behind writes");
+      auto_release = 1'b1;
+      hold_min     = 1;
+      hold_max     = 20;
+      schedule_release(waiter.record, cycle + 1);
+      schedule_release(blocker.record, cycle + 1);
+      foreach (holders[i])
+        schedule_release(holders[i].record, cycle + 1 + longint'(random_below(20)));
+      log_grants = 1'b0;
+      wait_drained(20000, "walk behind writes drain");
+    endtask
+
+    task automatic test_write_before_walk();
+      int adjacent_rounds = 0;
+      bit adjacent;
+      // Mostly bank 0, which the wait controllers' round robin serves after
+      // the walkers, so that a walker read can overtake its write
+      for (int round = 0; round < 16; round++) begin
+        write_before_walk_round(round < 12 ? 0 : 2 * round - 23, 8 + 2 * (round % 12), adjacent);
+        adjacent_rounds += int'(adjacent);
+      end
+      $display("walk behind writes: release taken right after the waiter in %0d of 16 rounds", adjacent_rounds);
+      if (adjacent_rounds < 8)
+        error($sformatf("walk behind writes: release right after the waiter in only %0d rounds", adjacent_rounds));
+      $display("FIGURE handoff_latency_cycles_max %0d", handoff_worst);
+      check_registers("after walks behind writes");
     endtask
 
     // -------------------------------------------------------------------------
     // Test: one grant port held not ready
     // -------------------------------------------------------------------------
+
+    // The stalled port owes two grants of another bank, which fill its
+    // output registers, and four of the bank, which fill the bank's lane.
+    // This is within the grant port rule, so every other port's acquire to
+    // the bank must still be granted.
+    task automatic full_lane_round(int bank, int port);
+      request_item owed[$];
+      request_item others[$];
+      int          avoid[$];
+      auto_release = 1'b0;
+      gnt_hold[port] = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        int frame = clear_frame_in_bank(i < 2 ? (bank + 4) % BANKS : bank, avoid);
+        avoid.push_back(frame);
+        owed.push_back(acquire_item(frame, 1'b1));
+        send(port, owed[$]);
+        if (i == 1)
+          wait_cycles(12);
+      end
+      wait_sent(100, "full lane");
+      wait_cycles(20);
+      for (int q = 0; q < PORTS; q++) begin
+        int frame;
+        if (q == port)
+          continue;
+        frame = clear_frame_in_bank(bank, avoid);
+        avoid.push_back(frame);
+        others.push_back(acquire_item(frame, random_below(2) == 0));
+        send(q, others[$]);
+      end
+      foreach (others[i]) begin
+        wait_answered(others[i], 60, "beside a full lane");
+        if (others[i].accepted && others[i].record.answered && !others[i].record.granted)
+          error("acquire beside a full lane not granted");
+      end
+      foreach (owed[i])
+        if (owed[i].accepted && owed[i].record.answered)
+          error($sformatf("port %0d answered while its grant port was held", port));
+      gnt_hold[port] = 1'b0;
+      foreach (owed[i])
+        wait_answered(owed[i], 200, "full lane drain");
+      auto_release = 1'b1;
+      hold_min     = 1;
+      hold_max     = 8;
+      foreach (owed[i])
+        schedule_release(owed[i].record, cycle + 1);
+      foreach (others[i])
+        schedule_release(others[i].record, cycle + 1);
+      wait_drained(2000, "full lane drain");
+    endtask
+
+    // The held port gets four acquires to every bank, the most the grant
+    // port rule allows, and is let go once all are decided. Between two
+    // grants of one bank on the port, at most one grant of each other bank
+    // may pass.
+    task automatic bypass_round(int port);
+      request_item owed[$];
+      int          avoid[$];
+      int          since[BANKS];
+      int          most = 0;
+      auto_release = 1'b0;
+      log_grants   = 1'b1;
+      granted_log.delete();
+      gnt_hold[port] = 1'b1;
+      for (int i = 0; i < 4 * BANKS; i++) begin
+        int frame = clear_frame_in_bank(i % BANKS, avoid);
+        avoid.push_back(frame);
+        owed.push_back(acquire_item(frame, random_below(2) == 0));
+        send(port, owed[$]);
+      end
+      wait_sent(400, "bypass");
+      wait_cycles(120);
+      gnt_hold[port] = 1'b0;
+      foreach (owed[i])
+        wait_answered(owed[i], 400, "bypass");
+      for (int b = 0; b < BANKS; b++)
+        since[b] = -1;
+      granted_log.sort(r) with (r.appeared);
+      foreach (granted_log[i]) begin
+        int bank;
+        if (granted_log[i].port != port)
+          continue;
+        bank = bank_for(int'(granted_log[i].frame));
+        if (since[bank] > most)
+          most = since[bank];
+        for (int b = 0; b < BANKS; b++)
+          if (b != bank && since[b] >= 0)
+            since[b]++;
+        since[bank] = 0;
+      end
+      if (most > bypass_worst)
+        bypass_worst = most;
+      if (most > BANKS - 1)
+        error($sformatf("port %0d: %0d grants of other banks passed a waiting grant, bound %0d",
+                        port, most, BANKS - 1));
+      auto_release = 1'b1;
+      hold_min     = 1;
+      hold_max     = 8;
+      foreach (owed[i])
+        schedule_release(owed[i].record, cycle + 1);
+      log_grants = 1'b0;
+      wait_drained(20000, "bypass drain");
+    endtask
 
     task automatic test_stall();
       real    rate_free;
@@ -1827,6 +2173,16 @@ module lcu_tb;
       wait_cycles(400);
       traffic_on = '0;
       wait_drained(20000, "stall drain");
+
+      // one full lane on each bank and port
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int port = 0; port < PORTS; port++)
+          full_lane_round(bank, port);
+
+      // every bank's lane backed up for one port
+      for (int port = 0; port < PORTS; port++)
+        bypass_round(port);
+      $display("FIGURE grant_port_bypass_max %0d", bypass_worst);
 
       // all grant ports stalling at random
       traffic_on        = 4'hF;
@@ -2212,6 +2568,8 @@ module lcu_tb;
         "reset_bridge": test_reset_bridge();
         "ring":         test_ring();
         "seed":         test_seed();
+        "walker_rate":  test_walker_rate();
+        "write_walk":   test_write_before_walk();
         default:        error($sformatf("unknown test %s", name));
       endcase
     endtask
