@@ -300,10 +300,14 @@ below.
 7. Latency and Throughput
 =========================
 
-An acquire is uncontended when its frame is free with no parked acquire, no
-operation from an earlier cycle waits for its bank, and its grant port is ready.
-Its ``gnt<N>_valid`` rises at edge 5 when its bank is otherwise idle, and never
-later than edge 8 (the specification's limit). When four ports send uncontended
+An acquire is uncontended when its frame is free with no parked acquire, its
+grant port is ready, and its bank holds nothing of an earlier cycle: no
+operation waits for the bank or is still in its pipeline, and every word that
+such an operation left dirty has been written back. Its ``gnt<N>_valid`` rises
+at edge 5 when no other acquire of that cycle goes to its bank, and never later
+than edge 8 (the specification's limit). A burst of operations on more words
+than the bank's four dirty entries can take is contention for the bank, and
+its grants can come later (finding DR-15). When four ports send uncontended
 acquires to one bank in one cycle, they issue in port order and the last grant
 rises no later than edge 8.
 

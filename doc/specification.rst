@@ -516,8 +516,10 @@ an operation in Update misses a full buffer.
 7. Latency and Throughput
 =========================
 
-An acquire is uncontended when its frame is free with no waiter, no operation
-from an earlier cycle waits for its bank, and its grant port is ready. Edge 0 is
+An acquire is uncontended when its frame is free with no waiter, its grant
+port is ready, and its bank holds nothing of an earlier cycle: no operation
+waits for the bank or is still in its pipeline, and every dirty word is written
+back. Edge 0 is
 the clock edge that accepts it, and the table below gives the register loaded at
 each later edge.
 
