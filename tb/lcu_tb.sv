@@ -1095,7 +1095,18 @@ module lcu_tb;
     endtask
 
     task automatic ring_reset_end();
+      ring_item kept [$];
       ring_rst_n = 1'b1;
+
+      // The node has dropped every packet it held, and a stale read left in
+      // flight would match the answer to a later read of the same address.
+      foreach (ring_flight[i])
+        if (ring_flight[i].may_drop)
+          ring_flight[i].dropped = 1'b1;
+        else
+          kept.push_back(ring_flight[i]);
+      ring_flight = kept;
+
       fork
         begin
           wait_ring_cycles(3);
