@@ -21,6 +21,9 @@ ROUTED_WORSE_PS      = 15.0
 ROUTED_BETTER_PS     = 60.0
 CLOCKS               = ["clk", "ring_clk"]
 CORNERS              = ["slow", "typical", "fast"]
+MODES                = ["func", "shift"]
+PIN_KINDS            = ["register", "gate", "sram", "buffer"]
+CHECKS               = ["outline", "slvt", "slew", "correlation", "margin"]
 DEFAULT_SDC          = sorted((ROOT.parent / "constraints").glob("*.sdc"))
 
 # -----------------------------------------------------------------------------
@@ -32,7 +35,7 @@ def read_figures(path):
     figures = {}
     for line in Path(path).read_text().splitlines():
         words = line.split(None, 1)
-        if len(words) == 2:
+        if len(words) == 2 and not line.startswith("#"):
             figures[words[0]] = words[1].strip()
     return figures
 
@@ -79,21 +82,56 @@ def check_slvt(report, stage_def):
 
 
 def clock_slew_limits(sdc_files):
+    """Clock-path transition limits in ps, with the file that sets each."""
     limits = []
     for path in sdc_files:
         for line in Path(path).read_text().splitlines():
-            if re.match(r"\s*set_max_transition\b", line) and "-clock_path" in line:
-                limits.append(f"{Path(path).name}: {line.strip()}")
+            line = line.split("#", 1)[0]
+            if not (re.match(r"\s*set_max_transition\b", line) and "-clock_path" in line):
+                continue
+            values = [word for word in line.split()[1:] if not word.startswith(("-", "["))]
+            try:
+                limits.append((float(values[0]), Path(path).name))
+            except (IndexError, ValueError):
+                raise ValueError(f"cannot read the limit of '{line.strip()}' in {Path(path).name}")
     return limits
 
 
-def check_clock_slew(report, sdc_files):
+def check_clock_slew(report, sdc_files, figures, slews):
     limits = clock_slew_limits(sdc_files)
     if not limits:
         print(f"N/A   {'clock slew':<14} the constraints set no clock-path slew limit")
         return
-    # A clock-path limit needs the slew at every tree pin at each corner and mode
-    report.check("clock slew", False, f"limit set ({limits[0]}) but not measured by this script")
+    limit, source = min(limits)
+    if "skew_ps.clk.slow" not in figures:
+        print(f"N/A   {'clock slew':<14} no clock tree in this layout")
+        return
+    if figures.get("parasitics") != "extracted":
+        print(f"N/A   {'clock slew':<14} needs a routed and extracted layout")
+        return
+    if not slews:
+        report.check("clock slew", False, f"limit {limit:g} ps set in {source}, but no slew figures given")
+        return
+
+    worst = None
+    print(f"      {'mode':<6} {'corner':<8} " + " ".join(f"{kind:>9}" for kind in PIN_KINDS) + f" {'pins':>7}")
+    for mode in MODES:
+        pins = sum(int(number(slews, f"clock_pins.{mode}.{kind}")) for kind in PIN_KINDS)
+        if not int(number(slews, f"clock_pins.{mode}.register")):
+            raise ValueError(f"the slew figures of mode {mode} reach no register")
+        for corner in CORNERS:
+            prefix = f"clock_slew_ps.{mode}.{corner}"
+            cells = [f"{number(slews, f'{prefix}.{kind}.max'):6.1f} ps" if f"{prefix}.{kind}.max" in slews
+                     else f"{'-':>9}" for kind in PIN_KINDS]
+            print(f"      {mode:<6} {corner:<8} " + " ".join(cells) + f" {pins:7d}")
+            slew = number(slews, f"{prefix}.all.max")
+            if worst is None or slew > worst[0]:
+                worst = (slew, slews.get(f"clock_slew_pin.{mode}.{corner}.all", "?"), mode, corner)
+    # The limit itself is judged by sign-off's electrical check; this table
+    # gives the spread by pin kind that the check does not print.
+    slew, pin, mode, corner = worst
+    print(f"INFO  {'clock slew':<14} worst {slew:.1f} ps at {pin} ({mode}, {corner}), "
+          f"limit {limit:g} ps in {source}")
 
 
 def print_clocks(figures):
@@ -151,6 +189,9 @@ def main():
     parser.add_argument("--cts-figures", help="figures of the clock tree stage, for the stage margin")
     parser.add_argument("--cts-report", help="slack report of the clock tree stage, which gives its margin")
     parser.add_argument("--sdc", nargs="*", default=DEFAULT_SDC, help="constraints searched for a clock slew limit")
+    parser.add_argument("--slews", nargs="*", default=[], help="clock slew figures of each mode from clock_slew.tcl")
+    parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS, metavar="CHECK",
+                        help=f"checks to run, of: {', '.join(CHECKS)}")
     parser.add_argument("--report", help="copy of the output")
     args = parser.parse_args()
 
@@ -170,19 +211,26 @@ def main():
     try:
         figures = read_figures(args.figures)
         print(f"layout {figures.get('layout', args.figures)}, parasitics {figures.get('parasitics')}")
-        if args.floorplan and args.stage_def:
+        if "outline" in args.only and args.floorplan and args.stage_def:
             check_outline(report, args.floorplan, args.stage_def)
-        if args.stage_def:
+        if "slvt" in args.only and args.stage_def:
             check_slvt(report, args.stage_def)
-        check_clock_slew(report, args.sdc)
+        if "slew" in args.only:
+            slews = {}
+            for path in args.slews:
+                slews.update(read_figures(path))
+            check_clock_slew(report, args.sdc, figures, slews)
         print_clocks(figures)
-        if figures.get("parasitics") == "extracted":
+        extracted = figures.get("parasitics") == "extracted"
+        if "correlation" in args.only and extracted:
             check_correlation(report, figures, read_paths(Path(args.figures).with_suffix(".paths")))
+        elif "correlation" in args.only:
+            print(f"N/A   {'correlation':<14} needs a routed and extracted layout")
+        if "margin" in args.only and extracted:
             if not (args.cts_figures and args.cts_report):
                 raise KeyError("the stage margin needs --cts-figures and --cts-report")
             check_margins(report, figures, read_figures(args.cts_figures), setup_margin(args.cts_report))
-        else:
-            print(f"N/A   {'correlation':<14} needs a routed and extracted layout")
+        elif "margin" in args.only:
             print(f"N/A   {'stage margin':<14} needs a routed and extracted layout")
     except (KeyError, OSError, ValueError) as error:
         report.check("figures", False, f"cannot run: {error}")

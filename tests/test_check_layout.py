@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# test_check_layout.py    Layout targets against a routed WNS drop
+# test_check_layout.py    Layout targets against a WNS drop and slow clocks
 # -----------------------------------------------------------------------------
 
 import shutil
@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_layout.py"
 CASE = ROOT / "tests" / "cases" / "routed_wns_drop"
+SLEW_CASE = ROOT / "tests" / "cases" / "clock_slew_figures"
 
 # The case is a routed stage whose WNS fell 25 ps below the post-CTS WNS less
 # its margin, and whose estimated wire delay is 8% short of the extracted one.
@@ -20,13 +21,23 @@ ROUTED_WNS = "setup_wns_ps.slow                    -20.00"
 REPAIRED_WNS = "setup_wns_ps.slow                    2.00"
 
 
-def run_check(folder, sdc=()):
+# The slew case holds the clock pin slews of both modes as measured on run
+# 006's layout, whose worst is 64.21 ps at a tree buffer input (slow corner).
+WORST_SLEW = "worst 64.2 ps at clkbuf_leaf_27_clk/A (func, slow)"
+
+
+# Constraints are always named, so that a limit in the project's own SDC
+# does not enter the cases
+def run_check(folder, sdc=(), slews=(), only=()):
     command = [sys.executable, str(CHECK),
                "--figures", str(folder / "6_final_figures.txt"),
                "--cts-figures", str(folder / "4_cts_figures.txt"),
-               "--cts-report", str(folder / "4_cts_slack.rpt")]
-    if sdc:
-        command += ["--sdc", *map(str, sdc)]
+               "--cts-report", str(folder / "4_cts_slack.rpt"),
+               "--sdc", *map(str, sdc)]
+    if slews:
+        command += ["--slews", *map(str, slews)]
+    if only:
+        command += ["--only", *only]
     result = subprocess.run(command, capture_output=True, text=True, check=False)
     return result.returncode, result.stdout.splitlines()
 
@@ -81,7 +92,37 @@ class RoutedWnsDrop(unittest.TestCase):
         sdc.write_text("set_max_transition -clock_path 60 [all_clocks]\n")
         code, lines = run_check(self.folder, [sdc])
         self.assertEqual(code, 1, lines)
-        self.assertTrue(any("clock slew" in line for line in failures(lines)), lines)
+        self.assertTrue(any("clock slew" in line and "no slew figures" in line for line in failures(lines)), lines)
+
+
+class ClockSlewTable(unittest.TestCase):
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp())
+        self.addCleanup(shutil.rmtree, self.folder)
+        for path in CASE.iterdir():
+            shutil.copy(path, self.folder)
+        self.slews = sorted(SLEW_CASE.glob("*_slews_*.txt"))
+
+    def limit(self, value):
+        sdc = self.folder / "limit.sdc"
+        sdc.write_text(f"set_max_transition -clock_path {value} [all_clocks]\n")
+        return sdc
+
+    def test_worst_slew_reported(self):
+        code, lines = run_check(self.folder, [self.limit(60)], self.slews, ["slew"])
+        self.assertEqual(code, 0, lines)
+        self.assertTrue(any(f"{WORST_SLEW}, limit 60 ps" in line for line in lines), lines)
+
+    def test_missing_mode_fails(self):
+        code, lines = run_check(self.folder, [self.limit(80)], self.slews[:1], ["slew"])
+        self.assertEqual(code, 1, lines)
+        self.assertIn("cannot run", failures(lines)[-1])
+
+    def test_unreadable_limit_fails(self):
+        code, lines = run_check(self.folder, [self.limit("$clock_slew")], self.slews, ["slew"])
+        self.assertEqual(code, 1, lines)
+        self.assertIn("cannot read the limit", failures(lines)[-1])
 
 
 if __name__ == "__main__":

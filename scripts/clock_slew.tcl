@@ -1,0 +1,162 @@
+# -----------------------------------------------------------------------------
+# clock_slew.tcl    Slew at every clock pin of a routed layout
+# -----------------------------------------------------------------------------
+
+set build  $::env(BUILD)
+set layout $::env(LAYOUT)
+set slews  $::env(SLEWS)
+set mode   $::env(MODE)
+source $build/tech/tech.tcl
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::tech(libs,$corner) {
+    read_liberty -corner $corner $library
+  }
+}
+read_lef $::tech(tech_lef)
+foreach lef [concat $::tech(cell_lefs) $::tech(macro_lefs)] {
+  read_lef $lef
+}
+read_def $layout
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $build/tech/rc.tcl
+
+set spef [file rootname $slews].spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+file delete $spef
+
+# -----------------------------------------------------------------------------
+# Clock network
+# -----------------------------------------------------------------------------
+
+# Every input pin reached from a clock port, through buffers, inverters and
+# clock gates. Kinds: register, gate, sram, buffer, other.
+proc clock_pins {} {
+  set found {}
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend pending [get_nets [get_full_name $source]]
+    }
+  }
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set instance [get_cells -of_objects $pin]
+      set master [get_property $instance ref_name]
+      set cell [get_lib_cells -of_objects $instance]
+      if {[string match ICG* $master]} {
+        set kind gate
+      } elseif {[string match fakeram* $master]} {
+        set kind sram
+      } elseif {[get_property $pin is_register_clock]} {
+        set kind register
+      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set kind buffer
+      } else {
+        set kind other
+      }
+      lappend found [list $kind $pin]
+      if {$kind in {gate buffer}} {
+        foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if {$next ne ""} {
+            lappend pending $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Worse of the rising and falling late slew at one scene, in ps
+proc pin_slew {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list $scene] max 0 3]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc percentile {sorted fraction} {
+  set index [expr {int(ceil($fraction * [llength $sorted])) - 1}]
+  return [lindex $sorted [expr {max($index, 0)}]]
+}
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+set pins [clock_pins]
+set stream [open $slews w]
+puts $stream "# Clock pin slews, written by scripts/clock_slew.tcl"
+puts $stream "layout $layout"
+puts $stream "mode $mode"
+
+proc figure {name value} {
+  puts $::stream [format "%-44s %s" $name $value]
+}
+
+set kinds {register gate sram buffer other}
+foreach kind $kinds {
+  set count($kind) 0
+}
+foreach entry $pins {
+  incr count([lindex $entry 0])
+}
+foreach kind $kinds {
+  figure clock_pins.$mode.$kind $count($kind)
+}
+
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  foreach kind [concat $kinds all] {
+    set values($kind) {}
+    set worst($kind) {-1 ""}
+  }
+  foreach entry $pins {
+    lassign $entry kind pin
+    set slew [pin_slew $pin $scene]
+    foreach group [list $kind all] {
+      lappend values($group) $slew
+      if {$slew > [lindex $worst($group) 0]} {
+        set worst($group) [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  foreach kind [concat $kinds all] {
+    set sorted [lsort -real $values($kind)]
+    if {![llength $sorted]} {
+      continue
+    }
+    set prefix clock_slew_ps.$mode.$corner.$kind
+    figure $prefix.max [format %.2f [lindex $sorted end]]
+    figure $prefix.p99 [format %.2f [percentile $sorted 0.99]]
+    figure $prefix.p50 [format %.2f [percentile $sorted 0.50]]
+    figure clock_slew_pin.$mode.$corner.$kind [lindex $worst($kind) 1]
+  }
+}
+
+close $stream
