@@ -487,8 +487,8 @@ model file states in its header what it leaves out. ``make model`` runs them
 outside CI (run 003 gives the sizes, state counts and times).
 
 The runs found no error under the rules of this specification. The message
-model with two frames and two walkers is explored to a depth of 45 rules only,
-because the full space did not finish in five minutes. Three hazards planted on
+model with two frames and two walkers is explored in full, with its liveness
+property (866,078 states). Three hazards planted on
 purpose (``make model-hazards``) each give a counterexample, and each trace is a
 testbench case:
 

@@ -2,19 +2,17 @@
 -- lcu_messages.m    Message protocol model of the lock hand-off
 -- -----------------------------------------------------------------------------
 --
--- Cut to finish in five minutes on four threads: a second frame or a second
--- walker passes seven million states without finishing, so both are checked
--- only to a depth of 45 rules and without the liveness property. One bank
--- holds every frame. Each requester has its own grant port,
--- at most one operation outstanding and takes its grant at once, so lane room
--- is never short. Bank operations are atomic from Issue to Outcome, a walker
--- read is taken and decided in one step, and walker results other than the
--- end result reach the walker at once. Ingress and the request switch are one
--- FIFO. Free-list commands are atomic at their controller, a chain goes to
+-- One bank holds every frame. Each requester has its own grant port, at most
+-- one operation outstanding and takes its grant at once, so lane room is never
+-- short. Bank operations are atomic from Issue to Outcome, a walker read is
+-- taken and decided in one step, and walker results other than the end result
+-- reach the walker at once. A walker stops at the dispatched tail and forms its
+-- end operation in the step that allows it. Ingress and the request switch are
+-- one FIFO. Free-list commands are atomic at their controller, a chain goes to
 -- any free list and a pop may come from any list. Releases that do not match
 -- the entry are not generated. The default size cannot refuse a walker grant
--- with a later grant in flight, so the make fragment also runs four
--- requesters with at most one reader.
+-- with a later grant in flight, so the make fragment also runs four requesters
+-- with at most one reader.
 
 const
   REQUESTERS   : 3;
@@ -254,12 +252,49 @@ begin
   endif;
 end;
 
+-- Values that no rule reads again are undefined, so that otherwise equal states
+-- merge. A wrong guess here shows up as a read of an undefined value.
+procedure stop_reads(w: Walker);
+begin
+  walker[w].stopped := true;
+  undefine walker[w].cur;
+  undefine walker[w].first;
+  undefine walker[w].job.tail;
+  undefine walker[w].job.writer_ok;
+end;
+
+-- Steps that only the walker sees are taken at once. They commute with every
+-- other rule and touch no property, so no ordering is lost.
+procedure settle(w: Walker);
+begin
+  if walker[w].busy & !walker[w].stopped & walker[w].cur = walker[w].job.tail then
+    stop_reads(w);
+    walker[w].reason := TAIL;
+  endif;
+
+  -- End operation once every grant result is in
+  if walker[w].busy & walker[w].stopped & !walker[w].end_sent & !walker[w].op_valid
+      & walker[w].in_flight = 0 then
+    undefine walker[w].op;
+    walker[w].op.finish := true;
+    walker[w].op.walker := w;
+    walker[w].op.frame := walker[w].job.frame;
+    walker[w].op.reason := walker[w].reason;
+    walker[w].op_valid := true;
+    walker[w].end_sent := true;
+    undefine walker[w].job;
+    undefine walker[w].reason;
+    undefine walker[w].refused;
+  endif;
+end;
+
 procedure start_walk(w: Walker; j: Job);
 begin
   undefine walker[w];
   walker[w].busy := true;
   walker[w].job := j;
   walker[w].cur := j.head;
+  undefine walker[w].job.head;
   walker[w].first := true;
   walker[w].op_valid := false;
   walker[w].in_flight := 0;
@@ -269,6 +304,7 @@ begin
   walker[w].chain_length := 0;
   walker[w].result.valid := false;
   walker[w].pushing := false;
+  settle(w);
 end;
 
 procedure stop_walker(w: Walker);
@@ -481,6 +517,10 @@ begin
     e.head := op.waiter.next;
     requester[r].held := true;
     send_grant(r, f, false, op.waiter.exclusive, true);
+
+    -- Granted slot is only a link from here on
+    undefine memory[op.slot].tag;
+    undefine memory[op.slot].exclusive;
   endif;
   entry[f] := e;
 
@@ -498,9 +538,10 @@ begin
   else
     assert !op.waiter.exclusive "writer grant refused";
     walker[w].refused := true;
-    walker[w].stopped := true;
+    stop_reads(w);
     walker[w].reason := COUNT_FULL;
   endif;
+  settle(w);
 end;
 
 procedure walker_end(op: WalkerOp);
@@ -670,14 +711,6 @@ end;
 
 ruleset w: Walker do
 
-  rule "walker reaches dispatched tail"
-    walker[w].busy & !walker[w].stopped & walker[w].cur = walker[w].job.tail
-  ==>
-  begin
-    walker[w].stopped := true;
-    walker[w].reason := TAIL;
-  end;
-
   -- Read, controller take and decision in one step, the data is the slot as
   -- its controller holds it when the read is taken
   rule "walker reads slot"
@@ -706,35 +739,22 @@ ruleset w: Walker do
     walker[w].op.frame := f;
     walker[w].op.slot := s;
     walker[w].op.waiter := data;
-    walker[w].op.first := walker[w].first;
     if data.exclusive then
-      walker[w].stopped := true;
       if walker[w].first & walker[w].job.writer_ok then
+        walker[w].op.first := true;
         walker[w].op_valid := true;
         walker[w].reason := WRITER_GRANTED;
       else
         undefine walker[w].op;
         walker[w].reason := WRITER_WAITS;
       endif;
+      stop_reads(w);
     else
       walker[w].op_valid := true;
       walker[w].cur := data.next;
       walker[w].first := false;
     endif;
-  end;
-
-  rule "walker sends end"
-    walker[w].busy & walker[w].stopped & !walker[w].end_sent & !walker[w].op_valid
-    & walker[w].in_flight = 0
-  ==>
-  begin
-    undefine walker[w].op;
-    walker[w].op.finish := true;
-    walker[w].op.walker := w;
-    walker[w].op.frame := walker[w].job.frame;
-    walker[w].op.reason := walker[w].reason;
-    walker[w].op_valid := true;
-    walker[w].end_sent := true;
+    settle(w);
   end;
 
   rule "walker sends operation"
@@ -749,6 +769,7 @@ ruleset w: Walker do
     endif;
     walker[w].op_valid := false;
     undefine walker[w].op;
+    settle(w);
   end;
 
   rule "walker takes end result"
@@ -761,6 +782,7 @@ ruleset w: Walker do
       walker[w].chain_last := walker[w].result.tail;
       walker[w].chain_length := walker[w].chain_length + 1;
     endif;
+    undefine walker[w].after;
     if walker[w].chain_length > 0 then
       walker[w].pushing := true;
     else
@@ -777,6 +799,9 @@ ruleset w: Walker do
       forget_chain(w);
       memory[free_tail[k]].next := walker[w].chain_first;
       free_tail[k] := walker[w].chain_last;
+
+      -- The link out of a list tail is stale until the next push writes it
+      undefine memory[free_tail[k]].next;
       free_length[k] := free_length[k] + walker[w].chain_length;
       next_walk(w);
     end;

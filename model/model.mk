@@ -22,9 +22,7 @@ MESSAGES_COUNT_FULL := $(call set_const,REQUESTERS,4) $(call set_const,MAX_READE
 MESSAGES_EARLY_JOB  := $(call set_const,EARLY_JOB,1)
 MESSAGES_SKIP_HEAD  := $(MESSAGES_COUNT_FULL) $(call set_const,SKIP_HEAD,1)
 
-# Two frames and two walkers, explored to a depth of 45 rules without liveness
-MESSAGES_TWO_FRAMES := $(call set_const,FRAMES,2) $(call set_const,WALKERS,2) -e '/^liveness/,$$$$d'
-MESSAGES_BOUND      := --bound 45
+MESSAGES_TWO_FRAMES := $(call set_const,FRAMES,2) $(call set_const,WALKERS,2)
 
 PIPELINE_BASE       :=
 PIPELINE_EARLY_WB   := -e 's/ & !matches(memory, dirty\[e\].word)//'
@@ -59,7 +57,7 @@ $(eval $(call model_variant,messages_base,messages,$(MESSAGES_BASE)))
 $(eval $(call model_variant,messages_count_full,messages,$(MESSAGES_COUNT_FULL)))
 $(eval $(call model_variant,messages_early_job,messages,$(MESSAGES_EARLY_JOB)))
 $(eval $(call model_variant,messages_skip_head,messages,$(MESSAGES_SKIP_HEAD)))
-$(eval $(call model_variant,messages_two_frames,messages,$(MESSAGES_TWO_FRAMES),$(MESSAGES_BOUND)))
+$(eval $(call model_variant,messages_two_frames,messages,$(MESSAGES_TWO_FRAMES)))
 $(eval $(call model_variant,pipeline_base,pipeline,$(PIPELINE_BASE)))
 $(eval $(call model_variant,pipeline_early_wb,pipeline,$(PIPELINE_EARLY_WB)))
 
