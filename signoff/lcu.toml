@@ -116,3 +116,38 @@ names  = [
           "req2_data[33]", "req2_data[34]", "req2_data[35]", "req2_data[36]", "req2_data[37]", "req2_data[38]", "req2_data[39]", "req2_data[40]", "req2_data[41]", "req2_data[42]", "req2_data[43]", "req2_data[44]", "req2_data[45]", "req2_data[46]", "req2_data[47]",
           "req3_data[33]", "req3_data[34]", "req3_data[35]", "req3_data[36]", "req3_data[37]", "req3_data[38]", "req3_data[39]", "req3_data[40]", "req3_data[41]", "req3_data[42]", "req3_data[43]", "req3_data[44]", "req3_data[45]", "req3_data[46]", "req3_data[47]"]
 reason = "request bits 47:33 are reserved and ignored by the interface specification"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+# Ordering rules of the review: a walker read before the slot write that
+# fills it (DR-9), and a walker grant that is not the head (DR-10)
+[[fault]]
+patch = "tests/faults/dr9_ordering.patch"
+fails = "bench:run/test=handoff"
+
+[[fault]]
+patch = "tests/faults/dr10_head_check.patch"
+fails = "bench:run/test=readers"
+
+# Own checks: a cut scan chain, a pin on the wrong edge and grant valid flags
+# without reset
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/scan_chain_cut.py build/lcu/6_final.v"
+command = "python3 scripts/scan_flush.py build/lcu/6_final.v --threads 4 --work build/lcu/checks/scan_flush"
+says    = "FAIL  chain 3"
+needs   = ["build/lcu/6_final.v"]
+
+[[fault]]
+name    = "pin_off_edge"
+build   = "python3 tests/faults/pin_off_edge.py build/lcu/2_floorplan.def build/lcu/3_place.def"
+command = "python3 scripts/check_floorplan.py --start build/lcu/2_floorplan.def build/lcu/3_place.def"
+says    = "ring_in_valid is on the east edge, expected north"
+needs   = ["build/lcu/2_floorplan.def", "build/lcu/3_place.def"]
+
+[[fault]]
+patch   = "tests/faults/grant_valid_unreset.patch"
+command = "make check-reset"
+says    = "unknown gnt0_valid"
