@@ -12,88 +12,107 @@ Sigulda-LCU Wire RC Correlation
 
 Every estimate before routing (synthesis, placement, clock tree and the
 global-route repair) prices wire with the values of ``flow/rc_correlated.tcl``.
-The table is written by ``scripts/correlate_rc.py`` from an extraction of a
-routed layout of this block with the kit's rules (``rcx_patterns.rules``), and
+The table is written by ``scripts/correlate_rc.py`` from extraction of routed
+layouts of this block with the kit's rules (``rcx_patterns.rules``), and
 ``flow/tech.py`` copies it into ``rc.tcl`` of the build. It replaces the
 platform's ``setRC.tcl``, which was correlated on other designs. The table is
 part of the hand-off, and later blocks in this kit and metal stack can start
-from it until they have a routed layout of their own.
+from it until they have routed layouts of their own.
 
-The table in force was fitted on ``build/lcu/6_final.def`` (sha256
-``1c015755dcb89552``), the routed layout of the WALKERS = 2 netlist at 850 MHz.
-It is written again with::
+The table in force was fitted on two routed layouts together, which are
+listed below. Both are the WALKERS = 2 netlist at 850 MHz.
 
-   python3 scripts/correlate_rc.py --build build/lcu --layout build/lcu/6_final.def \
-     --table flow/rc_correlated.tcl
+==========  ==============  ====================  =====================
+Layout      Built from      sha256 of the DEF     Built with the table
+==========  ==============  ====================  =====================
+Run 005     commit 6c4f8b8  ``d05a0f9acbe93fe7``  fitted on run 004
+Run 006     commit 2395ca2  ``66d680d0d2a49f35``  fitted on run 005
+==========  ==============  ====================  =====================
 
-The run takes about ten minutes on 4 threads and leaves its extraction and
-path figures in ``build/lcu/correlation``.
+It is written again with the command below, which takes about 40 minutes with
+the two layouts timed side by side on 4 threads each::
+
+   python3 scripts/correlate_rc.py --fit build/lcu_full2 --fit build/lcu \
+     --table flow/rc_correlated.tcl --work build/rcwork
+
+A layout that was not in the fit is checked against the table with
+``--check BUILD`` in place of ``--fit``, which prints the statistics of
+section 5 and their bins without writing the table. The script names a layout
+as held out unless its DEF hash is in the table's header.
 
 
 2. Method
 =========
 
-The layout is extracted with the kit's rules and written as SPEF. The rules
+Each layout is extracted with the kit's rules and written as SPEF. The rules
 hold wire resistance and capacitance only, so extraction takes each via's
 resistance from the technology, where the set-up puts it. The table keeps the
 kit's via values for that reason. They are an input of every extraction in the
 flow, the layout check's included, and are not fitted.
 
-Every routed net then gives two equations. Its extracted capacitance is fitted
-by least squares to its routed length on each layer, read from the DEF, and
-its extracted resistance to the same lengths and its via count on each cut
-layer. The placement estimate is run on the same layout with 1 fF/um in one
-direction and next to nothing in the other, so each net's estimated wire
-capacitance gives its Steiner length in that direction.
+Every routed net of both layouts then gives two equations. Its extracted
+capacitance is fitted by least squares to its routed length on each layer,
+read from the DEF, and its extracted resistance to the same lengths and its
+via count on each cut layer. The placement estimate is run on the same layout
+with 1 fF/um in one direction and next to nothing in the other, so each net's
+estimated wire capacitance gives its Steiner length in that direction.
 
 The estimate prices horizontal and vertical wire apart (``set_wire_rc -h_*``
 and ``-v_*``). Its capacitance per um spreads the fitted capacitance of each
 direction's layers (M2, M4 and M6 horizontal, M3, M5 and M7 vertical) over that
 direction's Steiner length, and shares out what the layers leave over, which is
-mostly the pin shapes. Its resistance is spread the same way, vias included,
-and then scaled so that the estimated wire delay on the 1,000 worst routed
-paths equals the extracted one. The paths, net arcs and delay rule are the
-layout check's. The estimate is timed at five factors, and the factor that
-gives no mean error is interpolated between the two that bracket it.
+mostly the pin shapes.
 
-Clock nets are fitted apart from signal nets and take the same factor, since
-the clock paths carry no wire arcs in the check.
+Signal resistance is fitted on the net arcs of the 1,000 worst routed paths of
+each layout, picked and timed exactly as the layout check does. The estimate
+is timed once with horizontal resistance alone and once with vertical
+resistance alone, which gives each arc's share of delay in each direction.
+The split between the directions is the one with the least mean absolute path
+error once the mean is zero over both layouts' paths. The estimate is then
+timed at three scales of that split, and the scale of no mean error is
+interpolated between the two that bracket it.
+
+Clock resistance is fitted on the clock trees of both layouts. The clock
+arrival at every timed register and SRAM pin is taken from extraction and from
+the estimate at six factors on the clock wire and vias spread over the Steiner
+length. The factor of no mean arrival error at the fast corner, where hold is
+repaired, is interpolated between the two trials that bracket it.
 
 
 3. Layers and Vias
 ==================
 
-The per-layer values are listed below, per um, with the routed length of
-the signal nets that they were fitted on. Resistance comes out equal to the
-rules' value on every layer, within 0.1% in sum.
+The per-layer values are listed below, per um, with the routed length of the
+signal nets of both layouts that they were fitted on. Resistance comes out
+within 0.3% of the rules' value on every layer.
 
-=======  ============  ============  ==============  =============
+=======  ============  ============  ==============  ===============
 Layer    R (kohm/um)   C (fF/um)     Signal wire     Kit R / C
                                      (um)
-=======  ============  ============  ==============  =============
-M2       0.029786      0.179318      97,129          0.0462 / 0.185
-M3       0.031303      0.140072      164,481         0.0363 / 0.154
-M4       0.018023      0.176993      148,931         0.0203 / 0.189
-M5       0.018991      0.144094      111,377         0.0193 / 0.172
-M6       0.011880      0.162895      95,946          0.0119 / 0.176
-M7       0.012512      0.145384      51,792          0.0125 / 0.147
-=======  ============  ============  ==============  =============
+=======  ============  ============  ==============  ===============
+M2       0.029784      0.173964      200,457         0.0462 / 0.185
+M3       0.031302      0.142004      331,443         0.0363 / 0.154
+M4       0.018020      0.177484      290,793         0.0203 / 0.189
+M5       0.018988      0.141386      231,561         0.0193 / 0.172
+M6       0.011879      0.163205      186,725         0.0119 / 0.176
+M7       0.012510      0.149588      101,943         0.0125 / 0.147
+=======  ============  ============  ==============  ===============
 
 M1 carries no routed wire and keeps the rules' resistance (0.031287 kohm/um)
 with the kit's capacitance. M8 and M9 carry only the power grid and take the
 rules' resistance. The via values are the kit's, as shown below. Fitted
-against the routes, each via comes out 0.3 to 0.6 ohm above its value, which
+against the routes, each via comes out 0.4 to 0.6 ohm above its value, which
 is the wire end past the cut.
 
 =====  ==============  ===========  =============
 Cut    R (ohm)         Signal vias  Fitted (ohm)
 =====  ==============  ===========  =============
-V1     17.2            359,300      17.57
-V2     17.2            425,068      17.74
-V3     17.2            132,688      17.73
-V4     11.8            55,867       12.24
-V5     11.8            25,311       12.17
-V6     8.2             11,540       8.56
+V1     17.2            714,174      17.57
+V2     17.2            851,427      17.75
+V3     17.2            259,533      17.72
+V4     11.8            102,581      12.24
+V5     11.8            45,775       12.17
+V6     8.2             22,012       8.58
 =====  ==============  ===========  =============
 
 
@@ -101,91 +120,177 @@ V6     8.2             11,540       8.56
 ==================
 
 The set_wire_rc values of the placement estimate are listed below, per um of
-Steiner length, next to the kit's single value for both directions.
+Steiner length, next to the table they replace (fitted on run 005's layout)
+and the kit's single value for both directions.
 
-==========  ===========  ===========  ===========  ===========  =============
-Nets        R h          R v          C h          C v          Kit R / C
-            (kohm/um)    (kohm/um)    (fF/um)      (fF/um)
-==========  ===========  ===========  ===========  ===========  =============
-Signal      0.017850     0.021396     0.173848     0.138834     0.0323 / 0.173
-Clock       0.023765     0.028109     0.159522     0.120553     M5 layer
-==========  ===========  ===========  ===========  ===========  =============
+==============  ===========  ===========  ===========  ===========  ================
+Nets            R h          R v          C h          C v          Kit R / C
+                (kohm/um)    (kohm/um)    (fF/um)      (fF/um)
+==============  ===========  ===========  ===========  ===========  ================
+Signal          0.022853     0.021322     0.173164     0.139545     0.0323 / 0.173
+Signal, before  0.020040     0.023750     0.173907     0.140274
+Clock           0.011157     0.011208     0.172873     0.114401     0.0514 / 0.145
+Clock, before   0.029418     0.029141     0.176992     0.112639
+==============  ===========  ===========  ===========  ===========  ================
 
-The 98,804 routed signal nets hold 669,656 um of wire against 666,070 um of
-Steiner length, so routes run 0.5% longer than the estimate. Their extracted
-wire capacitance is 104.2 pF and their resistance 31,902 kohm, of which 54%
-lies in vias. The resistance of fitted wire and vias spread over the Steiner
-length (0.0436 and 0.0523 kohm/um) puts the estimated wire delay of the worst
-paths 109.8% above extraction. The trials below give the factor 0.409.
+The routed signal nets of both layouts hold 1,342,923 um of wire against
+1,336,811 um of Steiner length, so routes run 0.5% longer than the estimate.
+Their extracted wire capacitance is 208.9 pF and their resistance 63,689 kohm,
+of which 52% lies in vias. Spread over the Steiner length, wire and vias give
+0.0436 and 0.0517 kohm/um, about twice the fitted values, because the via
+stacks at the load pins carry only their own pin's load and add little delay.
 
-======  ============================
-Factor  Wire delay against extracted
-======  ============================
-1.00    +109.8%
-0.45    +7.8%
-0.40    -1.8%
-0.35    -11.5%
-0.30    -21.3%
-======  ============================
+The fitted split puts 1.07 times as much resistance per um on horizontal as on
+vertical wire. The mean absolute path error predicted from the direction
+trials is 16.4% at a ratio of 0.5, 14.1% at 1 and 15.6% at 2, so the split is
+a weak lever. The scale trials gave the wire delays below, as mean errors over
+the 2,000 paths of both layouts.
 
-The scaled values lie 17% below the routed wire alone (0.0214 and 0.0256
-kohm/um). The long nets that carry the delay have fewer vias per um than the
-average net (1.0 against 6.6 below 1 um of length), and nets over 30 um run 77%
-of their wire on M4 to M7, against 16% for nets under 10 um.
-
-
-5. Cause of the Former Error
-============================
-
-With the kit's values the estimate ran about 55% high in wire delay and 11% high
-in wire capacitance. Each has a cause of its own.
-
-* Capacitance per um varies little between layers (0.14 to 0.18 fF/um), and the
-  routes follow the Steiner length closely. The kit's 0.173 fF/um lies near
-  M2, M4 and M6, while half of this block's wire runs on M3, M5 and M7 at 0.14
-  to 0.15 fF/um.
-* The kit's 0.0323 kohm/um lies near M2 and M3. The long nets that carry the
-  delay of the worst paths run on M4 to M7 at 0.012 to 0.019 kohm/um. Half the
-  extracted resistance lies in via stacks at the pins, and a stack at a load
-  carries only that pin's capacitance, so it adds little delay. Spread per um,
-  that resistance would double the estimated delay. The per-net resistance
-  averaged over all nets is therefore the wrong figure for delay, and the
-  factor is fitted on the paths.
-* Resistance in the extraction of the route stage and of the layout check comes
-  from the rules for wire and from the set-up for vias, so the via values of
-  the table decide a large part of the extracted resistance. A kit release with
-  via resistance in its rules or LEF needs a new fit.
+=============  ===========  ===========  ============================
+Trial          R h          R v          Wire delay against extracted
+               (kohm/um)    (kohm/um)
+=============  ===========  ===========  ============================
+Scale 0.965    0.0207       0.0193       -7.98%
+Scale 1.048    0.0225       0.0210       -1.39%
+Scale 1.132    0.0243       0.0226       +5.17%
+=============  ===========  ===========  ============================
 
 
-6. Results
+5. Error Statistics
+===================
+
+Three statistics are taken of each path's relative error, that is its
+estimated wire delay over the extracted one, less one. The signed mean is the
+bias of the estimate. The mean absolute error and the 95th percentile of the
+absolute error (nearest rank) give the spread. The same figures are taken in
+ps, and over each distinct net arc of the paths. The layout check writes all
+of them into its figures file (``wire_delay_error_*`` and
+``arc_delay_error_*``).
+
+The statistics before and after the fit are listed below for each layout, from
+the fit's own timing of both tables in the run that wrote the table (the
+command of section 1). The table before was fitted on run 005's
+layout, so its mean there is zero by construction, while run 006's layout was
+held out of that fit.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Run 005     Run 005     Run 006     Run 006
+                            before      after       before      after
+==========================  ==========  ==========  ==========  ==========
+Path error, signed mean     -0.0%       -0.5%       +2.6%       +0.4%
+Path error, mean absolute   13.5%       13.5%       15.8%       15.0%
+Path error, 95th pct.       34.8%       33.7%       29.6%       26.3%
+Path error, sum             +2.6%       +1.9%       +8.3%       +5.7%
+Path error, mean abs. (ps)  2.58        2.58        3.37        3.04
+Path error, 95th pct. (ps)  7.44        7.11        9.76        7.68
+Arc error, signed mean      -16.6%      -17.0%      -14.6%      -14.8%
+Arc error, 95th pct. (ps)   3.84        3.44        4.10        4.62
+Net capacitance             +0.1%       -0.1%       +0.4%       +0.3%
+==========================  ==========  ==========  ==========  ==========
+
+The sum is the total estimated wire delay of the paths over the extracted
+total, which weighs each path by its wire delay. The paths carry 5 to 58 ps of
+extracted wire delay each, 19 ps on average, over about 22 net arcs.
+
+The wire delay target of the Specification (section 13.5) is held to the
+signed mean of the per-path error, within 5%, for the following reasons. The signed mean is the bias that the stage margins
+and the placement repair see on the paths that set the WNS, and it is the
+figure that the table can set. The spread comes from the form of the
+estimate (section 6) and no table reaches a mean absolute error near 5% on
+these layouts. In time the spread is small, at most 7.7 ps on 95% of the paths
+after the fit, against a 25 ps clock tree margin. The mean absolute error and
+its 95th percentile are recorded beside the mean so that a change in spread
+on a later layout shows.
+
+
+6. Sources of the Spread
+========================
+
+The error of the distinct net arcs of run 006's worst paths, after the fit, is
+listed below by the routed length of the net. Bias is the estimated over the
+extracted sum of the bin, less one, and share is the bin's part of the summed
+absolute arc error. Upper is the part of the bin's routed wire on M4 to M7.
+Run 005's layout gives the same pattern.
+
+================  ======  ==========  ========  =====  ======  =============
+Routed length     Arcs    Extracted   Bias      Share  Upper   Bias, run 005
+================  ======  ==========  ========  =====  ======  =============
+Below 2 um        1,768   109 ps      -30.1%    1.6%   2%      -30.9%
+2 to 5 um         334     82 ps       -29.9%    1.3%   11%     -31.8%
+5 to 10 um        230     132 ps      -35.8%    2.2%   25%     -31.5%
+10 to 20 um       275     419 ps      -25.7%    5.2%   47%     -23.4%
+20 to 50 um       557     2,518 ps    +18.0%    33.9%  82%     +3.8%
+50 to 100 um      376     3,251 ps    +36.1%    55.7%  92%     +25.7%
+100 um and over   1       13 ps       +42.1%    0.3%   100%    +49.9%
+================  ======  ==========  ========  =====  ======  =============
+
+Short nets are estimated about 30% low and long nets 18 to 50% high. The
+estimate has one resistance per um in each direction, but the router puts the
+short nets on M2 and M3 (0.030 kohm/um) behind via stacks, and the long nets
+on M4 to M7 (0.012 to 0.019 kohm/um). A single value that is right on average
+over the paths is therefore too low for the one and too high for the other,
+and a path's error follows its mix of short and long nets. The nets of 20 um
+and over carry 90% of the absolute error.
+
+The other bins follow from the same cause. Nets with 3 to 10 vias are
+estimated 13 to 23% low and those with 21 or more 22 to 28% high. Nets within
+1 to 20 um of an SRAM are estimated 27 to 50% high. They average 19 to 33 um,
+against 14 um and less further out, with 80 to 94% of their wire on M4 to M7.
+The nets of 5 to 8 loads are estimated 30% high and hold 66% of the absolute
+error. They average 41 um, with 87% of their wire on M4 to M7.
+
+OpenROAD's placement estimate (``estimate_parasitics -placement``) has no term
+that could follow this. ``set_wire_rc`` takes one resistance and one
+capacitance per um for each direction, for signal and clock nets apart and
+optionally for each corner. ``set_layer_rc`` values are read by the
+global-route estimate only, and there is no per-net, per-length or per-pin
+offset. The fit therefore lowers the spread only through the split between
+the directions and by fitting the two layouts together. On run 006's layout
+the mean absolute error fell from 15.8% to 15.0% and its 95th percentile from
+29.6% to 26.3%. On run 005's layout both stayed within 1.1 points.
+
+
+7. Clock Wires
+==============
+
+The table before gave the clock nets the signal factor on their own wire and
+vias. Timed against extraction on the same layouts, that estimate put the
+clock arrival at the registers late, as listed below for the table before,
+the six trials and the fitted factor. Each figure is the estimated less the
+extracted arrival, in ps, over the 21,174 register and SRAM clock pins of
+each layout.
+
+=====================  ================  ================  ================
+Clock factor           Fast, mean        Fast, 95th pct.   Slow, mean
+                       (005 / 006)       (005 / 006)       (005 / 006)
+=====================  ================  ================  ================
+Before (0.461 signal)  +30.8 / +28.8     41.4 / 44.0       +24.2 / +23.3
+1.0                    +85.9 / +80.0     113.4 / 115.8     +72.3 / +68.2
+0.4                    +23.0 / +21.5     31.2 / 33.4       +17.2 / +16.8
+0.25                   +7.2 / +6.9       10.3 / 11.8       +4.0 / +4.5
+0.178 (fitted)         -0.2 / +0.1       2.2 / 4.3         -2.5 / -1.2
+=====================  ================  ================  ================
+
+The signal factor does not hold on the clock trees. The fitted factor gives
+0.0112 kohm/um, below the wire of any clock layer, although 61% of the routed
+clock wire lies on M2 and M3. That wire is likely the short connections to
+the register pins, which carry little load, while the trunks run on M4 to M7.
+This was not measured net by net. With the fitted factor the 95th percentile
+of the arrival error is 4.3 ps at the fast corner and 5.2 ps at the slow one
+on run 006's layout. The layout check writes these figures too
+(``clock_arrival_error_ps.*``).
+
+
+8. Results
 ==========
 
-The layout check was run on the same routed layout (sha256
-``1c015755dcb89552``) and the same post-CTS layout, once with the kit's values
-and once with the table. The extraction is the same in both runs, since the
-via values did not change. The figures are shown below.
-
-======================  ===============  ===============  ============
-Figure                  Kit values       Correlated       Limit
-======================  ===============  ===============  ============
-Wire delay, mean        +55.5%           -0.0%            5%
-Wire delay, sum         +61.4%           +4.8%
-Wire delay, deviation   55.5%            13.6%
-Net capacitance         +4.0%            +0.1%            10%
-Wire capacitance        +11.2%           +0.3%
-Post-CTS WNS (slow)     45.5 ps          84.0 ps
-Routed WNS (slow)       65.8 ps          65.8 ps
-Stage margin change     +45.3 ps         +6.8 ps          -15 to +60
-======================  ===============  ===============  ============
-
-Deviation is the mean of each path's absolute error. On 95% of the 1,000
-paths the estimate lies no more than 3.1 ps below the extracted wire delay.
-
-The factor was fitted on the same paths that the check measures, so the mean
-wire delay error is zero by construction on this layout. The sum and the
-deviation are not fitted, and the table must be held to the check again on the
-next routed layout, which will have been placed and repaired with it.
-
-An earlier routed layout of the same flow gave +59.3% on wire delay and
-+65.7 ps on the stage margin with the kit's values. The stage margins are
-derived in the Stage Margins document.
+The layout check on run 006's layout, with the table before this fit, read
++2.6% in wire delay, 15.8% mean deviation and +0.4% in net capacitance. The
+fit's own timing of that table gives the same figures. The layout check's
+figures script, run on both layouts with the new table, gives the figures
+after the fit of section 5 to within 0.2 points, and the clock arrival
+figures of section 7 to within 0.1 ps. The new
+table was used for no layout yet. Run 007 will be placed and routed with it,
+and the check of that layout, held out of this fit, is the correlation that
+counts. Until then the figures after the fit in section 5 are figures on the
+layouts that it was fitted on.

@@ -38,6 +38,13 @@ Routed repair  flow/eco.tcl     Extraction                              5 ps
 3. Stage Slack
 ==============
 
+The table of this section is written by ``scripts/stage_margins.py`` from the
+stage reports of a build folder and the sign-off report of its routed layout.
+The script stops if sign-off read another layout. For run 006 it was run as::
+
+   python3 scripts/stage_margins.py --build build/lcu \
+     --signoff build/signoff/full3/report.json --run 006
+
 .. stage table begins
 .. Written by scripts/stage_margins.py from build/lcu/reports and build/signoff/full3/report.json.
 .. Edit the script and run it again, not this section.
@@ -90,16 +97,21 @@ yet. In run 006 the clock tree stage ended 34.3 ps above placement.
 --------------
 
 The clock tree margin must cover the largest loss from the post-CTS WNS to any
-later stage before that stage repairs. In run 006 this loss is 14.4 ps, at
-global route before its repair. The routed extraction lies 8.0 ps below the
-post-CTS WNS, and sign-off 7.9 ps above it. The 25 ps margin covers the loss
-with 10.6 ps to spare. The spare is about the 95th percentile of the path
-wire delay error of the placement estimate (Wire RC Correlation, section 5),
-so a path that the estimate reads optimistically is still covered. Any margin
-from 15 ps upwards would have avoided repair at global route in run 006.
+later stage before that stage repairs, so that a path repaired just to the
+margin still meets timing there. In run 006 this loss is 14.4 ps, at global
+route before its repair. The routed extraction lies 8.0 ps below the post-CTS
+WNS, and sign-off 7.9 ps above it. The stage table of run 005, written by the
+same script from its build folder and sign-off report, gives a loss of 16.6 ps
+at the same point. The 25 ps margin covers the loss with 10.6 ps to spare in
+run 006 and 8.4 ps in run 005, and any margin of 17 ps or more would have
+covered both. The spare is close to the 7.7 ps by which the placement
+estimate misses the wire delay of 95% of the worst paths (Wire RC Correlation,
+section 5), so a path that the estimate reads optimistically is still
+covered.
 
-The layout check reads the routed WNS 17.0 ps above the post-CTS WNS less
-25 ps, using the stage reports, inside the allowed -15 to +60 ps.
+By the stage reports, the routed WNS lies 17.0 ps above the post-CTS WNS less
+25 ps. The layout check, which times both layouts itself, read +48.6 ps in
+run 006. Both lie inside the allowed -15 to +60 ps.
 
 4.3 Global route
 ----------------
@@ -128,7 +140,7 @@ extraction. Sign-off read 2.0 ps above the routed repair.
 
 The placement estimate prices clock wire with its own factor since the table
 was fitted on the layouts of runs 005 and 006 (Wire RC Correlation, section
-6). Before that, the estimate put the clock arrival at the registers about
-29 ps late at the fast corner, and hold at the clock tree stage rested on
-that bias. Run 007 is the first layout built with the fitted clock factor,
+7). Before that, the estimate put the clock arrival at the registers of run
+006's layout 28.8 ps late on average at the fast corner, and hold at the clock
+tree stage rested on that bias. Run 007 is the first layout built with the fitted clock factor,
 and its stage table will show how the hold losses change.

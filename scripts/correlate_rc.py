@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# correlate_rc.py    Wire RC table fitted to extraction of a layout
+# correlate_rc.py    Wire RC table fitted to extraction of layouts
 # -----------------------------------------------------------------------------
-"""Fit the wire RC of the estimates to extraction of a routed layout.
+"""Fit the wire RC of the estimates to extraction of routed layouts, or hold a
+table to a layout that was not in the fit.
 
-    correlate_rc.py --build DIR --layout DEF --table TCL [--work DIR] [--reuse]
+    correlate_rc.py --fit BUILD [--fit BUILD ...] --table TCL --work DIR [--reuse]
+    correlate_rc.py --check BUILD [--check BUILD ...] --table TCL --work DIR [--reuse]
 """
 
 import argparse
@@ -15,6 +17,7 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import numpy
@@ -28,13 +31,31 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 HORIZONTAL = ["M2", "M4", "M6"]
 VERTICAL = ["M1", "M3", "M5", "M7"]
 CUTS = ["V1", "V2", "V3", "V4", "V5", "V6"]
-
-# Factors on the fitted estimate resistance tried against the path delay;
-# the first is the fit itself
-TRIAL_SCALES = [1.0, 0.45, 0.40, 0.35, 0.30]
+UPPER_LAYERS = ["M4", "M5", "M6", "M7"]
 
 # Less routed wire than this on a layer leaves its values to the kit
 MIN_ROUTED_UM = 1000.0
+
+# Resistance of the one-direction trials, kilohm per um
+BASIS_R = 0.02
+
+# Clock trials, as factors on the clock wire and vias spread over the
+# Steiner length. Each carries the signal resistance BASIS_R in both
+# directions.
+CLOCK_SCALES = [1.0, 0.6, 0.4, 0.25, 0.15, 0.1]
+
+# Factors around the predicted signal scale for the trials of the whole table
+SCALE_TRIALS = [0.92, 1.0, 1.08]
+
+# Bins of the arc statistics, by lower edge
+LENGTH_BINS = [0, 2, 5, 10, 20, 50, 100]
+VIA_BINS = [0, 3, 6, 11, 21, 41]
+MACRO_BINS = [0, 1, 5, 20, 50]
+FANOUT_BINS = [1, 2, 3, 5, 9, 17]
+
+# Paths with no more extracted wire delay than this are left out, as in the
+# layout check
+MIN_PATH_PS = 0.0
 
 
 # -----------------------------------------------------------------------------
@@ -149,8 +170,36 @@ def estimated_lengths(path):
     return lengths
 
 
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+class Layout:
+    """A routed layout, its work folder and what was measured on it."""
+
+    def __init__(self, build, stage, work):
+        self.build = Path(build)
+        self.name = self.build.name
+        self.def_file = self.build / f"{stage}.def"
+        self.work = Path(work) / self.name
+        self.work.mkdir(parents=True, exist_ok=True)
+        if not self.def_file.exists():
+            sys.exit(f"correlate_rc.py: {self.def_file} is missing")
+        self.sha = digest(self.def_file)[:16]
+        self.routes = None
+
+    def read_nets(self):
+        self.routes = routed_lengths(self.def_file)
+        self.parasitics = spef_parasitics(self.work / "extracted.spef")
+        self.estimates = estimated_lengths(self.work / "estimated.txt")
+
+
 # -----------------------------------------------------------------------------
-# Fits
+# Net fits
 # -----------------------------------------------------------------------------
 
 
@@ -175,36 +224,37 @@ def spread(rows, values, solution):
     return predicted.sum() / values.sum() - 1, numpy.mean(numpy.abs(predicted - values) / values)
 
 
-def correlate(layout, spef, estimate):
-    routes = routed_lengths(layout)
-    parasitics = spef_parasitics(spef)
-    estimates = estimated_lengths(estimate)
-
+def correlate(layouts):
+    """Layer and estimate values fitted on the nets of every layout together."""
     table = {}
     for kind in ("SIGNAL", "CLOCK"):
-        nets = [name for name, record in routes.items()
-                if record["use"] == kind and name in parasitics and name in estimates
-                and parasitics[name][1] > 0]
-        layer_rows = [[routes[name]["length"][layer] for layer in LAYERS] for name in nets]
-        cut_rows = [[routes[name]["vias"][cut] for cut in CUTS] for name in nets]
-        estimate_rows = [list(estimates[name]) for name in nets]
-        capacitance = [parasitics[name][0] for name in nets]
-        resistance = [parasitics[name][1] for name in nets]
+        layer_rows, cut_rows, estimate_rows, capacitance, resistance = [], [], [], [], []
+        for layout in layouts:
+            routes, parasitics, estimates = layout.routes, layout.parasitics, layout.estimates
+            nets = [name for name, record in routes.items()
+                    if record["use"] == kind and name in parasitics and name in estimates
+                    and parasitics[name][1] > 0]
+            layer_rows += [[routes[name]["length"][layer] for layer in LAYERS] for name in nets]
+            cut_rows += [[routes[name]["vias"][cut] for cut in CUTS] for name in nets]
+            estimate_rows += [list(estimates[name]) for name in nets]
+            capacitance += [parasitics[name][0] for name in nets]
+            resistance += [parasitics[name][1] for name in nets]
         routed = numpy.asarray(layer_rows).sum(axis=0)
         steiner = numpy.asarray(estimate_rows).sum(axis=0)
+        wire_rows = [a + b for a, b in zip(layer_rows, cut_rows)]
         table[kind] = {
-            "nets": len(nets),
+            "nets": len(capacitance),
             "routed": dict(zip(LAYERS, routed)),
             "vias": dict(zip(CUTS, numpy.asarray(cut_rows).sum(axis=0))),
             "steiner": steiner,
             "layer_c": fit(layer_rows, capacitance),
-            "layer_r": fit([a + b for a, b in zip(layer_rows, cut_rows)], resistance),
+            "layer_r": fit(wire_rows, resistance),
             "total_c": sum(capacitance),
             "total_r": sum(resistance),
         }
         entry = table[kind]
         entry["layer_c_error"] = spread(layer_rows, capacitance, entry["layer_c"])
-        entry["layer_r_error"] = spread([a + b for a, b in zip(layer_rows, cut_rows)], resistance, entry["layer_r"])
+        entry["layer_r_error"] = spread(wire_rows, resistance, entry["layer_r"])
 
         # The estimate's direction values spread each direction's fitted wire
         # over its estimated length. What the layers leave over (vias for
@@ -223,33 +273,13 @@ def correlate(layout, spef, estimate):
 
 
 # -----------------------------------------------------------------------------
-# Table
+# Tables
 # -----------------------------------------------------------------------------
 
 
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
-
-
-def write_table(path, table, layout, kit_layers, kit_vias, rules, delay_scale=1.0, error=0.0, paths=0):
+def layer_lines(table, kit_layers, rules):
     signal, clock = table["SIGNAL"], table["CLOCK"]
-    lines = [
-        "# -----------------------------------------------------------------------------",
-        "# rc_correlated.tcl    Wire RC fitted to the block's extraction (generated)",
-        "# -----------------------------------------------------------------------------",
-        f"# Written by scripts/correlate_rc.py from {layout}",
-        f"# (sha256 {digest(layout)[:16]}), extracted with the kit's {Path(rules).name}.",
-        "# Values per um, in kilohm and fF.",
-        "",
-        "# Layers, fitted to each routed net's extracted resistance and capacitance",
-        "# against its routed length on each layer. M1 carries no routed wire and",
-        "# keeps the rules' resistance and the kit's capacitance.",
-        f"#{'':<54}{'signal um':>10} {'clock um':>9}",
-    ]
+    lines = []
     for index, layer in enumerate(LAYERS):
         resistance = signal["layer_r"][index]
         capacitance = signal["layer_c"][index]
@@ -258,11 +288,44 @@ def write_table(path, table, layout, kit_layers, kit_vias, rules, delay_scale=1.
             capacitance = kit_layers[layer][1]
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6f} -capacitance {capacitance:.6g}"
                      f"  ;# {signal['routed'][layer]:9.0f} {clock['routed'][layer]:9.0f}")
+    return lines
+
+
+def wire_line(kind, resistance, capacitance):
+    return (f"set_wire_rc -{kind:<6} -h_resistance {resistance[0]:.6f} -v_resistance {resistance[1]:.6f} "
+            f"-h_capacitance {capacitance[0]:.6f} -v_capacitance {capacitance[1]:.6f}")
+
+
+def write_trial(path, table, kit_layers, kit_vias, rules, signal_r, clock_r):
+    lines = layer_lines(table, kit_layers, rules)
+    lines += [f"set_layer_rc -via {cut} -resistance {kit_vias[cut]:.6g}" for cut in sorted(kit_vias)]
+    lines.append(wire_line("signal", signal_r, table["SIGNAL"]["estimate_c"]))
+    lines.append(wire_line("clock", clock_r, table["CLOCK"]["estimate_c"]))
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_table(path, table, layouts, kit_layers, kit_vias, rules, signal_r, clock_r, notes):
+    signal, clock = table["SIGNAL"], table["CLOCK"]
+    lines = [
+        "# -----------------------------------------------------------------------------",
+        "# rc_correlated.tcl    Wire RC fitted to the block's extraction (generated)",
+        "# -----------------------------------------------------------------------------",
+        "# Written by scripts/correlate_rc.py from the routed layouts",
+    ]
+    lines += [f"#   {layout.def_file} (sha256 {layout.sha})" for layout in layouts]
+    lines += [
+        f"# extracted with the kit's {Path(rules).name}. Values per um, in kilohm and fF.",
+        "",
+        "# Layers, fitted to each routed net's extracted resistance and capacitance",
+        "# against its routed length on each layer. M1 carries no routed wire and",
+        "# keeps the rules' resistance and the kit's capacitance.",
+        f"#{'':<54}{'signal um':>10} {'clock um':>9}",
+    ]
+    lines += layer_lines(table, kit_layers, rules)
     lines += [
         "",
         "# Vias, the kit's values. Extraction takes them from here, as the rules",
-        "# hold none, so they are not fitted. Each extracted via comes out within",
-        "# 1 ohm of its value, the wire end past the cut.",
+        "# hold none, so they are not fitted.",
         f"#{'':<43}{'signal':>10} {'clock':>9}",
     ]
     for cut in sorted(kit_vias):
@@ -272,23 +335,334 @@ def write_table(path, table, layout, kit_layers, kit_vias, rules, delay_scale=1.
         "",
         "# Placement estimate, per um of its Steiner length in each direction.",
         "# Capacitance spreads each direction's fitted wire over that length, with",
-        "# the pin shapes' share. Resistance is the fitted wire and vias so spread,",
-        f"# times {delay_scale:.3f}, which brings the estimated wire delay of the {paths}",
-        f"# worst routed paths to the extracted one (before {100 * error:+.1f}%). The via",
-        "# stacks at the load pins hold much of the extracted resistance but little",
-        "# of the delay, since each carries only its own pin's load.",
+        "# the pin shapes' share.",
     ]
-    for kind, entry in (("signal", signal), ("clock", clock)):
-        scale = delay_scale
-        rh, rv = (scale * value for value in entry["estimate_r"])
-        ch, cv = entry["estimate_c"]
-        lines.append(f"set_wire_rc -{kind:<6} -h_resistance {rh:.6f} -v_resistance {rv:.6f} "
-                     f"-h_capacitance {ch:.6f} -v_capacitance {cv:.6f}")
+    lines += [f"# {note}" for note in notes]
+    lines.append(wire_line("signal", signal_r, signal["estimate_c"]))
+    lines.append(wire_line("clock", clock_r, clock["estimate_c"]))
     lines.append("")
     Path(path).write_text("\n".join(lines))
 
 
-def print_summary(table):
+# -----------------------------------------------------------------------------
+# Runs of the timer
+# -----------------------------------------------------------------------------
+
+
+def openroad(layout, mode, args, **extra):
+    platform = tech.platform_dir()
+    environment = dict(os.environ, BUILD=str(layout.build), LAYOUT=str(layout.def_file), WORK=str(layout.work),
+                       THREADS=str(args.threads), SDC=args.sdc, MODE=mode,
+                       RCX_RULES=str(platform / "rcx_patterns.rules"), KIT_RC=str(platform / "setRC.tcl"),
+                       PATH_COUNT=str(args.paths), TRIAL_RCS="", CLOCK_RCS="")
+    environment.update(extra)
+    log = layout.work / f"correlate_rc_{mode}.log"
+    with open(log, "w") as stream:
+        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(ROOT / "correlate_rc.tcl")],
+                                env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
+    if status:
+        sys.exit(f"correlate_rc.py: openroad failed on {layout.name}, see {log}")
+
+
+def each_layout(layouts, job, jobs):
+    """Runs a job on every layout, at most JOBS at once."""
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        for _ in pool.map(job, layouts):
+            pass
+
+
+def extract(layouts, args):
+    """Extraction and estimate lengths, unless --reuse finds those of the same DEF.
+    A new extraction drops every trial timed on the one before."""
+    def job(layout):
+        stamp = layout.work / "layout.sha256"
+        done = ((layout.work / "extracted.spef").exists() and (layout.work / "estimated.txt").exists()
+                and stamp.exists() and stamp.read_text().strip() == layout.sha)
+        if not (args.reuse and done):
+            for old in layout.work.glob("*.timed"):
+                old.unlink()
+            openroad(layout, "extract", args)
+            stamp.write_text(layout.sha + "\n")
+    each_layout(layouts, job, args.jobs)
+
+
+def measure(layouts, args, trials, clocked):
+    """Arcs, clock arrivals and each trial's estimate on every layout. Clock
+    arrivals are timed only for the trials named in CLOCKED."""
+    def commands(path):
+        return [line.split(";")[0].strip() for line in path.read_text().splitlines()
+                if line.strip() and not line.startswith("#")]
+
+    def timed(layout, trial):
+        # A trial's results stand while its table's commands are those they were timed with
+        done = layout.work / f"{trial}.timed"
+        return (done.exists() and commands(done) == commands(layout.work / f"{trial}.tcl")
+                and (layout.work / f"{trial}.arcs").exists()
+                and (trial not in clocked or (layout.work / f"{trial}.clock").exists()))
+
+    def job(layout):
+        wanted = [trial for trial in trials if not (args.reuse and timed(layout, trial))]
+        if wanted or not (layout.work / "arcs.txt").exists():
+            files = " ".join(str(layout.work / f"{trial}.tcl") for trial in wanted)
+            clocks = " ".join(str(layout.work / f"{trial}.tcl") for trial in clocked if trial in wanted)
+            openroad(layout, "measure", args, TRIAL_RCS=files, CLOCK_RCS=clocks)
+            for trial in wanted:
+                (layout.work / f"{trial}.timed").write_text((layout.work / f"{trial}.tcl").read_text())
+    each_layout(layouts, job, args.jobs)
+
+
+# -----------------------------------------------------------------------------
+# Statistics
+# -----------------------------------------------------------------------------
+
+
+def read_arcs(layout):
+    arcs = []
+    for line in (layout.work / "arcs.txt").read_text().splitlines():
+        if line.startswith("# capacitance_ff"):
+            layout.capacitance = [float(word) for word in line.split()[2:]]
+        elif line.strip() and not line.startswith("#"):
+            path, net, load, fanout, dx, dy, lx, ly, extracted = line.split()
+            arcs.append({"path": int(path), "net": plain(net), "load": plain(load), "fanout": int(fanout),
+                         "driver": (float(dx), float(dy)), "at": (float(lx), float(ly)),
+                         "extracted": float(extracted)})
+    layout.arcs = arcs
+    layout.macros = []
+    for line in (layout.work / "macros.txt").read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            layout.macros.append([float(word) for word in line.split()[1:]])
+
+
+def read_trial(layout, trial):
+    values = []
+    capacitance = None
+    for line in (layout.work / f"{trial}.arcs").read_text().splitlines():
+        if line.startswith("# capacitance_ff"):
+            capacitance = [float(word) for word in line.split()[2:]]
+        elif line.strip():
+            values.append(float(line))
+    if len(values) != len(layout.arcs):
+        sys.exit(f"correlate_rc.py: {trial} of {layout.name} has {len(values)} arcs, not {len(layout.arcs)}")
+    return numpy.asarray(values), capacitance
+
+
+def path_sums(layout, delays):
+    paths = numpy.asarray([arc["path"] for arc in layout.arcs])
+    return numpy.bincount(paths, weights=delays, minlength=paths.max() + 1)
+
+
+def percentile(values, share):
+    """Nearest rank, as the layout figures give it."""
+    ordered = numpy.sort(numpy.asarray(values))
+    return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
+
+
+def statistics(extracted, estimated):
+    """Signed mean, mean absolute and 95th percentile of the relative error per path."""
+    keep = extracted > MIN_PATH_PS
+    extracted, estimated = extracted[keep], estimated[keep]
+    error = estimated / extracted - 1
+    return {
+        "paths": int(keep.sum()),
+        "mean": error.mean(),
+        "abs_mean": numpy.abs(error).mean(),
+        "p95": percentile(numpy.abs(error), 0.95),
+        "sum": estimated.sum() / extracted.sum() - 1,
+        "abs_ps": numpy.abs(estimated - extracted).mean(),
+        "p95_ps": percentile(numpy.abs(estimated - extracted), 0.95),
+        "extracted_ps": extracted.mean(),
+    }
+
+
+def arc_statistics(layout, estimated):
+    """The same figures over each distinct net arc of the paths."""
+    seen = {}
+    for index, arc in enumerate(layout.arcs):
+        seen.setdefault((arc["net"], arc["load"]), index)
+    chosen = numpy.asarray(sorted(seen.values()))
+    extracted = numpy.asarray([layout.arcs[index]["extracted"] for index in chosen])
+    return statistics(extracted, estimated[chosen]), chosen
+
+
+def print_statistics(label, figures):
+    print(f"  {label:<28} {figures['paths']:5d} {100 * figures['mean']:+8.1f}% {100 * figures['abs_mean']:8.1f}% "
+          f"{100 * figures['p95']:8.1f}% {100 * figures['sum']:+8.1f}% {figures['abs_ps']:8.2f} {figures['p95_ps']:8.2f}")
+
+
+def statistics_header(title):
+    print(f"  {title:<28} {'count':>5} {'mean':>9} {'|mean|':>9} {'|p95|':>9} {'sum':>9} "
+          f"{'|ps|':>8} {'p95 ps':>8}")
+
+
+def macro_distance(layout, arc):
+    best = math.inf
+    for x_min, y_min, x_max, y_max in layout.macros:
+        for x, y in (arc["driver"], arc["at"]):
+            dx = max(x_min - x, 0.0, x - x_max)
+            dy = max(y_min - y, 0.0, y - y_max)
+            best = min(best, dx + dy)
+    return best
+
+
+def bin_of(value, edges):
+    index = 0
+    for number, edge in enumerate(edges):
+        if value >= edge:
+            index = number
+    return index
+
+
+def bin_label(edges, index, unit=""):
+    if index + 1 < len(edges):
+        return f"{edges[index]:g} to {edges[index + 1]:g}{unit}"
+    return f"{edges[index]:g}{unit} and over"
+
+
+def print_bins(layout, estimated):
+    """Error of distinct arcs by net length, vias, distance to the SRAMs and fanout."""
+    _, chosen = arc_statistics(layout, estimated)
+    groups = {
+        "routed length (um)": (LENGTH_BINS, lambda arc: sum(layout.routes[arc["net"]]["length"].values())),
+        "vias on the net": (VIA_BINS, lambda arc: sum(layout.routes[arc["net"]]["vias"].values())),
+        "distance to an SRAM (um)": (MACRO_BINS, lambda arc: macro_distance(layout, arc)),
+        "fanout": (FANOUT_BINS, lambda arc: arc["fanout"]),
+    }
+    total_error = sum(abs(estimated[index] - layout.arcs[index]["extracted"]) for index in chosen)
+    for title, (edges, measure_of) in groups.items():
+        print(f"  {title:<26} {'arcs':>6} {'extracted':>10} {'estimated':>10} {'bias':>8} "
+              f"{'|ps| arc':>9} {'share':>6} {'net um':>7} {'M4-M7':>6}")
+        sums = {}
+        for index in chosen:
+            arc = layout.arcs[index]
+            if arc["net"] not in layout.routes:
+                continue
+            lengths = layout.routes[arc["net"]]["length"]
+            entry = sums.setdefault(bin_of(measure_of(arc), edges), [0, 0.0, 0.0, 0.0, 0.0, 0.0])
+            entry[0] += 1
+            entry[1] += arc["extracted"]
+            entry[2] += estimated[index]
+            entry[3] += abs(estimated[index] - arc["extracted"])
+            entry[4] += sum(lengths.values())
+            entry[5] += sum(lengths[layer] for layer in UPPER_LAYERS)
+        for key in sorted(sums):
+            count, extracted, estimate, absolute, routed, upper = sums[key]
+            bias = estimate / extracted - 1 if extracted > 0 else 0.0
+            print(f"    {bin_label(edges, key):<24} {count:6d} {extracted:8.0f} ps {estimate:8.0f} ps "
+                  f"{100 * bias:+7.1f}% {absolute / count:9.2f} {100 * absolute / total_error:5.1f}% "
+                  f"{routed / count:7.1f} {100 * upper / max(routed, 1e-9):5.0f}%")
+
+
+def clock_arrivals(path):
+    arrivals = {}
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            corner, check, pin, arrival = line.split()
+            arrivals[(corner, check, pin)] = float(arrival)
+    return arrivals
+
+
+def clock_errors(layout, trial):
+    """Estimated less extracted clock arrival at the capturing pins, by corner."""
+    extracted = clock_arrivals(layout.work / "clock_extracted.txt")
+    estimated = clock_arrivals(layout.work / f"{trial}.clock")
+    errors = {}
+    for key, value in extracted.items():
+        if key in estimated:
+            errors.setdefault(key[0], []).append(estimated[key] - value)
+    return {corner: numpy.asarray(values) for corner, values in errors.items()}
+
+
+# -----------------------------------------------------------------------------
+# Resistance fits
+# -----------------------------------------------------------------------------
+
+# A net arc's estimated delay grows a little slower than the resistance per
+# um, since the driver sees less of the far capacitance, so the horizontal
+# and vertical trials do not add up to the trial with both. Their ratio still
+# gives each arc's share of delay in each direction, which is used for the
+# split between the directions only. The overall scale is then found on
+# trials of the whole table.
+
+
+def direction_shares(layout):
+    horizontal, _ = read_trial(layout, "basis_h")
+    vertical, _ = read_trial(layout, "basis_v")
+    both, _ = read_trial(layout, f"clock_{CLOCK_SCALES[0]:g}")
+    share = horizontal / numpy.maximum(horizontal + vertical, 1e-12)
+    return both, share
+
+
+def local_paths(layout, horizontal, vertical):
+    """Path delays near the basis trial for resistance factors on each direction."""
+    both, share = layout.shares
+    return path_sums(layout, both * (horizontal * share + vertical * (1 - share)))
+
+
+def pooled(layouts, estimate):
+    extracted = numpy.concatenate([layout.path_extracted for layout in layouts])
+    estimated = numpy.concatenate([estimate(layout) for layout in layouts])
+    return statistics(extracted, estimated)
+
+
+def zero_mean_scale(measure_at):
+    low, high = 0.05, 20.0
+    for _ in range(60):
+        middle = math.sqrt(low * high)
+        if measure_at(middle)["mean"] > 0:
+            high = middle
+        else:
+            low = middle
+    return math.sqrt(low * high)
+
+
+def fit_split(layouts):
+    """Ratio of horizontal to vertical resistance with the least mean absolute
+    path error, each ratio scaled to no mean error over the pooled paths."""
+    results = []
+    for ratio in numpy.exp(numpy.linspace(math.log(0.5), math.log(2.0), 41)):
+        def measure_at(scale):
+            return pooled(layouts, lambda layout: local_paths(layout, scale * ratio, scale))
+        scale = zero_mean_scale(measure_at)
+        results.append((measure_at(scale)["abs_mean"], ratio, scale))
+    for spread_of, ratio, _ in (results[0], results[len(results) // 2], results[-1]):
+        print(f"direction split h/v {ratio:.3f}: mean absolute path error {100 * spread_of:.1f}%")
+    return min(results)
+
+
+def interpolate_scale(layouts, trials):
+    """Scale of no pooled mean error, on a log scale between measured trials."""
+    points = sorted((pooled(layouts, lambda layout: path_sums(layout, read_trial(layout, name)[0]))["mean"], scale)
+                    for name, scale in trials)
+    if not points[0][0] < 0 < points[-1][0]:
+        return None, points
+    logs = [(math.log(1 + error), math.log(scale)) for error, scale in points]
+    for (low_error, low_scale), (high_error, high_scale) in zip(logs, logs[1:]):
+        if low_error <= 0 <= high_error:
+            return math.exp(low_scale + (high_scale - low_scale) * (0 - low_error) / (high_error - low_error)), points
+    return None, points
+
+
+def fit_clock(layouts):
+    """Clock resistance factor that gives no mean arrival error at the fast corner."""
+    errors = []
+    for scale in CLOCK_SCALES:
+        values = numpy.concatenate([clock_errors(layout, f"clock_{scale:g}")["fast"] for layout in layouts])
+        errors.append((values.mean(), scale))
+    points = sorted(errors)
+    if not points[0][0] < 0 < points[-1][0]:
+        return None, errors
+    for (low_error, low_scale), (high_error, high_scale) in zip(points, points[1:]):
+        if low_error <= 0 <= high_error:
+            return low_scale + (high_scale - low_scale) * (0 - low_error) / (high_error - low_error), errors
+    return None, errors
+
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+
+def print_nets(table):
     for kind, entry in table.items():
         print(f"{kind.lower()} nets {entry['nets']}, extracted {entry['total_c'] / 1000:.1f} pF, "
               f"{entry['total_r']:.0f} kohm")
@@ -297,6 +671,8 @@ def print_summary(table):
             print(f"  {layer:<6} {entry['routed'][layer]:11.0f} {entry['layer_r'][index]:10.6f} "
                   f"{entry['layer_c'][index]:9.6f}")
         print("  vias " + " ".join(f"{cut} {int(entry['vias'][cut])}" for cut in CUTS))
+        print("  fitted via ohm " + " ".join(f"{cut} {1000 * value:.2f}"
+                                            for cut, value in zip(CUTS, entry["layer_r"][len(LAYERS):])))
         print(f"  estimate length h {entry['steiner'][0]:.0f} um, v {entry['steiner'][1]:.0f} um, "
               f"routed {sum(entry['routed'].values()):.0f} um")
         print(f"  estimate R h {entry['estimate_r'][0]:.6f} v {entry['estimate_r'][1]:.6f}, "
@@ -306,72 +682,150 @@ def print_summary(table):
             print(f"  fit {label:<11} sum {100 * total:+.2f}%, mean deviation {100 * deviation:.1f}%")
 
 
+def report_table(layout, trial, label):
+    """Measured statistics of one trial table on one layout."""
+    estimated, capacitance = read_trial(layout, trial)
+    paths = statistics(layout.path_extracted, path_sums(layout, estimated))
+    arcs, _ = arc_statistics(layout, estimated)
+    print_statistics(f"{label}, paths", paths)
+    print_statistics(f"{label}, arcs", arcs)
+    wire = capacitance[0] / layout.capacitance[0] - 1
+    total = capacitance[1] / layout.capacitance[1] - 1
+    print(f"  {label}, net capacitance {capacitance[1] / 1000:.1f} pF against "
+          f"{layout.capacitance[1] / 1000:.1f} pF extracted, {100 * total:+.1f}% (wire {100 * wire:+.1f}%)")
+    clock = clock_errors(layout, trial)
+    for corner in ("fast", "slow"):
+        values = clock[corner]
+        print(f"  {label}, clock arrival at {corner}: mean {values.mean():+.1f} ps, "
+              f"|p95| {percentile(numpy.abs(values), 0.95):.1f} ps over {len(values)} pins")
+    return estimated
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--build", required=True, help="build folder holding tech/tech.tcl")
-    parser.add_argument("--layout", required=True, help="routed DEF")
-    parser.add_argument("--table", required=True, help="table to write")
-    parser.add_argument("--work", help="folder for the extraction, default BUILD/correlation")
+    parser.add_argument("--fit", action="append", default=[], metavar="BUILD", help="layout to fit on")
+    parser.add_argument("--check", action="append", default=[], metavar="BUILD", help="held-out layout to check")
+    parser.add_argument("--table", required=True, help="table to write, or to check")
+    parser.add_argument("--work", required=True, help="work folder, one subfolder a layout")
+    parser.add_argument("--stage", default="6_final", help="routed stage of each build folder")
     parser.add_argument("--sdc", default="constraints/lcu_func.sdc")
     parser.add_argument("--threads", default=os.environ.get("THREADS", "4"))
+    parser.add_argument("--jobs", type=int, default=2, help="layouts timed at once")
     parser.add_argument("--paths", type=int, default=1000, help="worst routed paths for the wire delay")
-    parser.add_argument("--reuse", action="store_true", help="fit an earlier extraction of the work folder")
+    parser.add_argument("--reuse", action="store_true", help="reuse extractions and timing of the work folder")
     args = parser.parse_args()
+    if bool(args.fit) == bool(args.check):
+        sys.exit("correlate_rc.py: give either --fit or --check layouts")
 
     platform = tech.platform_dir()
     rules = platform / "rcx_patterns.rules"
     kit_layers, kit_vias, _ = tech.platform_rc(platform / "setRC.tcl")
-    work = Path(args.work or Path(args.build) / "correlation")
-    work.mkdir(parents=True, exist_ok=True)
-    environment = dict(os.environ, BUILD=args.build, LAYOUT=args.layout, WORK=str(work),
-                       THREADS=str(args.threads), SDC=args.sdc, RCX_RULES=str(rules),
-                       KIT_RC=str(platform / "setRC.tcl"), PATH_COUNT=str(args.paths))
+    layouts = [Layout(build, args.stage, args.work) for build in args.fit + args.check]
+    extract(layouts, args)
+    for layout in layouts:
+        layout.read_nets()
 
-    def openroad(mode, **extra):
-        with open(work / f"correlate_rc_{mode}.log", "w") as log:
-            status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(ROOT / "correlate_rc.tcl")],
-                                    env=dict(environment, MODE=mode, **extra),
-                                    stdout=log, stderr=subprocess.STDOUT).returncode
-        if status:
-            sys.exit(f"correlate_rc.py: openroad failed, see {work / f'correlate_rc_{mode}.log'}")
+    def start(layout):
+        read_arcs(layout)
+        layout.path_extracted = path_sums(layout, numpy.asarray([arc["extracted"] for arc in layout.arcs]))
 
-    # Extraction and lengths, then the fit
-    if not args.reuse:
-        openroad("extract")
-    table = correlate(args.layout, work / "extracted.spef", work / "estimated.txt")
-    print_summary(table)
+    # Held-out check of a given table
+    if args.check:
+        for layout in layouts:
+            (layout.work / "check.tcl").write_text(Path(args.table).read_text())
+        measure(layouts, args, ["check"], ["check"])
+        print(f"table {args.table}")
+        fitted_on = re.findall(r"\(sha256 (\w+)\)", Path(args.table).read_text())
+        for layout in layouts:
+            start(layout)
+            role = "in the fit" if layout.sha in fitted_on else "held out"
+            print(f"{layout.name} ({layout.def_file}, sha256 {layout.sha}), {role}")
+            statistics_header("wire delay")
+            estimated = report_table(layout, "check", "table")
+            print_bins(layout, estimated)
+        return
 
-    # Wire delay of the worst paths for several factors on the fitted
-    # resistance. Delay grows a little slower than resistance, since the
-    # drivers see less of the far capacitance, so the factor that zeroes the
-    # mean error is interpolated on a log scale between the trials.
-    trials = [work / f"trial_rc_{index}.tcl" for index in range(len(TRIAL_SCALES))]
-    for trial, scale in zip(trials, TRIAL_SCALES):
-        write_table(trial, table, args.layout, kit_layers, kit_vias, rules, scale)
-    openroad("delay", TRIAL_RCS=" ".join(str(trial) for trial in trials))
-    errors = []
-    for trial, scale in zip(trials, TRIAL_SCALES):
-        timed = [(extracted, estimated) for extracted, estimated in read_paths(trial.with_suffix(".paths"))
-                 if extracted > 0]
-        errors.append(sum(estimated / extracted - 1 for extracted, estimated in timed) / len(timed))
-        print(f"wire delay at factor {scale:.3f}: {100 * errors[-1]:+.1f}% on average over {len(timed)} paths")
-    points = sorted(zip(errors, TRIAL_SCALES))
-    if not points[0][0] < 0 < points[-1][0]:
-        sys.exit("correlate_rc.py: the trial factors do not bracket the extracted wire delay")
-    logs = [(math.log(1 + error), math.log(scale)) for error, scale in points]
-    for (low_error, low_scale), (high_error, high_scale) in zip(logs, logs[1:]):
-        if low_error <= 0 <= high_error:
-            scale = math.exp(low_scale + (high_scale - low_scale) * (0 - low_error) / (high_error - low_error))
-    print(f"factor {scale:.3f}")
-    write_table(args.table, table, args.layout, kit_layers, kit_vias, rules, scale, errors[0], len(timed))
+    # Capacitance and layer values over all layouts
+    table = correlate(layouts)
+    print_nets(table)
+    signal, clock = table["SIGNAL"], table["CLOCK"]
 
-def read_paths(path):
-    paths = []
-    for line in Path(path).read_text().splitlines():
-        if not line.startswith("#") and line.strip():
-            _, extracted, estimated = line.split()
-            paths.append((float(extracted), float(estimated)))
-    return paths
+    # First trials: each direction alone, both, the clock factors and the
+    # table in force
+    previous = Path(args.table).exists()
+    trials = {
+        "basis_h": ([BASIS_R, 1e-6], clock["estimate_r"]),
+        "basis_v": ([1e-6, BASIS_R], clock["estimate_r"]),
+    }
+    for scale in CLOCK_SCALES:
+        trials[f"clock_{scale:g}"] = ([BASIS_R, BASIS_R], [scale * value for value in clock["estimate_r"]])
+    for layout in layouts:
+        for name, (signal_r, clock_r) in trials.items():
+            write_trial(layout.work / f"{name}.tcl", table, kit_layers, kit_vias, rules, signal_r, clock_r)
+        if previous:
+            (layout.work / "previous.tcl").write_text(Path(args.table).read_text())
+    names = list(trials) + (["previous"] if previous else [])
+    clocked = [name for name in names if name.startswith("clock_")] + (["previous"] if previous else [])
+    measure(layouts, args, names, clocked)
+    for layout in layouts:
+        start(layout)
+        layout.shares = direction_shares(layout)
+
+    # Split between the directions, and the clock factor
+    spread_best, ratio, scale = fit_split(layouts)
+    print(f"direction split h/v {ratio:.3f}, predicted scale {scale:.3f} on {BASIS_R} kohm/um, "
+          f"mean absolute path error {100 * spread_best:.1f}%")
+    clock_scale, clock_trials = fit_clock(layouts)
+    for error, factor in sorted(clock_trials, key=lambda entry: -entry[1]):
+        print(f"clock factor {factor:.3f}: arrival at fast {error:+.2f} ps on average")
+    if clock_scale is None:
+        sys.exit("correlate_rc.py: the clock trials do not bracket the extracted clock arrival")
+    clock_r = [clock_scale * value for value in clock["estimate_r"]]
+    print(f"clock factor {clock_scale:.3f}, resistance h {clock_r[0]:.6f} v {clock_r[1]:.6f} kohm/um")
+
+    # Trials of the whole table around the predicted scale
+    scales = []
+    for factor in SCALE_TRIALS:
+        name = f"scale_{factor:g}"
+        resistance = [BASIS_R * scale * factor * ratio, BASIS_R * scale * factor]
+        for layout in layouts:
+            write_trial(layout.work / f"{name}.tcl", table, kit_layers, kit_vias, rules, resistance, clock_r)
+        scales.append((name, scale * factor))
+    measure(layouts, args, [name for name, _ in scales], [])
+    fitted_scale, points = interpolate_scale(layouts, scales)
+    for error, factor in points:
+        print(f"signal scale {factor:.3f}: wire delay {100 * error:+.2f}% on average over the pooled paths")
+    if fitted_scale is None:
+        sys.exit("correlate_rc.py: the scale trials do not bracket the extracted wire delay")
+    resistance = [BASIS_R * fitted_scale * ratio, BASIS_R * fitted_scale]
+    print(f"signal resistance h {resistance[0]:.6f} v {resistance[1]:.6f} kohm/um")
+
+    notes = [
+        "Resistance is fitted on the net arcs of the worst routed paths of these",
+        "layouts together. Its split between the directions gives the least mean",
+        "absolute error of the estimated wire delay per path, and its scale no",
+        "mean error. Wire and vias spread over the Steiner length would give about",
+        "twice these values, but the via stacks at the pins hold much of the",
+        "extracted resistance and little of the delay.",
+        "Clock resistance is the fitted clock wire and vias spread the same way,",
+        f"times {clock_scale:.3f}, which gives no mean error in clock arrival at the",
+        "registers at the fast corner.",
+    ]
+    write_table(args.table, table, layouts, kit_layers, kit_vias, rules, resistance, clock_r, notes)
+    print(f"wrote {args.table}")
+
+    # The written table timed on each layout, against the one it replaces
+    for layout in layouts:
+        (layout.work / "fitted.tcl").write_text(Path(args.table).read_text())
+    measure(layouts, args, ["fitted"], ["fitted"])
+    for layout in layouts:
+        print(f"{layout.name} ({layout.def_file}, sha256 {layout.sha})")
+        statistics_header("wire delay")
+        if previous:
+            report_table(layout, "previous", "previous")
+        estimated = report_table(layout, "fitted", "fitted")
+        print_bins(layout, estimated)
+
 
 if __name__ == "__main__":
     main()

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# correlate_rc.tcl    Extraction, estimate lengths and path wire delay
+# correlate_rc.tcl    Extraction, estimate lengths and wire delays
 # -----------------------------------------------------------------------------
 
 set build  $::env(BUILD)
@@ -67,7 +67,7 @@ if {$::env(MODE) eq "extract"} {
 }
 
 # -----------------------------------------------------------------------------
-# Wire delay of the worst paths
+# Net arcs of the worst paths
 # -----------------------------------------------------------------------------
 
 # The same paths, net arcs and worst-arc rule as the layout check, so that
@@ -105,7 +105,53 @@ proc wire_arcs {path} {
   return $arcs
 }
 
+# Location of a pin in um, a port's from its first pin shape
+proc location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    lassign [$iterm getAvgXY] valid x y
+  } else {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc fanout {net} {
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+}
+
+proc total_capacitance {corner} {
+  set wire 0.0
+  set total 0.0
+  foreach net [get_nets *] {
+    set wire  [expr {$wire + [$net wire_capacitance $corner max]}]
+    set total [expr {$total + [$net capacitance $corner max]}]
+  }
+  return [list [expr {$wire * 1e15}] [expr {$total * 1e15}]]
+}
+
 read_spef $work/extracted.spef
+set slow [sta::find_scene slow]
+
+# Macro outlines, for the distance of each arc to the SRAMs
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set stream [open $work/macros.txt w]
+puts $stream "# instance  x_min  y_min  x_max  y_max (um)"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $stream [format "%s %.3f %.3f %.3f %.3f" [$inst getName] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+close $stream
+
 set count $::env(PATH_COUNT)
 set ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
@@ -113,32 +159,71 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $count -en
   lappend ends [list [$path_end slack] [$path_end path]]
 }
 set ends [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]]
-set paths {}
+
+# One line per arc of each path, with what the statistics are binned by
+set arcs {}
+set stream [open $work/arcs.txt w]
+puts $stream "# path  net  load  fanout  driver_x  driver_y  load_x  load_y  extracted_ps"
+set index 0
 foreach entry $ends {
-  lappend paths [wire_arcs [lindex $entry 1]]
-}
-foreach arcs $paths {
-  foreach arc $arcs {
-    set extracted($arc) [wire_delay {*}$arc]
+  foreach arc [wire_arcs [lindex $entry 1]] {
+    lassign $arc driver load
+    set net [get_nets -of_objects $load]
+    puts $stream [format "%d %s %s %d %s %s %.4f" $index [get_full_name $net] [get_full_name $load] [fanout $net] \
+      [join [location $driver]] [join [location $load]] [expr {[wire_delay {*}$arc] * 1e12}]]
+    lappend arcs $arc
   }
+  incr index
+}
+lassign [total_capacitance $slow] wire total
+puts $stream "# capacitance_ff $wire $total"
+close $stream
+
+# -----------------------------------------------------------------------------
+# Clock arrival at the registers
+# -----------------------------------------------------------------------------
+
+# Arrival of the capturing clock at every timed endpoint, hold at the fast
+# corner and setup at the slow one. The clock edge is in both the extracted
+# and the estimated figure and drops out of their difference.
+proc clock_arrivals {file} {
+  set stream [open $file w]
+  puts $stream "# corner  check  pin  arrival_ps"
+  foreach {corner check} {fast min slow max} {
+    foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 \
+                        -endpoint_path_count 1 -scenes $corner] {
+      set clock_path [$path_end target_clk_path]
+      if {$clock_path eq "NULL"} {
+        continue
+      }
+      puts $stream [format "%s %s %s %.4f" $corner $check [get_full_name [$clock_path pin]] \
+        [expr {[$clock_path arrival] * 1e12}]]
+    }
+  }
+  close $stream
 }
 
-# One pass over the paths for each trial table
+set clocked $::env(CLOCK_RCS)
+if {$clocked ne ""} {
+  clock_arrivals $work/clock_extracted.txt
+}
+
+# -----------------------------------------------------------------------------
+# Trial tables
+# -----------------------------------------------------------------------------
+
+# One pass over the arcs for each table, in the order of arcs.txt
 foreach trial $::env(TRIAL_RCS) {
   source $trial
   estimate_parasitics -placement
-  set stream [open [file rootname $trial].paths w]
-  puts $stream "# path  extracted_ps  estimated_ps"
-  set index 0
-  foreach arcs $paths {
-    set sum_extracted 0.0
-    set sum_estimated 0.0
-    foreach arc $arcs {
-      set sum_extracted [expr {$sum_extracted + $extracted($arc)}]
-      set sum_estimated [expr {$sum_estimated + [wire_delay {*}$arc]}]
-    }
-    puts $stream [format "%5d %10.4f %10.4f" $index [expr {$sum_extracted * 1e12}] [expr {$sum_estimated * 1e12}]]
-    incr index
+  set stream [open [file rootname $trial].arcs w]
+  lassign [total_capacitance $slow] wire total
+  puts $stream "# capacitance_ff $wire $total"
+  foreach arc $arcs {
+    puts $stream [format "%.4f" [expr {[wire_delay {*}$arc] * 1e12}]]
   }
   close $stream
+  if {$trial in $clocked} {
+    clock_arrivals [file rootname $trial].clock
+  }
 }

@@ -156,6 +156,53 @@ proc total_capacitance {corner} {
   return [list $wire $total]
 }
 
+# Signed mean, mean absolute and 95th percentile (nearest rank) of the
+# estimated against the extracted value, relative and in ps, over the pairs
+# whose extracted value is above zero
+proc error_figures {name pairs} {
+  set relative {}
+  set absolute {}
+  foreach pair $pairs {
+    lassign $pair extracted estimated
+    if {$extracted > 0} {
+      lappend relative [expr {$estimated / $extracted - 1}]
+      lappend absolute [expr {abs($estimated - $extracted)}]
+    }
+  }
+  set count [llength $relative]
+  if {$count == 0} {
+    error "no $name with an extracted delay"
+  }
+  set sum 0.0
+  set magnitudes {}
+  foreach error $relative {
+    set sum [expr {$sum + $error}]
+    lappend magnitudes [expr {abs($error)}]
+  }
+  set rank [expr {max(0, int(ceil(0.95 * $count)) - 1)}]
+  figure ${name}_error_pct.mean     [format %.2f [expr {100 * $sum / $count}]]
+  figure ${name}_error_pct.abs_mean [format %.2f [expr {100 * [tcl::mathop::+ 0.0 {*}$magnitudes] / $count}]]
+  figure ${name}_error_pct.abs_p95  [format %.2f [expr {100 * [lindex [lsort -real $magnitudes] $rank]}]]
+  figure ${name}_error_ps.abs_mean  [format %.3f [expr {[tcl::mathop::+ 0.0 {*}$absolute] / $count}]]
+  figure ${name}_error_ps.abs_p95   [format %.3f [lindex [lsort -real $absolute] $rank]]
+}
+
+# Arrival of the capturing clock at every timed endpoint, hold at the fast
+# corner and setup at the slow one
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  foreach {corner check} {fast min slow max} {
+    foreach path_end [find_timing_paths -path_delay $check -group_path_count 100000 \
+                        -endpoint_path_count 1 -scenes $corner] {
+      set clock_path [$path_end target_clk_path]
+      if {$clock_path ne "NULL"} {
+        dict set arrivals $corner [get_full_name [$clock_path pin]] [$clock_path arrival]
+      }
+    }
+  }
+  return $arrivals
+}
+
 # Paths are picked on the extracted routes, and the same net arcs are then
 # timed again on the estimate that the flow uses before routing.
 if {$::env(EXTRACT)} {
@@ -178,16 +225,19 @@ if {$::env(EXTRACT)} {
     }
   }
   lassign [total_capacitance $slow] extracted_wire extracted_total
+  set extracted_clock [clock_arrivals]
 
   estimate_parasitics -placement
   foreach arc [array names extracted] {
     set estimated($arc) [wire_delay {*}$arc]
   }
   lassign [total_capacitance $slow] estimated_wire estimated_total
+  set estimated_clock [clock_arrivals]
 
   set path_file [open [file rootname $figures].paths w]
   puts $path_file "# path  arcs  extracted_ps  estimated_ps"
   set index 0
+  set path_pairs {}
   foreach arcs $paths {
     set sum_extracted 0.0
     set sum_estimated 0.0
@@ -197,6 +247,7 @@ if {$::env(EXTRACT)} {
     }
     puts $path_file [format "%5d %4d %10.3f %10.3f" $index [llength $arcs] \
       [ps $sum_extracted] [ps $sum_estimated]]
+    lappend path_pairs [list [expr {$sum_extracted * 1e12}] [expr {$sum_estimated * 1e12}]]
     incr index
   }
   close $path_file
@@ -207,6 +258,30 @@ if {$::env(EXTRACT)} {
   figure wire_cap_ff.estimated [format %.1f [expr {$estimated_wire * 1e15}]]
   figure net_cap_ff.extracted [format %.1f [expr {$extracted_total * 1e15}]]
   figure net_cap_ff.estimated [format %.1f [expr {$estimated_total * 1e15}]]
+
+  # Error statistics per path and per distinct net arc of the paths
+  error_figures wire_delay $path_pairs
+  set arc_pairs {}
+  foreach arc [array names extracted] {
+    lappend arc_pairs [list [expr {$extracted($arc) * 1e12}] [expr {$estimated($arc) * 1e12}]]
+  }
+  error_figures arc_delay $arc_pairs
+
+  # Estimated less extracted clock arrival at the capturing pins
+  foreach corner {fast slow} {
+    set errors {}
+    dict for {pin arrival} [dict get $extracted_clock $corner] {
+      if {[dict exists $estimated_clock $corner $pin]} {
+        lappend errors [expr {([dict get $estimated_clock $corner $pin] - $arrival) * 1e12}]
+      }
+    }
+    set count [llength $errors]
+    set magnitudes [lsort -real [lmap error $errors {expr {abs($error)}}]]
+    set rank [expr {max(0, int(ceil(0.95 * $count)) - 1)}]
+    figure clock_arrival_pins.$corner $count
+    figure clock_arrival_error_ps.$corner.mean    [format %.2f [expr {[tcl::mathop::+ 0.0 {*}$errors] / $count}]]
+    figure clock_arrival_error_ps.$corner.abs_p95 [format %.2f [lindex $magnitudes $rank]]
+  }
 }
 
 close $stream
