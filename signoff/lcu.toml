@@ -151,3 +151,12 @@ needs   = ["build/lcu/2_floorplan.def", "build/lcu/3_place.def"]
 patch   = "tests/faults/grant_valid_unreset.patch"
 command = "make check-reset"
 says    = "unknown gnt0_valid"
+
+# The placement estimate's signal resistance raised by 30%, caught by the RC
+# correlation of the layout check
+[[fault]]
+patch   = "tests/faults/rc_table_perturbed.patch"
+build   = "python3 flow/tech.py generate build/lcu/tech"
+command = "make check-correlation"
+says    = "FAIL  wire delay"
+needs   = ["build/lcu/6_final.def"]
