@@ -156,10 +156,17 @@ def check_correlation(report, figures, paths):
         mean = sum(errors) / len(errors)
         spread = sum(abs(error) for error in errors) / len(errors)
         total = sum(estimated for _, estimated in timed) / sum(extracted for extracted, _ in timed) - 1
+        detail = f"mean deviation {100 * spread:.1f}%, sum {100 * total:+.1f}%"
+        if "wire_delay_error_pct.abs_p95" in figures:
+            detail += (f", 95th percentile {number(figures, 'wire_delay_error_pct.abs_p95'):.1f}%"
+                       f" ({number(figures, 'wire_delay_error_ps.abs_p95'):.1f} ps)")
         report.check("wire delay", abs(mean) <= WIRE_DELAY_TOLERANCE,
                      f"estimate {100 * mean:+.1f}% on average over {len(timed)} worst routed paths, "
-                     f"limit {100 * WIRE_DELAY_TOLERANCE:.0f}% (mean deviation {100 * spread:.1f}%, "
-                     f"sum {100 * total:+.1f}%)")
+                     f"limit {100 * WIRE_DELAY_TOLERANCE:.0f}% ({detail})")
+        if "clock_arrival_error_ps.fast.mean" in figures:
+            print(f"INFO  {'clock arrival':<14} estimate against extraction at the fast corner "
+                  f"{number(figures, 'clock_arrival_error_ps.fast.mean'):+.1f} ps on average, "
+                  f"95th percentile {number(figures, 'clock_arrival_error_ps.fast.abs_p95'):.1f} ps")
 
     extracted = number(figures, "net_cap_ff.extracted")
     estimated = number(figures, "net_cap_ff.estimated")
