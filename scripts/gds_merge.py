@@ -85,7 +85,11 @@ def main(argv):
     if missing:
         sys.exit(f"gds_merge.py: macros {', '.join(missing)} are not in the DEF")
 
-    output.write(gds_file)
+    # Without the time stamps the stream is the same on every rebuild, so its
+    # checksum can stand in the release notes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    output.write(gds_file, options)
     instances = sum(1 for _ in output_top.each_inst())
     print(f"{gds_file}: top {top.name}, {instances} instances, "
           f"{len(replaced)} kit cells, {output.cells()} cells")
