@@ -160,3 +160,31 @@ build   = "python3 flow/tech.py generate build/lcu/tech"
 command = "make check-correlation"
 says    = "FAIL  wire delay"
 needs   = ["build/lcu/6_final.def"]
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views, compared with the ones just built
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/lcu.lef"
+built     = "build/lcu/views/lcu.lef"
+
+[[rebuilt]]
+committed = "views/lcu_SS.lib"
+built     = "build/lcu/views/lcu_SS.lib"
+
+[[rebuilt]]
+committed = "views/lcu_TT.lib"
+built     = "build/lcu/views/lcu_TT.lib"
+
+[[rebuilt]]
+committed = "views/lcu_FF.lib"
+built     = "build/lcu/views/lcu_FF.lib"
+
+[[rebuilt]]
+committed = "views/lcu_func.sdc"
+built     = "build/lcu/views/lcu_func.sdc"
+
+[[rebuilt]]
+committed = "views/lcu_shift.sdc"
+built     = "build/lcu/views/lcu_shift.sdc"
