@@ -13,18 +13,9 @@ set_thread_count $::env(THREADS)
 # Design
 # -----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] timing_setup.tcl]
 set corners {slow typical fast}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach library $::tech(libs,$corner) {
-    read_liberty -corner $corner $library
-  }
-}
-read_lef $::tech(tech_lef)
-foreach lef [concat $::tech(cell_lefs) $::tech(macro_lefs)] {
-  read_lef $lef
-}
-read_def $layout
+load_layout $layout $corners
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

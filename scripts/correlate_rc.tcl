@@ -11,18 +11,9 @@ set_thread_count $::env(THREADS)
 # Design
 # -----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] timing_setup.tcl]
 set corners {slow typical fast}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach library $::tech(libs,$corner) {
-    read_liberty -corner $corner $library
-  }
-}
-read_lef $::tech(tech_lef)
-foreach lef [concat $::tech(cell_lefs) $::tech(macro_lefs)] {
-  read_lef $lef
-}
-read_def $::env(LAYOUT)
+load_layout $::env(LAYOUT) $corners
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -125,15 +116,6 @@ proc fanout {net} {
                 + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
 }
 
-proc total_capacitance {corner} {
-  set wire 0.0
-  set total 0.0
-  foreach net [get_nets *] {
-    set wire  [expr {$wire + [$net wire_capacitance $corner max]}]
-    set total [expr {$total + [$net capacitance $corner max]}]
-  }
-  return [list [expr {$wire * 1e15}] [expr {$total * 1e15}]]
-}
 
 read_spef $work/extracted.spef
 set slow [sta::find_scene slow]

@@ -12,18 +12,9 @@ set_thread_count $::env(THREADS)
 # Design
 # -----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] timing_setup.tcl]
 set corners {slow typical fast}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach library $::tech(libs,$corner) {
-    read_liberty -corner $corner $library
-  }
-}
-read_lef $::tech(tech_lef)
-foreach lef [concat $::tech(cell_lefs) $::tech(macro_lefs)] {
-  read_lef $lef
-}
-read_def $layout
+load_layout $layout $corners
 
 # Behind a tree the clocks are propagated and the port budgets follow it
 set ::clock_tree_built $::env(CLOCK_TREE)
@@ -146,15 +137,6 @@ proc wire_arcs {path} {
   return $arcs
 }
 
-proc total_capacitance {corner} {
-  set wire 0.0
-  set total 0.0
-  foreach net [get_nets *] {
-    set wire  [expr {$wire + [$net wire_capacitance $corner max]}]
-    set total [expr {$total + [$net capacitance $corner max]}]
-  }
-  return [list $wire $total]
-}
 
 # Signed mean, mean absolute and 95th percentile (nearest rank) of the
 # estimated against the extracted value, relative and in ps, over the pairs
@@ -254,10 +236,10 @@ if {$::env(EXTRACT)} {
 
   figure correlation_paths [llength $paths]
   figure correlation_arcs [array size extracted]
-  figure wire_cap_ff.extracted [format %.1f [expr {$extracted_wire * 1e15}]]
-  figure wire_cap_ff.estimated [format %.1f [expr {$estimated_wire * 1e15}]]
-  figure net_cap_ff.extracted [format %.1f [expr {$extracted_total * 1e15}]]
-  figure net_cap_ff.estimated [format %.1f [expr {$estimated_total * 1e15}]]
+  figure wire_cap_ff.extracted [format %.1f $extracted_wire]
+  figure wire_cap_ff.estimated [format %.1f $estimated_wire]
+  figure net_cap_ff.extracted [format %.1f $extracted_total]
+  figure net_cap_ff.estimated [format %.1f $estimated_total]
 
   # Error statistics per path and per distinct net arc of the paths
   error_figures wire_delay $path_pairs
