@@ -19,7 +19,6 @@ import tech  # noqa: E402
 # -----------------------------------------------------------------------------
 
 UTILIZATION    = 0.56      # scan-inserted cells and macros over core
-ASPECT         = 1.0       # core height over width, 1.0 to 1.5
 CORE_MARGIN    = 2.16      # die edge to core edge, um, on rows and M4 tracks
 HALO           = 2.16      # free of rows around each macro, um
 BANK_CHANNEL   = 15.12     # least room between the pin edges of two bank macros, um
@@ -36,6 +35,14 @@ EDGE_PIN_PITCH = 0.192     # ring and scan pins, four M5 tracks
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 PORTS      = 4
+
+# Core outline, frozen at the RTL freeze: 194.616 x 195.480 um, sized then for
+# 56% utilization of the scan-inserted cells and macros at aspect 1.0. It no
+# longer follows the netlist, so the die stays as planned when synthesis moves
+# the cell area. A row count of 4 mod 8 puts the flipped north macros flush
+# with the core top and their M4 pins on track.
+CORE_SITES = 3604
+CORE_ROWS  = 724
 
 # M4 and M5 tracks as the platform's track script lays them
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
@@ -104,17 +111,10 @@ def on_track(value, layer):
 # -----------------------------------------------------------------------------
 
 
-def outline(cell_area, macro_area):
-    core_area = (cell_area + macro_area) / UTILIZATION
-    width = math.sqrt(core_area / ASPECT)
-
-    # Rows: a count of 4 mod 8 puts the flipped north macros flush with the
-    # core top and their M4 pins on track (core origin on a 2.16 um grid).
-    rows = 8 * round((ASPECT * width / ROW_HEIGHT - 4) / 8) + 4
-    height = round(rows * ROW_HEIGHT, 3)
-    sites = round(core_area / height / SITE_WIDTH)
-    width = round(sites * SITE_WIDTH, 3)
-    return width, height, rows
+def outline():
+    width = round(CORE_SITES * SITE_WIDTH, 3)
+    height = round(CORE_ROWS * ROW_HEIGHT, 3)
+    return width, height, CORE_ROWS
 
 
 # -----------------------------------------------------------------------------
@@ -286,7 +286,7 @@ def main():
         if name.startswith(WEST_UNITS):
             west_area += twin_width * twin_height
 
-    width, height, rows = outline(scan_area, macro_area)
+    width, height, rows = outline()
     die = (round(width + 2 * CORE_MARGIN, 3), round(height + 2 * CORE_MARGIN, 3))
     core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + width, 3), round(CORE_MARGIN + height, 3))
     macros, west_band, columns = macro_rows(instances, sizes, core, west_area)
