@@ -149,10 +149,11 @@ route: $(BUILD)/5_route.odb
 # Final layout and GDS
 # ------------------------------------------------------------------------------
 
-# FINISH=eco repairs timing and limits on the routed layout, with the routing
-# stage's parasitics, before it writes the final one in place of the plain
-# final stage.
-FINISH ?= final
+# The final stage runs as an ECO on the routed layout: with the routing
+# stage's extracted parasitics it repairs every slack under its margin and
+# every broken limit, routes the touched nets again and writes the final
+# layout. FINISH=final writes the routed layout as it is.
+FINISH ?= eco
 FINISH_RUN    := $(if $(filter eco,$(FINISH)),$(ECO),$(FINAL))
 FINISH_INPUTS := $(if $(filter eco,$(FINISH)),$(ECO) $(BUILD)/5_route.spef) $(FINAL)
 

@@ -22,9 +22,17 @@ foreach corner {slow fast} {
 }
 read_sdc $::sdc
 
+# Margins are small, since the wires are final. The stage repairs whenever
+# a slack lies under its margin or a limit is broken, so that an endpoint that
+# extraction took below the routing stage's estimate regains its margin.
+set setup_margin 5
+set hold_margin 5
+
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
 set misses [dict create \
-  setup  [expr {min(0, [sta::worst_slack -max])}] \
-  hold   [expr {min(0, [sta::worst_slack -min])}] \
+  setup  [expr {$setup_slack < $setup_margin ? $setup_slack : 0}] \
+  hold   [expr {$hold_slack < $hold_margin ? $hold_slack : 0}] \
   slew   [sta::max_slew_violation_count] \
   load   [sta::max_capacitance_violation_count] \
   fanout [sta::max_fanout_violation_count]]
@@ -61,10 +69,6 @@ proc net_shapes {block} {
   return $shapes
 }
 
-# Margins are small, since the wires are final
-set setup_margin 5
-set hold_margin 10
-
 set touched {}
 if {$repair} {
   set old_shapes [net_shapes $block]
@@ -92,7 +96,12 @@ if {$repair} {
     }
     lappend touched $name
   }
-  global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+  set congestion $reports/6_eco_congestion.rpt
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  if {[file exists $congestion] && [drc_count $congestion] > 0} {
+    error "eco: [drc_count $congestion] gcell edges over capacity after global routing"
+  }
 
   set_thread_count 8
   detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
