@@ -66,8 +66,12 @@ Clock insertion measured by the layout check, minimum to maximum, with skew:
 
 The range includes the SRAM clock pins, which hang on the register tree
 through their own buffers; sign-off's skew at the port registers is 23.8 ps.
-Global routing ended with 2 tracks of overflow on 2 gcell edges before
-detailed routing, which finished with no marker. The hand-off views were
+The log of global routing showed 2 tracks of overflow on 2 gcell edges after
+its first round of overflow removal. Its second round cleared them, so global
+routing ended with none; the router prints no count once it reaches zero,
+which this record first misread (see run 007's flow changes and
+``runs/images/006_route_overflow.png``). Detailed routing finished with no
+marker. The hand-off views were
 built from this layout by ``make views``.
 
 .. figure:: images/006_final_layout.png
