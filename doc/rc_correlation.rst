@@ -289,8 +289,41 @@ The layout check on run 006's layout, with the table before this fit, read
 fit's own timing of that table gives the same figures. The layout check's
 figures script, run on both layouts with the new table, gives the figures
 after the fit of section 5 to within 0.2 points, and the clock arrival
-figures of section 7 to within 0.1 ps. The new
-table was used for no layout yet. Run 007 will be placed and routed with it,
-and the check of that layout, held out of this fit, is the correlation that
-counts. Until then the figures after the fit in section 5 are figures on the
-layouts that it was fitted on.
+figures of section 7 to within 0.1 ps.
+
+Runs 007 and 008 were placed and routed with the new table, and their
+layouts were held out of the fit. Run 008's is the signed-off layout of
+release 1.0; run 007's has a die one site wider (its record gives the cause).
+The checks of both layouts are listed below, from::
+
+   python3 scripts/correlate_rc.py --check build/run008 --table flow/rc_correlated.tcl \
+     --work build/rcwork/run008
+
+where ``build/run008`` is a copy of the run's build folder, and likewise for
+run 007.
+
+==========================  ==========  ==========  ===========================
+Figure                      Run 007     Run 008     Limit or use
+==========================  ==========  ==========  ===========================
+Path error, signed mean     -4.2%       +9.1%       within 5% (Specification,
+                                                    section 13.5)
+Path error, mean absolute   14.2%       18.7%       recorded
+Path error, 95th pct.       33.0%       29.0%       recorded
+Path error, 95th pct. (ps)  4.90        10.16       recorded
+Path error, sum             -0.9%       +14.2%      recorded
+Net capacitance             +0.1%       -0.1%       within 10%
+Clock arrival, fast, mean   -0.6 ps     -1.8 ps     recorded
+Clock arrival, slow, mean   -1.8 ps     -2.6 ps     recorded
+==========================  ==========  ==========  ===========================
+
+The target is not met on run 008's layout. The signed mean moved from -4.2%
+to +9.1% between two layouts of the same table, because the mean follows the
+mix of short and long nets on the worst paths, which changes with each
+layout. Run 008's worst paths carry more of their wire delay on nets of 20 um
+and over (70% of the summed arc error), which the table estimates 14 to 22%
+high, while the short nets stay about 30% low. A table with one resistance per
+um can hold the mean within 5% only where the mix stays as on the layouts of
+its fit, so the target needs an estimate that follows the layer of each net,
+as the global-route estimate does, or a target over a wider set of nets. The
+specification was not changed. Net capacitance and the clock factor held on
+both layouts (clock arrival within 3 ps on average).

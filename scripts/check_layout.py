@@ -23,7 +23,7 @@ CLOCKS               = ["clk", "ring_clk"]
 CORNERS              = ["slow", "typical", "fast"]
 MODES                = ["func", "shift"]
 PIN_KINDS            = ["register", "gate", "sram", "buffer"]
-CHECKS               = ["outline", "slvt", "slew", "correlation", "margin"]
+CHECKS               = ["outline", "slvt", "slew", "correlation", "capacitance", "margin"]
 DEFAULT_SDC          = sorted((ROOT.parent / "constraints").glob("*.sdc"))
 
 # -----------------------------------------------------------------------------
@@ -147,7 +147,7 @@ def print_clocks(figures):
             print(f"      {clock:<10} {corner:<8} {early:11.1f} ps {late:11.1f} ps {skew:5.1f} ps")
 
 
-def check_correlation(report, figures, paths):
+def check_wire_delay(report, figures, paths):
     timed = [(extracted, estimated) for _, extracted, estimated in paths if extracted > 0]
     if len(timed) < number(figures, "correlation_paths") * 0.9 or not timed:
         report.check("wire delay", False, f"only {len(timed)} of {len(paths)} paths carry wire delay")
@@ -167,6 +167,11 @@ def check_correlation(report, figures, paths):
             print(f"INFO  {'clock arrival':<14} estimate against extraction at the fast corner "
                   f"{number(figures, 'clock_arrival_error_ps.fast.mean'):+.1f} ps on average, "
                   f"95th percentile {number(figures, 'clock_arrival_error_ps.fast.abs_p95'):.1f} ps")
+
+
+def check_correlation(report, figures, paths, wire_delay=True):
+    if wire_delay:
+        check_wire_delay(report, figures, paths)
 
     extracted = number(figures, "net_cap_ff.extracted")
     estimated = number(figures, "net_cap_ff.estimated")
@@ -229,9 +234,12 @@ def main():
             check_clock_slew(report, args.sdc, figures, slews)
         print_clocks(figures)
         extracted = figures.get("parasitics") == "extracted"
-        if "correlation" in args.only and extracted:
-            check_correlation(report, figures, read_paths(Path(args.figures).with_suffix(".paths")))
-        elif "correlation" in args.only:
+        # capacitance alone leaves out the wire delay half of the correlation
+        correlation = "correlation" in args.only or "capacitance" in args.only
+        if correlation and extracted:
+            check_correlation(report, figures, read_paths(Path(args.figures).with_suffix(".paths")),
+                              wire_delay="correlation" in args.only)
+        elif correlation:
             print(f"N/A   {'correlation':<14} needs a routed and extracted layout")
         if "margin" in args.only and extracted:
             if not (args.cts_figures and args.cts_report):

@@ -80,9 +80,12 @@ check-layout: $(LAYOUT_INPUTS)
 # Wire delay and net capacitance of the estimate against extraction, on the
 # layout as it stands. The target has no prerequisites, so a copied build
 # folder, whose file dates are new, is not remade first.
+# CORRELATION=capacitance judges the net capacitance alone.
+CORRELATION ?= correlation
+
 check-correlation:
 	$(call layout_figures,$(LAYOUT_STAGE),$(CHECKS)/$(LAYOUT_STAGE)_correlation.txt)
-	python3 scripts/check_layout.py --figures $(CHECKS)/$(LAYOUT_STAGE)_correlation.txt --only correlation
+	python3 scripts/check_layout.py --figures $(CHECKS)/$(LAYOUT_STAGE)_correlation.txt --only $(CORRELATION)
 
 # ------------------------------------------------------------------------------
 # Each check against its bad input

@@ -152,13 +152,14 @@ patch   = "tests/faults/grant_valid_unreset.patch"
 command = "make check-reset"
 says    = "unknown gnt0_valid"
 
-# The placement estimate's signal resistance raised by 30%, caught by the RC
-# correlation of the layout check
+# The placement estimate's signal wire capacitance raised by 50%, caught by
+# the net capacitance half of the RC correlation. The wire delay half fails
+# on the release layout itself (a listed miss), so it can't catch a fault.
 [[fault]]
 patch   = "tests/faults/rc_table_perturbed.patch"
 build   = "python3 flow/tech.py generate build/lcu/tech"
-command = "make check-correlation"
-says    = "FAIL  wire delay"
+command = "make check-correlation CORRELATION=capacitance"
+says    = "FAIL  net cap"
 needs   = ["build/lcu/6_final.def"]
 
 # ------------------------------------------------------------------------------
