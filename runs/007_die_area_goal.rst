@@ -2,9 +2,9 @@
 .. 007_die_area_goal.rst    Clean-checkout sign-off, die area over its goal
 .. -----------------------------------------------------------------------------
 
-=============================================
+==============================================
 Run 007: clean-checkout sign-off, die too wide
-=============================================
+==============================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran as one command in a fresh clone of
 commit 2b65cbf with an empty build folder and four threads (about 70 minutes

@@ -237,7 +237,7 @@ with ImageMagick's ``convert`` to keep them small.
 8. Not Checked
 ==============
 
-The lock check was not applicable from the clone, which has no
-``../shared/lock`` beside it. The hold census classes a buffer by a search of
+The lock check was not applicable from the clone, which has no locked limits
+beside it. The hold census classes a buffer by a search of
 its fanout stopped at 200 cells, and its sweeps run on global-route
 parasitics only.

@@ -20,17 +20,24 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    004    f72558a   cts          +59.6      0         +14.4      -         -       22,441
    004    f72558a   route        +53.6      0         +15.9      0         0 (3)   22,610
    004    f72558a   sign-off     +65.8      0         +15.2      0         42 (4)  22,610
-   005    6c4f8b8   sign-off     +88.1      0         +13.0      2 (5)     0       22,245
-   006    2395ca2   sign-off     +60.6      0         +15.1      2 (5)     0       22,324
+   005    6c4f8b8   sign-off     +88.1      0         +13.0      0 (5)     0       22,245
+   006    2395ca2   sign-off     +60.6      0         +15.1      0 (5)     0       22,324
+   007    2b65cbf   sign-off     +73.6      0         +7.9       0         0       22,051
+   008    941a0be   sign-off     +96.0      0         +10.2      0         0       22,066
+   009    ebe923b   release      +96.0      0         +10.2      0         0       22,066
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
 (2) Ideal clocks, before the clock tree.
 (3) Router markers.
 (4) Markers of the kit's DRC deck outside the stock rules (M4.S.2).
-(5) Tracks short on gcell edges at the end of global routing; detailed routing
-    finished with no marker.
+(5) The logs showed 2 tracks short on 2 gcell edges after the first round of
+    overflow removal, which the records first took for the end state. The
+    second round cleared them. From run 007 on, the route stage stops on any
+    edge left over capacity.
 
-``signoff.csv`` holds the main figures of run 006, written by the sign-off
+``signoff.csv`` holds the main figures of run 008, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
-with it.
+with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
+check, see their records), and run 009 judged run 008's layout again with the
+release bars.
