@@ -10,7 +10,7 @@ Sigulda-LCU Release Notes
 1. Release 1.0
 ==============
 
-Release 1.0 of Sigulda-LCU is commit ebe923b. Its layout was built from a
+Release 1.0 of Sigulda-LCU is commit ebe923b (tag v1.0). Its layout was built from a
 clean checkout of commit 941a0be by ``make signoff``, which ran the sign-off
 command with ``--record`` and the project's own checks (run 008). The two
 commits differ only in documents, the project's layout check and one planted fault of

@@ -103,7 +103,7 @@ Open items and known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is commit ebe923b: its layout is run 008's, and run 009 judged
+Release 1.0 is commit ebe923b (tag v1.0): its layout is run 008's, and run 009 judged
 it with the release bars. The release
 notes ([doc/release_notes.rst](doc/release_notes.rst)) give each target
 against its figure, the corrected planned size (about 85,000 cells with
