@@ -28,23 +28,17 @@ read_sdc $::sdc
 set setup_margin 5
 set hold_margin 5
 
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-set misses [dict create \
-  setup  [expr {$setup_slack < $setup_margin ? $setup_slack : 0}] \
-  hold   [expr {$hold_slack < $hold_margin ? $hold_slack : 0}] \
+set before [dict create \
+  setup  [sta::worst_slack -max] \
+  hold   [sta::worst_slack -min] \
   slew   [sta::max_slew_violation_count] \
   load   [sta::max_capacitance_violation_count] \
   fanout [sta::max_fanout_violation_count]]
-set repair 0
-dict for {kind value} $misses {
-  if {$value != 0} {
-    set repair 1
-  }
-}
+set repair [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin
+                  || [dict get $before slew] + [dict get $before load] + [dict get $before fanout] > 0}]
 
 set stream [open $reports/6_eco.rpt w]
-puts $stream "misses before: $misses"
+puts $stream "before repair: worst slack and limit violations $before"
 close $stream
 
 # ------------------------------------------------------------------------------
@@ -99,9 +93,7 @@ if {$repair} {
   set congestion $reports/6_eco_congestion.rpt
   file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion
-  if {[file exists $congestion] && [drc_count $congestion] > 0} {
-    error "eco: [drc_count $congestion] gcell edges over capacity after global routing"
-  }
+  check_overflow eco $congestion
 
   set_thread_count 8
   detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 40 -verbose 1

@@ -16,26 +16,12 @@ file mkdir $reports
 
 set_route_adjustments
 
-# The router ends without an error while edges exceed the held-back capacity
-# but still have free tracks, and then writes its congestion report. The
-# stage stops on any such edge, so detailed routing starts from none.
-proc check_overflow {report} {
-  set edges 0
-  if {[file exists $report]} {
-    set edges [drc_count $report]
-  }
-  puts "global route overflow: $edges gcell edges"
-  if {$edges > 0} {
-    error "route: $edges gcell edges over capacity after global routing, see $report"
-  }
-}
-
 set congestion $reports/5_route_congestion.rpt
 file delete $congestion
 tee -file $reports/5_route_global.log {
   global_route -congestion_report_file $congestion -verbose
 }
-check_overflow $congestion
+check_overflow route $congestion
 
 # ------------------------------------------------------------------------------
 # Repair on global routes
@@ -74,7 +60,7 @@ check_placement
 set congestion $reports/5_route_congestion_repair.rpt
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
-check_overflow $congestion
+check_overflow route $congestion
 
 estimate_parasitics -global_routing
 set stream [open $global_slack a]

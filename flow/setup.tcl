@@ -88,6 +88,24 @@ proc place_fillers {} {
     check_placement
 }
 
+# Gcell edges over the held-back capacity. The router writes its congestion
+# report only while such edges are left, and ends without an error.
+proc overflow_edges {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    return [drc_count $report]
+}
+
+# Stops a stage on any edge left, so that detailed routing starts from none
+proc check_overflow {stage report} {
+    set edges [overflow_edges $report]
+    puts "global route overflow: $edges gcell edges"
+    if {$edges > 0} {
+        error "$stage: $edges gcell edges over capacity after global routing, see $report"
+    }
+}
+
 # Capacity held back for the detailed router, most on the layers that carry
 # the pin access and the rails
 proc set_route_adjustments {} {

@@ -13,10 +13,8 @@ file delete $report
 set_route_adjustments
 global_route -congestion_iterations $::env(ROUNDS) -allow_congestion -congestion_report_file $report
 
-set edges 0
-if {[file exists $report]} {
-  set edges [drc_count $report]
-} else {
+set edges [overflow_edges $report]
+if {![file exists $report]} {
   close [open $report w]
 }
 puts "global route overflow after $::env(ROUNDS) rounds: $edges gcell edges"

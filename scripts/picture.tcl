@@ -41,6 +41,14 @@ proc show_cells {} {
   gui::set_display_controls "Misc/Detailed view" visible true
 }
 
+# Wire demand estimated from the placed nets, with its legend
+proc show_demand {} {
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  gui::set_heatmap RUDY ShowLegend 1
+  gui::set_heatmap RUDY GridX 4
+  gui::set_heatmap RUDY GridY 4
+}
+
 # Highlights every instance whose name starts with one of a group's prefixes
 proc highlight_units {units} {
   foreach inst [$::block getInsts] {
@@ -69,10 +77,7 @@ if {"layout" in $kinds} {
 # Wire demand estimated from the placed nets
 if {"congestion" in $kinds} {
   show_cells
-  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
-  gui::set_heatmap RUDY ShowLegend 1
-  gui::set_heatmap RUDY GridX 4
-  gui::set_heatmap RUDY GridY 4
+  show_demand
   save_image -area $area -resolution $resolution ${name}_congestion.png
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
 }
@@ -184,10 +189,7 @@ if {"clock" in $kinds} {
 # by the place of its report in that list.
 if {"overflow" in $kinds} {
   show_cells
-  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
-  gui::set_heatmap RUDY ShowLegend 1
-  gui::set_heatmap RUDY GridX 4
-  gui::set_heatmap RUDY GridY 4
+  show_demand
   gui::set_display_controls "Misc/Labels" visible true
   set index 0
   foreach report $::env(OVERFLOW_REPORTS) {
