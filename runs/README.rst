@@ -25,6 +25,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    007    2b65cbf   sign-off     +73.6      0         +7.9       0         0       22,051
    008    941a0be   sign-off     +96.0      0         +10.2      0         0       22,066
    009    ebe923b   release      +96.0      0         +10.2      0         0       22,066
+   010    cc7e34d   release      +96.0      0         +10.2      0         0       22,066
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -39,5 +40,5 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 ``signoff.csv`` holds the main figures of run 008, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
 with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
-check, see their records), and run 009 judged run 008's layout again with the
-release bars.
+check, see their records), and runs 009 and 010 judged run 008's layout again
+with the release bars.
