@@ -14,10 +14,11 @@ session of the corner alone, from the constraints of the model.
 import argparse
 import bisect
 import fnmatch
-import hashlib
 import re
 import sys
 from pathlib import Path
+
+from file_digest import sha256_file
 
 GROUPS = [
     ("req*_valid", "input"),
@@ -313,7 +314,7 @@ def main():
                         metavar=("NAME", "LIB", "PORTS", "UNDERATED"))
     args = parser.parse_args()
 
-    digest = hashlib.sha256(Path(args.layout).read_bytes()).hexdigest()[:12]
+    digest = sha256_file(args.layout)[:12]
     main_rows = []
     derate_rows = []
     for name, liberty_path, ports_path, underated_path in args.corner:

@@ -11,7 +11,6 @@ table to a layout that was not in the fit.
 
 import argparse
 import gzip
-import hashlib
 import math
 import os
 import re
@@ -21,6 +20,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import numpy
+
+from file_digest import sha256_file
 
 ROOT = Path(__file__).resolve().parent
 sys.dont_write_bytecode = True
@@ -170,14 +171,6 @@ def estimated_lengths(path):
     return lengths
 
 
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
-
-
 class Layout:
     """A routed layout, its work folder and what was measured on it."""
 
@@ -189,7 +182,7 @@ class Layout:
         self.work.mkdir(parents=True, exist_ok=True)
         if not self.def_file.exists():
             sys.exit(f"correlate_rc.py: {self.def_file} is missing")
-        self.sha = digest(self.def_file)[:16]
+        self.sha = sha256_file(self.def_file)[:16]
         self.routes = None
 
     def read_nets(self):

@@ -4,7 +4,6 @@
 # -----------------------------------------------------------------------------
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -12,6 +11,8 @@ import shlex
 import sys
 import tomllib
 from pathlib import Path
+
+from file_digest import sha256_file
 
 ROOT   = Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "signoff" / "lcu.toml"
@@ -51,14 +52,6 @@ def fail(message):
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
-
-
-def file_hash(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def read_def_pins(path):
@@ -238,7 +231,7 @@ def layout_hash(report, build):
     layout = Path(build) / Path(signed).name
     if not layout.is_file():
         fail(f"no layout {layout}")
-    digest = file_hash(layout)
+    digest = sha256_file(layout)
     if report["inputs"].get(signed) != digest:
         fail(f"{layout} is not the layout that the report signed off ({signed})")
     return layout, digest

@@ -8,11 +8,12 @@
 """
 
 import argparse
-import hashlib
 import json
 import re
 import sys
 from pathlib import Path
+
+from file_digest import sha256_file
 
 ROOT = Path(__file__).resolve().parent.parent
 DOC = ROOT / "doc" / "stage_margins.rst"
@@ -191,7 +192,7 @@ def main():
 
     build = Path(args.build)
     layout = build / f"{args.stage}.def"
-    digest = hashlib.sha256(layout.read_bytes()).hexdigest()
+    digest = sha256_file(layout)
     report = json.loads(Path(args.signoff).read_text())
     signed, signed_digest = signoff_layout(report)
     if signed_digest != digest:
