@@ -173,10 +173,12 @@ report_to $tree_report \
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Setup is repaired to 25 ps over the limit, about 2% of the period, because
-# the step from placement estimates to extracted routes costs up to that on
-# the longer bank paths.
-set setup_margin 25
+# Setup is repaired to 20 ps over the limit, about 1.7% of the period. It
+# covers the largest loss from this stage to global routing before its
+# repair, 16.2 to 18.0 ps on the layouts of the stage margin document
+# (section 4.2). With 25 ps the routed WNS ended 60.1 ps above the post-CTS
+# WNS less its margin, beyond the 60 ps that the specification allows.
+set setup_margin 20
 
 # Hold is left to the routing stage, which times the clock wires on their
 # layers. Repaired here as well, on placement estimates, it took 1,700
