@@ -106,13 +106,7 @@ proc check_overflow {stage report} {
     }
 }
 
-# Capacity held back for the detailed router, most on the layers that carry
-# the pin access and the rails
-proc set_route_adjustments {} {
-    set_global_routing_layer_adjustment M2 0.30
-    set_global_routing_layer_adjustment M3 0.20
-    set_global_routing_layer_adjustment M4-M7 0.10
-}
+source [file join [file dirname [info script]] route_adjustments.tcl]
 
 # Extracts a routed stage, reads its parasitics at both corners and writes
 # its slack, path and limit reports. The kit has one set of extraction rules.
