@@ -167,6 +167,16 @@ def check_wire_delay(report, figures, paths):
             print(f"INFO  {'clock arrival':<14} estimate against extraction at the fast corner "
                   f"{number(figures, 'clock_arrival_error_ps.fast.mean'):+.1f} ps on average, "
                   f"95th percentile {number(figures, 'clock_arrival_error_ps.fast.abs_p95'):.1f} ps")
+        if "global_route_wire_delay_error_pct.mean" in figures:
+            wire = (number(figures, "global_route_wire_cap_ff.estimated")
+                    / number(figures, "wire_cap_ff.extracted") - 1)
+            print(f"INFO  {'global route':<14} the route stage's estimate "
+                  f"{number(figures, 'global_route_wire_delay_error_pct.mean'):+.1f}% on average over the same paths "
+                  f"(mean deviation {number(figures, 'global_route_wire_delay_error_pct.abs_mean'):.1f}%, "
+                  f"95th percentile {number(figures, 'global_route_wire_delay_error_pct.abs_p95'):.1f}%), "
+                  f"wire capacitance {100 * wire:+.1f}%, recorded")
+        else:
+            print(f"INFO  {'global route':<14} no figures of the route stage's estimate in {figures.get('layout', 'the figures')}")
 
 
 def check_correlation(report, figures, paths, wire_delay=True):

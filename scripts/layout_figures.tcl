@@ -185,6 +185,23 @@ proc clock_arrivals {} {
   return $arrivals
 }
 
+# Extracted and estimated wire delay of each path in ps, summed over its
+# net arcs from two arrays of arc delays in seconds
+proc path_pairs {paths extracted_name estimated_name} {
+  upvar 1 $extracted_name extracted $estimated_name estimated
+  set pairs {}
+  foreach arcs $paths {
+    set sum_extracted 0.0
+    set sum_estimated 0.0
+    foreach arc $arcs {
+      set sum_extracted [expr {$sum_extracted + $extracted($arc)}]
+      set sum_estimated [expr {$sum_estimated + $estimated($arc)}]
+    }
+    lappend pairs [list [expr {$sum_extracted * 1e12}] [expr {$sum_estimated * 1e12}]]
+  }
+  return $pairs
+}
+
 # Paths are picked on the extracted routes, and the same net arcs are then
 # timed again on the estimate that the flow uses before routing.
 if {$::env(EXTRACT)} {
@@ -216,20 +233,13 @@ if {$::env(EXTRACT)} {
   lassign [total_capacitance $slow] estimated_wire estimated_total
   set estimated_clock [clock_arrivals]
 
+  set path_pairs [path_pairs $paths extracted estimated]
   set path_file [open [file rootname $figures].paths w]
   puts $path_file "# path  arcs  extracted_ps  estimated_ps"
   set index 0
-  set path_pairs {}
-  foreach arcs $paths {
-    set sum_extracted 0.0
-    set sum_estimated 0.0
-    foreach arc $arcs {
-      set sum_extracted [expr {$sum_extracted + $extracted($arc)}]
-      set sum_estimated [expr {$sum_estimated + $estimated($arc)}]
-    }
+  foreach arcs $paths pair $path_pairs {
     puts $path_file [format "%5d %4d %10.3f %10.3f" $index [llength $arcs] \
-      [ps $sum_extracted] [ps $sum_estimated]]
-    lappend path_pairs [list [expr {$sum_extracted * 1e12}] [expr {$sum_estimated * 1e12}]]
+      [format %.2f [lindex $pair 0]] [format %.2f [lindex $pair 1]]]
     incr index
   }
   close $path_file
@@ -264,6 +274,30 @@ if {$::env(EXTRACT)} {
     figure clock_arrival_error_ps.$corner.mean    [format %.2f [expr {[tcl::mathop::+ 0.0 {*}$errors] / $count}]]
     figure clock_arrival_error_ps.$corner.abs_p95 [format %.2f [lindex $magnitudes $rank]]
   }
+
+  # The same net arcs on the estimate of the route stage, which repairs on
+  # global routes with the per-layer values. The router leaves nets with
+  # wires alone, so the routed wires are dropped from the database in
+  # memory, which is not written, and the layout is routed globally again
+  # with the route stage's layer adjustments. Recorded, not a target.
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source [file join [file dirname [info script]] .. flow route_adjustments.tcl]
+  set_routing_layers -signal $::tech(signal_layers) -clock $::tech(clock_layers)
+  set_route_adjustments
+  global_route
+  estimate_parasitics -global_routing
+  foreach arc [array names extracted] {
+    set global_route($arc) [wire_delay {*}$arc]
+  }
+  error_figures global_route_wire_delay [path_pairs $paths extracted global_route]
+  lassign [total_capacitance $slow] global_wire global_total
+  figure global_route_wire_cap_ff.estimated [format %.1f $global_wire]
+  figure global_route_net_cap_ff.estimated [format %.1f $global_total]
 }
 
 close $stream
