@@ -69,7 +69,7 @@ endef
 # ------------------------------------------------------------------------------
 
 $(BUILD)/hash/tech: FORCE
-	$(call stamp,tech,flow/tech.py flow/rc_correlated.tcl,$(FLOW_HOME))
+	$(call stamp,tech,flow/tech.py flow/rc_correlated.tcl flow/rc_global_route.tcl,$(FLOW_HOME))
 
 $(TECH) &: $(BUILD)/hash/tech
 	python3 flow/tech.py generate $(BUILD)/tech

@@ -38,6 +38,10 @@ TAP_DISTANCE_UM = 25
 # Layer and wire RC fitted to this block's extraction (scripts/correlate_rc.py)
 CORRELATED_RC = Path(__file__).resolve().parent / "rc_correlated.tcl"
 
+# Layer RC of the global-route estimate, the placement table's layer values
+# scaled to extraction (scripts/fit_global_route_rc.py)
+GLOBAL_ROUTE_RC = Path(__file__).resolve().parent / "rc_global_route.tcl"
+
 # Cells barred everywhere, by pattern over every flavour
 DONT_USE = [
     # Q-output flop without a scan twin (the scan flops have QN only)
@@ -167,6 +171,12 @@ def generate(out_dir):
     layer_rc, via_rc, wire_rc = platform_rc(CORRELATED_RC)
     if set(wire_rc) != {"signal", "clock"}:
         sys.exit(f"tech.py: {CORRELATED_RC} lacks the signal or clock wire values")
+    if not GLOBAL_ROUTE_RC.exists():
+        sys.exit(f"tech.py: {GLOBAL_ROUTE_RC} is missing")
+    global_route_rc, _, _ = platform_rc(GLOBAL_ROUTE_RC)
+    if set(global_route_rc) != set(layer_rc):
+        sys.exit(f"tech.py: {GLOBAL_ROUTE_RC} and {CORRELATED_RC} name different layers")
+    layer_rc.update(global_route_rc)
     for layer in POWER_LAYERS:
         if layer not in layer_rc:
             level = int(layer[1:])
@@ -267,7 +277,9 @@ def generate(out_dir):
         "# -----------------------------------------------------------------------------",
         "# rc.tcl    Wire and via RC for estimates (generated)",
         "# -----------------------------------------------------------------------------",
-        f"# Written by flow/tech.py from {CORRELATED_RC.name}, per um in kilohm and fF.",
+        f"# Written by flow/tech.py from {CORRELATED_RC.name} and {GLOBAL_ROUTE_RC.name},",
+        "# per um in kilohm and fF. The layer values are those of the global-route",
+        "# estimate, the wire values those of the placement estimate.",
         "# M8 and M9 carry no signal wire and take the extraction rules' resistance.",
         "",
     ]

@@ -297,15 +297,20 @@ def write_trial(path, table, kit_layers, kit_vias, rules, signal_r, clock_r):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_table(path, table, layouts, kit_layers, kit_vias, rules, signal_r, clock_r, notes):
-    signal, clock = table["SIGNAL"], table["CLOCK"]
+def table_header(path, title, script, layouts):
+    """Banner of a generated table with the layouts that it was fitted on."""
     lines = [
         "# -----------------------------------------------------------------------------",
-        "# rc_correlated.tcl    Wire RC fitted to the block's extraction (generated)",
+        f"# {Path(path).name}    {title} (generated)",
         "# -----------------------------------------------------------------------------",
-        "# Written by scripts/correlate_rc.py from the routed layouts",
+        f"# Written by scripts/{script} from the routed layouts",
     ]
-    lines += [f"#   {layout.def_file} (sha256 {layout.sha})" for layout in layouts]
+    return lines + [f"#   {layout.def_file} (sha256 {layout.sha})" for layout in layouts]
+
+
+def write_table(path, table, layouts, kit_layers, kit_vias, rules, signal_r, clock_r, notes):
+    signal, clock = table["SIGNAL"], table["CLOCK"]
+    lines = table_header("rc_correlated.tcl", "Wire RC fitted to the block's extraction", "correlate_rc.py", layouts)
     lines += [
         f"# extracted with the kit's {Path(rules).name}. Values per um, in kilohm and fF.",
         "",
@@ -694,8 +699,10 @@ def report_table(layout, trial, label):
     return estimated
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+def layout_arguments(description):
+    """Options of the layouts, the table and the timer runs, shared with the
+    fit of the global-route estimate."""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--fit", action="append", default=[], metavar="BUILD", help="layout to fit on")
     parser.add_argument("--check", action="append", default=[], metavar="BUILD", help="held-out layout to check")
     parser.add_argument("--table", required=True, help="table to write, or to check")
@@ -706,7 +713,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="layouts timed at once")
     parser.add_argument("--paths", type=int, default=1000, help="worst routed paths for the wire delay")
     parser.add_argument("--reuse", action="store_true", help="reuse extractions and timing of the work folder")
-    args = parser.parse_args()
+    return parser
+
+
+def main():
+    args = layout_arguments(__doc__.splitlines()[0]).parse_args()
     if bool(args.fit) == bool(args.check):
         sys.exit("correlate_rc.py: give either --fit or --check layouts")
 

@@ -194,10 +194,18 @@ if {$clocked ne ""} {
 # Trial tables
 # -----------------------------------------------------------------------------
 
+# The global-route estimate needs global routes of the layout
+set estimate [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : "placement"}]
+if {$estimate eq "global_route"} {
+  route_globally_again
+} elseif {$estimate ne "placement"} {
+  error "ESTIMATE is $estimate, not placement or global_route"
+}
+
 # One pass over the arcs for each table, in the order of arcs.txt
 foreach trial $::env(TRIAL_RCS) {
   source $trial
-  estimate_parasitics -placement
+  estimate_parasitics [dict get {placement -placement global_route -global_routing} $estimate]
   set stream [open [file rootname $trial].arcs w]
   lassign [total_capacitance $slow] wire total
   puts $stream "# capacitance_ff $wire $total"

@@ -276,20 +276,8 @@ if {$::env(EXTRACT)} {
   }
 
   # The same net arcs on the estimate of the route stage, which repairs on
-  # global routes with the per-layer values. The router leaves nets with
-  # wires alone, so the routed wires are dropped from the database in
-  # memory, which is not written, and the layout is routed globally again
-  # with the route stage's layer adjustments. Recorded, not a target.
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  source [file join [file dirname [info script]] .. flow route_adjustments.tcl]
-  set_routing_layers -signal $::tech(signal_layers) -clock $::tech(clock_layers)
-  set_route_adjustments
-  global_route
+  # global routes with the per-layer values
+  route_globally_again
   estimate_parasitics -global_routing
   foreach arc [array names extracted] {
     set global_route($arc) [wire_delay {*}$arc]

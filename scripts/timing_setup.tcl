@@ -27,3 +27,19 @@ proc total_capacitance {corner} {
   }
   return [list [expr {$wire * 1e15}] [expr {$total * 1e15}]]
 }
+
+# Routes a routed layout globally again, with the route stage's layer
+# adjustments, for the global-route estimate. The router leaves nets with
+# wires alone, so the routed wires are dropped from the database in memory
+# first; the database is not written afterwards.
+source [file join [file dirname [info script]] .. flow route_adjustments.tcl]
+proc route_globally_again {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal $::tech(signal_layers) -clock $::tech(clock_layers)
+  set_route_adjustments
+  global_route
+}
