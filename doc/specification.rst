@@ -852,11 +852,15 @@ measured loop delay is set at RTL freeze from the first synthesis.
 -----------------
 
 Pre-route wire estimates use per-layer resistance and capacitance correlated to
-extraction of this block. On the 1,000 worst routed paths the signed mean of
-each path's relative error in estimated wire delay against extraction must lie
-within 5%, and total net capacitance within 10%. The mean absolute error and
-the 95th percentile of the absolute error are recorded beside it, because the
-placement estimate has one resistance per um in each direction and can't follow
-the spread between short and long nets (see the RC correlation document). After extraction the routed WNS must be no more than
+extraction of this block. The flow has two: the placement estimate, on which
+the placement and clock tree stages repair, and the global-route estimate, on
+which the route stage repairs. On the 1,000 worst routed paths the signed mean
+of each path's relative error in estimated wire delay against extraction must
+lie within 5% for each of them, and total net capacitance within 10%. The mean
+absolute error and the 95th percentile of the absolute error are recorded
+beside it, because the placement estimate has one resistance per um in each
+direction and can't follow the spread between short and long nets (see the RC
+correlation document). The global-route estimate reads the layer of each net,
+with the layer values scaled to the extraction. After extraction the routed WNS must be no more than
 15 ps worse and no more than 60 ps better than the post-CTS WNS with its margin.
 Each stage's setup margin is recorded with its reason in the run records.

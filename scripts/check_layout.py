@@ -167,29 +167,38 @@ def check_wire_delay(report, figures, paths):
             print(f"INFO  {'clock arrival':<14} estimate against extraction at the fast corner "
                   f"{number(figures, 'clock_arrival_error_ps.fast.mean'):+.1f} ps on average, "
                   f"95th percentile {number(figures, 'clock_arrival_error_ps.fast.abs_p95'):.1f} ps")
-        if "global_route_wire_delay_error_pct.mean" in figures:
-            wire = (number(figures, "global_route_wire_cap_ff.estimated")
-                    / number(figures, "wire_cap_ff.extracted") - 1)
-            print(f"INFO  {'global route':<14} the route stage's estimate "
-                  f"{number(figures, 'global_route_wire_delay_error_pct.mean'):+.1f}% on average over the same paths "
-                  f"(mean deviation {number(figures, 'global_route_wire_delay_error_pct.abs_mean'):.1f}%, "
-                  f"95th percentile {number(figures, 'global_route_wire_delay_error_pct.abs_p95'):.1f}%), "
-                  f"wire capacitance {100 * wire:+.1f}%, recorded")
-        else:
-            print(f"INFO  {'global route':<14} no figures of the route stage's estimate in {figures.get('layout', 'the figures')}")
+
+
+# The global-route estimate, on which the route stage repairs, is judged
+# from the figures of the same paths, as the placement estimate is from its
+# path file
+def check_global_route_wire_delay(report, figures):
+    mean = number(figures, "global_route_wire_delay_error_pct.mean")
+    report.check("wire delay GR", abs(mean) <= 100 * WIRE_DELAY_TOLERANCE,
+                 f"global-route estimate {mean:+.1f}% on average over the same paths, "
+                 f"limit {100 * WIRE_DELAY_TOLERANCE:.0f}% (mean deviation "
+                 f"{number(figures, 'global_route_wire_delay_error_pct.abs_mean'):.1f}%, 95th percentile "
+                 f"{number(figures, 'global_route_wire_delay_error_pct.abs_p95'):.1f}% "
+                 f"({number(figures, 'global_route_wire_delay_error_ps.abs_p95'):.1f} ps))")
+
+
+def check_net_cap(report, label, estimated, estimated_wire, figures):
+    extracted = number(figures, "net_cap_ff.extracted")
+    error = estimated / extracted - 1
+    wire_error = estimated_wire / number(figures, "wire_cap_ff.extracted") - 1
+    report.check(label, abs(error) <= NET_CAP_TOLERANCE,
+                 f"estimate {estimated / 1000:.1f} pF against {extracted / 1000:.1f} pF extracted, "
+                 f"{100 * error:+.1f}%, limit {100 * NET_CAP_TOLERANCE:.0f}% (wire alone {100 * wire_error:+.1f}%)")
 
 
 def check_correlation(report, figures, paths, wire_delay=True):
     if wire_delay:
         check_wire_delay(report, figures, paths)
-
-    extracted = number(figures, "net_cap_ff.extracted")
-    estimated = number(figures, "net_cap_ff.estimated")
-    error = estimated / extracted - 1
-    wire_error = number(figures, "wire_cap_ff.estimated") / number(figures, "wire_cap_ff.extracted") - 1
-    report.check("net cap", abs(error) <= NET_CAP_TOLERANCE,
-                 f"estimate {estimated / 1000:.1f} pF against {extracted / 1000:.1f} pF extracted, "
-                 f"{100 * error:+.1f}%, limit {100 * NET_CAP_TOLERANCE:.0f}% (wire alone {100 * wire_error:+.1f}%)")
+        check_global_route_wire_delay(report, figures)
+    check_net_cap(report, "net cap", number(figures, "net_cap_ff.estimated"),
+                  number(figures, "wire_cap_ff.estimated"), figures)
+    check_net_cap(report, "net cap GR", number(figures, "global_route_net_cap_ff.estimated"),
+                  number(figures, "global_route_wire_cap_ff.estimated"), figures)
 
 
 def check_margins(report, figures, cts_figures, margin):

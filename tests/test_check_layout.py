@@ -17,8 +17,11 @@ SLEW_CASE = ROOT / "tests" / "cases" / "clock_slew_figures"
 
 # The case is a routed stage whose WNS fell 25 ps below the post-CTS WNS less
 # its margin, and whose estimated wire delay is 8% short of the extracted one.
+# Its global-route estimate reads 1.5% high.
 ROUTED_WNS = "setup_wns_ps.slow                    -20.00"
 REPAIRED_WNS = "setup_wns_ps.slow                    2.00"
+GLOBAL_ROUTE_MEAN = "global_route_wire_delay_error_pct.mean 1.50"
+GLOBAL_ROUTE_HIGH = "global_route_wire_delay_error_pct.mean 7.20"
 
 
 # The slew case holds the clock pin slews of both modes as measured on run
@@ -79,7 +82,20 @@ class RoutedWnsDrop(unittest.TestCase):
                                  for index, arcs, extracted, _ in rows))
         code, lines = run_check(self.folder)
         self.assertEqual(code, 0, lines)
-        self.assertEqual(lines[-1], "3 passed, 0 failed")
+        self.assertEqual(lines[-1], "5 passed, 0 failed")
+
+    def test_global_route_estimate_high_fails(self):
+        self.edit("6_final_figures.txt", GLOBAL_ROUTE_MEAN, GLOBAL_ROUTE_HIGH)
+        code, lines = run_check(self.folder, only=["correlation"])
+        self.assertEqual(code, 1, lines)
+        self.assertTrue(any("wire delay GR" in line and "+7.2% on average" in line for line in failures(lines)), lines)
+
+    def test_global_route_figures_missing_fails(self):
+        self.edit("6_final_figures.txt", GLOBAL_ROUTE_MEAN + "\n", "")
+        code, lines = run_check(self.folder, only=["correlation"])
+        self.assertEqual(code, 1, lines)
+        self.assertTrue(any("global_route_wire_delay_error_pct.mean is missing" in line
+                            for line in failures(lines)), lines)
 
     def test_missing_margin_fails(self):
         (self.folder / "4_cts_slack.rpt").write_text("hold margin  15 ps at both corners\n")
