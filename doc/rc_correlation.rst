@@ -10,14 +10,19 @@ Sigulda-LCU Wire RC Correlation
 1. Design
 =========
 
-Every estimate before routing (synthesis, placement, clock tree and the
-global-route repair) prices wire with the values of ``flow/rc_correlated.tcl``.
-The table is written by ``scripts/correlate_rc.py`` from extraction of routed
-layouts of this block with the kit's rules (``rcx_patterns.rules``), and
-``flow/tech.py`` copies it into ``rc.tcl`` of the build. It replaces the
-platform's ``setRC.tcl``, which was correlated on other designs. The table is
-part of the hand-off, and later blocks in this kit and metal stack can start
-from it until they have routed layouts of their own.
+Every estimate before routing prices wire with two generated tables, which
+``flow/tech.py`` joins into ``rc.tcl`` of the build. ``flow/rc_correlated.tcl``
+holds the wire values of the placement estimate (synthesis, placement and the
+clock tree stage), the via values, and the per-layer values fitted to each
+routed net. It is written by ``scripts/correlate_rc.py`` from extraction of
+routed layouts of this block with the kit's rules (``rcx_patterns.rules``).
+``flow/rc_global_route.tcl`` holds the per-layer values that the global-route
+estimate of the route stage reads: the fitted layer values of the first
+table, scaled to the extraction by ``scripts/fit_global_route_rc.py``
+(section 9). Both replace the platform's ``setRC.tcl``, which was correlated
+on other designs. The tables are part of the hand-off, and later blocks in
+this kit and metal stack can start from them until they have routed layouts
+of their own.
 
 The table in force was fitted on two routed layouts together, which are
 listed below. Both are the WALKERS = 2 netlist at 850 MHz.
@@ -324,6 +329,100 @@ and over (70% of the summed arc error), which the table estimates 14 to 22%
 high, while the short nets stay about 30% low. A table with one resistance per
 um can hold the mean within 5% only where the mix stays as on the layouts of
 its fit, so the target needs an estimate that follows the layer of each net,
-as the global-route estimate does, or a target over a wider set of nets. The
-specification was not changed. Net capacitance and the clock factor held on
-both layouts (clock arrival within 3 ps on average).
+as the global-route estimate does, or a target over a wider set of nets. Net
+capacitance and the clock factor held on both layouts (clock arrival within
+3 ps on average).
+
+The layout of run 011, built with a 20 ps clock tree margin and held out of
+the fit, read +4.3% in wire delay (mean absolute 17.7%, 95th percentile 34.2%)
+and +0.0% in net capacitance in its layout check. Over the three held-out
+layouts the signed mean of the placement estimate thus lay at -4.2%, +9.1%
+and +4.3%.
+
+
+9. Global-Route Estimate
+========================
+
+The route stage repairs setup and hold on the global-route estimate
+(``estimate_parasitics -global_routing``), which reads each net's global
+routes with the resistance and capacitance of their layers and the vias
+between them. With the layer values fitted to the routed nets (section 3) it
+read wire delay far too high: +46.9% on average over the 1,000 worst paths of
+run 011's layout, with the wire capacitance 22.1% high (the layout check of
+run 011). Global routes run about 30% longer than the detailed ones, since
+they join pins through the centres of their gcells, and they put more of a
+net on M2 and M3.
+
+``scripts/fit_global_route_rc.py`` therefore scales the fitted layer values.
+It times the same paths and net arcs as the layout check on the global-route
+estimate of each layout, which it routes globally again with the route stage's
+layer adjustments after dropping the routed wires in memory. One factor on
+the capacitance of every layer gives the extracted wire capacitance of the
+fit layouts together. One resistance factor for M1 to M3 and one for M4 to M7
+are fitted as the placement estimate's directions are (section 2): the ratio
+of least mean absolute path error on a model that is linear in each group's
+resistance, then the scale of no mean error, interpolated between three
+trials of the whole table. Vias keep the kit's values, which extraction reads
+as well. The table was written by::
+
+   python3 scripts/fit_global_route_rc.py --fit build/lcu_full2 --fit build/run006 \
+     --check build/run007 --check build/run008 --check build/cts20 \
+     --table flow/rc_global_route.tcl --work build/rcgr --threads 3 --jobs 3
+
+on the layouts of runs 005 and 006, the placement table's own, where
+``build/cts20`` held run 011's layout (DEF sha256 ``7ffa4a09a7872b53``). It took about
+40 minutes with the extractions of runs 005 to 008 reused. The factors are
+0.5918 on the resistance of M1 to M3, 0.7808 on M4 to M7 and 0.8152 on the
+capacitance. The script's figures for each layout are listed below.
+
+==========  ========  ===========  =============  ===========  ============  ============
+Layout      Role      Path error,  Mean absolute  95th pct.    Wire          Clock at FF,
+                      mean                                     capacitance   mean
+==========  ========  ===========  =============  ===========  ============  ============
+Run 005     fit       +0.5%        7.3%           21.2%        -0.6%         +7.2 ps
+Run 006     fit       -0.6%        7.1%           16.2%        +0.6%         +8.2 ps
+Run 007     held out  -0.4%        8.5%           21.8%        -0.1%         +6.7 ps
+Run 008     held out  +4.3%        11.7%          19.2%        -0.7%         +5.9 ps
+Run 011     held out  +1.8%        11.7%          23.5%        -0.5%         +5.5 ps
+==========  ========  ===========  =============  ===========  ============  ============
+
+On every layout the global-route estimate keeps the signed mean within 5% with
+about half the mean absolute error of the placement estimate, because it
+follows the layer of each net. The arcs of run 008's worst paths, binned by
+their extracted delay, lie within 8% of the extraction in each bin, where the
+placement estimate reads short nets 30% low and long ones up to 50% high
+(section 6). The estimate puts the clock arrival at the registers 6 to 8 ps
+late at FF. Clock nets have no values of their own in this estimate, and the
+late arrival moves launch and capture alike, so it was left.
+
+The layout check judges both estimates from run 012 on (Specification, section
+13.5). Run 012's layout, the first built with this table, reads as follows in
+its layout check:
+
+==========================  ====================  =====================  ==========
+Figure                      Placement estimate    Global-route estimate  Limit
+==========================  ====================  =====================  ==========
+Path error, signed mean     -7.8%                 -4.8%                  within 5%
+Path error, mean absolute   15.5%                 11.9%                  recorded
+Path error, 95th pct.       37.2% (6.9 ps)        32.6% (7.8 ps)         recorded
+Net capacitance             +0.2%                 +0.0%                  within 10%
+==========================  ====================  =====================  ==========
+
+The global-route estimate meets the target, with 0.2 points to spare. The
+placement estimate misses it, and requirement 6 is therefore not met on run
+012's layout. Over the four layouts that were held out of its fit, the
+placement estimate's signed mean lay at -4.2%, +9.1%, +4.3% and -7.8%: one
+resistance per um in each direction can't follow the mix of short nets on M2
+and M3 and long ones on M4 to M7 on each layout's worst paths (section 6).
+OpenROAD's placement estimate offers no term per layer or per net length.
+
+The global-route estimate read -0.4% to +4.3% on the layouts built without
+its table and -4.8% on run 012's, which was built with it. Repair on an
+estimate leaves the paths that it prices low among the worst ones, which is
+the likely cause; it was not measured path by path. A second fit with run
+012's layout added (``--fit build/gr1``, where ``build/gr1`` held that
+layout) gave factors 0.6067, 0.8006 and 0.8148. On the held-out layouts it
+read +1.1% (run 007), +6.0% (run 008) and +3.4% (run 011), and a trial layout
+built with it read -5.2% on the global-route estimate and -4.9% on the
+placement estimate in its layout check. It moved the figures by about
+1.6 points and held no layout better, so it was not adopted.
