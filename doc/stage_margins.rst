@@ -31,7 +31,7 @@ derive them.
 Stage          Script           Timing basis                            Setup    Hold
 =============  ===============  ======================================  =======  ======
 Placement      flow/place.tcl   Placement estimate, ideal clocks        0 ps     none
-Clock tree     flow/cts.tcl     Placement estimate, propagated clocks   25 ps    none
+Clock tree     flow/cts.tcl     Placement estimate, propagated clocks   20 ps    none
 Global route   flow/route.tcl   Global-route estimate                   12 ps    10 ps
 Routed repair  flow/eco.tcl     Extraction                              5 ps     10 ps
 =============  ===============  ======================================  =======  ======
@@ -42,18 +42,20 @@ Routed repair  flow/eco.tcl     Extraction                              5 ps    
 
 The table of this section is written by ``scripts/stage_margins.py`` from the
 stage reports of a build folder and the sign-off report of its routed layout.
-The script stops if sign-off read another layout. For run 006 it was run as::
+The script stops if sign-off read another layout. For run 012 it was run as::
 
-   python3 scripts/stage_margins.py --build build/lcu \
-     --signoff build/signoff/full3/report.json --run 006
+   python3 scripts/stage_margins.py --build build/run012 \
+     --signoff build/signoff/run012/report.json --run 012
+
+where ``build/run012`` is a copy of the run's build folder.
 
 .. stage table begins
-.. Written by scripts/stage_margins.py from build/run008/reports and build/signoff/run008/report.json.
+.. Written by scripts/stage_margins.py from build/run012/reports and build/signoff/run012/report.json.
 .. Edit the script and run it again, not this section.
 
-The stage slack of run 008 is listed below in ps, setup at the slow
+The stage slack of run 012 is listed below in ps, setup at the slow
 corner and hold at the fast one. It is read from the stage reports of
-``build/run008/6_final.def`` (sha256 ``8e295f7d2ec3950c``) and from the sign-off
+``build/run012/6_final.def`` (sha256 ``b98682b56312ff6a``) and from the sign-off
 report of the same layout. Change is the setup WNS less that of the
 stage above, left out at the clock tree, where the clocks become
 propagated. TNS is over both corners, as the stage reports give it, and
@@ -62,13 +64,13 @@ sign-off gives none, so its TNS is shown only where the WNS is positive.
 =============================  ================================  =========  =========  ======  ========  ========
 Stage                          Timing basis                      Setup WNS  Setup TNS  Change  Hold WNS  Hold TNS
 =============================  ================================  =========  =========  ======  ========  ========
-Placement *                    Placement estimate, ideal clocks  +16.4      0.0                +0.8      n/a
-Clock tree                     Placement estimate                +55.7      0.0                -17.2     -824.2
-Global route, before repair *  Global-route estimate             +39.5      0.0        -16.2   -31.1     -709.1
-Global route, after repair *   Global-route estimate             +59.5      0.0        +20.0   +10.1     0.0
-Routed                         Extraction                        +77.3      0.0        +17.8   +0.9      0.0
-Routed repair                  Extraction                        +77.3      0.0        0.0     +10.4     0.0
-Sign-off                       Sign-off extraction               +96.0      0.0        +18.7   +10.2     0.0
+Placement *                    Placement estimate, ideal clocks  +22.8      0.0                +1.3      n/a
+Clock tree                     Placement estimate                +47.6      0.0                -16.5     -686.5
+Global route, before repair *  Global-route estimate             +62.0      0.0        +14.4   -28.2     -1009.4
+Global route, after repair *   Global-route estimate             +76.4      0.0        +14.4   +10.2     0.0
+Routed                         Extraction                        +47.3      0.0        -29.1   +9.9      0.0
+Routed repair                  Extraction                        +47.3      0.0        0.0     +9.9      0.0
+Sign-off                       Sign-off extraction               +72.2      0.0        +24.9   +9.4      0.0
 =============================  ================================  =========  =========  ======  ========  ========
 
 The stages marked * report no slack per corner, so their WNS is the
@@ -77,8 +79,8 @@ worst of both corners.
 .. stage table ends
 
 The stage reports and sign-off time the same routed layout apart. Sign-off
-reads the setup WNS of run 008 18.7 ps above the routed repair's own report,
-and the layout check reads the post-CTS WNS at 60.9 ps, 5.2 ps above the clock
+reads the setup WNS of run 012 24.9 ps above the routed repair's own report,
+and the layout check reads the post-CTS WNS at 50.9 ps, 3.3 ps above the clock
 tree stage's report. The cause of either difference was not looked into. The
 margins below are derived from the stage reports, which are what each stage
 repairs against, and sign-off is the final result.
@@ -93,67 +95,78 @@ repairs against, and sign-off is the final result.
 Placement repairs with ideal clocks and no margin. The clock tree stage times
 the same paths again with propagated clocks and repairs them to its own
 margin, so a margin here would buy buffers against a skew that is not known
-yet. In run 008 the clock tree stage ended 39.3 ps above placement.
+yet. In run 012 the clock tree stage ended 24.8 ps above placement.
 
 4.2 Clock tree
 --------------
 
 The clock tree margin must cover the largest loss from the post-CTS WNS to any
 later stage before that stage repairs, so that a path repaired just to the
-margin still meets timing there. That loss lies at global route before its
-repair in every run: 16.2 ps in run 008, 14.4 ps in run 006 and 16.6 ps in run
-005, each from the stage table that the same script writes from the run's
-build folder and sign-off report. The 25 ps margin covers it with 8.8 ps to
-spare in run 008, and any margin of 17 ps or more would have covered all three.
+margin still meets timing there. Until run 011 that loss lay at global route
+before its repair: 16.6 ps in run 005, 14.4 ps in run 006, 16.2 ps in run 008
+and 18.0 ps in run 011, each from the stage tables that the same script writes
+from the run's build folder and sign-off report. With the old 25 ps margin the
+layout check read the routed WNS 60.1 ps above the post-CTS WNS less its
+margin in run 008, 0.1 ps beyond the +60 ps that the Specification allows
+(section 13.5). The margin is now 20 ps, which covers the largest of those
+losses with 2 ps to spare; run 011 read +23.0 ps on that check.
 
-After that point the layout gains. The global-route repair restores 20.0 ps,
-the routed extraction reads 17.8 ps above the global-route estimate, and
-sign-off 18.7 ps above the routed report. The layout check, which times the
-clock tree stage and the routed layout itself, read the routed WNS 60.1 ps
-above the post-CTS WNS less 25 ps in run 008. That is 0.1 ps beyond the +60 ps
-that the Specification allows (section 13.5), so requirement 7 is not met on
-the release layout. Run 006 read +48.6 ps, with 4,740 hold buffers of which
-the clock tree stage's 1,712 cost setup later; with hold repaired on global
-routes only, the routed layout keeps more of its slack.
-
-The next layout should take a clock tree margin of 20 ps, which still covers
-the largest loss seen (16.6 ps) with 3.4 ps to spare, and would bring the
-check near +55 ps. It was not changed for release 1.0, because a new margin
-needs a new layout and a new sign-off.
+Since the global-route estimate reads layer values fitted to extraction (run
+012), it no longer reads lower than the placement estimate: run 012 gained
+14.4 ps from the clock tree stage to global routing before its repair, and its
+routed extraction lay 0.3 ps below the post-CTS WNS. The layout check, which
+times the clock tree stage and the routed layout itself, read +41.3 ps, inside
+the -15 to +60 ps that requirement 7 allows.
 
 4.3 Global route
 ----------------
 
-The global-route estimate has the routed layers and the extraction's via
-values, so less is left to cover than after the clock tree. In run 008 the
-routed extraction came out 17.8 ps above the WNS after the global-route
-repair, so no loss occurred. The 12 ps margin is kept for detours and for the
-detailed router, which an earlier layout showed to cost up to 7 ps.
+The global-route estimate has the routed layers and, since run 012, layer
+values scaled to the extraction (Wire RC Correlation, section 9). Before that
+it read wire delay 30 to 50% high, and the routed extraction came out above
+the repaired global-route figure (by 17.8 ps in run 008). In run 012 it came
+out 29.1 ps below it: +76.4 ps after the repair, +47.3 ps routed. The 12 ps
+margin of this stage would not cover that loss on a path repaired to the
+margin. Run 012 lost nothing by it, since no path lay under the margin, but
+the margin should rise to about 30 ps for the next layout, or the cause be
+found.
+
+Where the loss comes from was looked at in a trial session on run 012's
+layout, which is not part of the flow. A global route of the final netlist
+from scratch, timed on the same table, read the worst setup path at +46.8 ps,
+2.1 ps below the worst path on the routed extraction in the same session
+(+48.9 ps), while the route stage had read +76.4 ps on its global routes after
+the repair. The loss therefore lies in the
+route stage's estimate after its repair (the incremental global route, the
+repair's resized cells and its 1,526 hold buffers), not in the table; which
+of these it is was not measured.
 
 4.4 Routed repair
 -----------------
 
 The routed repair runs as an ECO on the extracted layout and repairs any slack
-under 5 ps. In run 008 the setup WNS lay far above that, so it changed no
-setup path.
+under 5 ps. In run 012 the setup WNS (+47.3 ps) and the hold WNS (+9.9 ps)
+lay above its margins, so it changed nothing.
 
 
 5. Hold
 =======
 
 Hold is repaired only from global routing on. The clock tree stage repairs no
-hold, so its table shows the hold that the tree leaves (-17.2 ps at the fast
-corner in run 008). The global-route repair brings every endpoint to 10 ps over
-the 10 ps uncertainty on its estimate, and the routed extraction then read
-0.9 ps on the worst endpoint, an input port path (``req1_data[11]`` to the
-ingress). The routed repair lifted it to 10.4 ps with 214 buffers. Sign-off
-read 10.2 ps at the fast corner.
+hold, so its table shows the hold that the tree leaves (-16.5 ps at the fast
+corner in run 012). The global-route repair brings every endpoint to 10 ps over
+the 10 ps uncertainty on its estimate, with 1,526 buffers in run 012, and the
+routed extraction then read +9.9 ps on the worst endpoint. Sign-off read
++9.4 ps at the fast corner.
 
 The routing stage's margin rests on the measured loss from the global-route
 estimate to extraction. On run 006's layout it was -1.2 ps at the 5th
-percentile of the endpoints and -10.6 ps at the worst (SRAM write data), and in
-run 008 the worst endpoint lost 9.2 ps. A margin of 10 ps therefore keeps
+percentile of the endpoints and -10.6 ps at the worst (SRAM write data); in
+run 008 the worst endpoint lost 9.2 ps, which the routed repair took back with
+214 buffers, and in run 012 it lost 0.3 ps. A margin of 10 ps therefore keeps
 nearly every endpoint met after extraction, and the routed repair takes the
-few that are not. The clock arrival that these estimates give has been within
+few that are not. The clock arrival of the placement estimate has been within
 2 ps of extraction on average since the RC table's clock factor was fitted
-(Wire RC Correlation, section 7).
+(Wire RC Correlation, section 7); the global-route estimate puts it 6 to 8 ps
+late at FF at the registers, alike for launch and capture (Wire RC
+Correlation, section 9).
