@@ -426,3 +426,18 @@ read +1.1% (run 007), +6.0% (run 008) and +3.4% (run 011), and a trial layout
 built with it read -5.2% on the global-route estimate and -4.9% on the
 placement estimate in its layout check. It moved the figures by about
 1.6 points and held no layout better, so it was not adopted.
+
+All figures of this document are OpenROAD's estimates against OpenRCX
+extraction, as requirement 6 asks. The flow's stages run in the
+place-and-route tool, which reads the same tables but has its own extraction
+and estimators. The layout figures script, run once in that tool on run 012's
+layout in place of OpenROAD, read the wire capacitance of its extraction
+10.5% above OpenRCX (118.7 against 107.4 pF) and the setup WNS at SS 24.9 ps
+lower (+47.3 against +72.2 ps, which sign-off confirms), and its estimates
+against its own extraction at +97.5% (placement) and +13.5% (global route) in
+wire delay. The clock tree stage's WNS in the tool lies within 3.3 ps of
+OpenROAD's timing of the same layout, so the tool's placement estimate times
+paths much as OpenROAD's does, but how far its wire delays follow OpenROAD's
+with the same tables was not measured further. The correlation therefore
+holds for OpenROAD with these tables; a block that runs its stages in the
+tool inherits them with that caveat.

@@ -150,11 +150,13 @@ The items below are known and not closed.
   one built with it, likely because repair on an estimate leaves the paths it
   prices low among the worst. A second fit with run 012's layout added moved
   the figures by about 1.6 points and was not adopted.
-* The route stage's figures after its repair read 29.1 ps above the routed
-  extraction in run 012, more than its 12 ps setup margin. A global route of
-  the final netlist from scratch read within 2.1 ps of extraction, so the
-  loss lies in the stage's estimate after the repair; its cause was not found
-  (Stage Margins, section 4.3).
+* The place-and-route tool's own extraction reads wire capacitance 10.5%
+  above OpenRCX and setup 24.9 ps below sign-off on the release layout, so
+  the routed stage reports and the routed repair work on a pessimistic
+  extraction (Stage Margins, section 4.3). The RC correlation is measured
+  with OpenROAD's estimates against OpenRCX, as requirement 6 asks; how far
+  the tool's own estimates follow them with the same tables was not measured
+  beyond one run of the layout figures (Wire RC Correlation, section 9).
 * The clock skew at the port registers rose from 16.5 ps (run 011) to
   36.1 ps (run 012) with the new placement, within the port skew limit
   (20.4 ps against 58.8 ps); the cause in the tree was not looked into.

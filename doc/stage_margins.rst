@@ -80,10 +80,12 @@ worst of both corners.
 
 The stage reports and sign-off time the same routed layout apart. Sign-off
 reads the setup WNS of run 012 24.9 ps above the routed repair's own report,
-and the layout check reads the post-CTS WNS at 50.9 ps, 3.3 ps above the clock
-tree stage's report. The cause of either difference was not looked into. The
-margins below are derived from the stage reports, which are what each stage
-repairs against, and sign-off is the final result.
+because the place-and-route tool's own extraction reads wire capacitance about
+10% above OpenRCX (section 4.3). The layout check reads the post-CTS WNS at
+50.9 ps, 3.3 ps above the clock tree stage's report; the cause of that
+difference was not looked into. The margins below are derived from the stage
+reports, which are what each stage repairs against, and sign-off is the final
+result.
 
 
 4. Derivation
@@ -123,23 +125,23 @@ the -15 to +60 ps that requirement 7 allows.
 
 The global-route estimate has the routed layers and, since run 012, layer
 values scaled to the extraction (Wire RC Correlation, section 9). Before that
-it read wire delay 30 to 50% high, and the routed extraction came out above
-the repaired global-route figure (by 17.8 ps in run 008). In run 012 it came
-out 29.1 ps below it: +76.4 ps after the repair, +47.3 ps routed. The 12 ps
-margin of this stage would not cover that loss on a path repaired to the
-margin. Run 012 lost nothing by it, since no path lay under the margin, but
-the margin should rise to about 30 ps for the next layout, or the cause be
-found.
+it read wire delay 30 to 50% high. In run 012 the route stage read +76.4 ps on
+it after its repair, and the routed stage's own report read +47.3 ps, 29.1 ps
+lower, while sign-off read +72.2 ps on the same netlist.
 
-Where the loss comes from was looked at in a trial session on run 012's
-layout, which is not part of the flow. A global route of the final netlist
-from scratch, timed on the same table, read the worst setup path at +46.8 ps,
-2.1 ps below the worst path on the routed extraction in the same session
-(+48.9 ps), while the route stage had read +76.4 ps on its global routes after
-the repair. The loss therefore lies in the
-route stage's estimate after its repair (the incremental global route, the
-repair's resized cells and its 1,526 hold buffers), not in the table; which
-of these it is was not measured.
+The routed and routed-repair rows come from the place-and-route tool's own
+extraction, which is not the OpenRCX extraction that the RC tables are fitted
+to and that the layout check and sign-off use. The layout figures script, run
+once in that tool on run 012's layout in place of OpenROAD, read the setup
+WNS at SS at +47.33 ps and the wire capacitance at 118.7 pF, where OpenROAD
+reads +72.21 ps and 107.4 pF on the same layout (+10.5%). The 29.1 ps drop in
+the table is therefore the tool's extraction reading low, not a loss of the
+global-route estimate: against sign-off, the estimate after the repair read
+4.2 ps high on the worst path, which the 12 ps margin covers. The same offset
+explains the 24.9 ps from the routed repair's report to sign-off, and the
+18.7 ps of run 008. The routed repair's decisions therefore rest on a
+pessimistic extraction; a repair on OpenRCX parasitics (a SPEF from OpenROAD)
+would see the slack that sign-off sees. It was not changed for this release.
 
 4.4 Routed repair
 -----------------

@@ -104,9 +104,10 @@ sections 8 and 9). The miss stands in ``signoff/pending``.
 The stage table (Stage Margins, section 3) reads the clock tree stage at
 +47.6 ps, global routing at +62.0 ps before its repair and +76.4 ps after it,
 the routed layout at +47.3 ps and sign-off at +72.2 ps. The global-route
-estimate no longer reads lower than the placement estimate, and the routed
-extraction lies 29.1 ps below the repaired global-route figure, more than the
-route stage's 12 ps margin (Stage Margins, section 4.3).
+estimate no longer reads lower than the placement estimate. The routed rows
+come from the place-and-route tool's own extraction, which reads wire
+capacitance 10.5% above OpenRCX on this layout; against sign-off the repaired
+global-route figure reads 4.2 ps high (Stage Margins, section 4.3).
 
 4. Global Routing
 =================

@@ -84,9 +84,13 @@ Open items and known weaknesses:
 * The global-route estimate meets requirement 6 with 0.2 points to spare: it
   read -0.4% to +4.3% on layouts built without its table and -4.8% on the one
   built with it.
-* The route stage's own figures after its repair lay 29.1 ps above the
-  routed extraction, more than its 12 ps setup margin; the cause was not
-  found (Stage Margins, section 4.3).
+* The place-and-route tool's own extraction reads wire capacitance 10.5%
+  above OpenRCX and setup 24.9 ps below sign-off on the release layout, so
+  the routed stage reports and the routed repair work on a pessimistic
+  extraction (Stage Margins, section 4.3). The RC correlation is measured
+  with OpenROAD's estimates against OpenRCX, as requirement 6 asks; how far
+  the tool's own estimates follow them with the same tables was not measured
+  beyond one run of the layout figures (Wire RC Correlation, section 9).
 * Sign-off's clock skew rose to 36.1 ps with the new placement (16.5 ps in
   run 011); the cause in the tree was not looked into.
 * Finding DR-15: a burst of operations on more words than a bank's four dirty
