@@ -10,13 +10,14 @@ Sigulda-LCU Release Notes
 1. Release 1.1
 ==============
 
-Release 1.1 of Sigulda-LCU is the commit tagged v1.1. Its layout was built from a
+Release 1.1 of Sigulda-LCU is commit 84bd9b4 (tag v1.1). Its layout was built from a
 clean checkout of commit 6b14e01 by ``make signoff``, which ran the sign-off
 command with ``--record`` and then the project's own checks (run 012). The
 later commits change documents, records and the sign-off configuration's
 comments only, none of them an input of the layout. The sign-off command then
 judged that layout from the release commit with the release bars,
-``signoff run signoff/lcu.toml --release`` (run 013). The block is ``lcu``
+``signoff run signoff/lcu.toml --release`` (run 013), which ended ``SIGNOFF
+PASS lcu: 31 passed; not applicable: frozen, antenna, levels``. The block is ``lcu``
 (top ``lcu_top``) in ASAP7 at 850 MHz, built flat with ``WALKERS`` = 2.
 
 Release 1.1 replaces release 1.0 (commit ebe923b), whose one-command sign-off

@@ -12,7 +12,7 @@ with an empty build folder. It built the layout and the views, ran the whole
 sign-off command with ``--record`` and then the project's own checks. The
 sign-off command passed. The project's layout check failed on one target,
 the placement estimate's wire delay (requirement 6), so the command as a
-whole ended with an error. This is the layout of release 1.1; run 013 judges
+whole ended with an error. This is the layout of release 1.1; run 013 judged
 it again with the release bars.
 
 1. Changes and Their Causes

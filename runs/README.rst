@@ -28,6 +28,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    010    cc7e34d   release      +96.0      0         +10.2      0         0       22,066
    011    82259cf   sign-off     +86.0      0         +5.3       0         0       22,233
    012    6b14e01   sign-off     +72.2      0         +9.4       0         0       22,206
+   013    84bd9b4   release      +72.2      0         +9.4       0         0       22,206
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -45,4 +46,5 @@ with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
 check, see their records), and runs 009 and 010 judged run 008's layout again
 with the release bars. Run 011 passed with the 20 ps clock tree margin, and
 run 012, the layout of release 1.1, passed sign-off while the project's
-layout check failed the placement estimate's wire delay.
+layout check failed the placement estimate's wire delay; run 013 judged it
+with the release bars.

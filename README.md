@@ -32,9 +32,9 @@ placement estimate's wire delay (requirement 6).
   The project's checks then failed on the placement estimate's wire delay
   (-7.8% against 5%), so the command as a whole ended with an error; every
   other check passed.
-* Run 013 judges the same layout from the release commit (tag v1.1) with the
-  release bars, `signoff run signoff/lcu.toml --release`; its verdict is
-  added by the commit that follows the release.
+* Run 013 judged the same layout from the release commit 84bd9b4 (tag v1.1)
+  with the release bars, `signoff run signoff/lcu.toml --release`, and ended
+  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
 * Run 011, a clean-checkout `make signoff` of commit 82259cf with the old
   route-stage estimate, passed the sign-off command and the checks of that
   commit, which judged the placement estimate alone (+4.3%); its global-route
@@ -109,8 +109,8 @@ Open items and known weaknesses:
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged v1.1: its layout is run 012's, and run 013
-judges it with the release bars. The release notes
+Release 1.1 is commit 84bd9b4 (tag v1.1): its layout is run 012's, and run 013
+judged it with the release bars (SIGNOFF PASS, 31 passed). The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
 figure, the corrected planned size (about 85,000 cells with `WALKERS` = 2
 against the requirements' estimate of 50,000), the open items and the views
