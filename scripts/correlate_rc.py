@@ -352,7 +352,7 @@ def openroad(layout, mode, args, **extra):
     environment = dict(os.environ, BUILD=str(layout.build), LAYOUT=str(layout.def_file), WORK=str(layout.work),
                        THREADS=str(args.threads), SDC=args.sdc, MODE=mode,
                        RCX_RULES=str(platform / "rcx_patterns.rules"), KIT_RC=str(platform / "setRC.tcl"),
-                       PATH_COUNT=str(args.paths), TRIAL_RCS="", CLOCK_RCS="")
+                       PATH_COUNT=str(args.paths), TRIAL_RCS="", CLOCK_RCS="", ESTIMATE="placement")
     environment.update(extra)
     log = layout.work / f"correlate_rc_{mode}.log"
     with open(log, "w") as stream:
@@ -384,9 +384,10 @@ def extract(layouts, args):
     each_layout(layouts, job, args.jobs)
 
 
-def measure(layouts, args, trials, clocked):
+def measure(layouts, args, trials, clocked, estimate="placement"):
     """Arcs, clock arrivals and each trial's estimate on every layout. Clock
-    arrivals are timed only for the trials named in CLOCKED."""
+    arrivals are timed only for the trials named in CLOCKED. ESTIMATE is the
+    estimate that the trials are timed on, placement or global_route."""
     def commands(path):
         return [line.split(";")[0].strip() for line in path.read_text().splitlines()
                 if line.strip() and not line.startswith("#")]
@@ -403,7 +404,7 @@ def measure(layouts, args, trials, clocked):
         if wanted or not (layout.work / "arcs.txt").exists():
             files = " ".join(str(layout.work / f"{trial}.tcl") for trial in wanted)
             clocks = " ".join(str(layout.work / f"{trial}.tcl") for trial in clocked if trial in wanted)
-            openroad(layout, "measure", args, TRIAL_RCS=files, CLOCK_RCS=clocks)
+            openroad(layout, "measure", args, TRIAL_RCS=files, CLOCK_RCS=clocks, ESTIMATE=estimate)
             for trial in wanted:
                 (layout.work / f"{trial}.timed").write_text((layout.work / f"{trial}.tcl").read_text())
     each_layout(layouts, job, args.jobs)
@@ -429,6 +430,12 @@ def read_arcs(layout):
     for line in (layout.work / "macros.txt").read_text().splitlines():
         if line.strip() and not line.startswith("#"):
             layout.macros.append([float(word) for word in line.split()[1:]])
+
+
+def read_layout_arcs(layout):
+    """Arcs of a layout and each path's extracted wire delay."""
+    read_arcs(layout)
+    layout.path_extracted = path_sums(layout, numpy.asarray([arc["extracted"] for arc in layout.arcs]))
 
 
 def read_trial(layout, trial):
@@ -729,10 +736,6 @@ def main():
     for layout in layouts:
         layout.read_nets()
 
-    def start(layout):
-        read_arcs(layout)
-        layout.path_extracted = path_sums(layout, numpy.asarray([arc["extracted"] for arc in layout.arcs]))
-
     # Held-out check of a given table
     if args.check:
         for layout in layouts:
@@ -741,7 +744,7 @@ def main():
         print(f"table {args.table}")
         fitted_on = re.findall(r"\(sha256 (\w+)\)", Path(args.table).read_text())
         for layout in layouts:
-            start(layout)
+            read_layout_arcs(layout)
             role = "in the fit" if layout.sha in fitted_on else "held out"
             print(f"{layout.name} ({layout.def_file}, sha256 {layout.sha}), {role}")
             statistics_header("wire delay")
@@ -772,7 +775,7 @@ def main():
     clocked = [name for name in names if name.startswith("clock_")] + (["previous"] if previous else [])
     measure(layouts, args, names, clocked)
     for layout in layouts:
-        start(layout)
+        read_layout_arcs(layout)
         layout.shares = direction_shares(layout)
 
     # Split between the directions, and the clock factor

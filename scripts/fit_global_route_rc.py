@@ -24,7 +24,6 @@ check (scripts/correlate_rc.tcl).
 """
 
 import math
-import os
 import re
 import sys
 from pathlib import Path
@@ -78,13 +77,19 @@ def layer_values(base, factors, capacitance):
     return values
 
 
-def trial_text(base, factors, capacitance, via_factor=1.0):
-    """A whole table for one trial: scaled layers, vias and the placement lines."""
+def table_text(base, layers, via_factor=1.0):
+    """A whole table to time: the given layer values, the vias and the
+    placement lines."""
     _, vias, wires = base
     lines = [f"set_layer_rc -layer {layer} -resistance {r:.6g} -capacitance {c:.6g}"
-             for layer, (r, c) in layer_values(base, factors, capacitance).items()]
+             for layer, (r, c) in layers.items()]
     lines += [f"set_layer_rc -via {cut} -resistance {value * via_factor:.6g}" for cut, value in sorted(vias.items())]
     return "\n".join(lines + wires) + "\n"
+
+
+def trial_text(base, factors, capacitance, via_factor=1.0):
+    """A trial: the placement table's layers scaled."""
+    return table_text(base, layer_values(base, factors, capacitance), via_factor)
 
 
 def table_layers(path):
@@ -120,32 +125,7 @@ def write_table(path, base_path, layouts, base, factors, capacitance, notes):
 
 
 def measure(layouts, args, trials, clocked=()):
-    os.environ["ESTIMATE"] = "global_route"
-    rc.measure(layouts, args, trials, list(clocked))
-
-
-def start(layout):
-    rc.read_arcs(layout)
-    layout.path_extracted = rc.path_sums(layout, numpy.asarray([arc["extracted"] for arc in layout.arcs]))
-
-
-def report(layout, trial, label):
-    delays, capacitance = rc.read_trial(layout, trial)
-    figures = rc.statistics(layout.path_extracted, rc.path_sums(layout, delays))
-    wire = capacitance[0] / layout.capacitance[0] - 1
-    total = capacitance[1] / layout.capacitance[1] - 1
-    print(f"  {label:<28} {figures['paths']:5d} {100 * figures['mean']:+8.1f}% {100 * figures['abs_mean']:8.1f}% "
-          f"{100 * figures['p95']:8.1f}% {100 * figures['sum']:+8.1f}% {figures['abs_ps']:8.2f} "
-          f"{figures['p95_ps']:8.2f}   wire C {100 * wire:+.1f}%, net C {100 * total:+.1f}%")
-    return figures
-
-
-def report_clock(layout, trial):
-    errors = rc.clock_errors(layout, trial)
-    for corner in ("fast", "slow"):
-        values = errors[corner]
-        print(f"  clock arrival at {corner}: mean {values.mean():+.1f} ps, "
-              f"|p95| {rc.percentile(numpy.abs(values), 0.95):.1f} ps over {len(values)} pins")
+    rc.measure(layouts, args, trials, list(clocked), estimate="global_route")
 
 
 # -----------------------------------------------------------------------------
@@ -207,7 +187,7 @@ def fit(layouts, args, base):
             names.append(name)
     measure(layouts, args, names)
     for layout in layouts:
-        start(layout)
+        rc.read_layout_arcs(layout)
         layout.models = group_models(layout)
 
     # Capacitance: the extracted wire capacitance over the estimated, pooled
@@ -277,12 +257,7 @@ def main():
         print(f"wrote {args.table}")
 
     # The table timed on every layout, with the clock arrival at the registers
-    layers = table_layers(args.table)
-    _, vias, wires = base
-    text = "\n".join([f"set_layer_rc -layer {layer} -resistance {r:.6g} -capacitance {c:.6g}"
-                      for layer, (r, c) in layers.items()]
-                     + [f"set_layer_rc -via {cut} -resistance {value:.6g}" for cut, value in sorted(vias.items())]
-                     + wires) + "\n"
+    text = table_text(base, table_layers(args.table))
     everything = fitting + held_out
     for layout in everything:
         (layout.work / "gr_table.tcl").write_text(text)
@@ -290,12 +265,11 @@ def main():
     fitted_on = re.findall(r"\(sha256 (\w+)\)", Path(args.table).read_text())
     print(f"table {args.table}")
     for layout in everything:
-        start(layout)
+        rc.read_layout_arcs(layout)
         role = "in the fit" if layout.sha in fitted_on else "held out"
         print(f"{layout.name} ({layout.def_file}, sha256 {layout.sha}), {role}")
         rc.statistics_header("wire delay, global route")
-        report(layout, "gr_table", "table")
-        report_clock(layout, "gr_table")
+        rc.report_table(layout, "gr_table", "table")
 
 
 if __name__ == "__main__":
