@@ -35,7 +35,7 @@ CORE_PERIOD  := $(call design,d["clocks"][0]["period_ns"])
 CONSTRAINTS  := constraints/lcu_func.sdc constraints/lcu_shift.sdc constraints/lcu_common.sdc
 
 TECH         := $(BUILD)/tech/tech.tcl $(BUILD)/tech/rc.tcl
-SETUP        := flow/setup.tcl flow/route_adjustments.tcl $(TECH)
+SETUP        := flow/setup.tcl flow/route_adjustments.tcl flow/extract.tcl $(TECH)
 FLOORPLAN    := flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
 PLACE        := flow/place.tcl flow/scan_stitch.tcl
 CTS          := flow/cts.tcl

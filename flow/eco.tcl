@@ -15,8 +15,7 @@ file mkdir $reports
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so the routing stage's parasitics
-# are read instead of extracting again.
+# The routing stage's OpenRCX parasitics of the same layout are read
 foreach corner {slow fast} {
   read_spef -corner $corner $::build/5_route.spef
 }

@@ -12,7 +12,7 @@ if {![info exists ::eco_design_loaded]} {
 set reports $::build/reports
 file mkdir $reports
 
-# Extraction drops the router's patches, so the layout is saved first
+# Extraction reads the saved DEF, so the layout is written first
 write_db $::build/6_final.odb
 write_def $::build/6_final.def
 

@@ -114,7 +114,7 @@ if {$markers > 0} {
   error "route: $markers violations after fill"
 }
 
-# The router's patches are lost in extraction, so the layout is saved first
+# Extraction reads the saved DEF, so the layout is written first
 write_db $::build/5_route.odb
 write_def $::build/5_route.def
 

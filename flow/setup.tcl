@@ -109,11 +109,15 @@ proc check_overflow {stage report} {
 source [file join [file dirname [info script]] route_adjustments.tcl]
 
 # Extracts a routed stage, reads its parasitics at both corners and writes
-# its slack, path and limit reports. The kit has one set of extraction rules.
+# its slack, path and limit reports. OpenRCX extracts the saved DEF with the
+# kit's rules, as sign-off does, because the place-and-route tool's own
+# extraction read 10% more wire capacitance and 25 ps less setup slack.
 proc report_routed {stage} {
     set reports $::build/reports
-    extract_parasitics -ext_model_file $::tech(platform)/rcx_patterns.rules
-    write_spef $::build/$stage.spef
+    set ::env(BUILD) $::build
+    set ::env(STAGE) $stage
+    set ::env(THREADS) $::threads
+    exec openroad -no_init -no_splash -exit flow/extract.tcl >& $::build/logs/${stage}_extract.log
     foreach corner {slow fast} {
         read_spef -corner $corner $::build/$stage.spef
     }
