@@ -621,16 +621,23 @@ def zero_mean_scale(measure_at):
 
 
 def fit_split(layouts):
-    """Ratio of horizontal to vertical resistance with the least mean absolute
-    path error, each ratio scaled to no mean error over the pooled paths."""
+    """Ratio of horizontal to vertical resistance with the least mean path
+    error on the worst of the layouts, each ratio scaled to no mean error over
+    the pooled paths. The mean of a layout follows the share of its paths'
+    wire delay in each direction, which the split can follow, while the spread
+    within a layout comes from net length, which it cannot (RC document,
+    section 6)."""
     results = []
-    for ratio in numpy.exp(numpy.linspace(math.log(0.5), math.log(2.0), 41)):
+    for ratio in numpy.exp(numpy.linspace(math.log(0.5), math.log(4.0), 61)):
         def measure_at(scale):
             return pooled(layouts, lambda layout: local_paths(layout, scale * ratio, scale))
         scale = zero_mean_scale(measure_at)
-        results.append((measure_at(scale)["abs_mean"], ratio, scale))
-    for spread_of, ratio, _ in (results[0], results[len(results) // 2], results[-1]):
-        print(f"direction split h/v {ratio:.3f}: mean absolute path error {100 * spread_of:.1f}%")
+        worst = max(abs(statistics(layout.path_extracted, local_paths(layout, scale * ratio, scale))["mean"])
+                    for layout in layouts)
+        results.append((round(worst, 4), measure_at(scale)["abs_mean"], ratio, scale))
+    for worst, spread_of, ratio, _ in (results[0], results[12], results[24], results[36], results[-1]):
+        print(f"direction split h/v {ratio:.3f}: worst layout mean {100 * worst:.1f}%, "
+              f"mean absolute path error {100 * spread_of:.1f}%")
     return min(results)
 
 
@@ -777,11 +784,14 @@ def main():
     for layout in layouts:
         read_layout_arcs(layout)
         layout.shares = direction_shares(layout)
+        both, share = layout.shares
+        print(f"{layout.name}: {100 * (both * share).sum() / both.sum():.1f}% of the paths' estimated "
+              f"wire delay on horizontal wire")
 
     # Split between the directions, and the clock factor
-    spread_best, ratio, scale = fit_split(layouts)
+    worst, spread_best, ratio, scale = fit_split(layouts)
     print(f"direction split h/v {ratio:.3f}, predicted scale {scale:.3f} on {BASIS_R} kohm/um, "
-          f"mean absolute path error {100 * spread_best:.1f}%")
+          f"worst layout mean {100 * worst:.1f}%, mean absolute path error {100 * spread_best:.1f}%")
     clock_scale, clock_trials = fit_clock(layouts)
     for error, factor in sorted(clock_trials, key=lambda entry: -entry[1]):
         print(f"clock factor {factor:.3f}: arrival at fast {error:+.2f} ps on average")
@@ -810,10 +820,11 @@ def main():
     notes = [
         "Resistance is fitted on the net arcs of the worst routed paths of these",
         "layouts together. Its split between the directions gives the least mean",
-        "absolute error of the estimated wire delay per path, and its scale no",
-        "mean error. Wire and vias spread over the Steiner length would give about",
-        "twice these values, but the via stacks at the pins hold much of the",
-        "extracted resistance and little of the delay.",
+        "error of the estimated wire delay per path on the worst of the layouts,",
+        "and its scale no mean error over all of them. Wire and vias spread over",
+        "the Steiner length would give about twice these values, but the via",
+        "stacks at the pins hold much of the extracted resistance and little of",
+        "the delay.",
         "Clock resistance is the fitted clock wire and vias spread the same way,",
         f"times {clock_scale:.3f}, which gives no mean error in clock arrival at the",
         "registers at the fast corner.",
