@@ -41,10 +41,13 @@ foreach inst [$block getInsts] {
 # Clock wires are estimated with the clock values of the wire set-up, which
 # stand for the upper layers that the tree is routed on, not for the kit's
 # mean of the lower ones. The builder balances the branches behind the clock
-# gates against the free ones by itself.
+# gates against the free ones by itself. Unbounded, it spent skew on timing
+# and left the gated branches 18 ps late (36 ps at sign-off, run 012).
+set max_skew 15
 clock_tree_synthesis \
   -root_buf $::tech(clock_root_buffer) \
-  -buf_list $::tech(clock_buffers)
+  -buf_list $::tech(clock_buffers) \
+  -max_skew $max_skew
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
