@@ -233,7 +233,7 @@ LEF      ``lcu.lef``                              Abstract with pins and blockag
 Liberty  ``lcu_SS.lib``, ``lcu_TT.lib``,          Timing model, one for each corner
          ``lcu_FF.lib``
 Netlist  ``lcu.v``                                Routed netlist with scan chains
-SPEF     ``lcu.spef``                             Extracted parasitics
+SPEF     ``lcu.spef``                             OpenRCX parasitics, kit's rules
 SDC      ``lcu_func.sdc``, ``lcu_shift.sdc``      Block constraints for each mode
 =======  =======================================  ================================
 
@@ -280,7 +280,7 @@ ensure them.
   and an invalid one is only counted in REL_ERRORS.
 * The reserved request bits 47:33, which are ignored.
 
-The sign-off of run 009 left the following unchecked or estimated.
+The sign-off of run 015 left the following unchecked or estimated.
 
 * Equivalence was proved with ``scan_en`` low only, and the scan outputs were
   not compared. Shift is covered by the scan flush alone. No test patterns
@@ -289,8 +289,8 @@ The sign-off of run 009 left the following unchecked or estimated.
   stability of held data rest on the testbench, and mode shift was not
   searched.
 * The kit has no antenna rules, so antennas were not checked.
-* The DRC deck ran on 80 of the die's 400 windows, and the 65,906 markers of
-  the 15 rules that stock blocks also break were not judged.
+* The DRC deck ran on 80 of the die's 400 windows, and the 65,070 markers of
+  the 13 rules that stock blocks also break were not judged.
 * The kit has no LVS deck. The metal and vias were traced to the cells' pins,
   and no device was extracted.
 * The IR drop is static. Dynamic drop and electromigration were not analysed.

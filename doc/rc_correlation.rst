@@ -17,28 +17,36 @@ clock tree stage), the via values, and the per-layer values fitted to each
 routed net. It is written by ``scripts/correlate_rc.py`` from extraction of
 routed layouts of this block with the kit's rules (``rcx_patterns.rules``).
 ``flow/rc_global_route.tcl`` holds the per-layer values that the global-route
-estimate of the route stage reads: the fitted layer values of the first
-table, scaled to the extraction by ``scripts/fit_global_route_rc.py``
-(section 9). Both replace the platform's ``setRC.tcl``, which was correlated
+estimate of the route stage reads: the layer values of the first table as
+fitted on runs 005 and 006, scaled to the extraction by
+``scripts/fit_global_route_rc.py`` (section 9). The layer values of the two
+fits differ by at most 2% (section 3). Both replace the platform's ``setRC.tcl``, which was correlated
 on other designs. The tables are part of the hand-off, and later blocks in
 this kit and metal stack can start from them until they have routed layouts
 of their own.
 
-The table in force was fitted on two routed layouts together, which are
-listed below. Both are the WALKERS = 2 netlist at 850 MHz.
+The table in force was fitted on the six routed layouts listed below
+together. All are the WALKERS = 2 netlist at 850 MHz. The build folder names
+the copy of each run's build folder that the table's header lists.
 
-==========  ==============  ====================  =====================
-Layout      Built from      sha256 of the DEF     Built with the table
-==========  ==============  ====================  =====================
-Run 005     commit 6c4f8b8  ``d05a0f9acbe93fe7``  fitted on run 004
-Run 006     commit 2395ca2  ``66d680d0d2a49f35``  fitted on run 005
-==========  ==============  ====================  =====================
+==========  ================  ==============  ====================  ==========================
+Layout      Build folder      Built from      sha256 of the DEF     Built with the table
+==========  ================  ==============  ====================  ==========================
+Run 005     ``lcu_full2``     commit 6c4f8b8  ``d05a0f9acbe93fe7``  fitted on run 004
+Run 006     ``run006``        commit 2395ca2  ``66d680d0d2a49f35``  fitted on run 005
+Run 007     ``run007``        commit 2b65cbf  ``1b32e8e95d1303b0``  fitted on runs 005 and 006
+Run 008     ``run008``        commit 941a0be  ``8e295f7d2ec3950c``  fitted on runs 005 and 006
+Run 011     ``cts20``         commit 82259cf  ``7ffa4a09a7872b53``  fitted on runs 005 and 006
+Run 012     ``gr1``           commit 6b14e01  ``b98682b56312ff6a``  fitted on runs 005 and 006
+==========  ================  ==============  ====================  ==========================
 
-It is written again with the command below, which takes about 40 minutes with
-the two layouts timed side by side on 4 threads each::
+It is written again with the command below, which took about 65 minutes with
+three layouts timed side by side on 3 threads each and the extractions of an
+earlier run of the script reused::
 
-   python3 scripts/correlate_rc.py --fit build/lcu_full2 --fit build/lcu \
-     --table flow/rc_correlated.tcl --work build/rcwork
+   python3 scripts/correlate_rc.py --fit build/lcu_full2 --fit build/run006 \
+     --fit build/run007 --fit build/run008 --fit build/cts20 --fit build/gr1 \
+     --table flow/rc_correlated.tcl --work build/rcpl --reuse --threads 3 --jobs 3
 
 A layout that was not in the fit is checked against the table with
 ``--check BUILD`` in place of ``--fit``, which prints the statistics of
@@ -72,12 +80,13 @@ Signal resistance is fitted on the net arcs of the 1,000 worst routed paths of
 each layout, picked and timed exactly as the layout check does. The estimate
 is timed once with horizontal resistance alone and once with vertical
 resistance alone, which gives each arc's share of delay in each direction.
-The split between the directions is the one with the least mean absolute path
-error once the mean is zero over both layouts' paths. The estimate is then
+Each split between the directions is scaled to no mean error over the pooled
+paths of all layouts, and the split with the least mean path error on the
+worst single layout is kept (section 6 gives the reason). The estimate is then
 timed at three scales of that split, and the scale of no mean error is
 interpolated between the two that bracket it.
 
-Clock resistance is fitted on the clock trees of both layouts. The clock
+Clock resistance is fitted on the clock trees of all layouts. The clock
 arrival at every timed register and SRAM pin is taken from extraction and from
 the estimate at six factors on the clock wire and vias spread over the Steiner
 length. The factor of no mean arrival error at the fast corner, where hold is
@@ -88,19 +97,19 @@ repaired, is interpolated between the two trials that bracket it.
 ==================
 
 The per-layer values are listed below, per um, with the routed length of the
-signal nets of both layouts that they were fitted on. Resistance comes out
+signal nets of the six layouts that they were fitted on. Resistance comes out
 within 0.3% of the rules' value on every layer.
 
 =======  ============  ============  ==============  ===============
 Layer    R (kohm/um)   C (fF/um)     Signal wire     Kit R / C
                                      (um)
 =======  ============  ============  ==============  ===============
-M2       0.029784      0.173964      200,457         0.0462 / 0.185
-M3       0.031302      0.142004      331,443         0.0363 / 0.154
-M4       0.018020      0.177484      290,793         0.0203 / 0.189
-M5       0.018988      0.141386      231,561         0.0193 / 0.172
-M6       0.011879      0.163205      186,725         0.0119 / 0.176
-M7       0.012510      0.149588      101,943         0.0125 / 0.147
+M2       0.029791      0.175468      603,715         0.0462 / 0.185
+M3       0.031302      0.141264      987,308         0.0363 / 0.154
+M4       0.018019      0.176981      878,131         0.0203 / 0.189
+M5       0.018988      0.139966      683,995         0.0193 / 0.172
+M6       0.011878      0.166106      564,364         0.0119 / 0.176
+M7       0.012510      0.148868      294,844         0.0125 / 0.147
 =======  ============  ============  ==============  ===============
 
 M1 carries no routed wire and keeps the rules' resistance (0.031287 kohm/um)
@@ -112,12 +121,12 @@ is the wire end past the cut.
 =====  ==============  ===========  =============
 Cut    R (ohm)         Signal vias  Fitted (ohm)
 =====  ==============  ===========  =============
-V1     17.2            714,174      17.57
-V2     17.2            851,427      17.75
-V3     17.2            259,533      17.72
-V4     11.8            102,581      12.24
-V5     11.8            45,775       12.17
-V6     8.2             22,012       8.58
+V1     17.2            2,113,171    17.57
+V2     17.2            2,530,882    17.75
+V3     17.2            774,113      17.71
+V4     11.8            297,873      12.25
+V5     11.8            133,126      12.17
+V6     8.2             61,233       8.58
 =====  ==============  ===========  =============
 
 
@@ -125,39 +134,50 @@ V6     8.2             22,012       8.58
 ==================
 
 The set_wire_rc values of the placement estimate are listed below, per um of
-Steiner length, next to the table they replace (fitted on run 005's layout)
+Steiner length, next to the table they replace (fitted on runs 005 and 006)
 and the kit's single value for both directions.
 
 ==============  ===========  ===========  ===========  ===========  ================
 Nets            R h          R v          C h          C v          Kit R / C
                 (kohm/um)    (kohm/um)    (fF/um)      (fF/um)
 ==============  ===========  ===========  ===========  ===========  ================
-Signal          0.022853     0.021322     0.173164     0.139545     0.0323 / 0.173
-Signal, before  0.020040     0.023750     0.173907     0.140274
-Clock           0.011157     0.011208     0.172873     0.114401     0.0514 / 0.145
-Clock, before   0.029418     0.029141     0.176992     0.112639
+Signal          0.033003     0.014365     0.174193     0.138558     0.0323 / 0.173
+Signal, before  0.022853     0.021322     0.173164     0.139545
+Clock           0.011565     0.011034     0.175848     0.114673     0.0514 / 0.145
+Clock, before   0.011157     0.011208     0.172873     0.114401
 ==============  ===========  ===========  ===========  ===========  ================
 
-The routed signal nets of both layouts hold 1,342,923 um of wire against
-1,336,811 um of Steiner length, so routes run 0.5% longer than the estimate.
-Their extracted wire capacitance is 208.9 pF and their resistance 63,689 kohm,
-of which 52% lies in vias. Spread over the Steiner length, wire and vias give
-0.0436 and 0.0517 kohm/um, about twice the fitted values, because the via
-stacks at the load pins carry only their own pin's load and add little delay.
+The routed signal nets of the six layouts hold 4,012,358 um of wire against
+3,992,868 um of Steiner length, so routes run 0.5% longer than the estimate.
+Their extracted wire capacitance is 624.8 pF and their resistance 189,513
+kohm. Spread over the Steiner length, wire and vias give 0.0434 and 0.0516
+kohm/um, more than the fitted values, because the via stacks at the load
+pins carry only their own pin's load and add little delay.
 
-The fitted split puts 1.07 times as much resistance per um on horizontal as on
-vertical wire. The mean absolute path error predicted from the direction
-trials is 16.4% at a ratio of 0.5, 14.1% at 1 and 15.6% at 2, so the split is
-a weak lever. The scale trials gave the wire delays below, as mean errors over
-the 2,000 paths of both layouts.
+The fitted split puts 2.30 times as much resistance per um on horizontal as
+on vertical wire. The direction trials gave the figures below, each split
+scaled to no mean error over the pooled paths of the six layouts.
+
+==============  =====================  ======================
+Split h/v       Worst layout, mean     Pooled, mean absolute
+==============  =====================  ======================
+0.50            15.1%                  20.9%
+1.15            8.3%                   15.4%
+1.74            4.6%                   15.1%
+2.30 (fitted)   2.4%                   15.9%
+4.00            4.0%                   21.6%
+==============  =====================  ======================
+
+The scale trials of the fitted split gave the wire delays below, as mean
+errors over the 6,000 paths of the six layouts.
 
 =============  ===========  ===========  ============================
 Trial          R h          R v          Wire delay against extracted
                (kohm/um)    (kohm/um)
 =============  ===========  ===========  ============================
-Scale 0.965    0.0207       0.0193       -7.98%
-Scale 1.048    0.0225       0.0210       -1.39%
-Scale 1.132    0.0243       0.0226       +5.17%
+Scale 0.640    0.0294       0.0128       -8.84%
+Scale 0.696    0.0320       0.0139       -2.53%
+Scale 0.752    0.0346       0.0150       +3.74%
 =============  ===========  ===========  ============================
 
 
@@ -172,40 +192,37 @@ ps, and over each distinct net arc of the paths. The layout check writes all
 of them into its figures file (``wire_delay_error_*`` and
 ``arc_delay_error_*``).
 
-The statistics before and after the fit are listed below for each layout, from
-the fit's own timing of both tables in the run that wrote the table (the
-command of section 1). The table before was fitted on run 005's
-layout, so its mean there is zero by construction, while run 006's layout was
-held out of that fit.
+The statistics of the table before (fitted on runs 005 and 006) and of the
+table in force are listed below for each layout, from the fit's own timing of
+both tables in the run that wrote the table (the command of section 1).
+Runs 007 to 012 were held out of the table before.
 
-==========================  ==========  ==========  ==========  ==========
-Figure                      Run 005     Run 005     Run 006     Run 006
-                            before      after       before      after
-==========================  ==========  ==========  ==========  ==========
-Path error, signed mean     -0.0%       -0.5%       +2.6%       +0.4%
-Path error, mean absolute   13.5%       13.5%       15.8%       15.0%
-Path error, 95th pct.       34.8%       33.7%       29.6%       26.3%
-Path error, sum             +2.6%       +1.9%       +8.3%       +5.7%
-Path error, mean abs. (ps)  2.58        2.58        3.37        3.04
-Path error, 95th pct. (ps)  7.44        7.11        9.76        7.68
-Arc error, signed mean      -16.6%      -17.0%      -14.6%      -14.8%
-Arc error, 95th pct. (ps)   3.84        3.44        4.10        4.62
-Net capacitance             +0.1%       -0.1%       +0.4%       +0.3%
-==========================  ==========  ==========  ==========  ==========
+==========  ==============  ==============  ==============  ===========  ===========
+Layout      Mean            Mean absolute   95th pct.       Net cap.     Clock at FF
+            before / after  before / after  before / after  after        after (ps)
+==========  ==============  ==============  ==============  ===========  ===========
+Run 005     -0.5% / +2.4%   13.5% / 18.2%   33.7% / 39.8%   -0.1%        +0.9
+Run 006     +0.4% / -2.5%   15.0% / 15.6%   26.3% / 34.4%   +0.3%        +1.1
+Run 007     -4.2% / +0.6%   14.2% / 18.1%   33.0% / 40.7%   +0.1%        +0.5
+Run 008     +9.1% / +2.0%   18.7% / 13.0%   29.0% / 46.1%   -0.1%        -0.6
+Run 011     +4.3% / -0.3%   17.7% / 12.8%   34.2% / 38.9%   +0.0%        -1.1
+Run 012     -7.8% / -2.2%   15.5% / 20.0%   37.2% / 43.2%   +0.2%        -0.6
+==========  ==============  ==============  ==============  ===========  ===========
 
-The sum is the total estimated wire delay of the paths over the extracted
-total, which weighs each path by its wire delay. The paths carry 5 to 58 ps of
-extracted wire delay each, 19 ps on average, over about 22 net arcs.
+The paths carry 5 to 58 ps of extracted wire delay each, about 19 ps on
+average, over about 22 net arcs.
 
 The wire delay target of the Specification (section 13.5) is held to the
-signed mean of the per-path error, within 5%, for the following reasons. The signed mean is the bias that the stage margins
-and the placement repair see on the paths that set the WNS, and it is the
-figure that the table can set. The spread comes from the form of the
-estimate (section 6) and no table reaches a mean absolute error near 5% on
-these layouts. In time the spread is small, at most 7.7 ps on 95% of the paths
-after the fit, against a 25 ps clock tree margin. The mean absolute error and
-its 95th percentile are recorded beside the mean so that a change in spread
-on a later layout shows.
+signed mean of the per-path error, within 5%, for the following reasons. The
+signed mean is the bias that the stage margins and the placement repair see
+on the paths that set the WNS, and it is the figure that the table can set.
+The spread comes from the form of the estimate (section 6) and no table
+reaches a mean absolute error near 5% on these layouts. In time the spread is
+small, at most 9.6 ps on 95% of the paths of any of the six layouts after the
+fit, against a 20 ps clock tree margin. The mean absolute error and its 95th
+percentile are recorded beside the mean so that a change in spread on a later
+layout shows. The split of the table in force trades some of that spread on
+four of the layouts for a mean that holds from layout to layout.
 
 
 6. Sources of the Spread
@@ -249,10 +266,37 @@ that could follow this. ``set_wire_rc`` takes one resistance and one
 capacitance per um for each direction, for signal and clock nets apart and
 optionally for each corner. ``set_layer_rc`` values are read by the
 global-route estimate only, and there is no per-net, per-length or per-pin
-offset. The fit therefore lowers the spread only through the split between
-the directions and by fitting the two layouts together. On run 006's layout
-the mean absolute error fell from 15.8% to 15.0% and its 95th percentile from
-29.6% to 26.3%. On run 005's layout both stayed within 1.1 points.
+offset.
+
+The mean of a layout, in contrast, follows the direction of its worst paths'
+wire. The table below gives, for each layout, the share of the paths'
+estimated wire delay on horizontal wire (from the fit's trials with one
+direction's resistance alone) and the signed mean of the table fitted on runs
+005 and 006, which priced both directions nearly alike (1.07 to 1).
+
+==========  ================  =====================
+Layout      Horizontal share  Mean, table before
+==========  ================  =====================
+Run 008     28.9%             +9.1%
+Run 011     28.9%             +4.3%
+Run 006     37.3%             +0.4%
+Run 005     45.1%             -0.5%
+Run 007     46.7%             -4.2%
+Run 012     49.6%             -7.8%
+==========  ================  =====================
+
+Layouts whose worst paths run more horizontally read low, and those that run
+more vertically read high, so a um of horizontal Steiner length carries more
+delay than a um of vertical. The split that holds every layout's mean within
+2.4% prices horizontal wire 2.30 times as high. Why the directions differ so
+much on the routes was not traced net by net. The extracted resistance per um
+of the horizontal and vertical layers differs by 5% at most (section 3), so
+the cause must lie in how the router maps each direction's Steiner length
+onto layers and via stacks. The table before was fitted on runs 005 and 006,
+whose shares lie close together, and chose its split by the mean absolute
+error, on which the split is a weak lever (section 4). It therefore could not
+see this, and its mean moved from -7.8% to +9.1% on the layouts held out of
+it (section 8).
 
 
 7. Clock Wires
@@ -285,59 +329,49 @@ of the arrival error is 4.3 ps at the fast corner and 5.2 ps at the slow one
 on run 006's layout. The layout check writes these figures too
 (``clock_arrival_error_ps.*``).
 
+The table above comes from the first clock fit, on runs 005 and 006. The
+table in force was fitted on the six layouts of section 1, with the trials
+reading +92.5 ps (factor 1.0), +25.0 ps (0.4), +8.0 ps (0.25), -3.3 ps (0.15)
+and -8.7 ps (0.1) at the fast corner on average over the pooled pins. The
+factor came out at 0.179, and the mean arrival error at the fast corner lies
+within 1.1 ps on each layout (section 5).
+
 
 8. Results
 ==========
 
-The layout check on run 006's layout, with the table before this fit, read
-+2.6% in wire delay, 15.8% mean deviation and +0.4% in net capacitance. The
-fit's own timing of that table gives the same figures. The layout check's
-figures script, run on both layouts with the new table, gives the figures
-after the fit of section 5 to within 0.2 points, and the clock arrival
-figures of section 7 to within 0.1 ps.
+The table before, fitted on runs 005 and 006, was held out of four later
+layouts, built with it. Its signed mean lay at -4.2% (run 007), +9.1% (run
+008), +4.3% (run 011) and -7.8% (run 012), each from the run's layout check,
+and missed the target on runs 008 and 012. The runs' records and earlier
+versions of this document give their other figures. Section 6 gives the
+cause, the direction of the worst paths' wire.
 
-Runs 007 and 008 were placed and routed with the new table, and their
-layouts were held out of the fit. Run 008's is the signed-off layout of
-release 1.0; run 007's has a die one site wider (its record gives the cause).
-The checks of both layouts are listed below, from::
+The table in force was fitted on those layouts and on runs 005 and 006.
+Layouts built with it are held out of its fit. The trial layouts of run 014
+and the layout of run 015 read as follows in their layout checks.
 
-   python3 scripts/correlate_rc.py --check build/run008 --table flow/rc_correlated.tcl \
-     --work build/rcwork/run008
+==========  =========================  ===========  ==============  ============
+Layout      Other inputs               Mean         Mean absolute   Net cap.
+==========  =========================  ===========  ==============  ============
+Run 014 C   four-group GR table        -1.3%        18.2%           +0.1%
+Run 014 D   four-group GR table, skew  -1.8%        9.5%            +0.1%
+            bound
+Run 014 E   skew bound                 -3.2%        10.3%           +0.1%
+Run 014 F   none                       -6.0%        17.5%           +0.2%
+Run 015     skew bound (sources of     -3.2%        10.3%           +0.1%
+            run 014 E)
+==========  =========================  ===========  ==============  ============
 
-where ``build/run008`` is a copy of the run's build folder, and likewise for
-run 007.
-
-==========================  ==========  ==========  ===========================
-Figure                      Run 007     Run 008     Limit or use
-==========================  ==========  ==========  ===========================
-Path error, signed mean     -4.2%       +9.1%       within 5% (Specification,
-                                                    section 13.5)
-Path error, mean absolute   14.2%       18.7%       recorded
-Path error, 95th pct.       33.0%       29.0%       recorded
-Path error, 95th pct. (ps)  4.90        10.16       recorded
-Path error, sum             -0.9%       +14.2%      recorded
-Net capacitance             +0.1%       -0.1%       within 10%
-Clock arrival, fast, mean   -0.6 ps     -1.8 ps     recorded
-Clock arrival, slow, mean   -1.8 ps     -2.6 ps     recorded
-==========================  ==========  ==========  ===========================
-
-The target is not met on run 008's layout. The signed mean moved from -4.2%
-to +9.1% between two layouts of the same table, because the mean follows the
-mix of short and long nets on the worst paths, which changes with each
-layout. Run 008's worst paths carry more of their wire delay on nets of 20 um
-and over (70% of the summed arc error), which the table estimates 14 to 22%
-high, while the short nets stay about 30% low. A table with one resistance per
-um can hold the mean within 5% only where the mix stays as on the layouts of
-its fit, so the target needs an estimate that follows the layer of each net,
-as the global-route estimate does, or a target over a wider set of nets. Net
-capacitance and the clock factor held on both layouts (clock arrival within
-3 ps on average).
-
-The layout of run 011, built with a 20 ps clock tree margin and held out of
-the fit, read +4.3% in wire delay (mean absolute 17.7%, 95th percentile 34.2%)
-and +0.0% in net capacitance in its layout check. Over the three held-out
-layouts the signed mean of the placement estimate thus lay at -4.2%, +9.1%
-and +4.3%.
+Run 014's trial A, built with a first version of the table (the same split
+with the old capacitances), read -0.9%. On its own layouts the table reads
+about 2.6 points below its fit layouts, whose means centre on zero. The
+placement and clock tree stages repair on this estimate, which likely leaves
+the paths that it prices low among the worst routed ones; this was not
+measured path by path. Trial F missed the target at -6.0%, so the table holds
+the mean within 5% on most, not all, of its own layouts. A refit that takes
+in layouts built with the table would centre its own layouts; it was not made
+in this release.
 
 
 9. Global-Route Estimate
@@ -371,7 +405,10 @@ as well. The table was written by::
 
 on the layouts of runs 005 and 006, the placement table's own, where
 ``build/cts20`` held run 011's layout (DEF sha256 ``7ffa4a09a7872b53``). It took about
-40 minutes with the extractions of runs 005 to 008 reused. The factors are
+40 minutes with the extractions of runs 005 to 008 reused. The script reads
+the layer values from ``flow/rc_correlated.tcl``, so the same command run on
+the table in force, whose layer values differ by up to 2%, would not write
+this table again byte for byte. The factors are
 0.5918 on the resistance of M1 to M3, 0.7808 on M4 to M7 and 0.8152 on the
 capacitance. The script's figures for each layout are listed below.
 
@@ -427,15 +464,33 @@ built with it read -5.2% on the global-route estimate and -4.9% on the
 placement estimate in its layout check. It moved the figures by about
 1.6 points and held no layout better, so it was not adopted.
 
+The layout means of this estimate also follow the direction of the worst
+paths' wire, as those of the placement estimate do (section 6). A fit with a
+resistance factor for each of four groups (M2, M1 and M3, M4 and M6, M5 and
+M7) took the ratio of horizontal to vertical for the least mean error on the
+worst of the six layouts of section 1 (commit 61958e5). Each group timed
+alone reads 5 to 25% more delay than its part in the whole, because the
+driver then sees less of the wire behind the resistance, so the split was
+taken on each arc's group shares around a trial of the whole table. The fit
+gave factors of 0.7172 on M2, 0.4731 on M1 and M3, 1.0142 on M4 and M6 and
+0.6691 on M5 and M7 (capacitance 0.8161), and held the six layouts between
+-2.4% and +1.5%. The two trial layouts built with it (run 014, C and D) read
+-8.8% and -5.3%, so it was taken back. Since the route stage repairs on this
+estimate, a table is judged only on layouts built with it. With the table in
+force, the trial layouts of run 014 read +4.5% (A), +1.1% (B), -0.7% (E) and
+-6.3% (F), and run 015 reads -0.7%.
+
 All figures of this document are OpenROAD's estimates against OpenRCX
 extraction, as requirement 6 asks. The flow's stages run in the
-place-and-route tool, which reads the same tables but has its own extraction
-and estimators. The layout figures script, run once in that tool on run 012's
-layout in place of OpenROAD, read the wire capacitance of its extraction
-10.5% above OpenRCX (118.7 against 107.4 pF) and the setup WNS at SS 24.9 ps
-lower (+47.3 against +72.2 ps, which sign-off confirms), and its estimates
-against its own extraction at +97.5% (placement) and +13.5% (global route) in
-wire delay. The clock tree stage's WNS in the tool lies within 3.3 ps of
+place-and-route tool, which reads the same tables but has its own
+estimators. Its own extraction, which the routed stages used up to run 013,
+read the wire capacitance of run 012's layout 10.5% above OpenRCX (118.7
+against 107.4 pF) and the setup WNS at SS 24.9 ps lower (+47.3 against
++72.2 ps, which sign-off confirms), in one run of the layout figures script
+in that tool. The same run read the tool's estimates against its own
+extraction at +97.5% (placement) and +13.5% (global route) in wire delay.
+From run 014 on, the routed stages read an OpenRCX extraction of their DEF
+instead. The clock tree stage's WNS in the tool lies within 3.3 ps of
 OpenROAD's timing of the same layout, so the tool's placement estimate times
 paths much as OpenROAD's does, but how far its wire delays follow OpenROAD's
 with the same tables was not measured further. The correlation therefore

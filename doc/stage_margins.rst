@@ -33,7 +33,7 @@ Stage          Script           Timing basis                            Setup   
 Placement      flow/place.tcl   Placement estimate, ideal clocks        0 ps     none
 Clock tree     flow/cts.tcl     Placement estimate, propagated clocks   20 ps    none
 Global route   flow/route.tcl   Global-route estimate                   12 ps    10 ps
-Routed repair  flow/eco.tcl     Extraction                              5 ps     10 ps
+Routed repair  flow/eco.tcl     Extraction                              5 ps     5 ps
 =============  ===============  ======================================  =======  ======
 
 
@@ -42,20 +42,21 @@ Routed repair  flow/eco.tcl     Extraction                              5 ps    
 
 The table of this section is written by ``scripts/stage_margins.py`` from the
 stage reports of a build folder and the sign-off report of its routed layout.
-The script stops if sign-off read another layout. For run 012 it was run as::
+The script stops if sign-off read another layout. For run 015 it was run as::
 
-   python3 scripts/stage_margins.py --build build/run012 \
-     --signoff build/signoff/run012/report.json --run 012
+   python3 scripts/stage_margins.py --build build/run015 \
+     --signoff build/signoff/run015/report.json --run 015
 
-where ``build/run012`` is a copy of the run's build folder.
+where ``build/run015`` is a link to the run's build folder and the report is a
+copy of the run's sign-off report.
 
 .. stage table begins
-.. Written by scripts/stage_margins.py from build/run012/reports and build/signoff/run012/report.json.
+.. Written by scripts/stage_margins.py from build/run015/reports and build/signoff/run015/report.json.
 .. Edit the script and run it again, not this section.
 
-The stage slack of run 012 is listed below in ps, setup at the slow
+The stage slack of run 015 is listed below in ps, setup at the slow
 corner and hold at the fast one. It is read from the stage reports of
-``build/run012/6_final.def`` (sha256 ``b98682b56312ff6a``) and from the sign-off
+``build/run015/6_final.def`` (sha256 ``92900759340b620b``) and from the sign-off
 report of the same layout. Change is the setup WNS less that of the
 stage above, left out at the clock tree, where the clocks become
 propagated. TNS is over both corners, as the stage reports give it, and
@@ -64,13 +65,13 @@ sign-off gives none, so its TNS is shown only where the WNS is positive.
 =============================  ================================  =========  =========  ======  ========  ========
 Stage                          Timing basis                      Setup WNS  Setup TNS  Change  Hold WNS  Hold TNS
 =============================  ================================  =========  =========  ======  ========  ========
-Placement *                    Placement estimate, ideal clocks  +22.8      0.0                +1.3      n/a
-Clock tree                     Placement estimate                +47.6      0.0                -16.5     -686.5
-Global route, before repair *  Global-route estimate             +62.0      0.0        +14.4   -28.2     -1009.4
-Global route, after repair *   Global-route estimate             +76.4      0.0        +14.4   +10.2     0.0
-Routed                         Extraction                        +47.3      0.0        -29.1   +9.9      0.0
-Routed repair                  Extraction                        +47.3      0.0        0.0     +9.9      0.0
-Sign-off                       Sign-off extraction               +72.2      0.0        +24.9   +9.4      0.0
+Placement *                    Placement estimate, ideal clocks  +25.5      0.0                -7.8      n/a
+Clock tree                     Placement estimate                +54.6      0.0                -33.2     -187.2
+Global route, before repair *  Global-route estimate             +70.5      0.0        +15.9   -39.0     -406.4
+Global route, after repair *   Global-route estimate             +80.9      0.0        +10.4   +10.1     0.0
+Routed                         Extraction                        +69.5      0.0        -11.4   +8.8      0.0
+Routed repair                  Extraction                        +69.5      0.0        0.0     +8.8      0.0
+Sign-off                       Sign-off extraction               +70.1      0.0        +0.6    +8.8      0.0
 =============================  ================================  =========  =========  ======  ========  ========
 
 The stages marked * report no slack per corner, so their WNS is the
@@ -78,14 +79,14 @@ worst of both corners.
 
 .. stage table ends
 
-The stage reports and sign-off time the same routed layout apart. Sign-off
-reads the setup WNS of run 012 24.9 ps above the routed repair's own report,
-because the place-and-route tool's own extraction reads wire capacitance about
-10% above OpenRCX (section 4.3). The layout check reads the post-CTS WNS at
-50.9 ps, 3.3 ps above the clock tree stage's report; the cause of that
-difference was not looked into. The margins below are derived from the stage
-reports, which are what each stage repairs against, and sign-off is the final
-result.
+The routed rows and sign-off time the same routed layout on the same OpenRCX
+extraction, since the routed stages read an extraction of their DEF by
+OpenRCX from run 014 on. In run 015 the routed repair's report and sign-off
+differ by 0.6 ps, where run 012, on the place-and-route tool's own
+extraction, read 24.9 ps below sign-off. The layout check reads the post-CTS
+WNS at 55.6 ps, 1.0 ps above the clock tree stage's report. The margins below
+are derived from the stage reports, which are what each stage repairs
+against, and sign-off is the final result.
 
 
 4. Derivation
@@ -97,7 +98,7 @@ result.
 Placement repairs with ideal clocks and no margin. The clock tree stage times
 the same paths again with propagated clocks and repairs them to its own
 margin, so a margin here would buy buffers against a skew that is not known
-yet. In run 012 the clock tree stage ended 24.8 ps above placement.
+yet.
 
 4.2 Clock tree
 --------------
@@ -111,64 +112,77 @@ from the run's build folder and sign-off report. With the old 25 ps margin the
 layout check read the routed WNS 60.1 ps above the post-CTS WNS less its
 margin in run 008, 0.1 ps beyond the +60 ps that the Specification allows
 (section 13.5). The margin is now 20 ps, which covers the largest of those
-losses with 2 ps to spare; run 011 read +23.0 ps on that check.
+losses with 2 ps to spare.
 
 Since the global-route estimate reads layer values fitted to extraction (run
-012), it no longer reads lower than the placement estimate: run 012 gained
-14.4 ps from the clock tree stage to global routing before its repair, and its
-routed extraction lay 0.3 ps below the post-CTS WNS. The layout check, which
-times the clock tree stage and the routed layout itself, read +41.3 ps, inside
-the -15 to +60 ps that requirement 7 allows.
+012), it reads higher than the placement estimate: global routing before its
+repair gained 14.4 ps on the clock tree stage in run 012 and 15.9 ps in run
+015, and the routed layout lay 14.9 ps above the post-CTS WNS in run 015. The
+layout check, which times the clock tree stage and the routed layout itself,
+read +41.3 ps (run 012) and +34.5 ps (run 015) against the -15 to +60 ps that
+requirement 7 allows. The six trial layouts of run 014 read +13.3 to +43.0 ps.
 
 4.3 Global route
 ----------------
 
-The global-route estimate has the routed layers and, since run 012, layer
-values scaled to the extraction (Wire RC Correlation, section 9). Before that
-it read wire delay 30 to 50% high. In run 012 the route stage read +76.4 ps on
-it after its repair, and the routed stage's own report read +47.3 ps, 29.1 ps
-lower, while sign-off read +72.2 ps on the same netlist.
+The global-route estimate has the routed layers and layer values scaled to
+the extraction (Wire RC Correlation, section 9). The route stage repairs
+setup to 12 ps on it, half the clock tree stage's first margin. The loss from
+the repaired global-route WNS to the routed WNS on OpenRCX is listed below.
 
-The routed and routed-repair rows come from the place-and-route tool's own
-extraction, which is not the OpenRCX extraction that the RC tables are fitted
-to and that the layout check and sign-off use. The layout figures script, run
-once in that tool on run 012's layout in place of OpenROAD, read the setup
-WNS at SS at +47.33 ps and the wire capacitance at 118.7 pF, where OpenROAD
-reads +72.21 ps and 107.4 pF on the same layout (+10.5%). The 29.1 ps drop in
-the table is therefore the tool's extraction reading low, not a loss of the
-global-route estimate: against sign-off, the estimate after the repair read
-4.2 ps high on the worst path, which the 12 ps margin covers. The same offset
-explains the 24.9 ps from the routed repair's report to sign-off, and the
-18.7 ps of run 008. The routed repair's decisions therefore rest on a
-pessimistic extraction; a repair on OpenRCX parasitics (a SPEF from OpenROAD)
-would see the slack that sign-off sees. It was not changed for this release.
+==========  ====================  =============  ======
+Layout      Global route, after   Routed         Loss
+            repair (ps)           (ps)           (ps)
+==========  ====================  =============  ======
+Run 012     +76.4                 +70.3 (1)      6.1
+Run 014 A   +61.6                 +42.9          18.7
+Run 014 B   +93.2                 +75.9          17.3
+Run 014 C   +68.4                 +53.4          15.0
+Run 014 D   +81.3                 +67.2          14.1
+Run 014 F   +85.4                 +57.3          28.1
+Run 015     +80.9                 +69.5          11.4
+==========  ====================  =============  ======
+
+(1) Run 012's layout timed by the place-and-route tool on its OpenRCX SPEF;
+its stage report read +47.3 ps on the tool's own extraction.
+
+The margin therefore does not cover the largest loss seen, 28.1 ps. It has not
+been used. Global routing has read the WNS at +54 ps or more before its repair
+on every layout since run 012, so the stage repairs no setup and the loss only
+moves a slack that is far above the limit. The margin was left at 12 ps in
+this release. A layout that needs setup repair at this stage would need about
+30 ps, and the loss of each run is in its stage table.
 
 4.4 Routed repair
 -----------------
 
 The routed repair runs as an ECO on the extracted layout and repairs any slack
-under 5 ps. In run 012 the setup WNS (+47.3 ps) and the hold WNS (+9.9 ps)
-lay above its margins, so it changed nothing.
+under 5 ps or any broken limit. In run 015 the setup WNS (+69.5 ps) and the
+hold WNS (+8.8 ps) lay above its margins and no limit was broken, so it
+changed nothing. In trial A of run 014 four clock gate pins over the clock
+transition limit started it; it could not mend them and added 590 hold
+buffers on narrow hold slacks, which the place-and-route tool pads by itself.
 
 
 5. Hold
 =======
 
 Hold is repaired only from global routing on. The clock tree stage repairs no
-hold, so its table shows the hold that the tree leaves (-16.5 ps at the fast
-corner in run 012). The global-route repair brings every endpoint to 10 ps over
-the 10 ps uncertainty on its estimate, with 1,526 buffers in run 012, and the
-routed extraction then read +9.9 ps on the worst endpoint. Sign-off read
-+9.4 ps at the fast corner.
+hold, so its table shows the hold that the tree leaves (-33.2 ps at the fast
+corner in run 015, -16.5 ps in run 012, where the tree had no bound on its
+skew). The global-route repair brings every endpoint to 10 ps over the 10 ps
+uncertainty on its estimate, with 2,219 buffers in run 015 (1,526 in run
+012), and the routed extraction then read +8.8 ps on the worst endpoint, as
+sign-off did.
 
 The routing stage's margin rests on the measured loss from the global-route
 estimate to extraction. On run 006's layout it was -1.2 ps at the 5th
 percentile of the endpoints and -10.6 ps at the worst (SRAM write data); in
 run 008 the worst endpoint lost 9.2 ps, which the routed repair took back with
-214 buffers, and in run 012 it lost 0.3 ps. A margin of 10 ps therefore keeps
-nearly every endpoint met after extraction, and the routed repair takes the
-few that are not. The clock arrival of the placement estimate has been within
-2 ps of extraction on average since the RC table's clock factor was fitted
-(Wire RC Correlation, section 7); the global-route estimate puts it 6 to 8 ps
-late at FF at the registers, alike for launch and capture (Wire RC
-Correlation, section 9).
+214 buffers, in run 012 it lost 0.3 ps and in run 015 1.3 ps. A margin of 10
+ps therefore keeps nearly every endpoint met after extraction, and the routed
+repair takes the few that are not. The clock arrival of the placement
+estimate has been within 2 ps of extraction on average since the RC table's
+clock factor was fitted (Wire RC Correlation, section 7); the global-route
+estimate puts it 6 to 8 ps late at FF at the registers, alike for launch and
+capture (Wire RC Correlation, section 9).

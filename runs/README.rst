@@ -29,6 +29,10 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    011    82259cf   sign-off     +86.0      0         +5.3       0         0       22,233
    012    6b14e01   sign-off     +72.2      0         +9.4       0         0       22,206
    013    84bd9b4   release      +72.2      0         +9.4       0         0       22,206
+   014    (6)       route        +42.9 to   0         +7.4 to    0         0       -
+                                 +77.2                +9.0
+   015    b2477b4   sign-off     +70.1      0         +8.8       0         0       22,140
+   016    (7)       release      +70.1      0         +8.8       0         0       22,140
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -39,12 +43,18 @@ fast corner for hold, in ps; a dash means the stage was not reached.
     overflow removal, which the records first took for the end state. The
     second round cleared them. From run 007 on, the route stage stops on any
     edge left over capacity.
+(6) Six trial layouts from copies of the working tree (see the record); the
+    layout check's figures, no sign-off.
+(7) The release commit, tagged v1.2.
 
-``signoff.csv`` holds the main figures of run 012, written by the sign-off
+``signoff.csv`` holds the main figures of run 015, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
 with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
 check, see their records), and runs 009 and 010 judged run 008's layout again
 with the release bars. Run 011 passed with the 20 ps clock tree margin, and
 run 012, the layout of release 1.1, passed sign-off while the project's
 layout check failed the placement estimate's wire delay; run 013 judged it
-with the release bars.
+with the release bars. Run 014's trial layouts decided the placement table,
+the global-route table and the bound on clock skew. Run 015, the layout of
+release 1.2, passed sign-off and every check of the project's own, and run
+016 judged it with the release bars.

@@ -5,16 +5,16 @@ lcu,bench_handoff_latency_cycles_max,24
 lcu,bench_requests_per_cycle,3.245
 lcu,bench_walker_grant_interval_cycles,2
 lcu,bench_walker_grant_interval_cycles_max,2
-lcu,cell_area_um2,15005.6
+lcu,cell_area_um2,15117.6
 lcu,core_area_um2,38043.5
 lcu,die_area_um2,39747.4
 lcu,excepted_endpoints,1516
 lcu,exceptions,7
-lcu,hold_slack_ns,0.009373
+lcu,hold_slack_ns,0.008843
 lcu,max_delays_ns,11.176
 lcu,period_ns,1.176
-lcu,power_mw,72.2875
-lcu,setup_slack_ns,0.072212
-lcu,synth_cells,85214
+lcu,power_mw,72.6465
+lcu,setup_slack_ns,0.070102
+lcu,synth_cells,85560
 lcu,timed_endpoints,107576
-lcu,wire_length_um,694837
+lcu,wire_length_um,691838

@@ -10,7 +10,7 @@ FIFO order. Four grant ports return the answers, and a register ring on its own
 clock carries status, counters and the bank hash seed. The block is built flat
 in ASAP7 at 850 MHz (level `lcu`, top `lcu_top`).
 
-![Routed layout, run 012](runs/images/012_final_small.png)
+![Routed layout, run 015](runs/images/015_final_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register behaviour in [doc/interface.rst](doc/interface.rst), the
@@ -22,52 +22,50 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-The sign-off command passes on the release layout. One target of the
-specification that the project's own layout check judges is not met: the
-placement estimate's wire delay (requirement 6).
+The design is signed off: one `make signoff` from a clean checkout gave
+SIGNOFF PASS and every check of the project's own passed on the same layout.
 
-* Run 012 built the layout from a clean checkout of commit 6b14e01 with one
-  command, `make signoff SIGNOFF_FLAGS=--record`. The sign-off command ended
-  `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`.
-  The project's checks then failed on the placement estimate's wire delay
-  (-7.8% against 5%), so the command as a whole ended with an error; every
-  other check passed.
-* Run 013 judged the same layout from the release commit 84bd9b4 (tag v1.1)
-  with the release bars, `signoff run signoff/lcu.toml --release`, and ended
-  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
-* Run 011, a clean-checkout `make signoff` of commit 82259cf with the old
-  route-stage estimate, passed the sign-off command and the checks of that
-  commit, which judged the placement estimate alone (+4.3%); its global-route
-  estimate read +46.9%, so its layout was not released.
+* Run 015 built the layout from a clean checkout of commit b2477b4 with one
+  command, `make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=8`.
+  The sign-off command ended
+  `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`,
+  and the project's checks (scan flush, reset check, layout targets) passed,
+  so the command as a whole ended without error.
+* Run 016 judges the same layout from the release commit (tag v1.2) with the
+  release bars, `signoff run signoff/lcu.toml --release`; its record gives
+  the verdict.
+* Run 014 built six trial layouts that decided the RC tables and the bound on
+  clock skew. Runs 012 and 013 (release 1.1) passed the sign-off command while
+  the layout check failed the placement estimate's wire delay (-7.8%).
 
 The table below gives each target of the specification against the measured
-figure. Every figure comes from the layout of run 012 (sources of commit
-6b14e01): the sign-off command and the project's own checks of that run.
+figure. Every figure comes from the layout of run 015 (sources of commit
+b2477b4): the sign-off command and the project's own checks of that run.
 
-| Target | Specification | Measured (run 012) |
+| Target | Specification | Measured (run 015) |
 |---|---|---|
 | Sustained requests a cycle | at least 2.0 | 3.245 (bench `workload`) |
 | Walker grant spacing | one waiter every two cycles | 2.000 on average, at most 2 (bench `handoff`) |
 | Uncontended acquire latency | at most 8 cycles | asserted on each; 5 to 8 (narrowed by finding DR-15) |
-| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +72.2 / +249.0 / +327.7 ps |
-| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +27.4 / +17.5 / +9.4 ps |
-| Setup and hold, shift, worst | met | +5112.5 / +9.4 ps |
-| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 20.4 ps (limit 58.8) |
+| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +70.1 / +233.1 / +314.5 ps |
+| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +28.4 / +17.1 / +8.8 ps |
+| Setup and hold, shift, worst | met | +5189.5 / +8.8 ps |
+| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 13.1 ps (limit 58.8) |
 | Die area | at most 39,748 um2 (frozen outline) | 39,747 um2, 198.936 x 199.800 um |
-| Starting utilization, aspect | 56%, 1:1 to 1.5:1 | 56.01%, 1.004:1 (final 58.4%) |
+| Starting utilization, aspect | 56%, 1:1 to 1.5:1 | 56.06%, 1.004:1 (final 58.7%) |
 | Pins | request and grant west, ring north | as specified, order checked (`check_floorplan.py`) |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8/M9 mesh with M9 pins |
 | SLVT share | at most 25% of cells | 0% |
-| Static IR drop | within 3% per rail | 0.73% (5.10 mV), 72.3 mW at TT |
-| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | **not met**: -7.8% (mean absolute 15.5%, 95th percentile 37.2%) |
-| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | -4.8% (mean absolute 11.9%, 95th percentile 32.6%) |
-| Net capacitance, both estimates | within 10% | +0.2% and +0.0% |
-| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +41.3 ps (20 ps clock tree margin) |
-| Cells | about 50,000 (limits plan 100,000) | 85,214 synthesized, 93,024 placed (1,526 hold buffers) |
+| Static IR drop | within 3% per rail | 0.65% (4.54 mV), 72.6 mW at TT |
+| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | -3.2% (mean absolute 10.3%) |
+| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | -0.7% (mean absolute 10.1%) |
+| Net capacitance, both estimates | within 10% | +0.1% and +0.0% |
+| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +34.5 ps (20 ps clock tree margin) |
+| Cells | about 50,000 (limits plan 100,000) | 85,560 synthesized, 94,073 placed (2,219 hold buffers) |
 | WALKERS | 2 to 4, nearest 50,000 cells | 2 (run 001) |
 | Global routing overflow | none before detailed routing | 0 gcell edges (the stage stops on any) |
-| Clock pin transition | at most 80 ps (constraints) | 65.6 ps worst |
-| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 36.1 ps, mean insertion 239 ps at SS |
+| Clock pin transition | at most 80 ps (constraints) | 76.2 ps worst |
+| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 20.9 ps, mean insertion 283 ps at SS |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 96.7% / 90.0% |
 | DRC, LVS, routing | clean | 0 DRC markers outside the stock rules, LVS and routing clean |
 
@@ -76,23 +74,23 @@ Figures that involve the SRAMs rest on their typical-only timing views (with a
 
 Open items and known weaknesses:
 
-* Requirement 6 is not met for the placement estimate: -7.8% on the release
-  layout. Its signed mean has lain at -4.2%, +9.1%, +4.3% and -7.8% on the
-  four layouts held out of its fit, since one resistance per um in each
-  direction can't follow each layout's mix of short and long nets (Wire RC
-  Correlation, sections 8 and 9). The miss stands in `signoff/pending`.
-* The global-route estimate meets requirement 6 with 0.2 points to spare: it
-  read -0.4% to +4.3% on layouts built without its table and -4.8% on the one
-  built with it.
-* The place-and-route tool's own extraction reads wire capacitance 10.5%
-  above OpenRCX and setup 24.9 ps below sign-off on the release layout, so
-  the routed stage reports and the routed repair work on a pessimistic
-  extraction (Stage Margins, section 4.3). The RC correlation is measured
-  with OpenROAD's estimates against OpenRCX, as requirement 6 asks; how far
-  the tool's own estimates follow them with the same tables was not measured
-  beyond one run of the layout figures (Wire RC Correlation, section 9).
-* Sign-off's clock skew rose to 36.1 ps with the new placement (16.5 ps in
-  run 011); the cause in the tree was not looked into.
+* Requirement 6 holds with little room from layout to layout. The placement
+  table, fitted on six layouts, holds their means within 2.4%, but the
+  layouts built with it read 0.9 to 6.0% low (run 014's trials; trial F, the
+  same sources without the skew bound, missed at -6.0%). The global-route
+  estimate read +4.5% to -6.3% on layouts built with its table, and a
+  four-group refit that held six layouts within 2.4% read -5.3% and -8.8% on
+  its own layouts and was taken back (Wire RC Correlation, sections 8 and 9).
+  Both estimates are judged on the worst paths of a layout that was repaired
+  on them; a fit that takes in such layouts is the next step.
+* The route stage's 12 ps setup margin does not cover the loss seen from its
+  repaired estimate to the routed WNS (6 to 28 ps). It has not been used,
+  since global routing has read +54 ps or more before repair on every layout
+  since run 012 (Stage Margins, section 4.3).
+* The bound on clock skew costs hold buffers (2,219 against 1,526 in run
+  012) and, in one trial, left four clock gate pins at 82 ps, over the clock
+  transition limit. The layout check reports the clock pin slew as
+  information only.
 * Finding DR-15: a burst of operations on more words than a bank's four dirty
   entries delays an uncontended grant to edge 9. The RTL is unchanged and the
   definition of an uncontended acquire was narrowed (Interface Specification,
@@ -107,16 +105,16 @@ Open items and known weaknesses:
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 84bd9b4 (tag v1.1): its layout is run 012's, and run 013
-judged it with the release bars (SIGNOFF PASS, 31 passed). The release notes
+Release 1.2 is the commit tagged v1.2: its layout is run 015's, and run 016
+judges it with the release bars. The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
 figure, the corrected planned size (about 85,000 cells with `WALKERS` = 2
 against the requirements' estimate of 50,000), the open items and the views
 with their checksums. The committed views are in [views/](views/README.rst).
-Release 1.0 (commit ebe923b, run 008's layout) is replaced; its one-command
-sign-off had failed.
+Releases 1.1 (commit 84bd9b4) and 1.0 (commit ebe923b) are replaced; release
+1.1 missed the placement estimate's wire delay target.
 
 ## Build and test
 
