@@ -31,9 +31,9 @@ SIGNOFF PASS and every check of the project's own passed on the same layout.
   `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`,
   and the project's checks (scan flush, reset check, layout targets) passed,
   so the command as a whole ended without error.
-* Run 016 judges the same layout from the release commit (tag v1.2) with the
-  release bars, `signoff run signoff/lcu.toml --release`; its record gives
-  the verdict.
+* Run 016 judged the same layout from the release commit 9eda9f9 (tag v1.2)
+  with the release bars, `signoff run signoff/lcu.toml --release`, and ended
+  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
 * Run 014 built six trial layouts that decided the RC tables and the bound on
   clock skew. Runs 012 and 013 (release 1.1) passed the sign-off command while
   the layout check failed the placement estimate's wire delay (-7.8%).
@@ -107,8 +107,8 @@ Open items and known weaknesses:
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged v1.2: its layout is run 015's, and run 016
-judges it with the release bars. The release notes
+Release 1.2 is commit 9eda9f9 (tag v1.2): its layout is run 015's, and run
+016 judged it with the release bars (SIGNOFF PASS, 31 passed). The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
 figure, the corrected planned size (about 85,000 cells with `WALKERS` = 2
 against the requirements' estimate of 50,000), the open items and the views
