@@ -114,10 +114,8 @@ source [file join [file dirname [info script]] route_adjustments.tcl]
 # extraction read 10% more wire capacitance and 25 ps less setup slack.
 proc report_routed {stage} {
     set reports $::build/reports
-    set ::env(BUILD) $::build
-    set ::env(STAGE) $stage
-    set ::env(THREADS) $::threads
-    exec openroad -no_init -no_splash -exit flow/extract.tcl >& $::build/logs/${stage}_extract.log
+    exec env BUILD=$::build STAGE=$stage THREADS=$::threads \
+        openroad -no_init -no_splash -exit flow/extract.tcl >& $::build/logs/${stage}_extract.log
     foreach corner {slow fast} {
         read_spef -corner $corner $::build/$stage.spef
     }
