@@ -47,6 +47,7 @@ module lcu_bank
   input  logic                 pool_exhausted,
 
   output bank_events_t         events,
+  output logic [3:0]           occupancy,
   output logic                 idle
 );
 
@@ -83,6 +84,7 @@ module lcu_bank
   localparam int JOB_PTR_W   = $clog2(JOB_DEPTH);
   localparam int SLOT_PTR_W  = $clog2(SLOT_BUFFER);
   localparam int AGE_W       = 4;
+  localparam int DIRTY_W     = $clog2(DIRTY_ENTRIES + 1);
   localparam int SPARE_W     = SLOT_PTR_W + 2;
   localparam int SOURCES     = 2 * DIRTY_ENTRIES + 2;
   localparam int RDR_SELECT  = 2 * DIRTY_ENTRIES;
@@ -290,19 +292,19 @@ module lcu_bank
   // write-back in its own Update cycle by holding Issue two cycles after it,
   // and the ops behind it count on that write-back too. A collision of four
   // then issues back to back even behind two ops already in flight.
-  logic [2:0] dirty_free;
-  logic [2:0] dirty_pending;
-  logic [2:0] dirty_supply;
+  logic [DIRTY_W-1:0] dirty_free;
+  logic [DIRTY_W-1:0] dirty_pending;
+  logic [DIRTY_W-1:0] dirty_supply;
 
   always_comb begin
     dirty_free = '0;
     for (int k = 0; k < DIRTY_ENTRIES; k++) begin
-      dirty_free = dirty_free + 3'(!dirty_valid[k]);
+      dirty_free = dirty_free + DIRTY_W'(!dirty_valid[k]);
     end
   end
 
-  assign dirty_pending = 3'(issued) + 3'(memory_valid) + 3'(update_valid && !update_hit_any);
-  assign dirty_supply = dirty_free + 3'(dirty_reserve);
+  assign dirty_pending = DIRTY_W'(issued) + DIRTY_W'(memory_valid) + DIRTY_W'(update_valid && !update_hit_any);
+  assign dirty_supply = dirty_free + DIRTY_W'(dirty_reserve);
   assign dirty_room = !dirty_hold && dirty_supply >= dirty_pending;
 
   always_ff @(posedge clk) begin
@@ -588,7 +590,7 @@ module lcu_bank
     if (reset) begin
       dirty_valid <= '0;
     end else begin
-      dirty_valid <= dirty_valid & ~writeback_pick | dirty_write;
+      dirty_valid <= dirty_next;
     end
   end
 
@@ -662,6 +664,10 @@ module lcu_bank
   grant_t update_grant;
   logic   update_lane_op;
 
+  function automatic logic [LANE_PTR_W-1:0] lane_next(input logic [LANE_PTR_W-1:0] pointer);
+    return pointer == LANE_PTR_W'(LANE_DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
   assign update_lane_op = is_acquire || is_grant;
   assign lane_push = is_acquire ? !acquire_enqueue : is_grant && grant_ok;
   assign lane_drop = acquire_enqueue || is_grant && !grant_ok;
@@ -704,8 +710,12 @@ module lcu_bank
         lane_count[p] <= '0;
         lane_used[p] <= '0;
       end else begin
-        lane_read[p] <= lane_read[p] + LANE_PTR_W'(lane_take[p]);
-        lane_write[p] <= lane_write[p] + LANE_PTR_W'(lane_in);
+        if (lane_take[p]) begin
+          lane_read[p] <= lane_next(lane_read[p]);
+        end
+        if (lane_in) begin
+          lane_write[p] <= lane_next(lane_write[p]);
+        end
         lane_count[p] <= lane_count[p] + (LANE_PTR_W + 1)'(lane_in) - (LANE_PTR_W + 1)'(lane_take[p]);
         lane_used[p] <= lane_used[p] + 3'(issue_lane) - 3'(lane_mine && lane_drop) - 3'(lane_take[p]);
       end
@@ -856,6 +866,35 @@ module lcu_bank
     result.job.head <= entry.head;
     result.job.tail <= entry.tail;
     result.job.writer_ok <= frame_free;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Occupancy for request admission
+  // ---------------------------------------------------------------------------
+
+  // Dirty words and operations in the pipeline after this edge. A pending
+  // write-back reservation reads as full, so that admitted requests never
+  // meet the bubble that it leaves.
+  logic [DIRTY_ENTRIES-1:0] dirty_next;
+  logic [4:0]               work;
+
+  assign dirty_next = dirty_valid & ~writeback_pick | dirty_write;
+
+  always_comb begin
+    work = 5'(issue_valid) + 5'(issued) + 5'(memory_valid);
+    for (int k = 0; k < DIRTY_ENTRIES; k++) begin
+      work = work + 5'(dirty_next[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupancy <= '0;
+    end else if (dirty_reserve || issue_valid && dirty_supply == dirty_pending || work > 5'd15) begin
+      occupancy <= 4'd15;
+    end else begin
+      occupancy <= work[3:0];
+    end
   end
 
   // ---------------------------------------------------------------------------

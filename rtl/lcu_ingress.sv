@@ -15,6 +15,7 @@ module lcu_ingress
   input  logic              req_valid,
   input  logic [REQ_W-1:0]  req_data,
   output logic              req_ready,
+  input  logic              admit,
 
   output logic              out_valid,
   output request_t          out,
@@ -95,7 +96,7 @@ module lcu_ingress
     if (reset) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= init_done && (count_next != 2'd2);
+      req_ready <= init_done && (count_next != 2'd2) && admit;
     end
   end
 

@@ -27,9 +27,9 @@ package lcu_pkg;
   localparam int HASH_W     = 12;
 
   // Bank pipeline resources
-  localparam int DIRTY_ENTRIES = 4;
-  localparam int LANE_DEPTH    = 4;
-  localparam int JOB_DEPTH     = 2;
+  localparam int DIRTY_ENTRIES = 10;
+  localparam int LANE_DEPTH    = 5;
+  localparam int JOB_DEPTH     = 4;
   localparam int SLOT_BUFFER   = 8;
   localparam int PORT_QUEUE    = 8;
   localparam int WALK_QUEUE    = 8;

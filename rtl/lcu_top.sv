@@ -131,6 +131,7 @@ module lcu_top
   request_t         ingress_request [PORTS];
   logic [PORTS-1:0] ingress_ready;
   logic [PORTS-1:0] ingress_idle;
+  logic [PORTS-1:0] admit;
 
   for (genvar i = 0; i < PORTS; i++) begin : g_port
     lcu_ingress #(
@@ -143,6 +144,7 @@ module lcu_top
       .req_valid (req_valid[i]),
       .req_data  (req_data[i]),
       .req_ready (req_ready[i]),
+      .admit     (admit[i]),
       .out_valid (ingress_valid[i]),
       .out       (ingress_request[i]),
       .out_ready (ingress_ready[i]),
@@ -214,6 +216,7 @@ module lcu_top
   logic [SLOT_W-1:0] slot_number [BANKS];
   bank_events_t      bank_events [BANKS];
   logic [BANKS-1:0]  bank_idle;
+  logic [3:0]        occupancy [BANKS];
 
   // Per macro, the wait controllers' take of each bank's slot write
   logic [BANKS-1:0]  wait_bank_take [WAIT_RAMS];
@@ -267,8 +270,42 @@ module lcu_top
       .slot_number    (slot_number[b]),
       .pool_exhausted (pool_exhausted),
       .events         (bank_events[b]),
+      .occupancy      (occupancy[b]),
       .idle           (bank_idle[b])
     );
+  end
+
+  // Request admission
+  // A burst from the ports lands two cycles after they are made ready, behind
+  // at most two more issues. Each bank therefore admits as many requests as
+  // it has dirty entries to spare, and the ports take turns for the places.
+  logic [2:0] admit_places;
+  logic [1:0] admit_first;
+
+  always_comb begin
+    admit_places = 3'(PORTS);
+    for (int b = 0; b < BANKS; b++) begin
+      if (occupancy[b] >= 4'(DIRTY_ENTRIES)) begin
+        admit_places = '0;
+      end else if (4'(DIRTY_ENTRIES) - occupancy[b] < 4'(admit_places)) begin
+        admit_places = 3'(4'(DIRTY_ENTRIES) - occupancy[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      admit_first <= '0;
+    end else begin
+      admit_first <= admit_first + 1'b1;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_admit
+    logic [1:0] turn;
+
+    assign turn = 2'(p) - admit_first;
+    assign admit[p] = 3'(turn) < admit_places;
   end
 
   // ---------------------------------------------------------------------------
