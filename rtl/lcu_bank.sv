@@ -602,9 +602,26 @@ module lcu_bank
     end
   end
 
+  // Word written into the buffer. The untouched half comes from the hit
+  // entry, or from the read data on a miss.
+  logic [63:0] word_kept;
+  logic [63:0] word_next;
+
+  always_comb begin
+    word_kept = update_hit_any ? '0 : read_word;
+    for (int k = 0; k < DIRTY_ENTRIES; k++) begin
+      word_kept = word_kept | ({64{update_hit[k]}} & dirty_data[k]);
+    end
+    word_next = word_kept;
+    if (update_op.frame[3]) begin
+      word_next[63:32] = entry_next;
+    end else begin
+      word_next[31:0] = entry_next;
+    end
+  end
+
   for (genvar k = 0; k < DIRTY_ENTRIES; k++) begin : g_dirty
     logic [63:0] data;
-    logic [63:0] data_next;
 
     lcu_clock_gate u_clock_gate (
       .clk         (clk),
@@ -613,19 +630,8 @@ module lcu_bank
       .gated_clk   (dirty_clk[k])
     );
 
-    // The untouched half comes from the read data on a miss
-    always_comb begin
-      data_next[31:0] = update_hit_any ? dirty_data[k][31:0] : read_word[31:0];
-      data_next[63:32] = update_hit_any ? dirty_data[k][63:32] : read_word[63:32];
-      if (update_op.frame[3]) begin
-        data_next[63:32] = entry_next;
-      end else begin
-        data_next[31:0] = entry_next;
-      end
-    end
-
     always_ff @(posedge dirty_clk[k]) begin
-      data <= data_next;
+      data <= word_next;
     end
 
     assign dirty_data[k] = data;
