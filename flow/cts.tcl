@@ -164,6 +164,105 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::sdc
 
+# ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+
+# The constraints hold every clock pin to 80 ps, but the tree is judged here
+# on placement estimates. On a trial layout a clock gate's clock pin read
+# 71.5 ps here and 82.2 ps once routed and extracted, so pins are mended from
+# 68 ps on. The timer gives the worse of the two corners, the slow one.
+set clock_slew_target 68
+
+# Input pins of the clock network whose slew is over a limit
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] && [get_property $pin slew_max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A slow pin is mended at its driver. A clock buffer below the largest size
+# of the tree is made one size larger. A larger driver, a clock gate or a
+# root buffer keeps its size, and the half of its loads that lie farthest
+# from it get a buffer of their own, placed among them.
+set over [slow_clock_pins $clock_slew_target]
+set slow_pins [llength $over]
+set resized 0
+set split 0
+set clock_buffers $::tech(clock_buffers)
+for {set round 0} {$round < 4 && [llength $over]} {incr round} {
+  set drivers {}
+  foreach pin $over {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] $driver
+    }
+  }
+
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+      replace_cell [sta::db_inst_to_sta $inst] [lindex $clock_buffers [expr {$size + 1}]]
+      incr resized
+      continue
+    }
+
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y \
+          [sta::db_to_sta_pin $iterm]]
+      }
+    }
+    set far [lrange [lsort -real -index 0 -decreasing $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+    if {![llength $far]} {
+      continue
+    }
+    set center_x 0
+    set center_y 0
+    foreach load $far {
+      set center_x [expr {$center_x + [lindex $load 1]}]
+      set center_y [expr {$center_y + [lindex $load 2]}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$center_x / [llength $far]}]] \
+                       [ord::dbu_to_microns [expr {$center_y / [llength $far]}]]]
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [lmap load $far {lindex $load 3}] \
+      -location $location -buffer_name clkbuf_slew -net_name clknet_slew
+    incr split
+  }
+
+  estimate_parasitics -placement
+  set over [slow_clock_pins $clock_slew_target]
+}
+
+set late [slow_clock_pins 80]
+set stream [open $reports/4_cts_clock_slew.rpt w]
+puts $stream "clock pins over $clock_slew_target ps  $slow_pins"
+puts $stream "drivers made larger       $resized"
+puts $stream "loads split off           $split"
+puts $stream "pins still over           [llength $over]"
+foreach pin $over {
+  puts $stream [format "  %-60s %6.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+}
+close $stream
+puts "clock pin slew: $slow_pins pins over $clock_slew_target ps, $resized drivers made larger,\
+  $split loads split off, [llength $over] left"
+if {[llength $late]} {
+  error "cts: [llength $late] clock pins still over the 80 ps limit, see $reports/4_cts_clock_slew.rpt"
+}
+
+# The port budgets follow the mended tree
+if {$resized + $split} {
+  read_sdc $::sdc
+}
+
 set tree_report $reports/4_cts_tree.rpt
 close [open $tree_report w]
 report_to $tree_report \
