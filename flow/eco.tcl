@@ -27,12 +27,22 @@ read_sdc $::sdc
 set setup_margin 5
 set hold_margin 5
 
+# Clock pin slews are counted apart and never start a repair. The repair
+# leaves clock nets alone, so they stayed broken, and once set off a hold
+# repair that added 590 buffers for nothing. They are mended in the clock
+# tree stage, and the layout check fails on any left over the limit.
+set all_slews [sta::max_slew_violation_count]
+set_max_transition -clock_path 1e6 [all_clocks]
+set data_slews [sta::max_slew_violation_count]
+read_sdc $::sdc
+
 set before [dict create \
-  setup  [sta::worst_slack -max] \
-  hold   [sta::worst_slack -min] \
-  slew   [sta::max_slew_violation_count] \
-  load   [sta::max_capacitance_violation_count] \
-  fanout [sta::max_fanout_violation_count]]
+  setup       [sta::worst_slack -max] \
+  hold        [sta::worst_slack -min] \
+  slew        $data_slews \
+  clock_slew  [expr {$all_slews - $data_slews}] \
+  load        [sta::max_capacitance_violation_count] \
+  fanout      [sta::max_fanout_violation_count]]
 set repair [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin
                   || [dict get $before slew] + [dict get $before load] + [dict get $before fanout] > 0}]
 
