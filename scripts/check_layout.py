@@ -22,7 +22,8 @@ ROUTED_BETTER_PS     = 60.0
 CLOCKS               = ["clk", "ring_clk"]
 CORNERS              = ["slow", "typical", "fast"]
 MODES                = ["func", "shift"]
-PIN_KINDS            = ["register", "gate", "sram", "buffer"]
+PIN_KINDS            = ["register", "gate", "sram", "buffer", "other"]
+SLEW_RANKS           = 20
 CHECKS               = ["outline", "slvt", "slew", "correlation", "capacitance", "margin"]
 DEFAULT_SDC          = sorted((ROOT.parent / "constraints").glob("*.sdc"))
 
@@ -97,15 +98,26 @@ def clock_slew_limits(sdc_files):
     return limits
 
 
+def slow_clock_pins(slews, mode, corner, limit):
+    """Ranked pins of one mode and corner over the limit, and whether the ranking may go on past them."""
+    ranked = []
+    for rank in range(1, SLEW_RANKS + 1):
+        slew, pin = slews.get(f"clock_slew_rank.{mode}.{corner}.{rank}", "").partition(" ")[::2]
+        if not pin:
+            break
+        ranked.append((float(slew), pin))
+    if not ranked:
+        raise KeyError(f"figures clock_slew_rank.{mode}.{corner} are missing")
+    over = [(slew, pin) for slew, pin in ranked if slew > limit]
+    return over, len(over) == SLEW_RANKS
+
+
 def check_clock_slew(report, sdc_files, figures, slews):
     limits = clock_slew_limits(sdc_files)
     if not limits:
         print(f"N/A   {'clock slew':<14} the constraints set no clock-path slew limit")
         return
     limit, source = min(limits)
-    if "skew_ps.clk.slow" not in figures:
-        print(f"N/A   {'clock slew':<14} no clock tree in this layout")
-        return
     if figures.get("parasitics") != "extracted":
         print(f"N/A   {'clock slew':<14} needs a routed and extracted layout")
         return
@@ -114,24 +126,44 @@ def check_clock_slew(report, sdc_files, figures, slews):
         return
 
     worst = None
+    over = []
     print(f"      {'mode':<6} {'corner':<8} " + " ".join(f"{kind:>9}" for kind in PIN_KINDS) + f" {'pins':>7}")
     for mode in MODES:
         pins = sum(int(number(slews, f"clock_pins.{mode}.{kind}")) for kind in PIN_KINDS)
         if not int(number(slews, f"clock_pins.{mode}.register")):
             raise ValueError(f"the slew figures of mode {mode} reach no register")
+        missed = int(number(slews, f"clock_pins.{mode}.missed"))
+        if missed:
+            raise ValueError(f"the slew figures of mode {mode} miss {missed} clock pins, "
+                             f"{slews.get(f'clock_pin_missed.{mode}.1', '?')} first")
         for corner in CORNERS:
             prefix = f"clock_slew_ps.{mode}.{corner}"
             cells = [f"{number(slews, f'{prefix}.{kind}.max'):6.1f} ps" if f"{prefix}.{kind}.max" in slews
                      else f"{'-':>9}" for kind in PIN_KINDS]
             print(f"      {mode:<6} {corner:<8} " + " ".join(cells) + f" {pins:7d}")
+            unmeasured = int(number(slews, f"clock_pins.{mode}.{corner}.unmeasured"))
+            if unmeasured:
+                raise ValueError(f"{unmeasured} clock pins have no slew in mode {mode} at the {corner} corner")
             slew = number(slews, f"{prefix}.all.max")
             if worst is None or slew > worst[0]:
                 worst = (slew, slews.get(f"clock_slew_pin.{mode}.{corner}.all", "?"), mode, corner)
-    # The limit itself is judged by sign-off's electrical check; this table
-    # gives the spread by pin kind that the check does not print.
+            pins_over, more = slow_clock_pins(slews, mode, corner, limit)
+            if slew > limit and not pins_over:
+                raise ValueError(f"the ranked pins of mode {mode} at the {corner} corner "
+                                 f"leave out its worst, {slew:.1f} ps")
+            over += [(pin, mode, corner, pin_slew, more) for pin_slew, pin in pins_over]
+
+    if over:
+        for pin, mode, corner, slew, _ in over:
+            print(f"      over   {pin} ({mode}, {corner}) {slew:.1f} ps")
+        pin, mode, corner, slew, _ = over[0]
+        count = f"{len(over)}{' or more' if any(more for *_, more in over) else ''}"
+        report.check("clock slew", False, f"{count} clock pin slews over {limit:g} ps ({source}), "
+                                          f"first {pin} ({mode}, {corner}) {slew:.1f} ps")
+        return
     slew, pin, mode, corner = worst
-    print(f"INFO  {'clock slew':<14} worst {slew:.1f} ps at {pin} ({mode}, {corner}), "
-          f"limit {limit:g} ps in {source}")
+    report.check("clock slew", True, f"worst {slew:.1f} ps at {pin} ({mode}, {corner}), "
+                                     f"limit {limit:g} ps in {source}")
 
 
 def print_clocks(figures):

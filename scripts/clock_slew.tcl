@@ -31,8 +31,9 @@ file delete $spef
 # Clock network
 # -----------------------------------------------------------------------------
 
-# Every input pin reached from a clock port, through buffers, inverters and
-# clock gates. Kinds: register, gate, sram, buffer, other.
+# Every input pin reached from a clock port, through buffers, inverters,
+# clock gates and other logic such as muxes, up to the registers and SRAMs.
+# Kinds: register, gate, sram, buffer, other.
 proc clock_pins {} {
   set found {}
   set pending {}
@@ -54,6 +55,7 @@ proc clock_pins {} {
       set instance [get_cells -of_objects $pin]
       set master [get_property $instance ref_name]
       set cell [get_lib_cells -of_objects $instance]
+      set sequential [llength [get_pins -quiet -of_objects $instance -filter "is_register_clock == 1"]]
       if {[string match ICG* $master]} {
         set kind gate
       } elseif {[string match fakeram* $master]} {
@@ -66,7 +68,7 @@ proc clock_pins {} {
         set kind other
       }
       lappend found [list $kind $pin]
-      if {$kind in {gate buffer}} {
+      if {$kind in {gate buffer} || ($kind eq "other" && !$sequential)} {
         foreach output [get_pins -of_objects $instance -filter "direction == output"] {
           set next [get_nets -quiet -of_objects $output]
           if {$next ne ""} {
@@ -77,6 +79,27 @@ proc clock_pins {} {
     }
   }
   return $found
+}
+
+# Clock pins of the timer's own clock network and of every register that
+# the walk above did not reach
+proc missed_pins {found} {
+  set reached {}
+  foreach entry $found {
+    dict set reached [get_full_name [lindex $entry 1]] 1
+  }
+  set missed {}
+  foreach pin [concat [get_pins -hierarchical * -filter "direction == input"] [all_registers -clock_pins]] {
+    set name [get_full_name $pin]
+    if {[dict exists $reached $name]} {
+      continue
+    }
+    if {[get_property $pin is_register_clock] || [llength [get_property $pin clocks]]} {
+      lappend missed $name
+      dict set reached $name 1
+    }
+  }
+  return $missed
 }
 
 # Worse of the rising and falling late slew at one scene, in ps
@@ -111,6 +134,7 @@ proc figure {name value} {
 }
 
 set kinds {register gate sram buffer other}
+set slowest 20
 foreach kind $kinds {
   set count($kind) 0
 }
@@ -120,6 +144,12 @@ foreach entry $pins {
 foreach kind $kinds {
   figure clock_pins.$mode.$kind $count($kind)
 }
+set missed [missed_pins $pins]
+figure clock_pins.$mode.missed [llength $missed]
+set rank 0
+foreach name [lrange $missed 0 9] {
+  figure clock_pin_missed.$mode.[incr rank] $name
+}
 
 foreach corner $corners {
   set scene [sta::find_scene $corner]
@@ -127,9 +157,15 @@ foreach corner $corners {
     set values($kind) {}
     set worst($kind) {-1 ""}
   }
+  set unmeasured 0
+  set ranked {}
   foreach entry $pins {
     lassign $entry kind pin
     set slew [pin_slew $pin $scene]
+    if {$slew <= 0.0} {
+      incr unmeasured
+    }
+    lappend ranked [list $slew [get_full_name $pin]]
     foreach group [list $kind all] {
       lappend values($group) $slew
       if {$slew > [lindex $worst($group) 0]} {
@@ -147,6 +183,14 @@ foreach corner $corners {
     figure $prefix.p99 [format %.2f [percentile $sorted 0.99]]
     figure $prefix.p50 [format %.2f [percentile $sorted 0.50]]
     figure clock_slew_pin.$mode.$corner.$kind [lindex $worst($kind) 1]
+  }
+  figure clock_pins.$mode.$corner.unmeasured $unmeasured
+
+  # The slowest pins by name, so that the check can name each one over the limit
+  set rank 0
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 $slowest-1] {
+    lassign $entry slew name
+    figure clock_slew_rank.$mode.$corner.[incr rank] [format "%.2f %s" $slew $name]
   }
 }
 

@@ -24,9 +24,14 @@ GLOBAL_ROUTE_MEAN = "global_route_wire_delay_error_pct.mean 1.50"
 GLOBAL_ROUTE_HIGH = "global_route_wire_delay_error_pct.mean 7.20"
 
 
-# The slew case holds the clock pin slews of both modes as measured on run
-# 006's layout, whose worst is 64.21 ps at a tree buffer input (slow corner).
-WORST_SLEW = "worst 64.2 ps at clkbuf_leaf_27_clk/A (func, slow)"
+# The older slew case holds the clock pin slews of both modes as measured on
+# run 006's layout, without the pins that the walk missed or the ranked pins.
+# The newer one was measured on trial layout E, whose worst is 76.22 ps at a
+# tree buffer input (slow corner). Its copy has one clock gate pin at 82.2 ps.
+RANKED_CASE = ROOT / "tests" / "cases" / "clock_slew_ranked"
+OVER_CASE = ROOT / "tests" / "cases" / "clock_slew_gate_over"
+WORST_SLEW = "worst 76.2 ps at clkbuf_leaf_1_clk/A (func, slow)"
+GATE_OVER = "g_bank[1].u_bank.g_dirty[1].u_clock_gate.u_cell/CLK (func, slow) 82.2 ps"
 
 
 # Constraints are always named, so that a limit in the project's own SDC
@@ -111,27 +116,81 @@ class RoutedWnsDrop(unittest.TestCase):
         self.assertTrue(any("clock slew" in line and "no slew figures" in line for line in failures(lines)), lines)
 
 
-class ClockSlewTable(unittest.TestCase):
+class ClockSlewLimit(unittest.TestCase):
 
     def setUp(self):
         self.folder = Path(tempfile.mkdtemp())
         self.addCleanup(shutil.rmtree, self.folder)
         for path in CASE.iterdir():
             shutil.copy(path, self.folder)
-        self.slews = sorted(SLEW_CASE.glob("*_slews_*.txt"))
+        self.slews = sorted(RANKED_CASE.glob("*_slews_*.txt"))
 
     def limit(self, value):
         sdc = self.folder / "limit.sdc"
         sdc.write_text(f"set_max_transition -clock_path {value} [all_clocks]\n")
         return sdc
 
-    def test_worst_slew_reported(self):
-        code, lines = run_check(self.folder, [self.limit(60)], self.slews, ["slew"])
+    def edited(self, name, old, new):
+        path = self.folder / name
+        text = (RANKED_CASE / name).read_text()
+        self.assertIn(old, text)
+        path.write_text(text.replace(old, new))
+        return sorted({path, *self.slews} - {RANKED_CASE / name})
+
+    def test_worst_slew_passes(self):
+        code, lines = run_check(self.folder, [self.limit(80)], self.slews, ["slew"])
         self.assertEqual(code, 0, lines)
-        self.assertTrue(any(f"{WORST_SLEW}, limit 60 ps" in line for line in lines), lines)
+        self.assertTrue(any(line.startswith("PASS") and f"{WORST_SLEW}, limit 80 ps" in line
+                            for line in lines), lines)
+
+    def test_gate_over_limit_fails(self):
+        slews = sorted(OVER_CASE.glob("*_slews_*.txt"))
+        code, lines = run_check(self.folder, [self.limit(80)], slews, ["slew"])
+        self.assertEqual(code, 1, lines)
+        failed = failures(lines)
+        self.assertEqual(len(failed), 1, lines)
+        self.assertIn("clock slew", failed[0])
+        self.assertIn(f"1 clock pin slews over 80 ps (limit.sdc), first {GATE_OVER}", failed[0])
+
+    def test_tighter_limit_names_every_pin(self):
+        code, lines = run_check(self.folder, [self.limit(75)], self.slews, ["slew"])
+        self.assertEqual(code, 1, lines)
+        over = [line for line in lines if line.lstrip().startswith("over ")]
+        self.assertTrue(over and all("(func, slow)" in line or "(shift, slow)" in line for line in over), lines)
+        self.assertIn(f"{len(over)} clock pin slews over 75 ps", failures(lines)[0])
 
     def test_missing_mode_fails(self):
         code, lines = run_check(self.folder, [self.limit(80)], self.slews[:1], ["slew"])
+        self.assertEqual(code, 1, lines)
+        self.assertIn("cannot run", failures(lines)[-1])
+
+    def test_missing_corner_fails(self):
+        name = "6_final_slews_shift.txt"
+        text = (RANKED_CASE / name).read_text()
+        kept = "".join(line for line in text.splitlines(True) if ".shift.typical." not in line)
+        (self.folder / name).write_text(kept)
+        slews = [RANKED_CASE / "6_final_slews_func.txt", self.folder / name]
+        code, lines = run_check(self.folder, [self.limit(80)], slews, ["slew"])
+        self.assertEqual(code, 1, lines)
+        self.assertIn("cannot run", failures(lines)[-1])
+        self.assertIn("shift.typical", failures(lines)[-1])
+
+    def test_missed_pins_fail(self):
+        slews = self.edited("6_final_slews_func.txt", "clock_pins.func.missed                       0",
+                            "clock_pins.func.missed                       3")
+        code, lines = run_check(self.folder, [self.limit(80)], slews, ["slew"])
+        self.assertEqual(code, 1, lines)
+        self.assertIn("miss 3 clock pins", failures(lines)[-1])
+
+    def test_unmeasured_pins_fail(self):
+        slews = self.edited("6_final_slews_shift.txt", "clock_pins.shift.fast.unmeasured             0",
+                            "clock_pins.shift.fast.unmeasured             12")
+        code, lines = run_check(self.folder, [self.limit(80)], slews, ["slew"])
+        self.assertEqual(code, 1, lines)
+        self.assertIn("12 clock pins have no slew in mode shift at the fast corner", failures(lines)[-1])
+
+    def test_figures_without_ranks_fail(self):
+        code, lines = run_check(self.folder, [self.limit(80)], sorted(SLEW_CASE.glob("*_slews_*.txt")), ["slew"])
         self.assertEqual(code, 1, lines)
         self.assertIn("cannot run", failures(lines)[-1])
 
