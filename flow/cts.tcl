@@ -186,11 +186,13 @@ proc slow_clock_pins {limit} {
 }
 
 # A slow pin is mended at its driver. A clock buffer below the largest size
-# of the tree is made one size larger. A larger driver, a clock gate or a
-# root buffer keeps its size, and the half of its loads that lie farthest
-# from it get a buffer of their own, placed among them.
+# of the tree is made one size larger. A larger buffer keeps its size, and
+# the half of its loads that lie farthest from it move to a copy of it,
+# placed among them and driven from the same net, so that both halves keep
+# their depth in the tree. A clock gate's far loads get a buffer instead.
 set over [slow_clock_pins $clock_slew_target]
 set slow_pins [llength $over]
+set first_slews [lmap pin $over {list $pin [get_property $pin slew_max]}]
 set resized 0
 set split 0
 set clock_buffers $::tech(clock_buffers)
@@ -218,7 +220,7 @@ for {set round 0} {$round < 4 && [llength $over]} {incr round} {
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found load_x load_y
         lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y \
-          [sta::db_to_sta_pin $iterm]]
+          $iterm]
       }
     }
     set far [lrange [lsort -real -index 0 -decreasing $loads] 0 [expr {[llength $loads] / 2 - 1}]]
@@ -231,10 +233,29 @@ for {set round 0} {$round < 4 && [llength $over]} {incr round} {
       set center_x [expr {$center_x + [lindex $load 1]}]
       set center_y [expr {$center_y + [lindex $load 2]}]
     }
-    set location [list [ord::dbu_to_microns [expr {$center_x / [llength $far]}]] \
-                       [ord::dbu_to_microns [expr {$center_y / [llength $far]}]]]
-    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [lmap load $far {lindex $load 3}] \
-      -location $location -buffer_name clkbuf_slew -net_name clknet_slew
+    set center_x [expr {$center_x / [llength $far]}]
+    set center_y [expr {$center_y / [llength $far]}]
+    set master [$inst getMaster]
+    set input [$inst findITerm A]
+    if {[string match BUF* [$master getName]] && $input ne "NULL"} {
+      set copy [odb::dbInst_create $block $master clkbuf_slew_$split]
+      $copy setLocation $center_x $center_y
+      $copy setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_slew_$split]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [$input getNet]
+      [$copy findITerm Y] connect $net
+      foreach load $far {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    } else {
+      insert_buffer -buffer_cell [lindex $clock_buffers end] \
+        -load_pins [lmap load $far {sta::db_to_sta_pin [lindex $load 3]}] \
+        -location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]] \
+        -buffer_name clkbuf_slew -net_name clknet_slew
+    }
     incr split
   }
 
@@ -248,8 +269,10 @@ puts $stream "clock pins over $clock_slew_target ps  $slow_pins"
 puts $stream "drivers made larger       $resized"
 puts $stream "loads split off           $split"
 puts $stream "pins still over           [llength $over]"
-foreach pin $over {
-  puts $stream [format "  %-60s %6.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+puts $stream [format "\n%-60s %9s %9s" pin before after]
+foreach entry $first_slews {
+  lassign $entry pin slew
+  puts $stream [format "%-60s %6.1f ps %6.1f ps" [get_full_name $pin] $slew [get_property $pin slew_max]]
 }
 close $stream
 puts "clock pin slew: $slow_pins pins over $clock_slew_target ps, $resized drivers made larger,\
@@ -260,6 +283,7 @@ if {[llength $late]} {
 
 # The port budgets follow the mended tree
 if {$resized + $split} {
+  global_connect
   read_sdc $::sdc
 }
 
