@@ -38,7 +38,13 @@ package lcu_ref_model;
     bit            parks;
     bit            walked;
     bit            uncontended;
-    bit            counted_waiting;
+    bit            candidate;
+    bit            decided;
+    bit            ready_low_after;
+    acquire_record port_previous;
+    bit            port_previous_known;
+    acquire_record bank_ahead[$];
+    bit            grant_path_free;
     int            trigger_port;
     longint        trigger_cycle;
     int            answers_at_accept;
@@ -75,7 +81,12 @@ package lcu_ref_model;
       parks             = 1'b0;
       walked            = 1'b0;
       uncontended       = 1'b0;
-      counted_waiting   = 1'b0;
+      candidate         = 1'b0;
+      decided           = 1'b0;
+      ready_low_after   = 1'b0;
+      port_previous     = null;
+      port_previous_known = 1'b1;
+      grant_path_free   = 1'b0;
       trigger_port      = -1;
       trigger_cycle     = -1;
       answered          = 1'b0;
@@ -824,10 +835,6 @@ package lcu_ref_model;
             state.settle_until = cycle + SETTLE_CYCLES;
         end
       end
-
-      if (record.uncontended && appeared - record.accepted > LATENCY_LIMIT)
-        error($sformatf("cycle %0d: uncontended %s granted after %0d cycles",
-                        cycle, record.describe(), appeared - record.accepted));
       return record;
     endfunction
 

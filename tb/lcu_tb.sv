@@ -215,17 +215,22 @@ module lcu_tb;
   longint        last_accept       = 0;
   longint        acquire_count [PORTS];
   int            latency_histogram [64];
-  int            uncontended_seen  = 0;
+  int            uncontended_judged = 0;
+  longint        acquires_taken    = 0;
 
   logic [31:0]   seed              = '0;
   bit            seed_known        = 1'b1;
   int            bank_frames [BANKS][$];
-  request_item   bank_last [BANKS][PORTS];
-  request_item   bank_last_before [BANKS][PORTS];
   longint        bank_walk_cycle [BANKS];
-  int            bank_waiting [BANKS];
-  int            port_stalls [PORTS][$];
-  int            port_stall_total [PORTS];
+  int            walk_frames [BANKS][$];
+  bit            walk_waiters [BANKS][$];
+  longint        walk_release [BANKS][$];
+  acquire_record bank_open [BANKS][$];
+  longint        issue_last [BANKS];
+  longint        issue_cycle [BANKS];
+  longint        issue_before [BANKS];
+  request_item   port_last [PORTS];
+  acquire_record judge_queue [$];
   longint        grant_seen [PORTS][$];
 
   // core reset tracking
@@ -257,18 +262,13 @@ module lcu_tb;
       accepted_count[p] = 0;
       acquire_count[p]  = 0;
       offer[p]          = null;
-      port_stall_total[p] = 0;
+      port_last[p]      = null;
     end
     for (int i = 0; i < 64; i++)
       latency_histogram[i] = 0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        bank_last[b][p]        = null;
-        bank_last_before[b][p] = null;
-      end
-      bank_walk_cycle[b]   = -1000;
-      bank_waiting[b]      = 0;
-    end
+    for (int b = 0; b < BANKS; b++)
+      bank_walk_cycle[b] = -1000;
+    clear_issue_schedule();
     map_banks();
   end
 
@@ -394,68 +394,132 @@ module lcu_tb;
     return {reserved, item.source, item.tag, op, item.frame};
   endfunction
 
-  // Nothing from an earlier cycle waits in the bank of an acquire, as far as
-  // the ports can tell: the last earlier request of every port to the bank is
-  // an acquire already answered, no frame of the bank has a waiter or a walk
-  // that may still send operations, and the prediction for the frame is exact.
-  function automatic bit bank_quiet(int bank, longint next_cycle);
-    if (!seed_known || bank_waiting[bank] != 0)
-      return 1'b0;
-    if (bank_walk_cycle[bank] + SETTLE_CYCLES >= next_cycle)
-      return 1'b0;
-    for (int q = 0; q < PORTS; q++) begin
-      request_item last = bank_last[bank][q];
-      if (last != null)
-        if (last.accepted_at == next_cycle)
-          last = bank_last_before[bank][q];
-      if (last == null)
-        continue;
-      if (last.kind != KIND_ACQUIRE)
-        return 1'b0;
-      if (!last.record.answered)
-        return 1'b0;
-      if (last.record.appeared > next_cycle)
-        return 1'b0;
+  // ---------------------------------------------------------------------------
+  // Uncontended acquires and the latency limit
+  // ---------------------------------------------------------------------------
+
+  function automatic void clear_issue_schedule();
+    for (int b = 0; b < BANKS; b++) begin
+      issue_last[b]   = -1;
+      issue_cycle[b]  = -1;
+      issue_before[b] = -1;
+      bank_open[b].delete();
+      walk_frames[b].delete();
+      walk_waiters[b].delete();
+      walk_release[b].delete();
     end
-    foreach (model.uncertain_frames[i])
-      if (bank_for(model.uncertain_frames[i]) == bank)
-        return 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      port_last[p] = null;
+    judge_queue.delete();
+  endfunction
+
+  // A bank issues one port request a cycle, in the order taken and in port
+  // order within a cycle, and none before the edge after it was taken. The
+  // edge at which the requests of earlier cycles have all issued is returned.
+  function automatic longint schedule_issue(int bank, longint next_cycle);
+    if (issue_cycle[bank] != next_cycle) begin
+      issue_cycle[bank]  = next_cycle;
+      issue_before[bank] = issue_last[bank];
+    end
+    if (issue_last[bank] < next_cycle)
+      issue_last[bank] = next_cycle + 1;
+    else
+      issue_last[bank] = issue_last[bank] + 1;
+    return issue_before[bank];
+  endfunction
+
+  // Walker operations never show at the ports. A release may start a walk
+  // when its frame has acquires in flight, or when the order on its frame is
+  // not known, because an acquire taken later on another port may still
+  // reach the bank first. Such a frame is watched for QUIET_CYCLES after the
+  // release and while it has acquires in flight, and once it had any, the
+  // bank is left out for SETTLE_CYCLES more.
+  function automatic bit walk_possible(int bank, longint next_cycle);
+    int     kept[$];
+    bit     kept_waiters[$];
+    longint kept_release[$];
+    foreach (walk_frames[bank][i]) begin
+      bit waiters = model.frames[walk_frames[bank][i]].pending.size() != 0;
+      if (waiters || next_cycle <= walk_release[bank][i] + longint'(QUIET_CYCLES)) begin
+        kept.push_back(walk_frames[bank][i]);
+        kept_waiters.push_back(waiters || walk_waiters[bank][i]);
+        kept_release.push_back(walk_release[bank][i]);
+      end else if (walk_waiters[bank][i]) begin
+        longint answered = model.frames[walk_frames[bank][i]].last_event;
+        if (bank_walk_cycle[bank] < answered)
+          bank_walk_cycle[bank] = answered;
+      end
+    end
+    walk_frames[bank]  = kept;
+    walk_waiters[bank] = kept_waiters;
+    walk_release[bank] = kept_release;
+    return kept.size() != 0 || bank_walk_cycle[bank] + SETTLE_CYCLES >= next_cycle;
+  endfunction
+
+  function automatic void note_walk_start(int bank, int frame, longint next_cycle);
+    bit waiters = model.frames[frame].pending.size() != 0;
+    if (!waiters && model.frames[frame].exact)
+      return;
+    foreach (walk_frames[bank][i])
+      if (walk_frames[bank][i] == frame) begin
+        walk_waiters[bank][i] |= waiters;
+        walk_release[bank][i] = next_cycle;
+        return;
+      end
+    walk_frames[bank].push_back(frame);
+    walk_waiters[bank].push_back(waiters);
+    walk_release[bank].push_back(next_cycle);
+  endfunction
+
+  // Bank conditions that the ports cannot decide. No walk may be under way,
+  // and a release on a frame whose state is not known counts as the start of
+  // one. An earlier acquire whose grant port is held or has refused a grant
+  // since can stop the bank queue behind it (grant port rule), so it counts
+  // as contention.
+  function automatic bit bank_judged(int bank, longint next_cycle);
+    if (!seed_known || walk_possible(bank, next_cycle))
+      return 1'b0;
+    foreach (bank_open[bank][i]) begin
+      acquire_record earlier = bank_open[bank][i];
+      if (!earlier.answered)
+        if (gnt_hold[earlier.port] || last_gnt_block[earlier.port] >= earlier.accepted)
+          return 1'b0;
+    end
     return 1'b1;
   endfunction
 
-  function automatic void note_bank_op(int bank, int port, request_item item);
-    bank_last_before[bank][port] = bank_last[bank][port];
-    bank_last[bank][port]        = item;
+  // Unanswered acquires of the bank from earlier cycles, kept as evidence
+  function automatic void note_bank_ahead(acquire_record record, int bank, longint next_cycle);
+    acquire_record kept[$];
+    foreach (bank_open[bank][i]) begin
+      acquire_record earlier = bank_open[bank][i];
+      if (earlier.answered)
+        continue;
+      kept.push_back(earlier);
+      if (record.candidate && earlier.accepted < next_cycle && !(earlier.exact && earlier.parks))
+        record.bank_ahead.push_back(earlier);
+    end
+    kept.push_back(record);
+    bank_open[bank] = kept;
   endfunction
 
-  // Stalls of one request port up to a cycle, counted
-  function automatic void note_port_stall(int port, longint next_cycle);
-    while (longint'(port_stalls[port].size()) < next_cycle)
-      port_stalls[port].push_back(port_stall_total[port]);
-    port_stall_total[port]++;
-  endfunction
-
-  function automatic bit port_stalled(int port, longint first, longint last);
-    int through;
-    int earlier;
-    if (last >= longint'(port_stalls[port].size()))
-      through = port_stall_total[port];
-    else
-      through = port_stalls[port][last];
-    if (first - 1 >= longint'(port_stalls[port].size()))
-      earlier = port_stall_total[port];
-    else if (first <= 0)
-      earlier = 0;
-    else
-      earlier = port_stalls[port][first - 1];
-    return through != earlier;
-  endfunction
-
-  // The uncontended latency is judged only where the ingress of the acquire
-  // and its grant port had nothing else to do.
-  function automatic bit path_free(int port, acquire_record record, longint appeared);
-    if (port_stalled(port, record.accepted - longint'(QUIET_CYCLES), record.accepted + 2))
+  // Ready is registered and falls when the ingress will hold two, so a low
+  // ready after the edge that took the acquire puts it behind an earlier
+  // request of its port. The earlier request had left, and ready was held
+  // low for another reason, when it was an acquire granted no later than
+  // edge 4, because a grant comes at least four edges after its request left.
+  function automatic bit sat_behind(acquire_record record);
+    acquire_record previous = record.port_previous;
+    if (!record.ready_low_after)
       return 1'b0;
+    if (!record.port_previous_known)
+      return 1'b1;
+    if (previous == null)
+      return 1'b0;
+    return !(previous.answered && previous.appeared <= record.accepted + 4);
+  endfunction
+
+  function automatic bit grant_path_free(int port, acquire_record record, longint appeared);
     if (last_gnt_block[port] >= record.accepted)
       return 1'b0;
     for (int i = 0; i < grant_seen[port].size(); i++)
@@ -464,11 +528,54 @@ module lcu_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit judge_ready(acquire_record record);
+    foreach (record.bank_ahead[i])
+      if (!record.bank_ahead[i].answered)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // An earlier acquire of the bank granted after edge 4 with its grant path
+  // free had not issued by edge 0, and so still waited for the bank.
+  function automatic void judge(acquire_record record);
+    longint latency = record.appeared - record.accepted;
+    bit     judged  = record.candidate && record.granted && !record.waited &&
+                      record.grant_path_free && !sat_behind(record);
+    foreach (record.bank_ahead[i]) begin
+      acquire_record earlier = record.bank_ahead[i];
+      if (earlier.granted && !earlier.waited && earlier.grant_path_free &&
+          earlier.appeared > record.accepted + 4)
+        judged = 1'b0;
+    end
+    record.bank_ahead.delete();
+    record.port_previous = null;
+    record.uncontended   = judged;
+    record.decided       = 1'b1;
+    if (!judged)
+      return;
+    uncontended_judged++;
+    latency_histogram[latency < 63 ? int'(latency) : 63]++;
+    if (latency > LATENCY_LIMIT)
+      error($sformatf("uncontended acquire of frame 0x%03h on port %0d, bank %0d, taken at cycle %0d granted after %0d cycles",
+                      record.frame, record.port, record.bank, record.accepted, latency));
+  endfunction
+
+  function automatic void judge_answered(bit all);
+    acquire_record kept[$];
+    foreach (judge_queue[i])
+      if (all || judge_ready(judge_queue[i]))
+        judge(judge_queue[i]);
+      else
+        kept.push_back(judge_queue[i]);
+    judge_queue = kept;
+  endfunction
+
   int trace_frame = -1;
   int trace_bank  = -1;
 
   function automatic void accept(int port, request_item item, longint next_cycle);
-    int bank = bank_for(int'(item.frame));
+    int     bank           = bank_for(int'(item.frame));
+    longint issued_through = schedule_issue(bank, next_cycle);
     if (int'(item.frame) == trace_frame || bank == trace_bank)
       $display("trace %0d: frame 0x%03h port %0d kind %0d exclusive %0d tag 0x%04h holder %0d", next_cycle, item.frame, port,
                item.kind, item.exclusive, item.tag, item.holder == null ? -1 : int'(item.holder.id));
@@ -479,23 +586,27 @@ module lcu_tb;
     case (item.kind)
       KIND_ACQUIRE: begin
         bit candidate = model.frame_clear(int'(item.frame), next_cycle) && gnt_hold[port] == 1'b0 &&
-                        gnt_stall_percent == 0 && !core_in_reset;
+                        gnt_stall_percent == 0 && !core_in_reset && issued_through <= next_cycle;
         if (candidate)
-          candidate = bank_quiet(bank, next_cycle);
+          candidate = bank_judged(bank, next_cycle);
         item.record = model.acquire(port, item.tag, item.frame, item.exclusive, item.source, bank, next_cycle);
-        item.record.uncontended = candidate && item.record.exact && !item.record.parks;
-        if (!item.record.exact || item.record.parks) begin
-          item.record.counted_waiting = 1'b1;
-          bank_waiting[bank]++;
+        item.record.candidate = candidate && item.record.exact && !item.record.parks;
+        if (port_last[port] != null) begin
+          item.record.port_previous       = port_last[port].record;
+          item.record.port_previous_known = port_last[port].kind == KIND_ACQUIRE;
         end
+        note_bank_ahead(item.record, bank, next_cycle);
         acquire_count[port]++;
+        acquires_taken++;
       end
-      KIND_RELEASE:
+      KIND_RELEASE: begin
+        note_walk_start(bank, int'(item.frame), next_cycle);
         model.release_lock(item.holder, bank, next_cycle);
+      end
       default:
         model.bad_release(port, item.frame, item.exclusive, bank, next_cycle);
     endcase
-    note_bank_op(bank, port, item);
+    port_last[port] = item;
   endfunction
 
   function automatic void take_grant(int port, logic [31:0] word, longint appeared, longint next_cycle);
@@ -503,21 +614,17 @@ module lcu_tb;
     acquire_record record;
     if (model.by_tag[port].exists(grant.tag)) begin
       record = model.by_tag[port][grant.tag];
-      if (record.uncontended && !path_free(port, record, appeared))
-        record.uncontended = 1'b0;
-      if (record.counted_waiting)
-        bank_waiting[bank_for(int'(record.frame))]--;
+      record.grant_path_free = grant_path_free(port, record, appeared);
     end
     record = model.response(port, grant, appeared, next_cycle);
     if (record == null)
       return;
     if (int'(record.frame) == trace_frame || bank_for(int'(record.frame)) == trace_bank)
       $display("trace %0d: port %0d grant 0x%08h for %s", next_cycle, port, word, record.describe());
-    if (record.uncontended) begin
-      longint latency = appeared - record.accepted;
-      uncontended_seen++;
-      latency_histogram[latency < 63 ? int'(latency) : 63]++;
-    end
+    if (record.candidate)
+      judge_queue.push_back(record);
+    else
+      record.decided = 1'b1;
     if (!record.granted)
       return;
     if (record.waited)
@@ -530,13 +637,7 @@ module lcu_tb;
 
   function automatic void drop_core_state();
     model.reset();
-    for (int b = 0; b < BANKS; b++)
-      bank_waiting[b] = 0;
-    for (int b = 0; b < BANKS; b++)
-      for (int p = 0; p < PORTS; p++) begin
-        bank_last[b][p]        = null;
-        bank_last_before[b][p] = null;
-      end
+    clear_issue_schedule();
     for (int p = 0; p < PORTS; p++) begin
       port_queue[p].delete();
       release_due[p].delete();
@@ -664,6 +765,13 @@ module lcu_tb;
       gnt_ready[p] = ready;
     end
 
+    judge_answered(1'b0);
+
+    // ready after the edge that took an acquire
+    for (int p = 0; p < PORTS; p++)
+      if (port_last[p] != null && port_last[p].kind == KIND_ACQUIRE && port_last[p].accepted_at == cycle)
+        port_last[p].record.ready_low_after = req_ready[p] !== 1'b1;
+
     // request ports
     probe_step(next_cycle);
     for (int p = 0; p < PORTS; p++) begin
@@ -679,8 +787,6 @@ module lcu_tb;
       if (req_ready[p] === 1'b1) begin
         accept(p, offer[p], next_cycle);
         offer[p] = null;
-      end else begin
-        note_port_stall(p, next_cycle);
       end
     end
 
@@ -930,6 +1036,18 @@ module lcu_tb;
                           where, item.frame, limit));
           return;
         end
+      end
+    endtask
+
+    // Answered, and judged once the earlier acquires of its bank are answered
+    task automatic wait_judged(request_item item, int limit, string where);
+      wait_answered(item, limit, where);
+      for (int waited = 0; item.accepted && !item.record.decided; waited++) begin
+        if (waited == limit) begin
+          error($sformatf("%s: acquire of frame 0x%03h not judged", where, item.frame));
+          return;
+        end
+        @(stepped);
       end
     endtask
 
@@ -1238,12 +1356,9 @@ module lcu_tb;
                model.waited_seen, model.exact_checks);
       if (rate < 2.0)
         error($sformatf("workload sustained %0.3f requests per cycle, below 2.0", rate));
-      $display("uncontended acquire latency (cycles: count)");
-      for (int i = 0; i < 64; i++)
-        if (latency_histogram[i] != 0)
-          $display("  %2d: %0d", i, latency_histogram[i]);
-      if (uncontended_seen < 50)
-        error($sformatf("only %0d uncontended acquires measured", uncontended_seen));
+      judge_answered(1'b1);
+      if (uncontended_judged < 50)
+        error($sformatf("only %0d uncontended acquires measured", uncontended_judged));
       if (model.waited_seen < 10)
         error($sformatf("workload parked only %0d acquires", model.waited_seen));
       wait_drained(20000, "workload drain");
@@ -1309,7 +1424,7 @@ module lcu_tb;
           clear_bank(bank, frames);
         send_four(frames, exclusive, items);
         for (int p = 0; p < PORTS; p++)
-          wait_answered(items[p], 200, "collision");
+          wait_judged(items[p], 200, "collision");
         probe_bank = -1;
         check_same_cycle(items, "collision");
         for (int p = 0; p < PORTS; p++) begin
@@ -2620,7 +2735,19 @@ module lcu_tb;
     finish_run();
   end
 
+  function automatic void report_latency();
+    judge_answered(1'b1);
+    $display("FIGURE uncontended_judged %0d", uncontended_judged);
+    $display("acquires taken %0d, judged against the limit %0d (%0.1f%%)", acquires_taken,
+             uncontended_judged, acquires_taken == 0 ? 0.0 : 100.0 * real'(uncontended_judged) / real'(acquires_taken));
+    $display("uncontended acquire latency (cycles: count)");
+    for (int i = 0; i < 64; i++)
+      if (latency_histogram[i] != 0)
+        $display("  %2d: %0d", i, latency_histogram[i]);
+  endfunction
+
   function automatic void finish_run();
+    report_latency();
     if (ring_flight.size() != 0 && !ring_in_reset)
       foreach (ring_flight[i])
         if (!ring_flight[i].may_drop)
