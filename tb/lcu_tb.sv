@@ -251,6 +251,7 @@ module lcu_tb;
   longint        probe_next        = 0;
   request_item   probe_items [$];
   int            workload_cycles   = 20000;
+  string         case_name         = "all";
 
   initial begin
     model = new();
@@ -1306,6 +1307,39 @@ module lcu_tb;
       end
     endfunction
 
+    // The other frame of a frame's word, -1 if it is not free
+    function automatic int partner_of(int frame);
+      int partner = frame ^ 8;
+      if (bank_for(partner) != bank_for(frame))
+        foreach (bank_frames[bank_for(frame)][i])
+          if (bank_frames[bank_for(frame)][i][11:4] == frame[11:4] && bank_frames[bank_for(frame)][i] != frame)
+            partner = bank_frames[bank_for(frame)][i];
+      if (bank_for(partner) != bank_for(frame) || partner == frame)
+        return -1;
+      if (!model.frame_clear(partner, cycle) || model.holders_of(partner) != 0)
+        return -1;
+      return partner;
+    endfunction
+
+    // Free frames of one bank in distinct words, the first ones with a free partner
+    function automatic void pick_words(int bank, int count, int paired, output int frames[$]);
+      int start = int'(random_below(bank_frames[bank].size()));
+      frames.delete();
+      for (int i = 0; i < bank_frames[bank].size() && frames.size() < count; i++) begin
+        int frame = bank_frames[bank][(start + i) % bank_frames[bank].size()];
+        bit clash = !model.frame_clear(frame, cycle) || model.holders_of(frame) != 0;
+        foreach (frames[j])
+          if (frames[j][11:4] == frame[11:4])
+            clash = 1'b1;
+        if (frames.size() < paired && partner_of(frame) < 0)
+          clash = 1'b1;
+        if (!clash)
+          frames.push_back(frame);
+      end
+      if (frames.size() != count)
+        error($sformatf("bank %0d has no %0d free words", bank, count));
+    endfunction
+
     function automatic int frame_in_bank(int bank);
       return bank_frames[bank][random_below(bank_frames[bank].size())];
     endfunction
@@ -1400,7 +1434,156 @@ module lcu_tb;
       error($sformatf("no release scheduled for %s", holder.describe()));
     endfunction
 
+    // Port 0 takes acquires on words a, b and c and on the other frame of b in
+    // four successive cycles, and all ports take acquires on fresh words in
+    // the fifth. Eight operations on seven words need more than the four
+    // dirty entries, yet every acquire is uncontended.
+    task automatic dr15_round(int bank);
+      int          words[$];
+      int          frames[8];
+      request_item items[8];
+      string       edges = "";
+      wait_idle_bank(SETTLE_CYCLES + 8);
+      pick_words(bank, 7, 2, words);
+      if (words.size() != 7)
+        return;
+      for (int i = 0; i < 8; i++)
+        frames[i] = i < 3 ? words[i] : i == 3 ? partner_of(words[1]) : words[i - 1];
+      for (int i = 0; i < 8; i++)
+        items[i] = acquire_item(frames[i], random_below(2) == 0);
+      for (int i = 0; i < 5; i++)
+        send(0, items[i]);
+      wait_cycles(4);
+      for (int p = 1; p < PORTS; p++)
+        send(p, items[4 + p]);
+      for (int i = 0; i < 8; i++)
+        wait_judged(items[i], 300, "DR-15 burst");
+
+      for (int i = 0; i < 8; i++) begin
+        longint due = items[0].accepted_at + (i < 4 ? i : 4);
+        if (items[i].accepted_at != due)
+          error($sformatf("DR-15 burst on bank %0d: acquire %0d taken at cycle %0d, expected %0d",
+                          bank, i, items[i].accepted_at, due));
+        if (!items[i].record.uncontended)
+          error($sformatf("DR-15 burst on bank %0d: acquire %0d of frame 0x%03h not taken as uncontended",
+                          bank, i, items[i].frame));
+        edges = {edges, $sformatf(" %0d", items[i].record.appeared - items[i].record.accepted)};
+      end
+      $display("DR-15 burst on bank %0d: grants at edges%s", bank, edges);
+    endtask
+
+    // A frame for a burst: a fresh word, the other frame of a word in use,
+    // or a frame in use again once it is free. With parking allowed, a frame
+    // still held is taken too, and the acquire parks behind its holder.
+    function automatic int burst_frame(int bank, int recent[$], bit park);
+      int pick = int'(random_below(100));
+      if (recent.size() != 0 && pick >= 50) begin
+        int frame = recent[random_below(recent.size())];
+        if (pick < (park ? 70 : 90) && partner_of(frame) >= 0)
+          return partner_of(frame);
+        if (park || (model.frame_clear(frame, cycle) && model.holders_of(frame) == 0))
+          return frame;
+      end
+      return clear_frame_in_bank(bank, recent);
+    endfunction
+
+    // An acquire, or now and then the release of a holder on the bank that
+    // the port was due to send, preferring frames with waiters
+    function automatic void burst_request(int bank, int port, bit park, ref int recent[$], ref int taken);
+      int frame;
+      if (random_below(100) < 20) begin
+        int chosen = -1;
+        foreach (release_holder[port][i]) begin
+          acquire_record holder = release_holder[port][i];
+          if (bank_for(int'(holder.frame)) != bank)
+            continue;
+          if (chosen < 0 || model.frames[holder.frame].pending.size() != 0)
+            chosen = i;
+        end
+        if (chosen >= 0) begin
+          acquire_record holder = release_holder[port][chosen];
+          release_holder[port].delete(chosen);
+          release_due[port].delete(chosen);
+          send(port, release_item(holder));
+          return;
+        end
+      end
+      frame = burst_frame(bank, recent, park);
+      if (frame < 0)
+        return;
+      send(port, acquire_item(frame, random_below(100) < 70));
+      recent.push_back(frame);
+      if (recent.size() > 12)
+        void'(recent.pop_front());
+      taken++;
+    endfunction
+
+    task automatic burst_collision(int bank, bit park, ref int recent[$], ref int taken);
+      for (int p = 0; p < PORTS; p++)
+        burst_request(bank, p, park, recent, taken);
+      wait_cycles(1);
+    endtask
+
+    // Bursts on one bank from all ports: four-way collisions back to back
+    // and a few cycles apart, and streams of one port followed by a
+    // collision that includes it. Every fourth episode also parks acquires
+    // behind holders and releases them, which starts walks on the bank, and
+    // is followed by a pause long enough for the walks to settle.
+    task automatic burst_stress(int bank, int episodes);
+      int recent[$];
+      int taken         = 0;
+      int judged_before;
+      wait_idle_bank(SETTLE_CYCLES + 8);
+      judge_answered(1'b1);
+      judged_before = uncontended_judged;
+      hold_min = 2;
+      hold_max = 30;
+      for (int episode = 0; episode < episodes; episode++) begin
+        bit park = episode % 4 == 3;
+        case (random_below(3))
+          0: repeat (1 + random_below(4))
+               burst_collision(bank, park, recent, taken);
+          1: repeat (2 + random_below(3)) begin
+               burst_collision(bank, park, recent, taken);
+               wait_cycles(1 + int'(random_below(3)));
+             end
+          default: begin
+            int port = int'(random_below(PORTS));
+            repeat (5 + random_below(3)) begin
+              burst_request(bank, port, park, recent, taken);
+              wait_cycles(1);
+            end
+            burst_collision(bank, park, recent, taken);
+          end
+        endcase
+        if (park)
+          wait_idle_bank(SETTLE_CYCLES + 8);
+        else
+          wait_cycles(int'(random_below(16)));
+      end
+      wait_drained(5000, "burst drain");
+      judge_answered(1'b1);
+      $display("burst stress on bank %0d: %0d acquires, %0d judged against the limit",
+               bank, taken, uncontended_judged - judged_before);
+      if (uncontended_judged - judged_before < taken / 10)
+        error($sformatf("burst stress judged only %0d of %0d acquires", uncontended_judged - judged_before, taken));
+    endtask
+
     task automatic test_collision();
+      if (case_name == "all" || case_name == "collide")
+        collision_rounds();
+      if (case_name == "all" || case_name == "dr15")
+        for (int bank = 0; bank < BANKS; bank++)
+          dr15_round(bank);
+      if (case_name == "all" || case_name == "burst")
+        burst_stress(int'(random_below(BANKS)), 64);
+      if (case_name != "all" && case_name != "collide" && case_name != "dr15" && case_name != "burst")
+        error($sformatf("unknown case %s", case_name));
+      wait_drained(5000, "collision drain");
+      check_registers("after collisions");
+    endtask
+
+    task automatic collision_rounds();
       request_item items[4];
       int          frames[4];
       bit          exclusive[4];
@@ -1519,9 +1702,6 @@ module lcu_tb;
           error($sformatf("collision behind traffic on bank %0d: grants at edges %0d %0d %0d %0d, limit %0d",
                           round, latency[0], latency[1], latency[2], latency[3], LATENCY_LIMIT));
       end
-
-      wait_drained(5000, "collision drain");
-      check_registers("after collisions");
     endtask
 
     // -------------------------------------------------------------------------
@@ -2718,6 +2898,7 @@ module lcu_tb;
     if ($value$plusargs("seed=%d", seed_value))
       random_state = random_state ^ (seed_value * 64'h9E37_79B9_7F4A_7C15);
     void'($value$plusargs("workload_cycles=%d", workload_cycles));
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("trace_frame=%h", trace_frame));
     void'($value$plusargs("trace_bank=%d", trace_bank));
     model.verbose = $test$plusargs("verbose");
