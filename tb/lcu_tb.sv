@@ -1434,42 +1434,82 @@ module lcu_tb;
       error($sformatf("no release scheduled for %s", holder.describe()));
     endfunction
 
+    // A settled bank and free words for a directed burst, none if there are too few
+    task automatic burst_words(int bank, int count, output int words[$]);
+      wait_idle_bank(SETTLE_CYCLES + 8);
+      pick_words(bank, count, 2, words);
+      if (words.size() != count)
+        words.delete();
+    endtask
+
+    // Every acquire of a directed burst must be judged, and its edges are listed
+    task automatic check_burst(request_item items[$], string name, int bank);
+      string edges = "";
+      foreach (items[i])
+        wait_judged(items[i], 300, name);
+      foreach (items[i]) begin
+        if (!items[i].record.uncontended)
+          error($sformatf("%s on bank %0d: acquire %0d of frame 0x%03h not taken as uncontended",
+                          name, bank, i, items[i].frame));
+        edges = {edges, $sformatf(" %0d", items[i].record.appeared - items[i].record.accepted)};
+      end
+      $display("%s on bank %0d: grants at edges%s", name, bank, edges);
+    endtask
+
     // Port 0 takes acquires on words a, b and c and on the other frame of b in
     // four successive cycles, and all ports take acquires on fresh words in
     // the fifth. Eight operations on seven words need more than the four
     // dirty entries, yet every acquire is uncontended.
     task automatic dr15_round(int bank);
       int          words[$];
-      int          frames[8];
-      request_item items[8];
-      string       edges = "";
-      wait_idle_bank(SETTLE_CYCLES + 8);
-      pick_words(bank, 7, 2, words);
-      if (words.size() != 7)
+      int          frame;
+      request_item items[$];
+      burst_words(bank, 7, words);
+      if (words.size() == 0)
         return;
-      for (int i = 0; i < 8; i++)
-        frames[i] = i < 3 ? words[i] : i == 3 ? partner_of(words[1]) : words[i - 1];
-      for (int i = 0; i < 8; i++)
-        items[i] = acquire_item(frames[i], random_below(2) == 0);
+      for (int i = 0; i < 8; i++) begin
+        frame = i < 3 ? words[i] : i == 3 ? partner_of(words[1]) : words[i - 1];
+        items.push_back(acquire_item(frame, random_below(2) == 0));
+      end
       for (int i = 0; i < 5; i++)
         send(0, items[i]);
       wait_cycles(4);
       for (int p = 1; p < PORTS; p++)
         send(p, items[4 + p]);
+      check_burst(items, "DR-15 burst", bank);
       for (int i = 0; i < 8; i++)
-        wait_judged(items[i], 300, "DR-15 burst");
-
-      for (int i = 0; i < 8; i++) begin
-        longint due = items[0].accepted_at + (i < 4 ? i : 4);
-        if (items[i].accepted_at != due)
+        if (items[i].accepted_at != items[0].accepted_at + (i < 4 ? i : 4))
           error($sformatf("DR-15 burst on bank %0d: acquire %0d taken at cycle %0d, expected %0d",
-                          bank, i, items[i].accepted_at, due));
-        if (!items[i].record.uncontended)
-          error($sformatf("DR-15 burst on bank %0d: acquire %0d of frame 0x%03h not taken as uncontended",
-                          bank, i, items[i].frame));
-        edges = {edges, $sformatf(" %0d", items[i].record.appeared - items[i].record.accepted)};
+                          bank, i, items[i].accepted_at, items[0].accepted_at + (i < 4 ? i : 4)));
+    endtask
+
+    // Port 0 takes acquires on words a, b and c, and two cycles later on the
+    // other frame of b, while b is still in the dirty buffer. The write-back
+    // of the idle cycle that follows must not pick b, which the Update of that
+    // acquire writes again, or one entry stays dirty and the second of two
+    // four-way collisions seven cycles apart is granted past edge 8.
+    task automatic writeback_round(int bank);
+      int          words[$];
+      request_item items[$];
+      burst_words(bank, 11, words);
+      if (words.size() == 0)
+        return;
+      for (int i = 0; i < 3; i++) begin
+        items.push_back(acquire_item(words[i], 1'b1));
+        send(0, items[$]);
       end
-      $display("DR-15 burst on bank %0d: grants at edges%s", bank, edges);
+      wait_cycles(4);
+      items.push_back(acquire_item(partner_of(words[1]), 1'b1));
+      send(0, items[$]);
+      wait_cycles(3);
+      for (int round = 0; round < 2; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          items.push_back(acquire_item(words[3 + 4 * round + p], 1'b1));
+          send(p, items[$]);
+        end
+        wait_cycles(7);
+      end
+      check_burst(items, "write-back case", bank);
     endtask
 
     // A frame for a burst: a fresh word, the other frame of a word in use,
@@ -1575,9 +1615,12 @@ module lcu_tb;
       if (case_name == "all" || case_name == "dr15")
         for (int bank = 0; bank < BANKS; bank++)
           dr15_round(bank);
+      if (case_name == "all" || case_name == "writeback")
+        for (int bank = 0; bank < BANKS; bank++)
+          writeback_round(bank);
       if (case_name == "all" || case_name == "burst")
         burst_stress(int'(random_below(BANKS)), 64);
-      if (case_name != "all" && case_name != "collide" && case_name != "dr15" && case_name != "burst")
+      if (!(case_name inside {"all", "collide", "dr15", "writeback", "burst"}))
         error($sformatf("unknown case %s", case_name));
       wait_drained(5000, "collision drain");
       check_registers("after collisions");
