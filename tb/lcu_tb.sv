@@ -1434,8 +1434,11 @@ module lcu_tb;
       error($sformatf("no release scheduled for %s", holder.describe()));
     endfunction
 
-    // A settled bank and free words for a directed burst, none if there are too few
+    // A settled bank and free words for a directed burst, none if there are
+    // too few. Holds outlast the burst, so that no release joins it.
     task automatic burst_words(int bank, int count, output int words[$]);
+      hold_min = 40;
+      hold_max = 60;
       wait_idle_bank(SETTLE_CYCLES + 8);
       pick_words(bank, count, 2, words);
       if (words.size() != count)
