@@ -15,10 +15,10 @@ concrete cases through it, recomputing its budgets and looking for its hazards.
 Each finding below comes with a failing case, and the plan was changed for each.
 No limit of the specification was eased. Findings DR-9 to DR-12 came up while
 the micro-architecture was worked out and were handled the same way. Finding
-DR-15 came up in the testbench after the RTL freeze. The RTL was left as it is,
-and the acquires that the fixed latency covers were narrowed instead, so the
-limit of eight cycles stands but holds for fewer cases. The bench
-runs are named by their ``+test`` argument.
+DR-15 came up in the testbench after the RTL freeze. Release 1.2 narrowed the
+acquires that the fixed latency covers instead of changing the RTL. Release 1.3
+restores the definition and changes the RTL (request admission and larger bank
+buffers). The bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -170,13 +170,18 @@ runs are named by their ``+test`` argument.
      - Burst beyond the dirty entries
      - Port 0 sends acquires on words a, b and c in cycles 0 to 2 and on b
        again in cycle 3, and four ports send acquires on fresh words of the
-       same bank in cycle 4. No earlier operation waits, but eight operations
-       on seven words in five cycles need more than the four dirty entries,
-       and the cycle-4 grants come at edges 5, 6, 8 and 9.
+       same bank in cycle 4. No earlier operation waits, but port 0's fifth
+       acquire found its outbox lane credit used up and the fifth to seventh
+       dirty words each cost an Issue bubble, so the cycle-4 grants came at
+       edges 6, 7, 9 and 10 (release 1.2).
      - medium
-     - Not changed in the RTL. The definition of an uncontended acquire now
-       asks that the bank hold nothing of an earlier cycle, dirty words
-       included, which makes such a burst contention for the bank. The
-       fixed latency is stated for that case only.
-     - ``collision`` (four-way collision on an idle bank); the burst itself
-       is not in the bench
+     - Request admission: the ports are made ready only for as many requests
+       as the fullest bank has dirty entries to spare, so a burst always finds
+       its entries. Ten dirty entries (four before) keep the workload at 2.656
+       requests a cycle; eight gave 2.175 and twelve 2.862. Outbox lanes of
+       five and four job entries let one port, and releases, issue one a
+       cycle. Chosen over more entries alone, which no size makes safe
+       against bursts every four cycles, and over a write-back priority,
+       which delays the burst itself. Cost about 18,500 cells (21%).
+     - ``collision`` (the DR-15 burst on every bank, burst stress),
+       ``workload``; the pipeline model does not cover admission

@@ -301,21 +301,24 @@ below.
 =========================
 
 An acquire is uncontended when its frame is free with no parked acquire, its
-grant port is ready, and its bank holds nothing of an earlier cycle: no
-operation waits for the bank or is still in its pipeline, and every word that
-such an operation left dirty has been written back. Its ``gnt<N>_valid`` rises
-at edge 5 when no other acquire of that cycle goes to its bank, and never later
-than edge 8 (the specification's limit). A burst of operations on more words
-than the bank's four dirty entries can take is contention for the bank, and
-its grants can come later (finding DR-15). When four ports send uncontended
-acquires to one bank in one cycle, they issue in port order and the last grant
-rises no later than edge 8.
+grant port is ready with no other grant ahead of it, and no operation of an
+earlier cycle waits for its bank. Operations of earlier cycles that have issued,
+and the dirty words that they leave, do not make it contended. Its
+``gnt<N>_valid`` rises at edge 5 when no other acquire of that cycle goes to its
+bank, and never later than edge 8 (the specification's limit). When four ports
+send uncontended acquires to one bank in one cycle, they issue in port order and
+the last grant rises no later than edge 8. This holds however many words the
+bank's earlier operations left dirty (finding DR-15), because the request ports
+are made ready only for as many requests as every bank can still take in time.
 
 Each request port takes at most one request a cycle and each grant port sends
 at most one grant a cycle. Under uniform traffic over all frames the unit
 sustains at least two requests a cycle in total (the specification's figure).
 A port's ready falls when its requests back up behind a bank queue, so one busy
-bank can hold back a port whose next request targets it.
+bank can hold back a port whose next request targets it. Ready also falls on
+every port, or on some ports in turn, while the fullest bank holds too many dirty
+words and operations to take a burst of four within the limit (Specification,
+section 5.6). The latency of an acquire counts from the edge that accepts it.
 
 The hand-off latency runs from edge 0 of the release that starts a hand-off to
 the rise of ``gnt<N>_valid`` for the first parked acquire. It holds while the

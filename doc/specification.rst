@@ -282,11 +282,16 @@ of a word are written together.
 5.3 Dirty word buffer
 ---------------------
 
-The SRAM has a single port, so updated words wait in a dirty word buffer of four
+The SRAM has a single port, so updated words wait in a dirty word buffer of ten
 entries. The buffer is the single forwarding source of the pipeline. An entry is
 written back to the SRAM in a cycle in which the Issue register is empty, and
 never while an operation in Issue, Memory or Update matches its word. Issue
 stalls when the buffer can't take a new word for each operation in flight.
+
+A bank on distinct words sustains one operation every two cycles (a read and a
+write-back), while the four ports can bring it four in one cycle and four more
+every cycle after. No buffer size covers that, so the ports are admitted by
+the banks' occupancy (section 5.6).
 
 5.4 Queues and issue
 --------------------
@@ -330,12 +335,18 @@ as credits. Their sizes are listed below.
 ====================  =======  ================================================
 Resource              Entries  Use
 ====================  =======  ================================================
-Outbox lane           4        One for each grant port, fall-through to the
+Outbox lane           5        One for each grant port, fall-through to the
                                grant switch
-Job buffer            2        Walk jobs waiting for a walker
+Job buffer            4        Walk jobs waiting for a walker
 Slot write queue      4        Slot writes waiting for their wait controller
 Slot buffer           8        Free slots fetched from the free lists
 ====================  =======  ================================================
+
+A credit is held from Issue until the edge after Update, or until the grant
+switch takes the grant, so an operation issued one a cycle holds three or four
+credits at once. The outbox lane of five and the job buffer of four let a port
+that sends every cycle to one bank, and releases one a cycle, issue back to
+back.
 
 5.5 Entry update
 ----------------
@@ -397,6 +408,43 @@ handoff is clear, and either the frame is now free or the reader count fell from
 whether a writer may be granted (the frame is free). A walker grant answers its
 walker with a result carrying granted or refused. A walker end answers with the
 list-empty flag and any new job.
+
+5.6 Request admission
+---------------------
+
+Each bank registers its occupancy after every edge: its dirty words and the
+operations in Issue, Memory and Update, or the full count while a write-back
+reservation is pending. The request ports' ready registers are loaded from it.
+Requests accepted while ready is high reach the ingress buffers one edge later
+and issue from the edge after that, behind at most two operations that issue
+in between. Each needs a dirty entry, and the last two of a burst of four
+reserve the write-back of their own Update cycle without delaying the burst,
+so a burst of ``n`` requests to one bank issues back to back when
+
+    occupancy + 2 + n <= 10 + 2, that is n <= 10 - occupancy.
+
+The ports are given as many places as the fullest bank has entries to spare,
+at most four. A pointer that advances every cycle hands the places to the
+ports in turn, so with fewer than four places each port is ready in turn. No
+port is ready while a bank holds a write-back reservation, so that admitted
+requests never meet the Issue bubble that it leaves.
+
+The size of the buffer sets how often the ports are held back. The sustained
+throughput of the testbench's workload for three sizes is listed below (run
+017).
+
+=============  ========================
+Dirty entries  Requests a cycle
+=============  ========================
+8              2.175
+10             2.656
+12             2.862
+=============  ========================
+
+Four entries with no admission gave 3.245 but missed the latency limit under
+bursts. Ten entries keep the workload a third above the specification's two
+requests a cycle. With the deeper outbox lanes and job buffer they take the
+synthesized block from 85,572 to 104,090 cells (run 017).
 
 
 6. Wait Lists and Walkers
@@ -509,19 +557,22 @@ operations in Issue, Memory and Update plus the new one. An operation short of
 one entry holds Issue two cycles after it, so the Issue register is empty in its
 own Update cycle, and it takes the entry that is written back in that cycle.
 The operations behind it count that write-back as free. An entry written back
-is chosen a cycle ahead, so with four entries at least two are eligible when
-an operation in Update misses a full buffer.
+is chosen a cycle ahead, so with four or more entries at least two are
+eligible when an operation in Update misses a full buffer. The pipeline model
+cuts the buffer to two entries over two words and has no request admission, so
+it does not check the latency limit or the admission rule of section 5.6. The
+testbench does (``collision`` run).
 
 
 7. Latency and Throughput
 =========================
 
-An acquire is uncontended when its frame is free with no waiter, its grant
-port is ready, and its bank holds nothing of an earlier cycle: no operation
-waits for the bank or is still in its pipeline, and every dirty word is written
-back. Edge 0 is
-the clock edge that accepts it, and the table below gives the register loaded at
-each later edge.
+An acquire is uncontended when its frame is free with no waiting acquire, its
+grant port is ready with no other grant ahead of it, and no operation of an
+earlier cycle waits for its bank. Operations of earlier cycles that have
+issued, and the dirty words that they leave, do not make it contended. Edge 0
+is the clock edge that accepts it, and the table below gives the register
+loaded at each later edge.
 
 =====  ====================================================================
 Edge   Register
@@ -537,12 +588,20 @@ Edge   Register
 The grant is valid five cycles after acceptance. When four ports send
 uncontended acquires to one bank in the same cycle, the fourth issues three
 cycles after the first and is granted at edge 8, which meets the specification's
-limit of eight cycles.
+limit of eight cycles. Request admission (section 5.6) makes sure that such a
+burst finds its dirty entries, however many words the operations before it
+left in the buffer. For example, port 0 sending acquires on words a, b and c in
+cycles 0 to 2 and on b again in cycle 3, then four ports sending acquires on
+fresh words of the same bank in cycle 4, are granted at edges 5, 6, 7 and 8
+after their acceptance (finding DR-15). When a bank is too full, the ports are
+held not ready, and the latency counts from the cycle in which they accept.
 
 Under uniform traffic of two requests a cycle each of the eight banks sees 0.25
 operations a cycle. A bank sustains 0.5 operations a cycle on distinct words
 (one read cycle and one write-back cycle each) and up to one on a repeated word,
-so the banks run at half load at the specification's throughput. Walker
+so the banks run at half load at the specification's throughput. Admission
+holds the ports back when a bank's buffer runs full, which caps the testbench's
+workload at 2.656 requests a cycle (section 5.6). Walker
 operations add the share of requests that conflict. A walker grants one waiter
 every two cycles, and ``WALKERS`` walkers run in parallel.
 

@@ -153,9 +153,9 @@ command = "make check-reset"
 says    = "unknown gnt0_valid"
 
 # The placement estimate's signal wire capacitance raised by 50%, caught by
-# the net capacitance half of the RC correlation. The placement estimate's
-# wire delay fails on the release layout itself (a listed miss), so the wire
-# delay half can't catch a fault.
+# the net capacitance half of the RC correlation. The wire delay half passes on
+# the release layout but with a few percent of room that moves from layout to
+# layout, so the fault is judged on the capacitance half alone.
 [[fault]]
 patch   = "tests/faults/rc_table_perturbed.patch"
 build   = "python3 flow/tech.py generate build/lcu/tech"
