@@ -48,3 +48,16 @@ define equiv_run
 	cd $$(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
 endef
+
+# ------------------------------------------------------------------------------
+# Units against a release
+# ------------------------------------------------------------------------------
+
+# Every unit that a change leaves alone proved equal to the release it starts
+# from; the units that it changes are reported. EQUIV_BASE is release 1.2.
+EQUIV_BASE ?= 9eda9f9
+
+.PHONY: equiv-units
+equiv-units: $(BUILD)/tech/tech.tcl
+	python3 tools/equiv_units.py --base $(EQUIV_BASE) --work $(BUILD)/equiv_units \
+	  --threads $(THREADS) $(EQUIV_LIBS) | tee $(BUILD)/equiv_units.txt; exit $${PIPESTATUS[0]}
