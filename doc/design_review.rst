@@ -176,12 +176,15 @@ buffers). The bench runs are named by their ``+test`` argument.
        edges 6, 7, 9 and 10 (release 1.2).
      - medium
      - Request admission: the ports are made ready only for as many requests
-       as the fullest bank has dirty entries to spare, so a burst always finds
-       its entries. Ten dirty entries (four before) keep the workload at 2.656
-       requests a cycle; eight gave 2.175 and twelve 2.862. Outbox lanes of
-       five and four job entries let one port, and releases, issue one a
-       cycle. Chosen over more entries alone, which no size makes safe
-       against bursts every four cycles, and over a write-back priority,
-       which delays the burst itself. Cost about 18,500 cells (21%).
+       as the fullest bank can still give a free dirty entry, so a burst
+       never waits for a write-back. Twelve dirty entries (four before) keep
+       the workload at 2.63 to 2.68 requests a cycle over ten seeds. Outbox
+       lanes of five, four job entries, a slot buffer of 16 and a slot write
+       queue of eight let one port, releases and bursts behind parked
+       acquires issue one a cycle. Chosen over more entries alone, which no
+       size makes safe against bursts every four cycles, and over a
+       write-back priority, which delays the burst itself. Cost about 21,000
+       cells (25%) and 64 wait slots, and the starting utilization in the
+       frozen outline rises from 56% to about 66%.
      - ``collision`` (the DR-15 burst on every bank, burst stress),
        ``workload``; the pipeline model does not cover admission

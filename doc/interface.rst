@@ -196,11 +196,11 @@ hand-off had ended, it must accept either value of the waited bit.
 A parked acquire takes one wait slot, and the first one of a frame takes two.
 The pool holds 1,024 slots. A frame with n parked acquires holds n + 1 slots,
 and the slots of acquires granted by a hand-off return to the pool when that
-hand-off ends. Up to 64 slots sit in the banks' buffers and four always stay
-free, so the lists can hold 956 slots. An acquire is refused busy only when it
+hand-off ends. Up to 128 slots sit in the banks' buffers and four always stay
+free, so the lists can hold 892 slots. An acquire is refused busy only when it
 must be parked, its bank has too few slots left in its buffer and the pool is
 exhausted. Therefore no acquire is refused while the parked acquires, their tail
-slots and the slots of running hand-offs add up to fewer than 956. Between 956
+slots and the slots of running hand-offs add up to fewer than 892. Between 892
 and 1,020 slots, whether an acquire that must be parked is parked or refused
 depends on the slots left in its bank.
 
@@ -437,7 +437,7 @@ Address  Name         Access  Idle value    Content
 0x02     SEED         RW      0             Applied bank hash seed
 0x03     HELD         RO      0             Holds granted and not released
 0x04     WAITING      RO      0             Parked acquires
-0x05     FREE_SLOTS   RO      960           Free slots outside the banks
+0x05     FREE_SLOTS   RO      896           Free slots outside the banks
 0x06     ACQUIRES     RO      0             Acquires that reached a bank
 0x07     GRANTS       RO      0             Acquires granted at once
 0x08     WAKEUPS      RO      0             Acquires granted by a hand-off
@@ -463,7 +463,7 @@ of SEED are stored. Bits 11:0 enter the bank hash.
 FREE_SLOTS counts the slots in the free lists and the popped slots that wait in
 the free-list manager's output buffer of eight. It equals 1,024 less the slots
 of parked acquires, their tail slots, the slots of running hand-offs and the
-slots in the banks' buffers. A bank refills its buffer of eight slots whenever it
+slots in the banks' buffers. A bank refills its buffer of 16 slots whenever it
 holds fewer, so an idle unit with no parked acquire reads the idle value.
 
 The counters and the two occupancy registers obey the equations below, modulo
@@ -500,9 +500,10 @@ The ring side keeps running during a core reset. Reads are answered from the
 shadow copies and writes with retry (section 6).
 
 After ``rst_n`` rises, the unit initializes for 256 cycles and then fills the
-banks' slot buffers. The request ports become ready no later than 320 ``clk``
-edges after the first edge that samples ``rst_n`` high (295 in simulation of
-commit ebe8692), and the first request taken is handled as on a free unit.
+banks' slot buffers of 16 slots. The request ports become ready no later than
+360 ``clk`` edges after the first edge that samples ``rst_n`` high (327 in
+simulation, run 017), and the first request taken is handled as on a free
+unit.
 
 11.3 Ring reset alone
 ---------------------

@@ -282,8 +282,8 @@ of a word are written together.
 5.3 Dirty word buffer
 ---------------------
 
-The SRAM has a single port, so updated words wait in a dirty word buffer of ten
-entries. The buffer is the single forwarding source of the pipeline. An entry is
+The SRAM has a single port, so updated words wait in a dirty word buffer of
+twelve entries. The buffer is the single forwarding source of the pipeline. An entry is
 written back to the SRAM in a cycle in which the Issue register is empty, and
 never while an operation in Issue, Memory or Update matches its word. Issue
 stalls when the buffer can't take a new word for each operation in flight.
@@ -338,15 +338,18 @@ Resource              Entries  Use
 Outbox lane           5        One for each grant port, fall-through to the
                                grant switch
 Job buffer            4        Walk jobs waiting for a walker
-Slot write queue      4        Slot writes waiting for their wait controller
-Slot buffer           8        Free slots fetched from the free lists
+Slot write queue      8        Slot writes waiting for their wait controller
+Slot buffer           16       Free slots fetched from the free lists
 ====================  =======  ================================================
 
 A credit is held from Issue until the edge after Update, or until the grant
-switch takes the grant, so an operation issued one a cycle holds three or four
+switch takes the grant, so operations issued one a cycle hold three or four
 credits at once. The outbox lane of five and the job buffer of four let a port
 that sends every cycle to one bank, and releases one a cycle, issue back to
-back.
+back. Acquires issued one a cycle hold six slots and three slot write entries,
+and a parked acquire keeps up to two slots and one entry until the free lists
+and its wait controller catch up, so the slot buffer of sixteen and the slot
+write queue of eight leave room for a burst behind parked acquires.
 
 5.5 Entry update
 ----------------
@@ -417,34 +420,37 @@ operations in Issue, Memory and Update, or the full count while a write-back
 reservation is pending. The request ports' ready registers are loaded from it.
 Requests accepted while ready is high reach the ingress buffers one edge later
 and issue from the edge after that, behind at most two operations that issue
-in between. Each needs a dirty entry, and the last two of a burst of four
-reserve the write-back of their own Update cycle without delaying the burst,
-so a burst of ``n`` requests to one bank issues back to back when
+in between. A burst of ``n`` requests to one bank therefore issues back to back,
+with a free dirty entry for every operation and no reserved write-back, when
 
-    occupancy + 2 + n <= 10 + 2, that is n <= 10 - occupancy.
+    occupancy + 2 + n <= 12, that is n <= 10 - occupancy.
 
-The ports are given as many places as the fullest bank has entries to spare,
-at most four. A pointer that advances every cycle hands the places to the
-ports in turn, so with fewer than four places each port is ready in turn. No
-port is ready while a bank holds a write-back reservation, so that admitted
-requests never meet the Issue bubble that it leaves.
+The ports are given as many places as the fullest bank allows, at most four.
+A pointer hands the places to the ports in turn and moves past the ports that
+had the last places, so with fewer than four places each port is ready in
+turn. No port is ready while a bank holds a write-back reservation, so that
+admitted requests never meet the Issue bubble that it leaves.
 
 The size of the buffer sets how often the ports are held back. The sustained
-throughput of the testbench's workload for three sizes is listed below (run
-017).
+throughput of the testbench's workload is listed below for three sizes, as the
+lowest and highest figure over its seeds 1 to 10 (run 017).
 
 =============  ========================
 Dirty entries  Requests a cycle
 =============  ========================
-8              2.175
-10             2.656
-12             2.862
+10             2.08 to 2.40
+12             2.63 to 2.68
+14             1.78 to 2.90 (1)
 =============  ========================
 
-Four entries with no admission gave 3.245 but missed the latency limit under
-bursts. Ten entries keep the workload a third above the specification's two
-requests a cycle. With the deeper outbox lanes and job buffer they take the
-synthesized block from 85,572 to 104,090 cells (run 017).
+(1) With the pointer of a first version, which moved every cycle and could
+starve a port whose offers followed its period.
+
+Four entries with no admission gave 3.2 but missed the latency limit under
+bursts. Twelve entries keep the workload a third above the specification's two
+requests a cycle on every seed. With the deeper outbox lanes, job buffer, slot
+buffer and slot write queue they take the synthesized block from 85,572 cells
+to about 107,000 (run 017).
 
 
 6. Wait Lists and Walkers
@@ -470,8 +476,8 @@ moves to the end of the chain when the controller takes that write, and a pushed
 slot can be popped only after that.
 
 The pool is exhausted when every free list holds one slot, the output buffer is
-empty and no pop is in flight. Up to 64 slots sit in bank slot buffers and four
-stay in the free lists, so the wait lists can always grow to 956 slots before an
+empty and no pop is in flight. Up to 128 slots sit in bank slot buffers and four
+stay in the free lists, so the wait lists can always grow to 892 slots before an
 acquire is refused.
 
 6.2 Wait controllers
@@ -601,7 +607,7 @@ operations a cycle. A bank sustains 0.5 operations a cycle on distinct words
 (one read cycle and one write-back cycle each) and up to one on a repeated word,
 so the banks run at half load at the specification's throughput. Admission
 holds the ports back when a bank's buffer runs full, which caps the testbench's
-workload at 2.656 requests a cycle (section 5.6). Walker
+workload at 2.63 to 2.68 requests a cycle (section 5.6). Walker
 operations add the share of requests that conflict. A walker grants one waiter
 every two cycles, and ``WALKERS`` walkers run in parallel.
 

@@ -27,13 +27,13 @@ package lcu_pkg;
   localparam int HASH_W     = 12;
 
   // Bank pipeline resources
-  localparam int DIRTY_ENTRIES = 10;
+  localparam int DIRTY_ENTRIES = 12;
   localparam int LANE_DEPTH    = 5;
   localparam int JOB_DEPTH     = 4;
-  localparam int SLOT_BUFFER   = 8;
+  localparam int SLOT_BUFFER   = 16;
   localparam int PORT_QUEUE    = 8;
   localparam int WALK_QUEUE    = 8;
-  localparam int WRITE_QUEUE   = 4;
+  localparam int WRITE_QUEUE   = 8;
 
   // Register map
   localparam logic [5:0] REG_ID         = 6'h00;

@@ -277,18 +277,21 @@ module lcu_top
 
   // Request admission
   // A burst from the ports lands two cycles after they are made ready, behind
-  // at most two more issues. Each bank therefore admits as many requests as
-  // it has dirty entries to spare, and the ports take turns for the places.
+  // at most two more issues. Each bank admits only as many requests as then
+  // still find a free dirty entry without a reserved write-back. The ports
+  // take the places in turn, the next ones after those that had the last.
+  localparam logic [3:0] ADMIT_ENTRIES = 4'(DIRTY_ENTRIES - 2);
+
   logic [2:0] admit_places;
   logic [1:0] admit_first;
 
   always_comb begin
     admit_places = 3'(PORTS);
     for (int b = 0; b < BANKS; b++) begin
-      if (occupancy[b] >= 4'(DIRTY_ENTRIES)) begin
+      if (occupancy[b] >= ADMIT_ENTRIES) begin
         admit_places = '0;
-      end else if (4'(DIRTY_ENTRIES) - occupancy[b] < 4'(admit_places)) begin
-        admit_places = 3'(4'(DIRTY_ENTRIES) - occupancy[b]);
+      end else if (ADMIT_ENTRIES - occupancy[b] < 4'(admit_places)) begin
+        admit_places = 3'(ADMIT_ENTRIES - occupancy[b]);
       end
     end
   end
@@ -296,8 +299,8 @@ module lcu_top
   always_ff @(posedge clk) begin
     if (core_reset) begin
       admit_first <= '0;
-    end else begin
-      admit_first <= admit_first + 1'b1;
+    end else if (admit_places < 3'(PORTS)) begin
+      admit_first <= admit_first + 2'(admit_places);
     end
   end
 
