@@ -1486,33 +1486,62 @@ module lcu_tb;
                           bank, i, items[i].accepted_at, items[0].accepted_at + (i < 4 ? i : 4)));
     endtask
 
-    // Port 0 takes acquires on words a, b and c, and two cycles later on the
-    // other frame of b, while b is still in the dirty buffer. The write-back
-    // of the idle cycle that follows must not pick b, which the Update of that
-    // acquire writes again, or one entry stays dirty and the second of two
-    // four-way collisions seven cycles apart is granted past edge 8.
+    // Two four-way collisions on one bank in successive cycles, the seventh
+    // acquire on the other frame of the first word. Its Update comes in the
+    // first cycle after the burst in which Issue is empty, so the write-back
+    // of that cycle must take another word, or the buffer drains a cycle late
+    // and one port stays not ready. The ready counts follow the bank's
+    // occupancy after each edge (dirty words, Issue, Memory and Update):
+    //
+    //   edge       1  2  3  4  5  6  7  8  9 10 11 12
+    //   dirty      0  0  0  1  2  3  4  5  6  5  5  4
+    //   in flight  1  2  3  3  3  3  3  3  2  1  0  0
+    //   places     4  4  4  4  4  4  3  2  2  4  4  4
+    //
+    // The ready registers load the places of edge k at edge k + 1.
     task automatic writeback_round(int bank);
       int          words[$];
-      request_item items[$];
-      burst_words(bank, 11, words);
+      int          frames[8];
+      request_item items[8];
+      int          expected[14] = '{4, 4, 4, 4, 4, 4, 4, 4, 3, 2, 2, 4, 4, 4};
+      longint      start;
+      string       seen = "";
+      string       wanted = "";
+      burst_words(bank, 7, words);
       if (words.size() == 0)
         return;
-      for (int i = 0; i < 3; i++) begin
-        items.push_back(acquire_item(words[i], 1'b1));
-        send(0, items[$]);
+      // Set in a loop, because Verilator 5.046 read partner_of as 0 inside an
+      // assignment pattern.
+      for (int i = 0; i < 8; i++)
+        frames[i] = i < 6 ? words[i] : i == 6 ? partner_of(words[0]) : words[6];
+      if (frames[6] < 0) begin
+        error($sformatf("write-back case on bank %0d: frame 0x%03h has no free partner", bank, words[0]));
+        return;
       end
-      wait_cycles(4);
-      items.push_back(acquire_item(partner_of(words[1]), 1'b1));
-      send(0, items[$]);
-      wait_cycles(3);
-      for (int round = 0; round < 2; round++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          items.push_back(acquire_item(words[3 + 4 * round + p], 1'b1));
-          send(p, items[$]);
-        end
-        wait_cycles(7);
+      for (int i = 0; i < 8; i++) begin
+        items[i] = acquire_item(frames[i], 1'b1);
+        send(i % PORTS, items[i]);
       end
-      check_burst(items, "write-back case", bank);
+
+      // ready counts in the cycles after edges 0 to 13
+      wait_cycles(2);
+      start = cycle;
+      for (int k = 0; k < 14; k++) begin
+        seen      = {seen, $sformatf(" %0d", $countones(req_ready))};
+        wanted    = {wanted, $sformatf(" %0d", expected[k])};
+        wait_cycles(1);
+      end
+
+      for (int i = 0; i < 8; i++)
+        wait_answered(items[i], 300, "write-back case");
+      for (int i = 0; i < 8; i++)
+        if (items[i].accepted_at != start + i / PORTS)
+          error($sformatf("write-back case on bank %0d: acquire %0d taken at cycle %0d, expected %0d",
+                          bank, i, items[i].accepted_at, start + i / PORTS));
+      if (seen != wanted)
+        error($sformatf("write-back case on bank %0d: ready ports after edges 0 to 13 were%s, expected%s",
+                        bank, seen, wanted));
+      $display("write-back case on bank %0d: ready ports after edges 0 to 13:%s", bank, seen);
     endtask
 
     // A frame for a burst: a fresh word, the other frame of a word in use,
