@@ -11,8 +11,12 @@ package lcu_ref_model;
   // ---------------------------------------------------------------------------
 
   localparam int FRAMES          = 4096;
-  localparam int LIST_SLOT_LIMIT = 956;
   localparam longint LATENCY_LIMIT = 8;
+
+  // Slot pool, less the bank slot buffers and the one slot each free list keeps
+  localparam int POOL_SLOTS      = 2 ** SLOT_W;
+  localparam int FREE_SLOTS_IDLE = POOL_SLOTS - BANKS * SLOT_BUFFER;
+  localparam int LIST_SLOT_LIMIT = FREE_SLOTS_IDLE - WAIT_RAMS;
 
   // A list may keep its tail slot and a walk may still end this long after the
   // last grant of a walk was seen at a port.

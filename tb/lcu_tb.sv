@@ -244,7 +244,6 @@ module lcu_tb;
 
   event          stepped;
   event          ring_stepped;
-  int            free_slots_idle   = -1;
   bit            probe_enabled     = 1'b0;
   int            probe_bank        = -1;
   int            probe_stage       = 0;
@@ -1143,6 +1142,7 @@ module lcu_tb;
     task automatic check_registers(string where);
       logic [31:0] value;
       int          waiting_slots = 0;
+      int          free_expected;
       longint      quiet_from    = cycle + 2;
       wait_ring_cycles(REFRESH_WAIT);
       expect_register(REG_ID,         ID_VALUE,                       "ID");
@@ -1165,20 +1165,14 @@ module lcu_tb;
       for (int f = 0; f < FRAMES; f++)
         if (model.frames[f].pending.size() != 0)
           waiting_slots += model.frames[f].pending.size() + 1;
-      // bank slot buffers refill from the free lists, which keep four slots
+      // bank slot buffers refill from the free lists, which keep one slot each
       register_read(REG_FREE_SLOTS, value);
-      if (free_slots_idle < 0 && waiting_slots == 0) begin
-        free_slots_idle = int'(value);
-        if (free_slots_idle > 1024 || free_slots_idle < 1024 - BANKS * SLOT_BUFFER)
-          error($sformatf("%s: FREE_SLOTS %0d when idle", where, free_slots_idle));
-      end else if (free_slots_idle >= 0) begin
-        int expected = free_slots_idle - waiting_slots;
-        if (expected < 4)
-          expected = 4;
-        if (int'(value) != expected)
-          error($sformatf("%s: FREE_SLOTS %0d, expected %0d with %0d slots in wait lists",
-                          where, value, expected, waiting_slots));
-      end
+      free_expected = FREE_SLOTS_IDLE - waiting_slots;
+      if (free_expected < WAIT_RAMS)
+        free_expected = WAIT_RAMS;
+      if (value !== 32'(free_expected))
+        error($sformatf("%s: FREE_SLOTS %0d, expected %0d with %0d slots in wait lists",
+                        where, value, free_expected, waiting_slots));
       $display("registers %s: held %0d waiting %0d acquires %0d grants %0d wakeups %0d busy %0d releases %0d errors %0d free %0d",
                where, model.held_count(), model.pending_count(), model.acquires, model.grants,
                model.wakeups, model.busy_count, model.releases, model.release_errors, value);
@@ -2055,7 +2049,7 @@ module lcu_tb;
       wait_sent(4000, "exhaust burst");
       wait_cycles(60);
       $display("exhaustion: %0d busy, %0d parked", model.busy_seen, model.pending_count());
-      if (model.busy_seen < 1040 - 1019)
+      if (model.busy_seen < 1040 - (POOL_SLOTS - WAIT_RAMS - 1))
         error($sformatf("only %0d of 1040 acquires refused busy", model.busy_seen));
 
       // a conflicting acquire elsewhere is refused, a free frame is still granted
