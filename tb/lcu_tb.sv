@@ -20,6 +20,7 @@ module lcu_tb;
   localparam int    QUIET_CYCLES     = 8;
   localparam int    SYNC_CYCLES      = 6;
   localparam int    INIT_CYCLES      = 256;
+  localparam int    READY_EDGES      = 360;
   localparam real   RING_PERIOD      = 10.0;
   localparam real   RESET_LENGTH     = 80.0;
   localparam real   RING_SYNC_NS     = 50.0;
@@ -122,14 +123,16 @@ module lcu_tb;
     end
   end
 
-  longint cycle;
-  longint ring_cycle;
+  longint  cycle;
+  longint  ring_cycle;
+  realtime edge_time = 0.0;
 
   initial begin
     cycle = 0;
     forever begin
       @(posedge clk);
-      cycle = cycle + 1;
+      cycle     = cycle + 1;
+      edge_time = $realtime;
     end
   end
 
@@ -238,6 +241,8 @@ module lcu_tb;
   longint        core_clear_at     = -1;
   longint        core_quiet_until  = -1;
   longint        core_ready_after  = -1;
+  longint        core_first_edge   = -1;
+  realtime       core_rise_time    = 0.0;
   realtime       core_down_time [$];
   realtime       core_up_time [$];
   bit            core_waiting_ready = 1'b1;
@@ -728,12 +733,21 @@ module lcu_tb;
       if (gnt_valid !== 4'b0000 && cycle < core_quiet_until)
         error($sformatf("grant valid 0b%04b during core reset", gnt_valid));
     end
+
+    // A rise of rst_n at a clk edge races with it, so the edge after it counts
+    // as the first to sample rst_n high.
+    if (core_waiting_ready && rst_n && core_first_edge < 0 && edge_time > core_rise_time)
+      core_first_edge = cycle;
     if (core_waiting_ready && rst_n && req_ready !== 4'b0000 && req_ready !== 4'bxxxx) begin
       core_waiting_ready = 1'b0;
       core_in_reset      = 1'b0;
       core_up_time.push_back($realtime);
-      $display("request ports ready at cycle %0d", cycle);
+      $display("request ports ready at cycle %0d, edge %0d after reset", cycle, cycle - core_first_edge);
+      if (req_ready !== 4'b1111)
+        error($sformatf("request ready 0b%04b when the ports first become ready after reset", req_ready));
     end
+    if (core_waiting_ready && rst_n && core_first_edge >= 0 && cycle == core_first_edge + READY_EDGES)
+      error($sformatf("request ports not ready %0d edges after reset", READY_EDGES));
 
     // grant ports
     for (int p = 0; p < PORTS; p++) begin
@@ -1196,6 +1210,8 @@ module lcu_tb;
       rst_n              = 1'b1;
       core_waiting_ready = 1'b1;
       core_ready_after   = cycle + longint'(INIT_CYCLES);
+      core_rise_time     = $realtime;
+      core_first_edge    = -1;
     endtask
 
     task automatic ring_reset_begin();
