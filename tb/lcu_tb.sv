@@ -1471,8 +1471,8 @@ module lcu_tb;
 
     // Port 0 takes acquires on words a, b and c and on the other frame of b in
     // four successive cycles, and all ports take acquires on fresh words in
-    // the fifth. Eight operations on seven words need more than the four
-    // dirty entries, yet every acquire is uncontended.
+    // the fifth. No operation of an earlier cycle waits, so all eight
+    // acquires on seven words are uncontended.
     task automatic dr15_round(int bank);
       int          words[$];
       int          frame;
@@ -2433,9 +2433,8 @@ module lcu_tb;
     // -------------------------------------------------------------------------
 
     // The stalled port owes two grants of another bank, which fill its
-    // output registers, and four of the bank, which fill the bank's lane.
-    // This is within the grant port rule, so every other port's acquire to
-    // the bank must still be granted.
+    // output registers, and four of the bank, the most the grant port rule
+    // allows. Every other port's acquire to the bank must still be granted.
     task automatic full_lane_round(int bank, int port);
       request_item owed[$];
       request_item others[$];
