@@ -178,7 +178,7 @@ buffers). The bench runs are named by their ``+test`` argument.
      - Request admission: the ports are made ready only for as many requests
        as the fullest bank can still give a free dirty entry, so a burst
        never waits for a write-back. Twelve dirty entries (four before) keep
-       the workload at 2.63 to 2.68 requests a cycle over ten seeds. Outbox
+       the workload at 2.14 to 2.68 requests a cycle over 46 seeds. Outbox
        lanes of five, four job entries, a slot buffer of 16 and a slot write
        queue of eight let one port, releases and bursts behind parked
        acquires issue one a cycle. Chosen over more entries alone, which no

@@ -351,9 +351,9 @@ Each grant port must keep accepting grants without waiting for progress on any
 request port or on another grant port. A grant port held not ready stalls each
 operation that must send a grant on it, and everything behind that operation in
 the same bank queue, which can include requests of other ports. A bank holds up
-to four grants for each port and the grant switch two more, so the other ports
+to five grants for each port and the grant switch two more, so the other ports
 keep their throughput only while the grants owed to the stalled port fit there.
-This holds when, from the start of the stall, the stalled port has at most four
+This holds when, from the start of the stall, the stalled port has at most five
 acquires in flight to any one bank, sends no further acquire and has no parked
 acquire.
 
@@ -501,7 +501,7 @@ shadow copies and writes with retry (section 6).
 
 After ``rst_n`` rises, the unit initializes for 256 cycles and then fills the
 banks' slot buffers of 16 slots. The request ports become ready no later than
-360 ``clk`` edges after the first edge that samples ``rst_n`` high (327 in
+360 ``clk`` edges after the first edge that samples ``rst_n`` high (326 in
 simulation, run 017), and the first request taken is handled as on a free
 unit.
 

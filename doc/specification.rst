@@ -433,22 +433,22 @@ admitted requests never meet the Issue bubble that it leaves.
 
 The size of the buffer sets how often the ports are held back. The sustained
 throughput of the testbench's workload is listed below for three sizes, as the
-lowest and highest figure over its seeds 1 to 10 (run 017).
+lowest and highest figure over the seeds named (run 017).
 
-=============  ========================
-Dirty entries  Requests a cycle
-=============  ========================
-10             2.08 to 2.40
-12             2.63 to 2.68
-14             1.78 to 2.90 (1)
-=============  ========================
+=============  ==================  ==========
+Dirty entries  Requests a cycle    Seeds
+=============  ==================  ==========
+10             2.08 to 2.40        1 to 10
+12             2.14 to 2.68        0 to 45
+14             1.78 to 2.90 (1)    1 to 10
+=============  ==================  ==========
 
 (1) With the pointer of a first version, which moved every cycle and could
 starve a port whose offers followed its period.
 
 Four entries with no admission gave 3.2 but missed the latency limit under
-bursts. Twelve entries keep the workload a third above the specification's two
-requests a cycle on every seed. With the deeper outbox lanes, job buffer, slot
+bursts. Twelve entries keep the workload above the specification's two
+requests a cycle on every seed tried, by a third on most. With the deeper outbox lanes, job buffer, slot
 buffer and slot write queue they take the synthesized block from 85,572 cells
 to about 107,000 (run 017).
 
@@ -607,7 +607,7 @@ operations a cycle. A bank sustains 0.5 operations a cycle on distinct words
 (one read cycle and one write-back cycle each) and up to one on a repeated word,
 so the banks run at half load at the specification's throughput. Admission
 holds the ports back when a bank's buffer runs full, which caps the testbench's
-workload at 2.63 to 2.68 requests a cycle (section 5.6). Walker
+workload at 2.14 to 2.68 requests a cycle over its seeds (section 5.6). Walker
 operations add the share of requests that conflict. A walker grants one waiter
 every two cycles, and ``WALKERS`` walkers run in parallel.
 

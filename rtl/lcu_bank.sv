@@ -168,6 +168,7 @@ module lcu_bank
   logic [WORD_W-1:0]      dirty_word [DIRTY_ENTRIES];
   logic [63:0]            dirty_data [DIRTY_ENTRIES];
   logic [DIRTY_ENTRIES-1:0] dirty_write;
+  logic [DIRTY_ENTRIES-1:0] dirty_next;
   logic [DIRTY_ENTRIES-1:0] dirty_clk;
   logic [DIRTY_ENTRIES-1:0] update_alloc;
   logic [DIRTY_ENTRIES-1:0] update_target;
@@ -586,6 +587,8 @@ module lcu_bank
     end
   end
 
+  assign dirty_next = dirty_valid & ~writeback_pick | dirty_write;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       dirty_valid <= '0;
@@ -881,10 +884,7 @@ module lcu_bank
   // Dirty words and operations in the pipeline after this edge. A pending
   // write-back reservation reads as full, so that admitted requests never
   // meet the bubble that it leaves.
-  logic [DIRTY_ENTRIES-1:0] dirty_next;
-  logic [4:0]               work;
-
-  assign dirty_next = dirty_valid & ~writeback_pick | dirty_write;
+  logic [4:0] work;
 
   always_comb begin
     work = 5'(issue_valid) + 5'(issued) + 5'(memory_valid);

@@ -761,7 +761,7 @@ module lcu_tb;
             void'(grant_seen[p].pop_front());
           gnt_word_shown[p] = gnt_data[p];
         end else if (gnt_data[p] !== gnt_word_shown[p]) begin
-          error($sformatf("port %0d grant word changed from 0x%08h to 0x%08h previous it was taken",
+          error($sformatf("port %0d grant word changed from 0x%08h to 0x%08h before it was taken",
                           p, gnt_word_shown[p], gnt_data[p]));
         end
         if (ready) begin
@@ -773,7 +773,7 @@ module lcu_tb;
         end
       end else if (gnt_shown[p]) begin
         if (!core_in_reset)
-          error($sformatf("port %0d grant valid fell previous the grant was taken", p));
+          error($sformatf("port %0d grant valid fell before the grant was taken", p));
         gnt_shown[p] = 1'b0;
       end
       gnt_ready[p] = ready;
@@ -944,7 +944,7 @@ module lcu_tb;
         ring_out_shown      = 1'b1;
         ring_out_word_shown = ring_out_data;
       end else if (ring_out_data !== ring_out_word_shown) begin
-        error("ring output changed previous it was taken");
+        error("ring output changed before it was taken");
       end
       if (ready) begin
         ring_output(packet_t'(ring_out_data), next_cycle);
@@ -953,7 +953,7 @@ module lcu_tb;
         ring_out_always = 1'b0;
       end
     end else if (ring_out_shown && !ring_in_reset) begin
-      error("ring output valid fell previous the packet was taken");
+      error("ring output valid fell before the packet was taken");
       ring_out_shown = 1'b0;
     end
     ring_out_ready = ready;
@@ -2055,7 +2055,7 @@ module lcu_tb;
       int          other;
       int          busy_before;
       auto_release = 1'b0;
-      check_registers("idle previous exhaustion");
+      check_registers("idle before exhaustion");
 
       writer = acquire_item(frame, 1'b1);
       send(0, writer);
@@ -2649,7 +2649,7 @@ module lcu_tb;
       // a short core reset right after a seed write must not replay it
       for (int gap = 0; gap < 6; gap++) begin
         wait_ring_cycles(REFRESH_WAIT);
-        expect_register(REG_SEED, seed, "SEED previous write");
+        expect_register(REG_SEED, seed, "SEED before write");
         register_write(REG_SEED, 32'h0000_0A5A + 32'(gap), status);
         if (status !== 1'b0)
           error("seed write refused with the core running");
