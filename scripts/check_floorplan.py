@@ -136,17 +136,52 @@ class Design:
 # -----------------------------------------------------------------------------
 
 
+# Rows of the pending list whose key has no colon belong to the project's own
+# checks, keyed by the check's name with dashes for spaces
+def read_pending(path):
+    rows = {}
+    if path is None or not Path(path).exists():
+        return rows
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if ":" not in key:
+            rows[key] = reason.strip()
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failed = 0
         self.passed = 0
+        self.open = 0
+        self.pending = read_pending(pending)
+        self.stale = []
 
+    # A listed miss is still run and printed, as OPEN with its reason, and
+    # does not fail the run. A listed check that passes fails it, so that the
+    # list is kept current.
     def check(self, name, ok, detail):
+        key = name.replace(" ", "-")
+        if not ok and key in self.pending:
+            print(f"OPEN  {name:<14} {detail} (pending: {self.pending[key]})")
+            self.open += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'}  {name:<14} {detail}")
         if ok:
             self.passed += 1
+            if key in self.pending:
+                self.stale.append(key)
         else:
             self.failed += 1
+
+    def finish(self):
+        for key in self.stale:
+            print(f"FAIL  {'pending':<14} the row '{key}' is listed but its check passes: remove it")
+            self.failed += 1
+        print(f"{self.passed} passed, {self.failed} failed, {self.open} open")
+        return 1 if self.failed else 0
 
 
 def macro_boxes(design, library):
@@ -395,13 +430,15 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a DEF to the floorplan and scan targets")
     parser.add_argument("def_file", help="placed or floorplan DEF, may be gzipped")
     parser.add_argument("--start", help="floorplan DEF for the starting utilization (default: the DEF itself)")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                        help="pending list whose rows without a colon name open checks")
     args = parser.parse_args()
 
     library = read_library()
     design = Design(args.def_file)
     start = Design(args.start) if args.start else design
 
-    report = Report()
+    report = Report(args.pending)
     check_utilization(report, start, library)
     check_aspect(report, design)
     check_macros(report, design, library)
@@ -409,8 +446,7 @@ def main():
     check_pins(report, design)
     check_scan(report, design, library)
     check_layers(report, design)
-    print(f"{report.passed} passed, {report.failed} failed")
-    sys.exit(1 if report.failed else 0)
+    sys.exit(report.finish())
 
 
 if __name__ == "__main__":

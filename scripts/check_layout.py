@@ -256,9 +256,11 @@ def main():
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS, metavar="CHECK",
                         help=f"checks to run, of: {', '.join(CHECKS)}")
     parser.add_argument("--report", help="copy of the output")
+    parser.add_argument("--pending", default=str(ROOT.parent / "signoff" / "pending"),
+                        help="pending list whose rows without a colon name open checks")
     args = parser.parse_args()
 
-    report = check_floorplan.Report()
+    report = check_floorplan.Report(args.pending)
     lines = []
     original = sys.stdout
 
@@ -300,13 +302,13 @@ def main():
             print(f"N/A   {'stage margin':<14} needs a routed and extracted layout")
     except (KeyError, OSError, ValueError) as error:
         report.check("figures", False, f"cannot run: {error}")
-    print(f"{report.passed} passed, {report.failed} failed")
+    status = report.finish()
     sys.stdout = original
 
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         Path(args.report).write_text("".join(lines))
-    sys.exit(1 if report.failed else 0)
+    sys.exit(status)
 
 
 if __name__ == "__main__":

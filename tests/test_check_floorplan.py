@@ -20,8 +20,9 @@ MOVED = "+ FIXED ( 60000 206180 ) N ;"
 PLACED = "+ FIXED ( 100 203100 ) N ;"
 
 
-def run_check(def_file):
-    result = subprocess.run([sys.executable, str(CHECK), str(def_file)],
+# The project's own pending list is left out unless a case names one
+def run_check(def_file, pending=None):
+    result = subprocess.run([sys.executable, str(CHECK), str(def_file), "--pending", str(pending or "/dev/null")],
                             capture_output=True, text=True, check=False)
     return result.returncode, result.stdout.splitlines()
 
@@ -44,6 +45,29 @@ class PinOffSide(unittest.TestCase):
             code, lines = run_check(repaired)
         self.assertEqual(code, 0, lines)
         self.assertFalse([line for line in lines if line.startswith("FAIL")])
+
+
+def run_with_pending(rows):
+    with tempfile.TemporaryDirectory() as folder:
+        pending = Path(folder) / "pending"
+        pending.write_text(rows)
+        return run_check(CASE, pending)
+
+
+class PendingRows(unittest.TestCase):
+
+    def test_listed_miss_is_open(self):
+        code, lines = run_with_pending("pin-sides    moved pin, listed\nlcu:slack    a sign-off row, not read here\n")
+        self.assertEqual(code, 0, lines)
+        self.assertFalse([line for line in lines if line.startswith("FAIL")], lines)
+        opened = [line for line in lines if line.startswith("OPEN")]
+        self.assertEqual(len(opened), 1, lines)
+        self.assertIn("(pending: moved pin, listed)", opened[0])
+
+    def test_listed_pass_fails(self):
+        code, lines = run_with_pending("pin-sides    moved pin, listed\naspect    not a miss\n")
+        self.assertEqual(code, 1, lines)
+        self.assertIn("the row 'aspect' is listed but its check passes", "\n".join(lines))
 
 
 if __name__ == "__main__":

@@ -41,7 +41,7 @@ def run_check(folder, sdc=(), slews=(), only=()):
                "--figures", str(folder / "6_final_figures.txt"),
                "--cts-figures", str(folder / "4_cts_figures.txt"),
                "--cts-report", str(folder / "4_cts_slack.rpt"),
-               "--sdc", *map(str, sdc)]
+               "--sdc", *map(str, sdc), "--pending", "/dev/null"]
     if slews:
         command += ["--slews", *map(str, slews)]
     if only:
@@ -87,7 +87,7 @@ class RoutedWnsDrop(unittest.TestCase):
                                  for index, arcs, extracted, _ in rows))
         code, lines = run_check(self.folder)
         self.assertEqual(code, 0, lines)
-        self.assertEqual(lines[-1], "5 passed, 0 failed")
+        self.assertEqual(lines[-1], "5 passed, 0 failed, 0 open")
 
     def test_global_route_estimate_high_fails(self):
         self.edit("6_final_figures.txt", GLOBAL_ROUTE_MEAN, GLOBAL_ROUTE_HIGH)
