@@ -1554,6 +1554,176 @@ module lcu_tb;
       $display("write-back case on bank %0d: ready ports after edges 0 to 13:%s", bank, seen);
     endtask
 
+    // Dirty word count and request places of one bank for a fixed issue
+    // schedule (word[e] issues at edge e, -1 for none), element j being the
+    // ready count seen in the cycle after edge j. The buffer is filled from
+    // the lowest free entry and written back from the lowest eligible one, a
+    // choice the specification leaves open; the counts depend on it only
+    // through which words are still dirty when they are touched again.
+    function automatic void buffer_places(int word[$], output int places[$]);
+      bit  valid[12];
+      int  stored[12];
+      int  choice = -1;
+      places.delete();
+      places.push_back(4);
+      places.push_back(4);
+      for (int t = 0; t < word.size() + 4; t++) begin
+        int issue  = t < word.size() ? word[t] : -1;
+        int memory = t >= 1 && t - 1 < word.size() ? word[t - 1] : -1;
+        int update = t >= 2 && t - 2 < word.size() ? word[t - 2] : -1;
+        int pick   = issue < 0 ? choice : -1;
+        int target = -1;
+        int count  = 0;
+
+        // choice for the next cycle
+        choice = -1;
+        for (int k = 11; k >= 0; k--)
+          if (valid[k] && k != pick && !(issue >= 0 && stored[k] == issue)
+              && !(memory >= 0 && stored[k] == memory))
+            choice = k;
+
+        // Update hits its word's entry or takes the lowest free one
+        if (update >= 0) begin
+          for (int k = 11; k >= 0; k--)
+            if (valid[k] && stored[k] == update)
+              target = k;
+          if (target < 0)
+            for (int k = 11; k >= 0; k--)
+              if (!valid[k] || k == pick)
+                target = k;
+        end
+        if (pick >= 0)
+          valid[pick] = 1'b0;
+        if (target >= 0) begin
+          valid[target]  = 1'b1;
+          stored[target] = update;
+        end
+
+        // occupancy after edge t + 1
+        foreach (valid[k])
+          count += valid[k];
+        for (int e = t - 1; e <= t + 1; e++)
+          if (e >= 0 && e < word.size() && word[e] >= 0)
+            count++;
+        places.push_back(count >= 10 ? 0 : count <= 6 ? 4 : 10 - count);
+      end
+    endfunction
+
+    // Puts the word that Update rewrites, while Issue is empty, in dirty
+    // entry `entry`: the entries below it are filled first and drained
+    // before the rewrite, and words above it stay dirty. The write-back of
+    // that cycle must skip the word. Wasting it leaves one more dirty word
+    // through the fresh burst that follows, and the ready counts show it.
+    //
+    //   entry 0   W a a, then W again at once
+    //   entry 1   f W a a, then W and f again at once (f's match holds entry 0)
+    //   entry 2+  f.. W a.. x x, a drain of entry + 2 cycles, then W again
+    //
+    // The two x words take the entries drained while they are in Update, so
+    // the drain lasts two cycles more. At most ten back-to-back operations
+    // issue without a stall from an empty bank (Sigulda-LCU Specification,
+    // section 5.6), so entries 8 to 11 are out of reach here. The
+    // entry positions rest on the lowest-entry fill and write-back order,
+    // which the specification does not fix.
+    task automatic writeback_entry_round(int bank, int entry);
+      int          words[$];
+      int          order[$];
+      int          schedule[$];
+      int          places[$];
+      int          above = entry < 2 ? 2 : entry > 5 ? 7 - entry : 2;
+      int          last  = entry >= 2 ? 2 : 0;
+      int          count;
+      request_item items[$];
+      int          edges[$];
+      longint      start;
+      string       seen   = "";
+      string       wanted = "";
+      int          rewrite;
+      int          refill;
+      int          filled = entry + 1 + above + last;
+
+      burst_words(bank, entry + 1 + above + last + 8, words);
+      if (words.size() == 0)
+        return;
+      rewrite = partner_of(words[0]);
+      refill  = entry == 1 ? partner_of(words[1]) : 0;
+      if (rewrite < 0 || refill < 0) begin
+        error($sformatf("write-back entry %0d on bank %0d: no free partner", entry, bank));
+        return;
+      end
+      hold_min = 90;
+      hold_max = 120;
+
+      // issue order: word index, -1 for an idle edge
+      schedule.push_back(-1);
+      for (int i = 1; i <= entry; i++)
+        schedule.push_back(i);
+      schedule.push_back(0);
+      for (int i = 0; i < above + last; i++)
+        schedule.push_back(entry + 1 + i);
+      if (entry >= 2)
+        repeat (entry + 2)
+          schedule.push_back(-1);
+      schedule.push_back(0);
+      if (entry == 1)
+        schedule.push_back(1);
+      repeat (3)
+        schedule.push_back(-1);
+      for (int i = 0; i < 8; i++)
+        schedule.push_back(entry + 1 + above + last + i);
+      foreach (schedule[e])
+        order.push_back(schedule[e] < 0 ? -1 : words[schedule[e]][11:4]);
+      buffer_places(order, places);
+
+      // The first words go four a cycle, as one burst that issues back to
+      // back, and the rest one a cycle. A second acquire on a word takes its
+      // other frame.
+      count = 0;
+      fork
+        begin
+          wait_cycles(2);
+          for (int j = 0; j < places.size(); j++) begin
+            seen   = {seen, $sformatf(" %0d", $countones(req_ready))};
+            wanted = {wanted, $sformatf(" %0d", places[j])};
+            wait_cycles(1);
+          end
+        end
+        begin
+          bit used[int];
+          int step = 0;
+          start = cycle + 2;
+          for (int e = 1; e < schedule.size(); e++) begin
+            int due = e <= filled ? (e - 1) / PORTS : e - 1;
+            if (due > step) begin
+              wait_cycles(due - step);
+              step = due;
+            end
+            if (schedule[e] >= 0) begin
+              int frame = used.exists(schedule[e]) ? (schedule[e] == 0 ? rewrite : refill)
+                                                   : words[schedule[e]];
+              request_item item = acquire_item(frame, 1'b1);
+              used[schedule[e]] = 1'b1;
+              edges.push_back(due);
+              send(count % PORTS, item);
+              items.push_back(item);
+              count++;
+            end
+          end
+        end
+      join
+
+      foreach (items[i])
+        wait_answered(items[i], 300, "write-back entry case");
+      foreach (items[i])
+        if (items[i].accepted_at != start + edges[i])
+          error($sformatf("write-back entry %0d on bank %0d: acquire %0d taken at cycle %0d, expected %0d",
+                          entry, bank, i, items[i].accepted_at, start + edges[i]));
+      if (seen != wanted)
+        error($sformatf("write-back entry %0d on bank %0d: ready ports were%s, expected%s",
+                        entry, bank, seen, wanted));
+      $display("write-back entry %0d on bank %0d: ready ports%s", entry, bank, seen);
+    endtask
+
     // A frame for a burst: a fresh word, the other frame of a word in use,
     // or a frame in use again once it is free. With parking allowed, a frame
     // still held is taken too, and the acquire parks behind its holder.
@@ -1658,8 +1828,11 @@ module lcu_tb;
         for (int bank = 0; bank < BANKS; bank++)
           dr15_round(bank);
       if (case_name == "all" || case_name == "writeback")
-        for (int bank = 0; bank < BANKS; bank++)
+        for (int bank = 0; bank < BANKS; bank++) begin
           writeback_round(bank);
+          for (int entry = 0; entry < 8; entry++)
+            writeback_entry_round(bank, entry);
+        end
       if (case_name == "all" || case_name == "burst")
         burst_stress(int'(random_below(BANKS)), 64);
       if (!(case_name inside {"all", "collide", "dr15", "writeback", "burst"}))
