@@ -133,8 +133,8 @@ are held low with both clocks running for at least 80 ns. The control outputs
 are low from the third edge of their clock after their reset falls.
 
 After ``rst_n`` rises the block initializes its SRAMs for 256 cycles, and the
-request ports become ready no later than 320 ``clk`` edges after the first edge
-that samples ``rst_n`` high. The ring answers writes with retry during the
+request ports become ready no later than 360 ``clk`` edges after the first edge
+that samples ``rst_n`` high (326 in simulation). The ring answers writes with retry during the
 core reset and the initialization. After ``ring_rst_n`` rises,
 ``ring_in_ready`` rises within three ``ring_clk`` edges. A ring reset leaves
 the locks and the request and grant traffic alone.
@@ -259,11 +259,17 @@ request port or on another grant port. The slice must not make
 
 A grant port held not ready stalls every operation that must send a grant on
 it and everything behind that operation in the same bank queue, which can
-include requests of other ports. A bank holds up to four grants for each port
+include requests of other ports. A bank holds up to five grants for each port
 and the grant switch two more. The other ports therefore keep their throughput
-only while, from the start of the stall, the stalled port has at most four
+only while, from the start of the stall, the stalled port has at most five
 acquires in flight to any one bank, sends no further acquire and has no parked
 acquire. The Interface Specification, section 8, states the rule.
+
+The request ports are held not ready, all of them or some in turn, while the
+fullest bank holds too many dirty words and operations to take a burst of four
+within the latency limit (Specification, section 5.6). Under the testbench's
+uniform workload this keeps the block at 2.1 to 2.7 requests a cycle, so the
+tag pipelines must not count on a ready request port in every cycle.
 
 
 11. What the Block Does Not Check
@@ -280,17 +286,19 @@ ensure them.
   and an invalid one is only counted in REL_ERRORS.
 * The reserved request bits 47:33, which are ignored.
 
-The sign-off of run 015 left the following unchecked or estimated.
+The sign-off of run 019 left the following unchecked or estimated.
 
 * Equivalence was proved with ``scan_en`` low only, and the scan outputs were
-  not compared. Shift is covered by the scan flush alone. No test patterns
+  not compared. Sign-off's register-level comparison of RTL and netlist rests
+  on 20,000 random cycles for 9 of its 90,621 compare points (bits of the
+  banks' occupancy registers) and is proved for the rest. Shift is covered by the scan flush alone. No test patterns
   were generated and the fault coverage is unknown.
 * The crossing check is structural. Gray coding, pulse widths and the
   stability of held data rest on the testbench, and mode shift was not
   searched.
 * The kit has no antenna rules, so antennas were not checked.
-* The DRC deck ran on 80 of the die's 400 windows, and the 65,070 markers of
-  the 13 rules that stock blocks also break were not judged.
+* The DRC deck ran on 80 of the die's 400 windows, and the 70,832 markers of
+  the 14 rules that stock blocks also break were not judged.
 * The kit has no LVS deck. The metal and vias were traced to the cells' pins,
   and no device was extracted.
 * The IR drop is static. Dynamic drop and electromigration were not analysed.

@@ -361,6 +361,10 @@ Run 014 E   skew bound                 -3.2%        10.3%           +0.1%
 Run 014 F   none                       -6.0%        17.5%           +0.2%
 Run 015     skew bound (sources of     -3.2%        10.3%           +0.1%
             run 014 E)
+Run 017     release 1.3 netlist, ten   +1.8%        9.6%            -0.7%
+            dirty entries (trial)
+Run 017     release 1.3 netlist        -7.8%        11.8%           -1.2%
+            (trial, as run 019)
 ==========  =========================  ===========  ==============  ============
 
 Run 014's trial A, built with a first version of the table (the same split
@@ -369,9 +373,15 @@ about 2.6 points below its fit layouts, whose means centre on zero. The
 placement and clock tree stages repair on this estimate, which likely leaves
 the paths that it prices low among the worst routed ones; this was not
 measured path by path. Trial F missed the target at -6.0%, so the table holds
-the mean within 5% on most, not all, of its own layouts. A refit that takes
-in layouts built with the table would centre its own layouts; it was not made
-in this release.
+the mean within 5% on most, not all, of its own layouts. The netlist of
+release 1.3, a quarter larger in the same outline, read +1.8% in its first
+trial and -7.8% with its final sizes, which misses the target (a pending
+item of release 1.3). Over the seven layouts built with the table or its
+first version (trials A, C, D, E and F and the two trials of run 017) the
+means average -2.7% with a standard deviation of 3.3 points. A refit that takes in layouts
+built with the table would centre its own layouts but not narrow that
+spread; it was not made, and the layouts of runs 005 to 008 that such a fit
+would also need were not kept.
 
 
 9. Global-Route Estimate
@@ -478,7 +488,8 @@ gave factors of 0.7172 on M2, 0.4731 on M1 and M3, 1.0142 on M4 and M6 and
 -8.8% and -5.3%, so it was taken back. Since the route stage repairs on this
 estimate, a table is judged only on layouts built with it. With the table in
 force, the trial layouts of run 014 read +4.5% (A), +1.1% (B), -0.7% (E) and
--6.3% (F), and run 015 reads -0.7%.
+-6.3% (F), and run 015 reads -0.7%. The release 1.3 netlist's trials of run
+017 read +4.9% (ten dirty entries) and +0.9% (final sizes).
 
 All figures of this document are OpenROAD's estimates against OpenRCX
 extraction, as requirement 6 asks. The flow's stages run in the

@@ -2,9 +2,9 @@
 .. 017_request_admission.rst    RTL trials of the request admission
 .. -----------------------------------------------------------------------------
 
-=======================================================
+=========================================================
 Run 017: request admission for finding DR-15 (RTL trials)
-=======================================================
+=========================================================
 
 Run 017 is the set of simulations, syntheses and one trial layout that
 decided the RTL change of release 1.3. The testbench was run in the simulator
@@ -114,7 +114,8 @@ and the layout check failed the starting utilization.
 =======================
 
 The units that the change leaves alone were proved equivalent to release 1.2
-by ``make equiv-units``: ``lcu_switch``, ``lcu_grant_switch``, ``lcu_walker``,
+by ``make equiv-units`` on the RTL of commit 437e450 (``PASS  0 of the units
+that must be equivalent are not``): ``lcu_switch``, ``lcu_grant_switch``, ``lcu_walker``,
 ``lcu_wait_ctrl``, ``lcu_free_list``, ``lcu_job_switch``, ``lcu_regs``,
 ``lcu_ring_bridge``, ``lcu_ring_node``, ``lcu_sync``, ``lcu_reset_sync``,
 ``lcu_clock_gate``, ``lcu_sram_256x64`` and ``lcu_sram_256x32``, and

@@ -33,6 +33,10 @@ fast corner for hold, in ps; a dash means the stage was not reached.
                                  +77.2                +9.0
    015    b2477b4   sign-off     +70.1      0         +8.8       0         0       22,140
    016    (7)       release      +70.1      0         +8.8       0         0       22,140
+   017    (8)       route        +51.6      0         +9.5       0         0       -
+   018    ee5e3d4   sign-off     (9)        -         -          0         0       -
+   019    437e450   sign-off     +51.8      0         +9.4       0         0       27,878
+   020    (10)      release      +51.8      0         +9.4       0         0       27,878
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -46,8 +50,14 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 (6) Six trial layouts from copies of the working tree (see the record); the
     layout check's figures, no sign-off.
 (7) The release commit, tagged v1.2.
+(8) RTL trials of the request admission (simulations, syntheses and trial
+    layouts of commits dcdda7f and e10d418); the figures are the final
+    sizes' trial, whose layout run 019 rebuilt.
+(9) Failed on the committed views and on a full disk (faults); its figures
+    were not kept.
+(10) The release commit, tagged v1.3.
 
-``signoff.csv`` holds the main figures of run 015, written by the sign-off
+``signoff.csv`` holds the main figures of run 019, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
 with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
 check, see their records), and runs 009 and 010 judged run 008's layout again
@@ -57,4 +67,9 @@ layout check failed the placement estimate's wire delay; run 013 judged it
 with the release bars. Run 014's trial layouts decided the placement table,
 the global-route table and the bound on clock skew. Run 015, the layout of
 release 1.2, passed sign-off and every check of the project's own, and run
-016 judged it with the release bars.
+016 judged it with the release bars. Run 017 decided the RTL change of
+release 1.3 (request admission for finding DR-15); run 018 signed off its
+first version, which the testbench then found short. Run 019, the layout of
+release 1.3, passed sign-off, and the project's checks passed but for the
+starting utilization and the placement estimate's wire delay, which stand
+open; run 020 judged it with the release bars.

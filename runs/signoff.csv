@@ -2,19 +2,20 @@ name,figure,value
 lcu,bench_grant_port_bypass_max,7
 lcu,bench_handoff_after_walk_cycles_max,18
 lcu,bench_handoff_latency_cycles_max,24
-lcu,bench_requests_per_cycle,3.245
+lcu,bench_requests_per_cycle,2.649
+lcu,bench_uncontended_judged,14892
 lcu,bench_walker_grant_interval_cycles,2
 lcu,bench_walker_grant_interval_cycles_max,2
-lcu,cell_area_um2,15117.6
+lcu,cell_area_um2,20855.3
 lcu,core_area_um2,38043.5
 lcu,die_area_um2,39747.4
 lcu,excepted_endpoints,1516
 lcu,exceptions,7
-lcu,hold_slack_ns,0.008843
+lcu,hold_slack_ns,0.009449
 lcu,max_delays_ns,11.176
 lcu,period_ns,1.176
-lcu,power_mw,72.6465
-lcu,setup_slack_ns,0.070102
-lcu,synth_cells,85560
-lcu,timed_endpoints,107576
-lcu,wire_length_um,691838
+lcu,power_mw,78.58
+lcu,setup_slack_ns,0.051795
+lcu,synth_cells,114849
+lcu,timed_endpoints,151618
+lcu,wire_length_um,844113
