@@ -204,7 +204,10 @@ The items below are known and not closed.
   checked by the bench over ten seeds of every run; it is not proven, and
   the pipeline model does not cover it.
 * Sign-off's comparison of RTL and netlist rests on 20,000 random cycles for
-  9 of its 90,621 compare points, bits of the banks' occupancy registers.
+  9 of its 90,621 compare points, bits of the banks' occupancy registers. The
+  project's own equivalence check of the placed netlist takes an x of the RTL
+  (a read past the end of a five-entry outbox lane, which reset never
+  reaches) as any value; it was inconclusive without that.
 * Mutants of run 019's draw that survive, with the reason found:
 
   * the lane room of a port read from another port's count (bank 3): it shows
