@@ -10,8 +10,7 @@ Sigulda-LCU Release Notes
 1. Release 1.3
 ==============
 
-Release 1.3 of Sigulda-LCU is the commit tagged v1.3 in the release record of
-run 020. It is a functional ECO after the RTL freeze, for finding DR-15: the
+Release 1.3 of Sigulda-LCU is commit 643866d, tagged v1.3. It is a functional ECO after the RTL freeze, for finding DR-15: the
 acquires that requirement 3's limit of eight cycles covers are again those of
 the plan's definition (no operation of an earlier cycle waits for the bank),
 which release 1.2 had narrowed, and the RTL now meets the limit for all of
@@ -20,8 +19,8 @@ signoff SIGNOFF_FLAGS=--record`` (run 019): ``SIGNOFF PASS lcu: 30 passed;
 not applicable: frozen, antenna, levels, record``, and the project's checks
 passed but for two targets that stand open. The later commits change the
 testbench, documents and records only, none of them an input of the layout.
-Run 020 judges that layout from the release commit with the release bars, and
-its record gives the verdict.
+Run 020 judged that layout from the release commit with the release bars:
+``SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels``.
 
 Release 1.3 is not signed off. Two targets of the specification that the
 project's own checks measure are missed on its layout, and both stand in
@@ -99,12 +98,14 @@ Net capacitance, both estimates     within 10%                   -1.2% and -0.4%
 Routed WNS against post-CTS         -15 to +60 ps                +23.5 ps                                   met
 Clock pin transition                at most 80 ps                75.7 ps worst                              met
 Coverage, lines and branches        90%                          99.7% / 99.5%                              met
-Mutants, all and control            85% and 70%                  86.7% / 90.0% (26 of 30, 18 of 20)         met
+Mutants, all and control            85% and 70%                  90.0% / 90.0% (27 of 30, 18 of 20) (2)     met
 ==================================  ===========================  =========================================  =======
 
 (1) The bench judges the limit on every acquire of the restored definition
 that the ports can decide (Interface Specification, section 7), in every run:
 14,892 acquires, 55% of all, in sign-off's workload run.
+(2) Run 020, on the release commit's testbench. Run 019's draw on its own
+testbench caught 26 of 30.
 
 
 4. Size
@@ -208,7 +209,7 @@ The items below are known and not closed.
   project's own equivalence check of the placed netlist takes an x of the RTL
   (a read past the end of a five-entry outbox lane, which reset never
   reaches) as any value; it was inconclusive without that.
-* Mutants of run 019's draw that survive, with the reason found:
+* Mutants that survive (run 020), with the reason found:
 
   * the lane room of a port read from another port's count (bank 3): it shows
     only when one port's lane of five is full and the other's empty, with a
@@ -224,9 +225,9 @@ The items below are known and not closed.
     shorter than allowed.
 
   The write-back choice without the Memory match on dirty entry 1 (bank 3)
-  survived run 019 and is caught by the write-back case of the release
-  commit's testbench, which puts the rewritten word in entries 0 to 7;
-  entries 8 to 11 are not reached.
+  survived run 019 and is caught in run 020 by the write-back case of the
+  release commit's testbench, which puts the rewritten word in entries 0 to
+  7; entries 8 to 11 are not reached.
 * The bench decides from the ports whether an earlier operation waits for a
   bank. It leaves out acquires on a bank where a walk may still send
   operations, and those sitting behind an earlier request in their port's

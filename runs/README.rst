@@ -36,7 +36,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    017    (8)       route        +51.6      0         +9.5       0         0       -
    018    ee5e3d4   sign-off     (9)        -         -          0         0       -
    019    437e450   sign-off     +51.8      0         +9.4       0         0       27,878
-   020    (10)      release      +51.8      0         +9.4       0         0       27,878
+   020    643866d   release      +51.8      0         +9.4       0         0       27,878
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -55,7 +55,6 @@ fast corner for hold, in ps; a dash means the stage was not reached.
     sizes' trial, whose layout run 019 rebuilt.
 (9) Failed on the committed views and on a full disk (faults); its figures
     were not kept.
-(10) The release commit, tagged v1.3.
 
 ``signoff.csv`` holds the main figures of run 019, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs

@@ -42,9 +42,9 @@ every other check passed.
   `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`,
   and the project's checks (scan flush, reset check, layout targets) passed
   but for the two open rows, so the command as a whole ended without error.
-* Run 020 judges the same layout from the release commit with the release
-  bars, `signoff run signoff/lcu.toml --release`; its record gives the
-  verdict.
+* Run 020 judged the same layout from the release commit 643866d with the
+  release bars, `signoff run signoff/lcu.toml --release`, and ended
+  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
 * Run 017 decided the RTL change (the restored definition failing on release
   1.2, the admission rule and buffer sizes, a trial layout); run 018 tried to
   sign off its first version, which the bench then found short.
@@ -77,7 +77,7 @@ figure. Every figure comes from the layout of run 019 (sources of commit
 | Global routing overflow | none before detailed routing | 0 gcell edges (the stage stops on any) |
 | Clock pin transition | at most 80 ps (constraints) | 75.7 ps worst |
 | Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 22.5 ps, mean insertion 286 ps at SS |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 86.7% / 90.0% (26 of 30, 18 of 20) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 90.0% / 90.0% (27 of 30, 18 of 20, run 020) |
 | DRC, LVS, routing | clean | 0 DRC markers outside the stock rules, LVS and routing clean |
 
 Figures that involve the SRAMs rest on their typical-only timing views (with a
@@ -93,13 +93,11 @@ full):
   pipeline model does not cover it.
 * Sign-off's comparison of RTL and netlist rests on random cycles for 9 of its
   90,621 compare points (bits of the banks' occupancy registers).
-* Five mutants of run 019's draw survive: the lane room of a port read from
-  another port's count, one bit of the forward of a dirty entry's upper half,
-  one bit of a dirty entry's word address, a walker's end-result match held at
-  1 and the Memory stage's reset held off (seen only under a reset shorter
-  than allowed). A sixth, the write-back choice without the Memory match on
-  dirty entry 1, survived run 019 and is caught by the testbench of the
-  release commit (checked on sign-off's mutated netlist).
+* Five mutants survive (run 020): the lane room of a port read from another
+  port's count, one bit of the forward of a dirty entry's upper half, one bit
+  of a dirty entry's word address, a walker's end-result match held at 1 and
+  the Memory stage's reset held off (seen only under a reset shorter than
+  allowed). The release notes give the reasons.
 * The bench cannot tell from the ports whether a walker operation or a request
   in a port's ingress buffer waits, so it leaves such acquires out of the
   latency limit.
@@ -112,8 +110,8 @@ full):
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged v1.3 (its commit is named in run 020's
-record): its layout is run 019's, and run 020 judged it with the release bars.
+Release 1.3 is commit 643866d (tag v1.3): its layout is run 019's, and run
+020 judged it with the release bars (SIGNOFF PASS, 31 passed).
 It is a functional ECO for finding DR-15. The limit of eight cycles on an
 uncontended acquire again covers every acquire whose bank has no operation of
 an earlier cycle waiting, as the plan defined it, and the RTL meets it: the
