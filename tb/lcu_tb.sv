@@ -1561,8 +1561,8 @@ module lcu_tb;
     // choice the specification leaves open; the counts depend on it only
     // through which words are still dirty when they are touched again.
     function automatic void buffer_places(int word[$], output int places[$]);
-      bit  valid[12];
-      int  stored[12];
+      bit  valid[DIRTY_ENTRIES];
+      int  stored[DIRTY_ENTRIES];
       int  choice = -1;
       places.delete();
       places.push_back(4);
@@ -1577,18 +1577,18 @@ module lcu_tb;
 
         // choice for the next cycle
         choice = -1;
-        for (int k = 11; k >= 0; k--)
+        for (int k = DIRTY_ENTRIES - 1; k >= 0; k--)
           if (valid[k] && k != pick && !(issue >= 0 && stored[k] == issue)
               && !(memory >= 0 && stored[k] == memory))
             choice = k;
 
         // Update hits its word's entry or takes the lowest free one
         if (update >= 0) begin
-          for (int k = 11; k >= 0; k--)
+          for (int k = DIRTY_ENTRIES - 1; k >= 0; k--)
             if (valid[k] && stored[k] == update)
               target = k;
           if (target < 0)
-            for (int k = 11; k >= 0; k--)
+            for (int k = DIRTY_ENTRIES - 1; k >= 0; k--)
               if (!valid[k] || k == pick)
                 target = k;
         end
@@ -1605,7 +1605,8 @@ module lcu_tb;
         for (int e = t - 1; e <= t + 1; e++)
           if (e >= 0 && e < word.size() && word[e] >= 0)
             count++;
-        places.push_back(count >= 10 ? 0 : count <= 6 ? 4 : 10 - count);
+        places.push_back(count >= DIRTY_ENTRIES - 2 ? 0 : count <= DIRTY_ENTRIES - 2 - PORTS ? PORTS
+                                                     : DIRTY_ENTRIES - 2 - count);
       end
     endfunction
 
@@ -1630,7 +1631,7 @@ module lcu_tb;
       int          order[$];
       int          schedule[$];
       int          places[$];
-      int          above = entry < 2 ? 2 : entry > 5 ? 7 - entry : 2;
+      int          above = entry > 5 ? 7 - entry : 2;
       int          last  = entry >= 2 ? 2 : 0;
       int          count;
       request_item items[$];
@@ -1642,7 +1643,7 @@ module lcu_tb;
       int          refill;
       int          filled = entry + 1 + above + last;
 
-      burst_words(bank, entry + 1 + above + last + 8, words);
+      burst_words(bank, filled + 8, words);
       if (words.size() == 0)
         return;
       rewrite = partner_of(words[0]);
@@ -1670,7 +1671,7 @@ module lcu_tb;
       repeat (3)
         schedule.push_back(-1);
       for (int i = 0; i < 8; i++)
-        schedule.push_back(entry + 1 + above + last + i);
+        schedule.push_back(filled + i);
       foreach (schedule[e])
         order.push_back(schedule[e] < 0 ? -1 : words[schedule[e]][11:4]);
       buffer_places(order, places);
