@@ -55,7 +55,7 @@ figure. Every figure comes from the layout of run 019 (sources of commit
 
 | Target | Specification | Measured (run 019) |
 |---|---|---|
-| Sustained requests a cycle | at least 2.0 | 2.649 (bench `workload`; 2.14 to 2.68 over its seeds) |
+| Sustained requests a cycle | at least 2.0 | 2.649 (bench `workload`; 2.14 to 2.68 over seeds 0 to 45 in run 017) |
 | Walker grant spacing | one waiter every two cycles | 2.000 on average, at most 2 (bench `handoff`) |
 | Uncontended acquire latency | at most 8 cycles | asserted on every acquire of the plan's definition that the ports can decide; 5 to 8 (14,892 judged in the workload) |
 | Setup, func, SS / TT / FF | met, 35 ps uncertainty | +51.8 / +216.2 / +301.2 ps |
