@@ -732,7 +732,21 @@ module lcu_bank
 
     assign lane_room[p] = lane_used[p] < 3'(LANE_DEPTH);
     assign lane_valid[p] = lane_count[p] != '0;
-    assign lane_grant[p] = lane_store[p][lane_read[p]];
+
+    // Read by compare rather than by index, since a pointer of LANE_PTR_W
+    // bits can name entries past the end of a lane that is not a power of two.
+    grant_t lane_head;
+
+    always_comb begin
+      lane_head = lane_store[p][0];
+      for (int k = 1; k < LANE_DEPTH; k++) begin
+        if (lane_read[p] == LANE_PTR_W'(k)) begin
+          lane_head = lane_store[p][k];
+        end
+      end
+    end
+
+    assign lane_grant[p] = lane_head;
   end
 
   // ---------------------------------------------------------------------------
