@@ -31,14 +31,7 @@ def strip_ports(text, ports):
     return text
 
 
-# A reference read that can pass the end of an array gives x (the findings
-# name it), which the netlist may fill with any value
-def golden_x(findings):
-    named = any(line.startswith("x ") for line in Path(findings).read_text().splitlines())
-    return "dont_care" if named else "free"
-
-
-def job(threads, budget, libraries, x_policy):
+def job(threads, budget, libraries):
     quoted = ", ".join(f"'{library}'" for library in libraries)
     return "\n".join([
         "input_paths:",
@@ -48,7 +41,7 @@ def job(threads, budget, libraries, x_policy):
         "verilog_design2_top: 'lcu_top'",
         f"liberty_files: [{quoted}]",
         "mode: replace",
-        f"golden_x: {x_policy}",
+        "golden_x: free",
         "coarse_cells: true",
         "clock: ['clk', 'ring_clk']",
         "control_rule: off",
@@ -70,8 +63,7 @@ def main(argv):
     text = Path(netlist).read_text()
     (work / "in").mkdir(parents=True, exist_ok=True)
     (work / "in" / "net.v").write_text(strip_ports(text, ports.split(",")))
-    x_policy = golden_x(work / "in" / "ref.findings")
-    (work / "job.yaml").write_text(job(threads, budget, libraries, x_policy))
+    (work / "job.yaml").write_text(job(threads, budget, libraries))
 
 
 if __name__ == "__main__":
