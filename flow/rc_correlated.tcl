@@ -47,9 +47,5 @@ set_layer_rc -via V8 -resistance 0.0063
 # Clock resistance is the fitted clock wire and vias spread the same way,
 # times 0.179, which gives no mean error in clock arrival at the
 # registers at the fast corner.
-# Signal resistance rescaled by 1.1073, split kept, to no mean error of
-# the wire delay over the worst routed paths of the layouts below, which
-# were built with the table before.
-#   build/run019/6_final.def (sha256 e431430f7f6465ee)
-set_wire_rc -signal -h_resistance 0.036544 -v_resistance 0.015906 -h_capacitance 0.174193 -v_capacitance 0.138558
+set_wire_rc -signal -h_resistance 0.033003 -v_resistance 0.014365 -h_capacitance 0.174193 -v_capacitance 0.138558
 set_wire_rc -clock  -h_resistance 0.011565 -v_resistance 0.011034 -h_capacitance 0.175848 -v_capacitance 0.114673

@@ -7,7 +7,6 @@ table to a layout that was not in the fit.
 
     correlate_rc.py --fit BUILD [--fit BUILD ...] --table TCL --work DIR [--reuse]
     correlate_rc.py --check BUILD [--check BUILD ...] --table TCL --work DIR [--reuse]
-    correlate_rc.py --rescale BUILD [--rescale BUILD ...] --table TCL --work DIR [--reuse]
 """
 
 import argparse
@@ -48,9 +47,6 @@ CLOCK_SCALES = [1.0, 0.6, 0.4, 0.25, 0.15, 0.1]
 
 # Factors around the predicted signal scale for the trials of the whole table
 SCALE_TRIALS = [0.92, 1.0, 1.08]
-
-# Factors on the table's signal resistance for a rescale
-RESCALE_TRIALS = [0.96, 1.04, 1.12, 1.20]
 
 # Bins of the arc statistics, by lower edge
 LENGTH_BINS = [0, 2, 5, 10, 20, 50, 100]
@@ -717,84 +713,12 @@ def report_table(layout, trial, label):
     return estimated
 
 
-def time_written(layouts, args, label, previous, bins):
-    """The written table timed on each layout, against the one it replaces."""
-    for layout in layouts:
-        (layout.work / "fitted.tcl").write_text(Path(args.table).read_text())
-    measure(layouts, args, ["fitted"], ["fitted"])
-    for layout in layouts:
-        print(f"{layout.name} ({layout.def_file}, sha256 {layout.sha})")
-        statistics_header("wire delay")
-        if previous:
-            report_table(layout, "previous", "previous")
-        estimated = report_table(layout, "fitted", label)
-        if bins:
-            print_bins(layout, estimated)
-
-
-# -----------------------------------------------------------------------------
-# Rescale of the signal resistance
-# -----------------------------------------------------------------------------
-
-SIGNAL_LINE = re.compile(r"^set_wire_rc -signal -h_resistance (\S+) -v_resistance (\S+) (.*)$", re.M)
-RESCALE_NOTE = re.compile(r"^# Signal resistance rescaled.*?(?=^set_wire_rc -signal)", re.M | re.S)
-
-
-def scaled_table(text, factor):
-    """The table with its signal resistance times FACTOR in both directions."""
-    match = SIGNAL_LINE.search(text)
-    if not match:
-        sys.exit("correlate_rc.py: the table has no signal wire line")
-    horizontal, vertical = (factor * float(value) for value in match.group(1, 2))
-    line = f"set_wire_rc -signal -h_resistance {horizontal:.6f} -v_resistance {vertical:.6f} {match.group(3)}"
-    return text[:match.start()] + line + text[match.end():]
-
-
-def rescale(layouts, args):
-    """Scales the signal resistance of the table in force, split and all other
-    values kept, to no mean wire delay error over the pooled worst paths of
-    the layouts given. Meant for layouts that were built with the table, whose
-    repair has already acted on its estimate."""
-    text = Path(args.table).read_text()
-    trials = []
-    for factor in RESCALE_TRIALS:
-        name = f"rescale_{factor:g}"
-        for layout in layouts:
-            (layout.work / f"{name}.tcl").write_text(scaled_table(text, factor))
-        trials.append((name, factor))
-    measure(layouts, args, [name for name, _ in trials], [])
-    for layout in layouts:
-        read_layout_arcs(layout)
-    factor, points = interpolate_scale(layouts, trials)
-    for error, trial in points:
-        print(f"signal resistance factor {trial:.3f}: wire delay {100 * error:+.2f}% on average over the pooled paths")
-    if factor is None:
-        sys.exit("correlate_rc.py: the rescale trials do not bracket the extracted wire delay")
-
-    # The note names the layouts and the factor, in place of an earlier one
-    text = RESCALE_NOTE.sub("", text)
-    match = SIGNAL_LINE.search(text)
-    note = [
-        f"# Signal resistance rescaled by {factor:.4f}, split kept, to no mean error of",
-        "# the wire delay over the worst routed paths of the layouts below, which",
-        "# were built with the table before.",
-    ] + [f"#   {layout.def_file} (sha256 {layout.sha})" for layout in layouts]
-    text = text[:match.start()] + "\n".join(note) + "\n" + text[match.start():]
-    Path(args.table).write_text(scaled_table(text, factor))
-    print(f"signal resistance factor {factor:.4f}")
-    print(f"wrote {args.table}")
-
-    time_written(layouts, args, "rescaled", previous=False, bins=False)
-
-
 def layout_arguments(description):
     """Options of the layouts, the table and the timer runs, shared with the
     fit of the global-route estimate."""
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--fit", action="append", default=[], metavar="BUILD", help="layout to fit on")
     parser.add_argument("--check", action="append", default=[], metavar="BUILD", help="held-out layout to check")
-    parser.add_argument("--rescale", action="append", default=[], metavar="BUILD",
-                        help="layout to rescale the table's signal resistance on")
     parser.add_argument("--table", required=True, help="table to write, or to check")
     parser.add_argument("--work", required=True, help="work folder, one subfolder a layout")
     parser.add_argument("--stage", default="6_final", help="routed stage of each build folder")
@@ -808,13 +732,13 @@ def layout_arguments(description):
 
 def main():
     args = layout_arguments(__doc__.splitlines()[0]).parse_args()
-    if sum(bool(group) for group in (args.fit, args.check, args.rescale)) != 1:
-        sys.exit("correlate_rc.py: give either --fit, --check or --rescale layouts")
+    if bool(args.fit) == bool(args.check):
+        sys.exit("correlate_rc.py: give either --fit or --check layouts")
 
     platform = tech.platform_dir()
     rules = platform / "rcx_patterns.rules"
     kit_layers, kit_vias, _ = tech.platform_rc(platform / "setRC.tcl")
-    layouts = [Layout(build, args.stage, args.work) for build in args.fit + args.check + args.rescale]
+    layouts = [Layout(build, args.stage, args.work) for build in args.fit + args.check]
     extract(layouts, args)
     for layout in layouts:
         layout.read_nets()
@@ -833,10 +757,6 @@ def main():
             statistics_header("wire delay")
             estimated = report_table(layout, "check", "table")
             print_bins(layout, estimated)
-        return
-
-    if args.rescale:
-        rescale(layouts, args)
         return
 
     # Capacitance and layer values over all layouts
@@ -912,7 +832,17 @@ def main():
     write_table(args.table, table, layouts, kit_layers, kit_vias, rules, resistance, clock_r, notes)
     print(f"wrote {args.table}")
 
-    time_written(layouts, args, "fitted", previous=previous, bins=True)
+    # The written table timed on each layout, against the one it replaces
+    for layout in layouts:
+        (layout.work / "fitted.tcl").write_text(Path(args.table).read_text())
+    measure(layouts, args, ["fitted"], ["fitted"])
+    for layout in layouts:
+        print(f"{layout.name} ({layout.def_file}, sha256 {layout.sha})")
+        statistics_header("wire delay")
+        if previous:
+            report_table(layout, "previous", "previous")
+        estimated = report_table(layout, "fitted", "fitted")
+        print_bins(layout, estimated)
 
 
 if __name__ == "__main__":
