@@ -2607,15 +2607,16 @@ module lcu_tb;
     // -------------------------------------------------------------------------
 
     // The stalled port owes two grants of another bank, which fill its
-    // output registers, and four of the bank, the most the grant port rule
-    // allows. Every other port's acquire to the bank must still be granted.
-    task automatic full_lane_round(int bank, int port);
+    // output registers, and `owed_here` grants of the bank, up to the five of
+    // its outbox lane that the grant port rule allows. Every other port's
+    // acquire to the bank must still be granted.
+    task automatic full_lane_round(int bank, int port, int owed_here = 4);
       request_item owed[$];
       request_item others[$];
       int          avoid[$];
       auto_release = 1'b0;
       gnt_hold[port] = 1'b1;
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 2 + owed_here; i++) begin
         int frame = clear_frame_in_bank(i < 2 ? (bank + 4) % BANKS : bank, avoid);
         avoid.push_back(frame);
         owed.push_back(acquire_item(frame, 1'b1));
@@ -2755,6 +2756,11 @@ module lcu_tb;
       traffic_on        = '0;
       wait_drained(20000, "random stall drain");
       gnt_stall_percent = 0;
+
+      // every lane of each bank filled to its depth in turn
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int port = 0; port < PORTS; port++)
+          full_lane_round(bank, port, LANE_DEPTH);
       check_registers("after stalls");
     endtask
 
