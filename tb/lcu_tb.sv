@@ -1822,6 +1822,114 @@ module lcu_tb;
         error($sformatf("burst stress judged only %0d of %0d acquires", uncontended_judged - judged_before, taken));
     endtask
 
+    // The frame of a bank in a given word and half
+    function automatic int frame_at(int bank, int word, bit upper);
+      logic [11:0] frame = {8'(word), upper, 3'b000};
+      frame[2:0] = 3'(bank) ^ bank_of(frame, seed[HASH_W-1:0]);
+      return int'(frame);
+    endfunction
+
+    // Twelve words of one bank, taken four a cycle, issue back to back and
+    // fill the dirty word buffer, the n-th word in entry n - 1 (lowest free
+    // entry first, as in the write-back case). Four ops follow the twelfth
+    // word, so that Issue stays busy and no write-back frees an entry for it.
+    // Every third word from `shift` on belongs to a held frame, which takes a
+    // parked reader in the stream and two more after it, and these read the
+    // list tail from a dirty entry. The other frames are acquired again while
+    // held. Every acquire on a held frame must wait for the release and then
+    // be granted by the hand-off.
+    task automatic deep_round(int bank, int words[$], bit upper, int shift);
+      request_item listed[$];
+      request_item fresh[$];
+      request_item stream[$];
+      request_item parked[$];
+      auto_release = 1'b0;
+      wait_idle_bank(SETTLE_CYCLES + 8);
+
+      // holders of the listed frames, written back before the stream
+      foreach (words[p])
+        if (p % 3 == shift) begin
+          listed.push_back(acquire_item(frame_at(bank, words[p], upper), 1'b1));
+          send(listed.size() - 1, listed[$]);
+        end
+      foreach (listed[i])
+        wait_answered(listed[i], 200, "deep buffer holder");
+      wait_cycles(QUIET_CYCLES);
+
+      // stream
+      foreach (words[p])
+        if (p % 3 == shift) begin
+          parked.push_back(acquire_item(frame_at(bank, words[p], upper), 1'b0));
+          stream.push_back(parked[$]);
+        end else begin
+          fresh.push_back(acquire_item(frame_at(bank, words[p], random_below(2) == 0), 1'b1));
+          stream.push_back(fresh[$]);
+        end
+      foreach (listed[i]) begin
+        parked.push_back(acquire_item(int'(listed[i].frame), 1'b0));
+        stream.push_back(parked[$]);
+      end
+      foreach (stream[i])
+        send(i % PORTS, stream[i]);
+      foreach (listed[i]) begin
+        parked.push_back(acquire_item(int'(listed[i].frame), 1'b0));
+        send(i, parked[$]);
+      end
+      foreach (fresh[i])
+        wait_answered(fresh[i], 300, "deep buffer stream");
+      foreach (stream[i])
+        if (stream[i].accepted_at != stream[0].accepted_at + i / PORTS)
+          error($sformatf("deep buffer on bank %0d: acquire %0d taken at cycle %0d, expected %0d",
+                          bank, i, stream[i].accepted_at, stream[0].accepted_at + i / PORTS));
+
+      // fresh frames acquired again
+      foreach (fresh[i]) begin
+        parked.push_back(acquire_item(int'(fresh[i].frame), random_below(2) == 0));
+        send((fresh[i].record.port + 1) % PORTS, parked[$]);
+      end
+      wait_sent(200, "deep buffer");
+      wait_cycles(40);
+      foreach (parked[i])
+        if (parked[i].record.answered)
+          error($sformatf("deep buffer on bank %0d: acquire on held frame 0x%03h answered before the release",
+                          bank, parked[i].frame));
+
+      auto_release = 1'b1;
+      hold_min     = 1;
+      hold_max     = 20;
+      foreach (listed[i])
+        release_now(listed[i].record);
+      foreach (fresh[i])
+        release_now(fresh[i].record);
+      foreach (parked[i]) begin
+        wait_answered(parked[i], 400, "deep buffer hand-off");
+        if (parked[i].record.answered && !(parked[i].record.granted && parked[i].record.waited))
+          error($sformatf("deep buffer on bank %0d: parked acquire on frame 0x%03h not granted by a hand-off",
+                          bank, parked[i].frame));
+      end
+      wait_drained(5000, "deep buffer drain");
+    endtask
+
+    // Three rounds put a parked list in every entry, and each is repeated
+    // with the complement of every word address and the other half of the
+    // listed words, so each address bit of each entry is seen at both values.
+    // A forwarded tail bit shows at the ports only in a slot number that has
+    // it set, and the ports do not choose the slots. A round that failed can
+    // leave lists that never drain, so no round starts after an error.
+    task automatic deep_buffer(int bank);
+      for (int shift = 0; shift < 3 && model.error_count == 0; shift++) begin
+        int words[$];
+        wait_idle_bank(SETTLE_CYCLES + 8);
+        pick_words(bank, DIRTY_ENTRIES, 0, words);
+        foreach (words[i])
+          words[i] = int'(words[i][11:4]);
+        deep_round(bank, words, 1'b1, shift);
+        foreach (words[i])
+          words[i] = 255 - words[i];
+        deep_round(bank, words, 1'b0, shift);
+      end
+    endtask
+
     task automatic test_collision();
       if (case_name == "all" || case_name == "collide")
         collision_rounds();
@@ -1836,7 +1944,10 @@ module lcu_tb;
         end
       if (case_name == "all" || case_name == "burst")
         burst_stress(int'(random_below(BANKS)), 64);
-      if (!(case_name inside {"all", "collide", "dr15", "writeback", "burst"}))
+      if (case_name == "all" || case_name == "deep")
+        for (int bank = 0; bank < BANKS && model.error_count == 0; bank++)
+          deep_buffer(bank);
+      if (!(case_name inside {"all", "collide", "dr15", "writeback", "burst", "deep"}))
         error($sformatf("unknown case %s", case_name));
       wait_drained(5000, "collision drain");
       check_registers("after collisions");
