@@ -183,8 +183,10 @@ buffers). The bench runs are named by their ``+test`` argument.
        queue of eight let one port, releases and bursts behind parked
        acquires issue one a cycle. Chosen over more entries alone, which no
        size makes safe against bursts every four cycles, and over a
-       write-back priority, which delays the burst itself. Cost about 21,000
-       cells (25%) and 64 wait slots, and the starting utilization in the
-       frozen outline rises from 56% to about 66%.
-     - ``collision`` (the DR-15 burst on every bank, burst stress),
-       ``workload``; the pipeline model does not cover admission
+       write-back priority, which delays the burst itself. Cost 28,548
+       synthesized cells (33%, release 1.4) and 64 wait slots, and the
+       starting utilization in the frozen outline rises from 56% to 70.5%.
+     - ``collision`` (the DR-15 burst on every bank, burst stress, a
+       sixteen-deep burst that fills every dirty entry), ``stall`` (outbox
+       lanes filled to their depth), ``workload``; the pipeline model does
+       not cover admission

@@ -365,6 +365,14 @@ Run 017     release 1.3 netlist, ten   +1.8%        9.6%            -0.7%
             dirty entries (trial)
 Run 017     release 1.3 netlist        -7.8%        11.8%           -1.2%
             (trial, as run 019)
+Run 021     release 1.4 netlist        -1.4%        10.0%           -1.4%
+            (trial, as run 022)
+Run 021     release 1.4 netlist,       -0.7%        10.2%           -1.4%
+            resistance x 1.025
+Run 021     release 1.4 netlist,       +3.6%        14.0%           -1.4%
+            resistance x 1.050
+Run 021     release 1.4 netlist,       +10.6%       19.1%           -1.8%
+            resistance x 1.1073
 ==========  =========================  ===========  ==============  ============
 
 Run 014's trial A, built with a first version of the table (the same split
@@ -378,10 +386,19 @@ release 1.3, a quarter larger in the same outline, read +1.8% in its first
 trial and -7.8% with its final sizes, which misses the target (a pending
 item of release 1.3). Over the seven layouts built with the table or its
 first version (trials A, C, D, E and F and the two trials of run 017) the
-means average -2.7% with a standard deviation of 3.3 points. A refit that takes in layouts
-built with the table would centre its own layouts but not narrow that
-spread; it was not made, and the layouts of runs 005 to 008 that such a fit
-would also need were not kept.
+means average -2.7% with a standard deviation of 3.3 points.
+
+Run 021 rescaled the signal resistance on run 019's layout, the split and
+all other values kept, which asked for a factor of 1.1073 to bring that
+layout to no mean error. The layout built with the rescaled table read
++10.6%, and the same table as committed +2.1% on it. A rescale fitted on one
+layout follows that layout's worst paths, and the layout built with it has
+other ones, so it overshot. Trial layouts of the same sources at 1.000, 1.025
+and 1.050 times the fit read -1.4%, -0.7% and +3.6%. The rescale was
+withdrawn, and the table fitted on the six layouts of section 1 stays in
+force. On the netlist of release 1.4, which reads the outbox lanes by compare
+and is otherwise that of release 1.3, it reads -1.4%. Run 019's -7.8% on
+nearly the same netlist lies within the spread between layouts given above.
 
 
 9. Global-Route Estimate

@@ -7,40 +7,58 @@ Sigulda-LCU Release Notes
 =========================
 
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
-Release 1.3 of Sigulda-LCU is commit 643866d, tagged v1.3. It is a functional ECO after the RTL freeze, for finding DR-15: the
-acquires that requirement 3's limit of eight cycles covers are again those of
-the plan's definition (no operation of an earlier cycle waits for the bank),
-which release 1.2 had narrowed, and the RTL now meets the limit for all of
-them. Its layout was built from a clean checkout of commit 437e450 by ``make
-signoff SIGNOFF_FLAGS=--record`` (run 019): ``SIGNOFF PASS lcu: 30 passed;
-not applicable: frozen, antenna, levels, record``, and the project's checks
-passed but for two targets that stand open. The later commits change the
-testbench, documents and records only, none of them an input of the layout.
-Run 020 judged that layout from the release commit with the release bars:
-``SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels``.
+Release 1.4 of Sigulda-LCU is the commit tagged v1.4 in the release record of
+run 023. It keeps the function of release 1.3 and mends three of its open
+items: the outbox lanes are read by compare, so that no read passes the end of
+a lane, the placement estimate's wire delay meets requirement 6 on the new
+layout, and the testbench catches the three mutants of the "all" group that
+release 1.3 left. Its layout was built from a clean checkout of commit 2c36df9
+by ``make signoff SIGNOFF_FLAGS=--record`` (run 022): ``SIGNOFF PASS lcu: 30
+passed; not applicable: frozen, antenna, levels, record``, and the project's
+checks passed but for the starting utilization, which stands open. The later
+commits change the documents and records only, none of them an input of the
+layout. Run 023 judges that layout from the release commit with the release
+bars, and its record gives the verdict.
 
-Release 1.3 is not signed off. Two targets of the specification that the
-project's own checks measure are missed on its layout, and both stand in
-``signoff/pending``:
+Release 1.4 is not signed off. The starting utilization is 70.48% against the
+specification's 56%, because the request admission of release 1.3 (finding
+DR-15) adds a third to the synthesized cells of a netlist whose outline was
+frozen at RTL freeze for 56%, and the outline stays frozen. It stands in
+``signoff/pending``, and the layout routes without overflow at 73.7% final
+utilization and meets timing. Every other target is met.
 
-* The starting utilization is 70.59% against 56%. The change adds a quarter of
-  the cell area to a netlist whose outline was frozen at RTL freeze for 56%,
-  and the outline stays frozen. The layout routes without overflow at 73.7%
-  final utilization and meets timing.
-* The placement estimate's wire delay reads -7.8% against extraction on the
-  1,000 worst routed paths, over requirement 6's 5%. The global-route estimate
-  of the same layout reads +0.9%. No refit was made (Wire RC Correlation,
-  section 8).
-
-Release 1.3 replaces release 1.2 (commit 9eda9f9), which was signed off under
-the narrowed definition.
+Release 1.4 replaces release 1.3 (commit 643866d).
 
 
-2. The Change
-=============
+2. Changes Since Release 1.3
+============================
+
+* RTL: the head of each outbox lane is chosen by comparing the read pointer
+  with each of the five entries. The indexed read of a five-entry lane by a
+  three-bit pointer named entries 5 to 7, which reset and the wrapping
+  pointer never reach but which the equivalence reference gave as x.
+  Behaviour at the ports is unchanged. Synthesis gives 114,108 cells
+  (114,849) and an estimated WNS of -87.6 ps before repair (-173.7 ps).
+* Equivalence: the job holds every x of the reference free again, so the
+  netlist must agree whatever it holds, as up to release 1.2. The placed
+  netlist was proved EQUIVALENT in 34 s.
+* RC: a rescale of the placement table on release 1.3's layout overshot on
+  the layout built with it (+10.6%) and was withdrawn. The table fitted on
+  six layouts stays in force and reads -1.4% on the new layout (Wire RC
+  Correlation, section 8).
+* Testbench: the ``collision`` run fills every dirty entry of each bank with a
+  sixteen-deep burst, with parked acquires whose wait-list tails are
+  forwarded from the entries, and the ``stall`` run fills a held grant port's
+  outbox lane to its depth of five. Both were seen failing on the mutants
+  they were written for.
+* The views were written again from the new layout.
+
+
+3. The Request Admission (Release 1.3)
+======================================
 
 With the definition restored, the bench failed eight of its twelve runs on
 release 1.2's RTL. A burst of four acquires on one bank, after a port had sent
@@ -71,60 +89,59 @@ release 1.2's by ``make equiv-units``. The change costs 29,289 synthesized
 cells (114,849 against 85,560) and 5,738 um2 of cell area.
 
 
-3. Targets
+4. Targets
 ==========
 
 Each target of the specification is listed below with its figure from run
-019. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
+022. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
 10 ps hold).
 
 ==================================  ===========================  =========================================  =======
-Target                              Specification                Run 019                                    Status
+Target                              Specification                Run 022                                    Status
 ==================================  ===========================  =========================================  =======
 Sustained requests a cycle          at least 2.0                 2.649 (bench ``workload``)                 met
 Walker grant spacing                one waiter every two cycles  2.000 on average, at most 2 (``handoff``)  met
 Uncontended acquire latency         at most 8 cycles             5 to 8 on every judged acquire (1)         met
-Setup, func, SS / TT / FF           met                          +51.8 / +216.2 / +301.2 ps                 met
-Hold, func, SS / TT / FF            met, also at FF              +32.3 / +19.1 / +9.4 ps                    met
-Setup and hold, shift, worst        met                          +5309.3 / +9.4 ps                          met
-Port budgets                        530 ps in, 590 ps out        met, port skew 12.1 ps (limit 58.8)        met
+Setup, func, SS / TT / FF           met                          +64.1 / +211.6 / +296.0 ps                 met
+Hold, func, SS / TT / FF            met, also at FF              +31.8 / +17.3 / +7.1 ps                    met
+Setup and hold, shift, worst        met                          +5267.9 / +7.1 ps                          met
+Port budgets                        530 ps in, 590 ps out        met, port skew 10.7 ps (limit 58.8)        met
 Die area                            at most 39,748 um2 (frozen)  39,747 um2 (198.936 x 199.800 um)          met
-Starting utilization, aspect        56%, 1:1 to 1.5:1            70.59%, 1.004:1 (final 73.7%)              open
+Starting utilization, aspect        56%, 1:1 to 1.5:1            70.48%, 1.004:1 (final 73.7%)              open
 SLVT share                          at most 25%                  0%                                         met
-Static IR drop                      within 3% a rail             0.68% (4.78 mV), 78.6 mW at TT             met
-Wire delay, placement estimate      signed mean within 5%        -7.8% (mean absolute 11.8%)                open
-Wire delay, global-route estimate   signed mean within 5%        +0.9% (mean absolute 9.5%)                 met
-Net capacitance, both estimates     within 10%                   -1.2% and -0.4%                            met
-Routed WNS against post-CTS         -15 to +60 ps                +23.5 ps                                   met
-Clock pin transition                at most 80 ps                75.7 ps worst                              met
+Static IR drop                      within 3% a rail             0.69% (4.84 mV), 78.7 mW at TT             met
+Wire delay, placement estimate      signed mean within 5%        -1.4% (mean absolute 10.0%)                met
+Wire delay, global-route estimate   signed mean within 5%        -0.8% (mean absolute 6.1%)                 met
+Net capacitance, both estimates     within 10%                   -1.4% and -0.7%                            met
+Routed WNS against post-CTS         -15 to +60 ps                +41.1 ps                                   met
+Clock pin transition                at most 80 ps                67.2 ps worst                              met
 Coverage, lines and branches        90%                          99.7% / 99.5%                              met
-Mutants, all and control            85% and 70%                  90.0% / 90.0% (27 of 30, 18 of 20) (2)     met
+Mutants, all and control            85% and 70%                  100% / 90.0% (30 of 30, 18 of 20)          met
 ==================================  ===========================  =========================================  =======
 
 (1) The bench judges the limit on every acquire of the restored definition
 that the ports can decide (Interface Specification, section 7), in every run:
 14,892 acquires, 55% of all, in sign-off's workload run.
-(2) Run 020, on the release commit's testbench. Run 019's draw on its own
-testbench caught 26 of 30.
 
 
-4. Size
+5. Size
 =======
 
-The requirements estimate about 50,000 cells. Synthesis gives 114,849 cells
-with ``WALKERS`` = 2 in run 019, and 124,984 cells are placed once scan, the
-clock trees, repair and 2,106 hold buffers are in. Release 1.2 had 85,560 and
-94,073. Each bank is now about 10,100 cells (7,100 before), of which about
-3,100 are flops, most of them in its twelve dirty entries, walker queue,
-five-deep outbox lanes, slot buffer and slot write queue. The sign-off size
-bar (1.5 times the limits plan's 100,000) is met. The requirements' estimate
-was already far off at release 1.0, because of the banks' queues and buffers.
+The requirements estimate about 50,000 cells. Synthesis gives 114,108 cells
+with ``WALKERS`` = 2 in run 022, and 125,040 cells are placed once scan, the
+clock trees, repair and the hold buffers are in. Release 1.2 had 85,560 and
+94,073. Each bank is about 10,100 cells (7,100 in release 1.2), of which
+about 3,100 are flops, most of them in its twelve dirty entries, walker
+queue, five-deep outbox lanes, slot buffer and slot write queue. The sign-off
+size bar (1.5 times the limits plan's 100,000) is met. The requirements'
+estimate was already far off at release 1.0, because of the banks' queues and
+buffers.
 
 
-5. Views
+6. Views
 ========
 
-The views below were built by ``make views`` from run 019's layout. The
+The views below were built by ``make views`` from run 022's layout. The
 committed ones lie in ``views/``, and sign-off's rebuilt check compared each
 with the one just built (6 of 6 equal). The GDS, the netlist and the SPEF are
 build results only. The SPEF is the OpenRCX extraction that the timing models
@@ -134,40 +151,89 @@ rebuild gives the same SPEF with another checksum.
 ==================  =========  ==================================================================
 File                Committed  SHA-256
 ==================  =========  ==================================================================
-``lcu.gds``         no         3903c61daaeef6d492b97642f1d0b72652f6394bc93c1981a809dfc22282e6ea
-``lcu.lef``         yes        dc487d4de8085ed04420244683abd60ee28a7c44680ee935df97f91428cac4d5
-``lcu.v``           no         8fe3c896414a24f6604232c5c9d3441917c9a388d2cb3dd72d3ca26cc50b83b9
-``lcu.spef``        no         7320d7ec2ad883cc40009fecf89020bb32f464f571125f070f61ffdd74e4db44
-``lcu_SS.lib``      yes        b1d9853e57092e8426d466abcdfba07fc904c5da12c84b5df83e0ae3c7df9ec3
-``lcu_TT.lib``      yes        f3d470380d3fb57131d76fd97cbef5dde1b86a50b1b42898167d86703b44d1d4
-``lcu_FF.lib``      yes        58374921f6800e7e9e0b8182b6f5049c1186dc96817d2d35326721b8f10f1ea7
-``lcu_func.sdc``    yes        7e553b739b9eab9841811aed696feb39df208c7c17c661a19e7c48dd5b5d257d
-``lcu_shift.sdc``   yes        cf475d5e787973641bc8aa0fe88783ca361202e9b2ff66cffa42114a06905d6e
+``lcu.gds``         no         2d602a962823e40bc3b495bfda27ddc8aae949b39dfba3410aa36358369e2f30
+``lcu.lef``         yes        68457c44ad821fb2fcb1ac262101b4580085cd6b4e2d8eacc92a37e76f1f2fe0
+``lcu.v``           no         c0c55f9712f05e7526b0290535d5f8f7c28065299f07abbdabbae845a7125b22
+``lcu.spef``        no         02e28004083ba041538af756f191957df2ebe4b67ac9195a2bea28a52047286d
+``lcu_SS.lib``      yes        459412475af466f1efb69b0e1e247a156b48ae642b9095be32e740cc59ce4ae7
+``lcu_TT.lib``      yes        0e47b98bea5a3bfb7cb695ab2eec2960214be268e3c47b74e9c7e5ce5cad60e1
+``lcu_FF.lib``      yes        f413fffeb4c8560928dadf00a50572ffdc88619aaf4f937ff9947bf373acd40d
+``lcu_func.sdc``    yes        7ed83ccf8c23095212bc64be6f7f35dfd8bd3ce09417fd212d9cb1cc24e0253c
+``lcu_shift.sdc``   yes        c31036b9ab7bc67c5f29fcc9408c05930292d58e408cdd73e3cf6256de066a9e
 ==================  =========  ==================================================================
 
 Each Liberty model was compared with the block's own timing at its corner
-(``make views-compare`` on run 019's layout). Setup and hold at the request
-inputs agree to 4.0 ps over each group, the largest difference being
-``req*_valid`` setup at SS. Clock to output at the grant outputs differs by
-the block's on-chip derate (5% late, 5% early), which the models leave to the
-parent, and agrees to 1.4 ps without it. The worst figures at the slow corner
-are listed below in ps.
-
-========================================  =======  =====
-Check (SS)                                Liberty  Block
-========================================  =======  =====
-Setup, ``req*_valid``                     246.0    241.9
-Hold, ``req*_data``                       197.8    197.8
-Clock to output, late, ``gnt*_valid``     597.3    626.7
-Clock to output, late, without derates    597.3    596.9
-========================================  =======  =====
+(``make views-compare``) on run 019's layout, for release 1.3. It was not run
+again on run 022's layout.
 
 
-6. Changes Since Release 1.2
+7. Open Items and Weaknesses
 ============================
 
+The items below are known and not closed.
+
+* The starting utilization (70.48% against 56%) is missed on the release
+  layout (section 1). Meeting it in the frozen outline would take the cell
+  area back to that of release 1.2, which the request admission and its
+  buffers exclude; a new outline, or a decision on how the target applies
+  after a functional ECO, is needed.
+* The placement estimate's wire delay moves by several points from layout to
+  layout. Over the layouts built with the placement table its mean has lain
+  between -7.8% (release 1.3) and +3.6% (a trial of run 021), so a later
+  layout can miss requirement 6 again. A rescale fitted on one layout
+  overshot on the layout built with it (Wire RC Correlation, section 8).
+* The admission costs throughput: the workload sustains 2.14 to 2.68 requests
+  a cycle over its seeds (3.2 in release 1.2). The rule is derived for bursts
+  that land behind at most two issues (Specification, section 5.6) and was
+  checked by the bench over ten seeds of every run; it is not proven, and
+  the pipeline model does not cover it.
+* Sign-off's comparison of RTL and netlist rests on 20,000 random cycles for
+  8 of its 90,621 compare points, bits of the banks' occupancy registers.
+* Mutants that survive (run 022), both in control logic, with the reason
+  found:
+
+  * a walker's end-result match held at 1: the walk's writer flag of a
+    re-dispatch, within the stated hand-off bounds;
+  * the Memory stage's reset held off: seen only under a reset shorter than
+    allowed.
+
+* The sixteen-deep burst of the ``collision`` run catches a stuck bit of the
+  wait-list tail forwarded from a dirty entry only where the slot number has
+  that bit set, which the ports do not choose; a tail fault on dirty entry 1
+  of bank 6 passed it in a trial by hand.
+* The bench decides from the ports whether an earlier operation waits for a
+  bank. It leaves out acquires on a bank where a walk may still send
+  operations, and those sitting behind an earlier request in their port's
+  ingress buffer, since the ports cannot show whether those wait.
+* The write-back case expects the RTL's order of dirty entries (lowest free
+  entry filled, lowest eligible entry written back), which the specification
+  does not fix.
+* The route stage's 12 ps setup margin does not cover the largest loss seen
+  from its repaired estimate to the routed WNS (28.1 ps). It has not been used,
+  as global routing reads +54 ps or more before repair.
+* The hand-off bound of 81 cycles with other traffic is derived, not proven.
+  The bench checks it under its directed loads only (worst seen 24).
+* SRAM timing rests on typical-only views with a 10% derate, and the SRAMs
+  are black boxes in the GDS. The kit has no antenna rules and no LVS deck.
+* The SDC views refer their port delays to an internal register clock pin,
+  so they apply with the routed netlist.
+* Verilator ends an event wait inside a class task on a trigger of an earlier
+  time step, so the two simulators run the bench with slightly different
+  timing (the workload reads 2.649 requests a cycle in Verilator and 2.317 in
+  the other simulator). Every run passes in both.
+
+
+8. Earlier Releases
+===================
+
+Release 1.3 was commit 643866d (tag v1.3), on the layout of run 019 (sources
+437e450), judged with the release bars in run 020. It passed the sign-off
+command, and the project's checks passed but for two targets that stood open,
+the starting utilization (70.59%) and the placement estimate's wire delay
+(-7.8%). Its changes against release 1.2 were the following.
+
 * RTL: request admission, twelve dirty entries, outbox lanes of five, four job
-  entries, a slot buffer of 16 and a slot write queue of 8 (section 2). The
+  entries, a slot buffer of 16 and a slot write queue of 8 (section 3). The
   bank writes its dirty entries from one shared word mux.
 * Clock tree stage: after the tree is built, every clock pin over 68 ps at the
   slow corner on the placement estimate is mended at its driver, by a larger
@@ -187,101 +253,33 @@ Clock to output, late, without derates    597.3    596.9
   reset and the slot bounds taken from the RTL's sizes.
 * The views were written again from the new layout.
 
-
-7. Open Items and Weaknesses
-============================
-
-The items below are known and not closed.
-
-* The starting utilization (70.59% against 56%) and the placement estimate's
-  wire delay (-7.8% against 5%) are missed on the release layout (section 1).
-  Over the seven layouts built with the placement table the means average
-  -2.7% with a standard deviation of 3.3 points, so the target holds on most
-  layouts but not on every one; a fit that takes in layouts built with the
-  table is the next step, and the layouts of runs 005 to 008 were not kept.
-* The admission costs throughput: the workload sustains 2.14 to 2.68 requests
-  a cycle over its seeds (3.2 in release 1.2). The rule is derived for bursts
-  that land behind at most two issues (Specification, section 5.6) and was
-  checked by the bench over ten seeds of every run; it is not proven, and
-  the pipeline model does not cover it.
-* Sign-off's comparison of RTL and netlist rests on 20,000 random cycles for
-  9 of its 90,621 compare points, bits of the banks' occupancy registers. The
-  project's own equivalence check of the placed netlist takes an x of the RTL
-  (a read past the end of a five-entry outbox lane, which reset never
-  reaches) as any value; it was inconclusive without that.
-* Mutants that survive (run 020), with the reason found:
-
-  * the lane room of a port read from another port's count (bank 3): it shows
-    only when one port's lane of five is full and the other's empty, with a
-    further acquire on the full one, which no run drives;
-  * bit 0 of the forward of a dirty entry's upper half (bank 6): that bit is
-    bit 0 of the wait list's tail, which matters only for a frame with two
-    parked acquires whose word sits in that entry, a case no run reaches;
-  * bit 1 of the word address written into a dirty entry (bank 2): not
-    analysed;
-  * a walker's end-result match held at 1 (control): the walk's writer flag of
-    a re-dispatch, within the stated hand-off bounds;
-  * the Memory stage's reset held off (control): seen only under a reset
-    shorter than allowed.
-
-  The write-back choice without the Memory match on dirty entry 1 (bank 3)
-  survived run 019 and is caught in run 020 by the write-back case of the
-  release commit's testbench, which puts the rewritten word in entries 0 to
-  7; entries 8 to 11 are not reached.
-* The bench decides from the ports whether an earlier operation waits for a
-  bank. It leaves out acquires on a bank where a walk may still send
-  operations, and those sitting behind an earlier request in their port's
-  ingress buffer, since the ports cannot show whether those wait.
-* The write-back case expects the RTL's order of dirty entries (lowest free
-  entry filled, lowest eligible entry written back), which the specification
-  does not fix, and reaches entries 0 to 7 of twelve.
-* The route stage's 12 ps setup margin does not cover the largest loss seen
-  from its repaired estimate to the routed WNS (28.1 ps). It has not been used,
-  as global routing reads +54 ps or more before repair.
-* The hand-off bound of 81 cycles with other traffic is derived, not proven.
-  The bench checks it under its directed loads only (worst seen 24).
-* SRAM timing rests on typical-only views with a 10% derate, and the SRAMs
-  are black boxes in the GDS. The kit has no antenna rules and no LVS deck.
-* The SDC views refer their port delays to an internal register clock pin,
-  so they apply with the routed netlist.
-* Verilator ends an event wait inside a class task on a trigger of an earlier
-  time step, so the two simulators run the bench with slightly different
-  timing (the workload reads 2.649 requests a cycle in Verilator and 2.317 in
-  the other simulator). Every run passes in both.
-
-
-8. Earlier Releases
-===================
-
 Release 1.2 was commit 9eda9f9 (tag v1.2), on the layout of run 015 (sources
 b2477b4), judged with the release bars in run 016. It passed the sign-off
 command and every check of the project's own, under the narrowed definition
-of an uncontended acquire that release 1.3 withdraws. Against it, release 1.3
-moved as follows (runs 015 and 019).
+of an uncontended acquire that release 1.3 withdrew. Against it, releases 1.3
+and 1.4 moved as follows (runs 015, 019 and 022).
 
-==================================  ====================  ====================
-Figure                              Run 015 (1.2)         Run 019 (1.3)
-==================================  ====================  ====================
-Synthesized / placed cells          85,560 / 94,073       114,849 / 124,984
-Registers                           21,119                29,889
-Cell area                           15,118 um2            20,855 um2
-Starting / final utilization        56.06% / 58.7%        70.59% / 73.7%
-Setup SS / TT / FF                  +70.1 / +233.1 /      +51.8 / +216.2 /
-                                    +314.5 ps             +301.2 ps
-Hold SS / TT / FF                   +28.4 / +17.1 /       +32.3 / +19.1 /
-                                    +8.8 ps               +9.4 ps
-Shift setup / hold                  +5189.5 / +8.8 ps     +5309.3 / +9.4 ps
-Route-stage hold buffers            2,219                 2,106
-Clock skew, port skew               20.9, 13.1 ps         22.5, 12.1 ps
-Mean clock insertion, SS            283 ps                286 ps
-Static IR drop, power (TT)          0.65%, 72.6 mW        0.68%, 78.6 mW
-Wire delay, placement / GR          -3.2% / -0.7%         -7.8% (mean absolute 11.8%) / +0.9% (mean absolute 9.5%)
-Net capacitance, placement / GR     +0.1% / +0.0%         -1.2% and -0.4%
-Stage margin (requirement 7)        +34.5 ps              +23.5 ps
-Worst clock pin slew                76.2 ps               75.7 ps worst
-Workload requests a cycle           3.245                 2.649
-Wire length                         691,838 um            844,113 um
-==================================  ====================  ====================
+===============================  =======================  =======================  =======================
+Figure                           Run 015 (1.2)            Run 019 (1.3)            Run 022 (1.4)
+===============================  =======================  =======================  =======================
+Synthesized / placed cells       85,560 / 94,073          114,849 / 124,984        114,108 / 125,040
+Registers                        21,119                   29,889                   29,889
+Cell area                        15,118 um2               20,855 um2               20,851 um2
+Starting / final utilization     56.06% / 58.7%           70.59% / 73.7%           70.48% / 73.7%
+Setup SS / TT / FF (ps)          +70.1 / +233.1 / +314.5  +51.8 / +216.2 / +301.2  +64.1 / +211.6 / +296.0
+Hold SS / TT / FF (ps)           +28.4 / +17.1 / +8.8     +32.3 / +19.1 / +9.4     +31.8 / +17.3 / +7.1
+Shift setup / hold (ps)          +5189.5 / +8.8           +5309.3 / +9.4           +5267.9 / +7.1
+Route-stage hold buffers         2,219                    2,106                    2,561
+Clock skew, port skew (ps)       20.9, 13.1               22.5, 12.1               20.5, 10.7
+Clock insertion, SS (ps)         283                      286                      309
+Static IR drop, power (TT)       0.65%, 72.6 mW           0.68%, 78.6 mW           0.69%, 78.7 mW
+Wire delay, placement / GR       -3.2% / -0.7%            -7.8% / +0.9%            -1.4% / -0.8%
+Net capacitance, placement / GR  +0.1% / +0.0%            -1.2% / -0.4%            -1.4% / -0.7%
+Stage margin (requirement 7)     +34.5 ps                 +23.5 ps                 +41.1 ps
+Worst clock pin slew             76.2 ps                  75.7 ps                  67.2 ps
+Workload requests a cycle        3.245                    2.649                    2.649
+Wire length                      691,838 um               844,113 um               853,263 um
+===============================  =======================  =======================  =======================
 
 Release 1.1 was commit 84bd9b4 (tag v1.1), on the layout of run 012 (sources
 6b14e01), judged with the release bars in run 013. Its one-command sign-off

@@ -37,6 +37,9 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    018    ee5e3d4   sign-off     (9)        -         -          0         0       -
    019    437e450   sign-off     +51.8      0         +9.4       0         0       27,878
    020    643866d   release      +51.8      0         +9.4       0         0       27,878
+   021    (10)      route        +35.6 to   0         +7.3 to    0         0       -
+                                 +70.3                +9.6
+   022    2c36df9   sign-off     +64.1      0         +7.1       0         0       27,873
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -55,8 +58,12 @@ fast corner for hold, in ps; a dash means the stage was not reached.
     sizes' trial, whose layout run 019 rebuilt.
 (9) Failed on the committed views and on a full disk (faults); its figures
     were not kept.
+(10) The layout of commit b444c7e with the rescaled placement table and three
+     trial layouts from copies of the working tree (see the record); setup of
+     the clock ``clk`` and hold from the flow's final reports, no full
+     sign-off.
 
-``signoff.csv`` holds the main figures of run 019, written by the sign-off
+``signoff.csv`` holds the main figures of run 022, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
 with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
 check, see their records), and runs 009 and 010 judged run 008's layout again
@@ -71,4 +78,7 @@ release 1.3 (request admission for finding DR-15); run 018 signed off its
 first version, which the testbench then found short. Run 019, the layout of
 release 1.3, passed sign-off, and the project's checks passed but for the
 starting utilization and the placement estimate's wire delay, which stand
-open; run 020 judged it with the release bars.
+open; run 020 judged it with the release bars. Run 021 decided the placement
+table on the sources of release 1.4. Run 022, the layout of release 1.4,
+passed sign-off, and the project's checks passed but for the starting
+utilization, which stands open.

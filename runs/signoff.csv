@@ -6,16 +6,16 @@ lcu,bench_requests_per_cycle,2.649
 lcu,bench_uncontended_judged,14892
 lcu,bench_walker_grant_interval_cycles,2
 lcu,bench_walker_grant_interval_cycles_max,2
-lcu,cell_area_um2,20855.3
+lcu,cell_area_um2,20850.8
 lcu,core_area_um2,38043.5
 lcu,die_area_um2,39747.4
 lcu,excepted_endpoints,1516
 lcu,exceptions,7
-lcu,hold_slack_ns,0.009449
+lcu,hold_slack_ns,0.007078
 lcu,max_delays_ns,11.176
 lcu,period_ns,1.176
-lcu,power_mw,78.58
-lcu,setup_slack_ns,0.051795
-lcu,synth_cells,114849
+lcu,power_mw,78.6539
+lcu,setup_slack_ns,0.064077
+lcu,synth_cells,114108
 lcu,timed_endpoints,151618
-lcu,wire_length_um,844113
+lcu,wire_length_um,853263

@@ -10,7 +10,7 @@ FIFO order. Four grant ports return the answers, and a register ring on its own
 clock carries status, counters and the bank hash seed. The block is built flat
 in ASAP7 at 850 MHz (level `lcu`, top `lcu_top`).
 
-![Routed layout, run 019](runs/images/019_final_small.png)
+![Routed layout, run 022](runs/images/022_final_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register behaviour in [doc/interface.rst](doc/interface.rst), the
@@ -22,62 +22,55 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-Release 1.3 is not signed off. The sign-off command passes on its layout,
-and two targets of the specification that the project's own checks measure
-are missed and stand open in `signoff/pending`:
+Release 1.4 is not signed off. The sign-off command passes on its layout,
+and one target of the specification that the project's own checks measure is
+missed and stands open in `signoff/pending`: the starting utilization, 70.48%
+against 56%. The request admission of finding DR-15 adds a third to the
+synthesized cells of a netlist whose outline was frozen at RTL freeze, and the
+outline stays frozen (the die area goal). The layout check prints it as OPEN
+with its reason and does not fail on it; every other check passed.
 
-* Starting utilization: 70.59% against 56%. The request admission of finding
-  DR-15 adds a quarter of the cell area to a netlist whose outline was frozen
-  at RTL freeze, and the outline stays frozen (the die area goal).
-* Wire delay of the placement estimate (requirement 6): -7.8% against 5% on
-  the 1,000 worst routed paths. The global-route estimate of the same layout
-  reads +0.9% and meets the target.
-
-The checks print both as OPEN with their reason and do not fail on them;
-every other check passed.
-
-* Run 019 built the layout from a clean checkout of commit 437e450 with one
+* Run 022 built the layout from a clean checkout of commit 2c36df9 with one
   command, `make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=8`.
   The sign-off command ended
   `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`,
   and the project's checks (scan flush, reset check, layout targets) passed
-  but for the two open rows, so the command as a whole ended without error.
-* Run 020 judged the same layout from the release commit 643866d with the
-  release bars, `signoff run signoff/lcu.toml --release`, and ended
-  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
-* Run 017 decided the RTL change (the restored definition failing on release
-  1.2, the admission rule and buffer sizes, a trial layout); run 018 tried to
-  sign off its first version, which the bench then found short.
+  but for the open row, so the command as a whole ended without error.
+* Run 023 judged the same layout from the release commit with the release
+  bars, `signoff run signoff/lcu.toml --release`.
+* Run 021 decided the placement table: a rescale on release 1.3's layout
+  overshot (+10.6% on the layout built with it), and three trial layouts
+  showed the table in force meeting requirement 6 on the current sources.
 
 The table below gives each target of the specification against the measured
-figure. Every figure comes from the layout of run 019 (sources of commit
-437e450): the sign-off command and the project's own checks of that run.
+figure. Every figure comes from the layout of run 022 (sources of commit
+2c36df9): the sign-off command and the project's own checks of that run.
 
-| Target | Specification | Measured (run 019) |
+| Target | Specification | Measured (run 022) |
 |---|---|---|
 | Sustained requests a cycle | at least 2.0 | 2.649 (bench `workload`; 2.14 to 2.68 over seeds 0 to 45 in run 017) |
 | Walker grant spacing | one waiter every two cycles | 2.000 on average, at most 2 (bench `handoff`) |
 | Uncontended acquire latency | at most 8 cycles | asserted on every acquire of the plan's definition that the ports can decide; 5 to 8 (14,892 judged in the workload) |
-| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +51.8 / +216.2 / +301.2 ps |
-| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +32.3 / +19.1 / +9.4 ps |
-| Setup and hold, shift, worst | met | +5309.3 / +9.4 ps |
-| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 12.1 ps (limit 58.8) |
+| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +64.1 / +211.6 / +296.0 ps |
+| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +31.8 / +17.3 / +7.1 ps |
+| Setup and hold, shift, worst | met | +5267.9 / +7.1 ps |
+| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 10.7 ps (limit 58.8) |
 | Die area | at most 39,748 um2 (frozen outline) | 39,747 um2, 198.936 x 199.800 um |
-| Starting utilization, aspect | 56%, 1:1 to 1.5:1 | **70.59% (open)**, 1.004:1 (final 73.7%) |
+| Starting utilization, aspect | 56%, 1:1 to 1.5:1 | **70.48% (open)**, 1.004:1 (final 73.7%) |
 | Pins | request and grant west, ring north | as specified, order checked (`check_floorplan.py`) |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8/M9 mesh with M9 pins |
 | SLVT share | at most 25% of cells | 0% |
-| Static IR drop | within 3% per rail | 0.68% (4.78 mV), 78.6 mW at TT |
-| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | **-7.8% (mean absolute 11.8%) (open)** |
-| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | +0.9% (mean absolute 9.5%) |
-| Net capacitance, both estimates | within 10% | -1.2% and -0.4% |
-| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +23.5 ps (20 ps clock tree margin) |
-| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 114,849 synthesized, 124,984 placed (2,106 hold buffers) |
+| Static IR drop | within 3% per rail | 0.69% (4.84 mV), 78.7 mW at TT |
+| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | -1.4% (mean absolute 10.0%) |
+| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | -0.8% (mean absolute 6.1%) |
+| Net capacitance, both estimates | within 10% | -1.4% and -0.7% |
+| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +41.1 ps (20 ps clock tree margin) |
+| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 114,108 synthesized, 125,040 placed (2,561 hold buffers) |
 | WALKERS | 2 to 4, nearest 50,000 cells | 2 (run 001) |
 | Global routing overflow | none before detailed routing | 0 gcell edges (the stage stops on any) |
-| Clock pin transition | at most 80 ps (constraints) | 75.7 ps worst |
-| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 22.5 ps, mean insertion 286 ps at SS |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 90.0% / 90.0% (27 of 30, 18 of 20, run 020) |
+| Clock pin transition | at most 80 ps (constraints) | 67.2 ps worst |
+| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 20.5 ps, mean insertion 309 ps at SS |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 100% / 90.0% (30 of 30, 18 of 20) |
 | DRC, LVS, routing | clean | 0 DRC markers outside the stock rules, LVS and routing clean |
 
 Figures that involve the SRAMs rest on their typical-only timing views (with a
@@ -86,18 +79,19 @@ Figures that involve the SRAMs rest on their typical-only timing views (with a
 Open items and known weaknesses (the release notes, section 7, give them in
 full):
 
-* The two open targets above.
+* The open utilization target above.
+* The placement estimate's wire delay moves by several points from layout to
+  layout (-7.8% on release 1.3's layout, -1.4% on this one, with the same
+  table), so a later layout can miss requirement 6 again.
 * The admission costs throughput: 2.14 to 2.68 requests a cycle over the
   workload's seeds, against 3.2 in release 1.2. Its rule is derived and
   checked by the bench over ten seeds of every run, not proven, and the
   pipeline model does not cover it.
-* Sign-off's comparison of RTL and netlist rests on random cycles for 9 of its
+* Sign-off's comparison of RTL and netlist rests on random cycles for 8 of its
   90,621 compare points (bits of the banks' occupancy registers).
-* Five mutants survive (run 020): the lane room of a port read from another
-  port's count, one bit of the forward of a dirty entry's upper half, one bit
-  of a dirty entry's word address, a walker's end-result match held at 1 and
-  the Memory stage's reset held off (seen only under a reset shorter than
-  allowed). The release notes give the reasons.
+* Two mutants of control logic survive (run 022): a walker's end-result match
+  held at 1 and the Memory stage's reset held off (seen only under a reset
+  shorter than allowed). The release notes give the reasons.
 * The bench cannot tell from the ports whether a walker operation or a request
   in a port's ingress buffer waits, so it leaves such acquires out of the
   latency limit.
@@ -108,22 +102,20 @@ full):
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 643866d (tag v1.3): its layout is run 019's, and run
-020 judged it with the release bars (SIGNOFF PASS, 31 passed).
-It is a functional ECO for finding DR-15. The limit of eight cycles on an
-uncontended acquire again covers every acquire whose bank has no operation of
-an earlier cycle waiting, as the plan defined it, and the RTL meets it: the
-request ports are admitted only for as many requests as the fullest bank can
-still take without waiting for a write-back, and the banks' buffers grew to
-keep the throughput above the specification's floor. The release notes
-([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
-figure, the change and its cost (29,289 synthesized cells), what moved against
-release 1.2, the open items and the views with their checksums. The committed
-views are in [views/](views/README.rst). Release 1.2 (commit 9eda9f9) is
-replaced; it was signed off under the narrowed definition. Releases 1.1
-(commit 84bd9b4) and 1.0 (commit ebe923b) are replaced as well.
+Release 1.4 is the commit that first carries this section; run 023 judges its
+layout, run 022's, with the release bars. It keeps the function of release
+1.3: the outbox lanes are read by compare, so that no read passes the end of
+a lane, and the equivalence check holds the reference's x free again. The
+placement estimate's wire delay meets requirement 6 on the new layout, and two
+new testbench cases catch the three mutants of the "all" group that release
+1.3 left. The release notes ([doc/release_notes.rst](doc/release_notes.rst))
+give each target against its figure, the changes, what moved against releases
+1.2 and 1.3, the open items and the views with their checksums. The committed
+views are in [views/](views/README.rst). Release 1.3 (commit 643866d) is
+replaced, as are releases 1.2 (commit 9eda9f9), 1.1 (commit 84bd9b4) and 1.0
+(commit ebe923b).
 
 ## Build and test
 
