@@ -10,18 +10,19 @@ Sigulda-LCU Release Notes
 1. Release 1.4
 ==============
 
-Release 1.4 of Sigulda-LCU is the commit tagged v1.4 in the release record of
-run 023. It keeps the function of release 1.3 and mends three of its open
-items: the outbox lanes are read by compare, so that no read passes the end of
-a lane, the placement estimate's wire delay meets requirement 6 on the new
-layout, and the testbench catches the three mutants of the "all" group that
-release 1.3 left. Its layout was built from a clean checkout of commit 2c36df9
-by ``make signoff SIGNOFF_FLAGS=--record`` (run 022): ``SIGNOFF PASS lcu: 30
-passed; not applicable: frozen, antenna, levels, record``, and the project's
-checks passed but for the starting utilization, which stands open. The later
-commits change the documents and records only, none of them an input of the
-layout. Run 023 judges that layout from the release commit with the release
-bars, and its record gives the verdict.
+Release 1.4 of Sigulda-LCU is commit 2a3fb2f, tagged v1.4. It keeps the
+function of release 1.3 and mends three of its open items: the outbox lanes
+are read by compare, so that no read passes the end of a lane, the placement
+estimate's wire delay meets requirement 6 on the new layout, and the testbench
+catches the three mutants of the "all" group that release 1.3 left. Its layout
+was built from a clean checkout of commit 2c36df9 by ``make signoff
+SIGNOFF_FLAGS=--record`` (run 022): ``SIGNOFF PASS lcu: 30 passed; not
+applicable: frozen, antenna, levels, record``, and the project's checks passed
+but for the starting utilization, which stands open. The later commits change
+the documents, the records and the text of the pending row only, none of them
+an input of the layout. Run 023 judged that layout from the release commit
+with the release bars: ``SIGNOFF PASS lcu: 31 passed; not applicable: frozen,
+antenna, levels``.
 
 Release 1.4 is not signed off. The starting utilization is 70.48% against the
 specification's 56%, because the request admission of release 1.3 (finding

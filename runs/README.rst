@@ -40,6 +40,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    021    (10)      route        +35.6 to   0         +7.3 to    0         0       -
                                  +70.3                +9.6
    022    2c36df9   sign-off     +64.1      0         +7.1       0         0       27,873
+   023    2a3fb2f   release      +64.1      0         +7.1       0         0       27,873
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -81,4 +82,4 @@ starting utilization and the placement estimate's wire delay, which stand
 open; run 020 judged it with the release bars. Run 021 decided the placement
 table on the sources of release 1.4. Run 022, the layout of release 1.4,
 passed sign-off, and the project's checks passed but for the starting
-utilization, which stands open.
+utilization, which stands open; run 023 judged it with the release bars.

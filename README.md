@@ -36,8 +36,9 @@ with its reason and does not fail on it; every other check passed.
   `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`,
   and the project's checks (scan flush, reset check, layout targets) passed
   but for the open row, so the command as a whole ended without error.
-* Run 023 judged the same layout from the release commit with the release
-  bars, `signoff run signoff/lcu.toml --release`.
+* Run 023 judged the same layout from the release commit 2a3fb2f with the
+  release bars, `signoff run signoff/lcu.toml --release`, and ended
+  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
 * Run 021 decided the placement table: a rescale on release 1.3's layout
   overshot (+10.6% on the layout built with it), and three trial layouts
   showed the table in force meeting requirement 6 on the current sources.
@@ -104,18 +105,18 @@ full):
 
 ## Release 1.4
 
-Release 1.4 is the commit that first carries this section; run 023 judges its
-layout, run 022's, with the release bars. It keeps the function of release
-1.3: the outbox lanes are read by compare, so that no read passes the end of
-a lane, and the equivalence check holds the reference's x free again. The
-placement estimate's wire delay meets requirement 6 on the new layout, and two
-new testbench cases catch the three mutants of the "all" group that release
-1.3 left. The release notes ([doc/release_notes.rst](doc/release_notes.rst))
-give each target against its figure, the changes, what moved against releases
-1.2 and 1.3, the open items and the views with their checksums. The committed
-views are in [views/](views/README.rst). Release 1.3 (commit 643866d) is
-replaced, as are releases 1.2 (commit 9eda9f9), 1.1 (commit 84bd9b4) and 1.0
-(commit ebe923b).
+Release 1.4 is commit 2a3fb2f (tag v1.4): its layout is run 022's, and run 023
+judged it with the release bars (SIGNOFF PASS, 31 passed). It keeps the
+function of release 1.3: the outbox lanes are read by compare, so that no read
+passes the end of a lane, and the equivalence check holds the reference's x
+free again. The placement estimate's wire delay meets requirement 6 on the new
+layout, and two new testbench cases catch the three mutants of the "all" group
+that release 1.3 left. The release notes
+([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
+figure, the changes, what moved against releases 1.2 and 1.3, the open items
+and the views with their checksums. The committed views are in
+[views/](views/README.rst). Release 1.3 (commit 643866d) is replaced, as are
+releases 1.2 (commit 9eda9f9), 1.1 (commit 84bd9b4) and 1.0 (commit ebe923b).
 
 ## Build and test
 
