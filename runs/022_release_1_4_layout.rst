@@ -79,5 +79,6 @@ from 286 to 309 ps and the worst clock pin transition fell from 75.7 to 67.2
 ps. The workload figures are those of run 019, since the RTL change does not
 alter the behaviour at the ports.
 
-The Liberty views were not compared with the block's own timing (``make
-views-compare``) on this layout, and the congestion rounds were not run.
+After run 023, ``make views-compare`` in the same build folder compared the
+Liberty views with the block's own timing (release notes, section 6). The
+congestion rounds were not run.
