@@ -86,8 +86,12 @@ differ by 0.6 ps, where run 012, on the place-and-route tool's own
 extraction, read 24.9 ps below sign-off. The layout check, which times the
 clock tree stage in OpenROAD, read the post-CTS WNS 1.0 ps above the stage's
 report in run 015 and 0.5 ps above in run 019, but 16.3 ps below it in run
-022 (+38.0 against +54.3 ps). The cause of that difference was not traced.
-The margins below
+022 (+38.0 against +54.3 ps). In run 022 its worst path is not a register
+path of ``clk`` but the ``scan_en`` input's maximum delay to the scan enable
+pins of ring clock registers (group "path delay"). A session with the slow
+corner alone reads that group at +42.6 ps and ``clk`` at +61.0 ps, where the
+stage's report reads +64.6 and +54.3 ps. Why the two timers differ by 22 ps
+on the ``scan_en`` paths was not traced. The margins below
 are derived from the stage reports, which are what each stage repairs
 against, and sign-off is the final result.
 
