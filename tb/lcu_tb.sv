@@ -1822,10 +1822,13 @@ module lcu_tb;
         error($sformatf("burst stress judged only %0d of %0d acquires", uncontended_judged - judged_before, taken));
     endtask
 
-    // The frame of a bank in a given word and half
+    // The frame of a bank in a given word and half. The bank hash takes the
+    // low three frame bits in by XOR, so they follow from the bank.
     function automatic int frame_at(int bank, int word, bit upper);
       logic [11:0] frame = {8'(word), upper, 3'b000};
-      frame[2:0] = 3'(bank) ^ bank_of(frame, seed[HASH_W-1:0]);
+      frame[2:0] = 3'(bank ^ bank_for(int'(frame)));
+      if (bank_for(int'(frame)) != bank)
+        error($sformatf("frame 0x%03h is not in bank %0d", frame, bank));
       return int'(frame);
     endfunction
 
@@ -1850,7 +1853,7 @@ module lcu_tb;
       foreach (words[p])
         if (p % 3 == shift) begin
           listed.push_back(acquire_item(frame_at(bank, words[p], upper), 1'b1));
-          send(listed.size() - 1, listed[$]);
+          send((listed.size() - 1) % PORTS, listed[$]);
         end
       foreach (listed[i])
         wait_answered(listed[i], 200, "deep buffer holder");
@@ -1873,7 +1876,7 @@ module lcu_tb;
         send(i % PORTS, stream[i]);
       foreach (listed[i]) begin
         parked.push_back(acquire_item(int'(listed[i].frame), 1'b0));
-        send(i, parked[$]);
+        send(i % PORTS, parked[$]);
       end
       foreach (fresh[i])
         wait_answered(fresh[i], 300, "deep buffer stream");
