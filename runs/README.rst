@@ -41,6 +41,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
                                  +70.3                +9.6
    022    2c36df9   sign-off     +64.1      0         +7.1       0         0       27,873
    023    2a3fb2f   release      +64.1      0         +7.1       0         0       27,873
+   024    (11)      floorplan    -          -         -          -         -       26,813
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -63,6 +64,9 @@ fast corner for hold, in ps; a dash means the stage was not reached.
      trial layouts from copies of the working tree (see the record); setup of
      the clock ``clk`` and hold from the flow's final reports, no full
      sign-off.
+(11) Cell area of the floorplan netlists of commit 2c36df9 (release 1.4)
+     and commit 9eda9f9 (release 1.2), no timing; the area is release 1.4's
+     cells and macros at the floorplan.
 
 ``signoff.csv`` holds the main figures of run 022, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
@@ -82,4 +86,7 @@ starting utilization and the placement estimate's wire delay, which stand
 open; run 020 judged it with the release bars. Run 021 decided the placement
 table on the sources of release 1.4. Run 022, the layout of release 1.4,
 passed sign-off, and the project's checks passed but for the starting
-utilization, which stands open; run 023 judged it with the release bars.
+utilization, which stands open; run 023 judged it with the release bars. Run
+024 split the cell area of releases 1.4 and 1.2 by unit, bank structure and
+cell type, and found the banks' dirty word buffer the largest part of the
+growth.
