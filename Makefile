@@ -206,12 +206,18 @@ equiv-synth: $(BUILD)/1_synth.v
 # Testbench
 # ------------------------------------------------------------------------------
 
-# One run for each plusargs entry of the design description
+# Monitors of internal state, bound into the design. They stay out of the
+# design's bench, because the sign-off command runs that bench on flat netlists
+# too and refuses one that reaches inside the design.
+MONITORS := tb/lcu_latency_monitor.sv tb/lcu_monitor_bind.sv
+
+# One run for each plusargs entry of the design description, or for each word
+# of TESTS (make sim TESTS=+test=handoff)
 sim:
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	$(if $(TESTS),printf '%s\n' $(TESTS),python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') | \
 	  while read -r plusargs; do \
 	    echo "run $$plusargs"; \
-	    $(SIM_RUN) $(RTL) $(BENCH) --top $(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD) || exit 1; \
+	    $(SIM_RUN) $(RTL) $(BENCH) $(MONITORS) --top $(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD) || exit 1; \
 	  done
 
 # ------------------------------------------------------------------------------

@@ -20,12 +20,14 @@ pictures: $(BUILD)/$(STAGE).def
 early-ci: $(BUILD)/3_place.def
 	signoff run signoff/lcu.toml --early $< --out build/signoff/early
 
-# Function checks, the flow through placement, its equivalence with the RTL,
-# the early sign-off on the placed design and the floorplan targets
+# Function checks, the testbench with its monitors in the simulator, the flow
+# through placement, its equivalence with the RTL, the early sign-off on the
+# placed design and the floorplan targets
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/lcu.toml --only $(CI_CHECKS) --out build/signoff/ci
+	$(MAKE) sim
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan
 	python3 tests/test_check_floorplan.py

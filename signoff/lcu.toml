@@ -131,6 +131,13 @@ fails = "bench:run/test=handoff"
 patch = "tests/faults/dr10_head_check.patch"
 fails = "bench:run/test=readers"
 
+# The latency limit on an acquire that the ports cannot judge, a bank whose
+# walker queue has just drained, caught by the latency monitor in the simulator
+[[fault]]
+patch   = "tests/faults/walk_shadow_latency.patch"
+command = "make sim TESTS=+test=workload"
+says    = "BENCH FAIL latency monitor"
+
 # Own checks: a cut scan chain, a pin on the wrong edge and grant valid flags
 # without reset
 [[fault]]

@@ -22,3 +22,5 @@ tb/models/fakeram7_256x32.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
 tb/lcu_ref_model.sv
 tb/lcu_tb.sv
+tb/lcu_latency_monitor.sv
+tb/lcu_monitor_bind.sv

@@ -1,0 +1,5 @@
+// -----------------------------------------------------------------------------
+// lcu_monitor_bind.sv    Internal-state monitors bound into the design
+// -----------------------------------------------------------------------------
+
+bind lcu_top lcu_latency_monitor u_latency_monitor (.*);
