@@ -209,7 +209,7 @@ equiv-synth: $(BUILD)/1_synth.v
 # Monitors of internal state, bound into the design. They stay out of the
 # design's bench, because the sign-off command runs that bench on flat netlists
 # too and refuses one that reaches inside the design.
-MONITORS := tb/lcu_latency_monitor.sv tb/lcu_monitor_bind.sv
+MONITORS := tb/lcu_latency_monitor.sv tb/lcu_walk_monitor.sv tb/lcu_monitor_bind.sv
 
 # One run for each plusargs entry of the design description, or for each word
 # of TESTS (make sim TESTS=+test=handoff)

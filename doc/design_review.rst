@@ -15,7 +15,8 @@ concrete cases through it, recomputing its budgets and looking for its hazards.
 Each finding below comes with a failing case, and the plan was changed for each.
 No limit of the specification was eased. Findings DR-9 to DR-12 came up while
 the micro-architecture was worked out and were handled the same way. Finding
-DR-15 came up in the testbench after the RTL freeze. Release 1.2 narrowed the
+DR-15 came up in the testbench after the RTL freeze, and finding DR-16 in the
+sign-off command's mutant check. Release 1.2 narrowed the
 acquires that the fixed latency covers instead of changing the RTL. Release 1.3
 restores the definition and changes the RTL (request admission and larger bank
 buffers). The bench runs are named by their ``+test`` argument.
@@ -190,3 +191,21 @@ buffers). The bench runs are named by their ``+test`` argument.
        sixteen-deep burst that fills every dirty entry), ``stall`` (outbox
        lanes filled to their depth), ``workload``; the pipeline model does
        not cover admission
+   * - DR-16
+     - Writer flag of a walker's job
+     - With the end result's case match stuck at 1 in the logic of walker 1's
+       job writer flag (sign-off survivor 92), walker 1 takes the flag of any
+       new job that another walker's end result in the same bank carries. A
+       wrong flag only moves a writer grant by one walk, because the bank
+       grants a writer only on a free frame and dispatches a free frame again
+       after a writer-waits end. Lock outcomes and FIFO order stay the same
+       and the delay stays within the hand-off bounds under traffic, so no
+       check at the ports can see it. No bench run brings the two walkers to
+       one bank in that cycle.
+     - low
+     - An internal check compares each walker operation with the job that
+       the bank handed to that walker. A writer is granted only at the head of
+       a walk on a free frame, and a writer found there is never left
+       waiting.
+     - Walk monitor in every simulator run; the mutant's race is not reached
+       by the bench's stimulus

@@ -23,4 +23,5 @@ tb/models/ICGx1_ASAP7_75t_R.sv
 tb/lcu_ref_model.sv
 tb/lcu_tb.sv
 tb/lcu_latency_monitor.sv
+tb/lcu_walk_monitor.sv
 tb/lcu_monitor_bind.sv
