@@ -211,6 +211,9 @@ equiv-synth: $(BUILD)/1_synth.v
 # too and refuses one that reaches inside the design.
 MONITORS := tb/lcu_latency_monitor.sv tb/lcu_walk_monitor.sv tb/lcu_monitor_bind.sv
 
+# Directed benches with a top of their own, run once each after the bench
+DIRECTED := lcu_walk_race_tb
+
 # One run for each plusargs entry of the design description, or for each word
 # of TESTS (make sim TESTS=+test=handoff)
 sim:
@@ -219,6 +222,10 @@ sim:
 	    echo "run $$plusargs"; \
 	    $(SIM_RUN) $(RTL) $(BENCH) $(MONITORS) --top $(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD) || exit 1; \
 	  done
+	for top in $(DIRECTED); do \
+	  echo "run $$top"; \
+	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) tb/$$top.sv --top $$top || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -200,12 +200,13 @@ buffers). The bench runs are named by their ``+test`` argument.
        grants a writer only on a free frame and dispatches a free frame again
        after a writer-waits end. Lock outcomes and FIFO order stay the same
        and the delay stays within the hand-off bounds under traffic, so no
-       check at the ports can see it. No bench run brings the two walkers to
-       one bank in that cycle.
+       check at the ports can see it. No run of the main testbench brings the
+       two walkers to one bank in that cycle.
      - low
      - An internal check compares each walker operation with the job that
        the bank handed to that walker. A writer is granted only at the head of
        a walk on a free frame, and a writer found there is never left
-       waiting.
-     - Walk monitor in every simulator run; the mutant's race is not reached
-       by the bench's stimulus
+       waiting. A directed bench sweeps the second walk's start over 40
+       cycles behind the first walk's end.
+     - Walk monitor in every simulator run, ``lcu_walk_race_tb`` (the mutant
+       fails at one offset and passes every port check)

@@ -138,6 +138,14 @@ patch   = "tests/faults/walk_shadow_latency.patch"
 command = "make sim TESTS=+test=workload"
 says    = "BENCH FAIL latency monitor"
 
+# Mutant survivor 92 made by hand, which no port shows: walker 1 takes the
+# writer flag of another walker's new job, caught by the walk monitor on the
+# directed walk race
+[[fault]]
+patch   = "tests/faults/walker_writer_flag.patch"
+command = "make sim TESTS=+test=seed"
+says    = "BENCH FAIL walk monitor"
+
 # Own checks: a cut scan chain, a pin on the wrong edge and grant valid flags
 # without reset
 [[fault]]
