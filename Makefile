@@ -38,7 +38,7 @@ TECH         := $(BUILD)/tech/tech.tcl $(BUILD)/tech/rc.tcl
 SETUP        := flow/setup.tcl flow/route_adjustments.tcl flow/extract.tcl $(TECH)
 FLOORPLAN    := flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
 PLACE        := flow/place.tcl flow/scan_stitch.tcl
-CTS          := flow/cts.tcl
+CTS          := flow/cts.tcl flow/scan_order.tcl
 ROUTE        := flow/route.tcl
 FINAL        := flow/final.tcl
 ECO          := flow/eco.tcl
@@ -125,7 +125,7 @@ $(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/hash/cts
 	@mkdir -p $(BUILD)/logs
-	$(PNR_RUN) $(CTS) > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
 	@cat $(BUILD)/reports/4_cts_slack.rpt
 	python3 flow/tech.py vt-share $(BUILD)/4_cts.def
 

@@ -296,6 +296,15 @@ report_to $tree_report \
   {report_clock_latency -corner fast -digits 1}
 
 # ------------------------------------------------------------------------------
+# Scan chains along the tree leaves
+# ------------------------------------------------------------------------------
+
+# Once the leaves, their slew copies included, are final, every chain is laid
+# again so that consecutive flops share a leaf wherever they can
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,358 @@
+# -----------------------------------------------------------------------------
+# scan_order.tcl    Scan chains re-ordered by clock tree leaf
+# -----------------------------------------------------------------------------
+
+# The chains of the placement stage follow the flops' locations alone, so
+# about a third of their links join flops of different leaves, and each such
+# link sees the skew between the two leaves in its hold check. Here every
+# chain is laid again along the leaves of the built tree. Flops keep their
+# places and only the SI pins move. Chains 0 to 6 share the clk flops evenly
+# and chain 7 takes the ring_clk flops, as at placement.
+
+set block [ord::get_db_block]
+set clk_chains 7
+
+# ------------------------------------------------------------------------------
+# Tracing through buffers, inverters and clock gates
+# ------------------------------------------------------------------------------
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICG} $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[llength $inputs] == 1 && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+# Port or instance that drives a pin, seen through single-input cells
+proc trace_source {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      return [list none {}]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return [list none {}]
+    }
+    set inst [$driver getInst]
+    set iterm [single_input $inst]
+    if {$iterm == "NULL"} {
+      return [list inst $inst]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Flops by clock, present chain ends
+# ------------------------------------------------------------------------------
+
+set flops [dict create clk {} ring_clk {}]
+set heads [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [trace_source [$inst findITerm CLK]] kind root
+  if {$kind != "port" || ![dict exists $flops $root]} {
+    error "scan order: clock of [$inst getName] does not trace to clk or ring_clk"
+  }
+  dict lappend flops $root $inst
+  set clock_of([$inst getName]) $root
+
+  set si [$inst findITerm SI]
+  lassign [trace_source $si] kind source
+  if {$kind == "port" && [regexp {^scan_in\[(\d+)\]$} $source -> chain]} {
+    dict set heads $chain [$si getNet]
+  }
+}
+
+# The tied output buffer of each scan_out port reads the chain; where it is
+# gone the port itself does
+set tails [dict create]
+for {set chain 0} {$chain <= $clk_chains} {incr chain} {
+  if {![dict exists $heads $chain]} {
+    error "scan order: scan_in\[$chain\] reaches no flop"
+  }
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    dict set tails $chain [single_input [$driver getInst]]
+  } else {
+    dict set tails $chain $bterm
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Synchronizer first stages
+# ------------------------------------------------------------------------------
+
+# D comes from an asynchronous reset input or from a flop of the other clock
+proc first_stage {inst} {
+  global clock_of
+  lassign [trace_source [$inst findITerm D]] kind source
+  if {$kind == "port"} {
+    return [expr {$source in {rst_n ring_rst_n}}]
+  }
+  if {$kind == "inst" && [info exists clock_of([$source getName])]} {
+    return [expr {$clock_of([$source getName]) != $clock_of([$inst getName])}]
+  }
+  return 0
+}
+
+set first_stages {}
+foreach inst [concat [dict get $flops clk] [dict get $flops ring_clk]] {
+  if {[first_stage $inst]} {
+    dict set first_stages $inst 1
+  }
+}
+puts "scan order: [dict size $first_stages] synchronizer first stages"
+
+# ------------------------------------------------------------------------------
+# Link census
+# ------------------------------------------------------------------------------
+
+# Links between two flops: count, links across leaves, and length (um)
+proc link_census {insts} {
+  set links 0
+  set across 0
+  set length 0
+  foreach inst $insts {
+    lassign [trace_source [$inst findITerm SI]] kind source
+    if {$kind != "inst" || ![regexp {^SDFH} [[$source getMaster] getName]]} {
+      continue
+    }
+    incr links
+    if {[[$source findITerm CLK] getNet] != [[$inst findITerm CLK] getNet]} {
+      incr across
+    }
+    lassign [$source getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return [list $links $across [format %.0f [ord::dbu_to_microns $length]]]
+}
+
+set all_flops [concat [dict get $flops clk] [dict get $flops ring_clk]]
+set census_before [link_census $all_flops]
+
+# ------------------------------------------------------------------------------
+# Order by leaf
+# ------------------------------------------------------------------------------
+
+# Leaf centroids are banded about one leaf apart
+set band [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+
+# Groups of flops on one clock net: a list of {x y flops}
+proc leaf_groups {insts} {
+  set members [dict create]
+  foreach inst $insts {
+    dict lappend members [[$inst findITerm CLK] getNet] $inst
+  }
+  set groups {}
+  dict for {net group} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group]
+  }
+  return $groups
+}
+
+# Bands of groups, snaking in x; upward or downward
+proc snake {groups upward} {
+  global band
+  set keyed {}
+  foreach group $groups {
+    lassign $group x y
+    set row [expr {$y / $band}]
+    set step [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list [expr {$upward ? $row : -$row}] $step $group]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Flops of each group by nearest neighbour, from the flop nearest to the end
+# of the group before
+proc flatten {groups} {
+  set ordered {}
+  foreach group $groups {
+    lassign $group x y insts
+    if {[llength $ordered]} {
+      lassign [[lindex $ordered end] getLocation] x y
+    }
+    while {[llength $insts]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set inst [lindex $insts $best]
+      set insts [lreplace $insts $best $best]
+      lappend ordered $inst
+      lassign [$inst getLocation] x y
+    }
+  }
+  return $ordered
+}
+
+# Up the west half and down the east half, so both ends lie on the south side
+proc u_order {insts} {
+  set groups [lsort -integer -index 0 [leaf_groups $insts]]
+  set half [expr {[llength $groups] / 2}]
+  flatten [concat [snake [lrange $groups 0 [expr {$half - 1}]] 1] \
+             [snake [lrange $groups $half end] 0]]
+}
+
+# The clk flops are cut into strips of equal count, leaf by leaf from west to
+# east, so that only a leaf on a cut is shared by two chains
+set clk_flops {}
+foreach group [lsort -integer -index 0 [leaf_groups [dict get $flops clk]]] {
+  set keyed {}
+  foreach inst [lindex $group 2] {
+    lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+  }
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend clk_flops [lindex $item 1]
+  }
+}
+
+set count [llength $clk_flops]
+set chains {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set first [expr {$chain * $count / $clk_chains}]
+  set last [expr {($chain + 1) * $count / $clk_chains - 1}]
+  lappend chains [u_order [lrange $clk_flops $first $last]]
+}
+lappend chains [u_order [dict get $flops ring_clk]]
+
+# No chain may end on the first stage of a synchronizer: the last flop that
+# is none moves to the end
+set ordered {}
+foreach chain $chains {
+  set index [expr {[llength $chain] - 1}]
+  while {$index >= 0 && [dict exists $first_stages [lindex $chain $index]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "scan order: every flop of a chain is a synchronizer's first stage"
+  }
+  lappend ordered [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+# Old links off; their nets are kept by name and cleared once the new links
+# stand, since a chain's head net is among them
+set loose {}
+foreach inst $all_flops {
+  set si [$inst findITerm SI]
+  lappend loose [[$si getNet] getName]
+  $si disconnect
+}
+dict for {chain tail} $tails {
+  set net [$tail getNet]
+  if {$net != "NULL"} {
+    lappend loose [$net getName]
+  }
+  $tail disconnect
+}
+
+set chain_index 0
+foreach chain $ordered {
+  set previous [dict get $heads $chain_index]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous == "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  [dict get $tails $chain_index] connect $previous
+  puts "scan order: chain $chain_index holds [llength $chain] flops"
+  incr chain_index
+}
+
+# Repair buffers that served only old links go, back to the first cell that
+# still has loads
+set dropped 0
+foreach name [lsort -unique $loose] {
+  set net [$block findNet $name]
+  while {$net != "NULL" && [$net getBTermCount] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[single_input $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr dropped
+    set net $input
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set census_after [link_census $all_flops]
+set stream [open $reports/4_cts_scan.rpt w]
+puts $stream [format "%-24s %10s %10s" "" placement "tree leaf"]
+foreach label {links "links across leaves" "link length (um)"} before $census_before \
+        after $census_after {
+  puts $stream [format "%-24s %10s %10s" $label $before $after]
+}
+puts $stream [format "%-24s %10s %10d" "repair buffers dropped" "" $dropped]
+puts $stream ""
+set chain_index 0
+foreach chain $ordered {
+  puts $stream [format "chain %d  %5d flops  %4d leaves" $chain_index [llength $chain] \
+    [llength [leaf_groups $chain]]]
+  incr chain_index
+}
+close $stream
+puts "scan order: links across leaves [lindex $census_before 1] before,\
+  [lindex $census_after 1] after, $dropped repair buffers dropped"
