@@ -12,68 +12,19 @@
 set block [ord::get_db_block]
 set clk_chains 7
 
-# ------------------------------------------------------------------------------
-# Tracing through buffers, inverters and clock gates
-# ------------------------------------------------------------------------------
-
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  set master [[$inst getMaster] getName]
-  if {[regexp {^ICG} $master]} {
-    return [$inst findITerm CLK]
-  }
-  if {[llength $inputs] == 1 && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
-    return [lindex $inputs 0]
-  }
-  return NULL
-}
-
-# Port or instance that drives a pin, seen through single-input cells
-proc trace_source {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net == "NULL"} {
-      return [list none {}]
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] == "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      return [list none {}]
-    }
-    set inst [$driver getInst]
-    set iterm [single_input $inst]
-    if {$iterm == "NULL"} {
-      return [list inst $inst]
-    }
-  }
-}
+source flow/scan_trace.tcl
 
 # ------------------------------------------------------------------------------
 # Flops by clock, present chain ends
 # ------------------------------------------------------------------------------
 
-set flops [dict create clk {} ring_clk {}]
-set heads [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [trace_source [$inst findITerm CLK]] kind root
-  if {$kind != "port" || ![dict exists $flops $root]} {
-    error "scan order: clock of [$inst getName] does not trace to clk or ring_clk"
-  }
-  dict lappend flops $root $inst
-  set clock_of([$inst getName]) $root
+set flops [scan_flops $block]
+set all_flops [concat [dict get $flops clk] [dict get $flops ring_clk]]
+set first_stages [find_first_stages $flops]
+puts "scan order: [dict size $first_stages] synchronizer first stages"
 
+set heads [dict create]
+foreach inst $all_flops {
   set si [$inst findITerm SI]
   lassign [trace_source $si] kind source
   if {$kind == "port" && [regexp {^scan_in\[(\d+)\]$} $source -> chain]} {
@@ -96,31 +47,6 @@ for {set chain 0} {$chain <= $clk_chains} {incr chain} {
     dict set tails $chain $bterm
   }
 }
-
-# ------------------------------------------------------------------------------
-# Synchronizer first stages
-# ------------------------------------------------------------------------------
-
-# D comes from an asynchronous reset input or from a flop of the other clock
-proc first_stage {inst} {
-  global clock_of
-  lassign [trace_source [$inst findITerm D]] kind source
-  if {$kind == "port"} {
-    return [expr {$source in {rst_n ring_rst_n}}]
-  }
-  if {$kind == "inst" && [info exists clock_of([$source getName])]} {
-    return [expr {$clock_of([$source getName]) != $clock_of([$inst getName])}]
-  }
-  return 0
-}
-
-set first_stages {}
-foreach inst [concat [dict get $flops clk] [dict get $flops ring_clk]] {
-  if {[first_stage $inst]} {
-    dict set first_stages $inst 1
-  }
-}
-puts "scan order: [dict size $first_stages] synchronizer first stages"
 
 # ------------------------------------------------------------------------------
 # Link census
@@ -147,7 +73,6 @@ proc link_census {insts} {
   return [list $links $across [format %.0f [ord::dbu_to_microns $length]]]
 }
 
-set all_flops [concat [dict get $flops clk] [dict get $flops ring_clk]]
 set census_before [link_census $all_flops]
 
 # ------------------------------------------------------------------------------
@@ -176,23 +101,6 @@ proc leaf_groups {insts} {
     lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group]
   }
   return $groups
-}
-
-# Bands of groups, snaking in x; upward or downward
-proc snake {groups upward} {
-  global band
-  set keyed {}
-  foreach group $groups {
-    lassign $group x y
-    set row [expr {$y / $band}]
-    set step [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list [expr {$upward ? $row : -$row}] $step $group]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
 }
 
 # Flops of each group by nearest neighbour, from the flop nearest to the end
@@ -230,8 +138,9 @@ proc flatten {groups} {
 proc u_order {insts} {
   set groups [lsort -integer -index 0 [leaf_groups $insts]]
   set half [expr {[llength $groups] / 2}]
-  flatten [concat [snake [lrange $groups 0 [expr {$half - 1}]] 1] \
-             [snake [lrange $groups $half end] 0]]
+  global band
+  flatten [concat [snake [lrange $groups 0 [expr {$half - 1}]] $band 1] \
+             [snake [lrange $groups $half end] $band 0]]
 }
 
 # The clk flops are cut into strips of equal count, leaf by leaf from west to
@@ -256,19 +165,7 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 lappend chains [u_order [dict get $flops ring_clk]]
 
-# No chain may end on the first stage of a synchronizer: the last flop that
-# is none moves to the end
-set ordered {}
-foreach chain $chains {
-  set index [expr {[llength $chain] - 1}]
-  while {$index >= 0 && [dict exists $first_stages [lindex $chain $index]]} {
-    incr index -1
-  }
-  if {$index < 0} {
-    error "scan order: every flop of a chain is a synchronizer's first stage"
-  }
-  lappend ordered [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
-}
+set ordered [lmap chain $chains {clear_end $chain $first_stages}]
 
 # ------------------------------------------------------------------------------
 # Stitching

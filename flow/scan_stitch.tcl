@@ -8,88 +8,16 @@
 set block [ord::get_db_block]
 set clk_chains 7
 
-# ------------------------------------------------------------------------------
-# Tracing through buffers, inverters and clock gates
-# ------------------------------------------------------------------------------
-
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  set master [[$inst getMaster] getName]
-  if {[regexp {^ICG} $master]} {
-    return [$inst findITerm CLK]
-  }
-  if {[llength $inputs] == 1 && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
-    return [lindex $inputs 0]
-  }
-  return NULL
-}
-
-# Port or flop that drives a pin, seen through single-input cells
-proc trace_source {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net == "NULL"} {
-      return [list none {}]
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] == "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      return [list none {}]
-    }
-    set inst [$driver getInst]
-    set iterm [single_input $inst]
-    if {$iterm == "NULL"} {
-      return [list inst $inst]
-    }
-  }
-}
+source flow/scan_trace.tcl
 
 # ------------------------------------------------------------------------------
 # Flops by clock
 # ------------------------------------------------------------------------------
 
-set flops [dict create clk {} ring_clk {}]
-foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [trace_source [$inst findITerm CLK]] kind root
-  if {$kind != "port" || ![dict exists $flops $root]} {
-    error "scan stitch: clock of [$inst getName] does not trace to clk or ring_clk"
-  }
-  dict lappend flops $root $inst
-  set clock_of([$inst getName]) $root
-}
-
-# First stages of synchronizers: D comes from an asynchronous reset input or
-# from a flop of the other clock
-proc first_stage {inst} {
-  global clock_of
-  lassign [trace_source [$inst findITerm D]] kind source
-  if {$kind == "port"} {
-    return [expr {$source in {rst_n ring_rst_n}}]
-  }
-  if {$kind == "inst" && [info exists clock_of([$source getName])]} {
-    return [expr {$clock_of([$source getName]) != $clock_of([$inst getName])}]
-  }
-  return 0
-}
-
-set first_stages {}
-foreach inst [concat [dict get $flops clk] [dict get $flops ring_clk]] {
-  if {[first_stage $inst]} {
-    dict set first_stages $inst 1
-    puts "scan stitch: synchronizer first stage [$inst getName]"
-  }
+set flops [scan_flops $block]
+set first_stages [find_first_stages $flops]
+foreach inst [dict keys $first_stages] {
+  puts "scan stitch: synchronizer first stage [$inst getName]"
 }
 
 # ------------------------------------------------------------------------------
@@ -111,28 +39,14 @@ proc sort_by_x {insts} {
   return $sorted
 }
 
-# Bands of rows, snaking in x; upward or downward
-proc snake {insts upward} {
-  global band
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set step [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list [expr {$upward ? $row : -$row}] $step $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
-}
-
 # Up the west half and down the east half, so both ends lie on the south side
 proc u_order {insts} {
-  set sorted [sort_by_x $insts]
-  set half [expr {[llength $sorted] / 2}]
-  concat [snake [lrange $sorted 0 [expr {$half - 1}]] 1] [snake [lrange $sorted $half end] 0]
+  global band
+  set items [lmap inst [sort_by_x $insts] {concat [$inst getLocation] [list $inst]}]
+  set half [expr {[llength $items] / 2}]
+  set ordered [concat [snake [lrange $items 0 [expr {$half - 1}]] $band 1] \
+                 [snake [lrange $items $half end] $band 0]]
+  lmap item $ordered {lindex $item 2}
 }
 
 set clk_flops [sort_by_x [dict get $flops clk]]
@@ -145,19 +59,7 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 lappend chains [u_order [dict get $flops ring_clk]]
 
-# No chain may end on the first stage of a synchronizer: the last flop that
-# is none moves to the end
-set ordered {}
-foreach chain $chains {
-  set index [expr {[llength $chain] - 1}]
-  while {$index >= 0 && [dict exists $first_stages [lindex $chain $index]]} {
-    incr index -1
-  }
-  if {$index < 0} {
-    error "scan stitch: every flop of a chain is a synchronizer's first stage"
-  }
-  lappend ordered [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
-}
+set ordered [lmap chain $chains {clear_end $chain $first_stages}]
 
 # ------------------------------------------------------------------------------
 # Stitching
