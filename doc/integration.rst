@@ -179,6 +179,11 @@ with ``scan_en`` high. The clock gates take ``scan_en`` as their test enable,
 so the gated clocks run during shift. ``scan_en`` must be held low in mode
 func.
 
+The chains are ordered once the clock trees are built. Each chain runs leaf by
+leaf through the tree, so consecutive flops share a clock buffer or clock gate
+output wherever they can, and a link between two leaves is rare. This keeps
+the hold repair of the links small.
+
 The chains are listed below. Every scan flop shifts from its inverted output,
 so some chains deliver their data inverted, as the table shows. The flush is
 the project's scan shift simulation of the layout netlist.

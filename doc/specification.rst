@@ -625,7 +625,9 @@ The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at the
 ring clock's period and ``scan_en`` is high. Full scan uses eight chains. Chains
 0 to 6 hold ``clk`` registers balanced by count and chain 7 holds ``ring_clk``
 registers. No chain mixes clocks or ends on the first stage of a synchronizer.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain is ordered by
+clock tree leaf, so consecutive registers share a leaf wherever they can and
+the links see little clock skew.
 
 Clock gates (``lcu_clock_gate``) gate wide register groups that load under an
 enable: each bank's dirty word buffer data, the ring node's shadow registers and

@@ -79,7 +79,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement, then ordered by clock tree leaf"
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
