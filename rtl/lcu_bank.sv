@@ -252,12 +252,29 @@ module lcu_bank
   always_ff @(posedge clk) begin
     for (int k = 0; k < WALK_QUEUE; k++) begin
       if (walk_load[k]) begin
-        walk_store[k] <= walk_in[k];
         walk_age[k] <= arrival_age;
       end else if (port_take && walk_age[k] != '0) begin
         walk_age[k] <= walk_age[k] - 1'b1;
       end
     end
+  end
+
+  for (genvar k = 0; k < WALK_QUEUE; k++) begin : g_walk_entry
+    logic       entry_clk;
+    walker_op_t op;
+
+    lcu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (walk_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      op <= walk_in[k];
+    end
+
+    assign walk_store[k] = op;
   end
 
   always_ff @(posedge clk) begin
@@ -399,10 +416,17 @@ module lcu_bank
   end
 
   // Read data register
-  always_ff @(posedge clk) begin
-    if (memory_valid) begin
-      read_word <= sram_read_data;
-    end
+  logic read_clk;
+
+  lcu_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (memory_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= sram_read_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -597,14 +621,6 @@ module lcu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DIRTY_ENTRIES; k++) begin
-      if (dirty_write[k]) begin
-        dirty_word[k] <= update_op.frame[11:4];
-      end
-    end
-  end
-
   // Word written into the buffer. The untouched half comes from the hit
   // entry, or from the read data on a miss.
   logic [63:0] word_kept;
@@ -624,7 +640,8 @@ module lcu_bank
   end
 
   for (genvar k = 0; k < DIRTY_ENTRIES; k++) begin : g_dirty
-    logic [63:0] data;
+    logic [WORD_W-1:0] word;
+    logic [63:0]       data;
 
     lcu_clock_gate u_clock_gate (
       .clk         (clk),
@@ -634,9 +651,11 @@ module lcu_bank
     );
 
     always_ff @(posedge dirty_clk[k]) begin
+      word <= update_op.frame[11:4];
       data <= word_next;
     end
 
+    assign dirty_word[k] = word;
     assign dirty_data[k] = data;
   end
 
@@ -646,10 +665,22 @@ module lcu_bank
 
   assign slot_count_next = slot_count + (SLOT_PTR_W + 1)'(slot_valid) - (SLOT_PTR_W + 1)'(slot_used);
 
-  always_ff @(posedge clk) begin
-    if (slot_valid) begin
-      slot_store[slot_write] <= slot_number;
+  for (genvar k = 0; k < SLOT_BUFFER; k++) begin : g_slot_entry
+    logic              entry_clk;
+    logic [SLOT_W-1:0] slot;
+
+    lcu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_valid && slot_write == SLOT_PTR_W'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slot <= slot_number;
     end
+
+    assign slot_store[k] = slot;
   end
 
   always_ff @(posedge clk) begin
@@ -706,10 +737,22 @@ module lcu_bank
     assign lane_in = lane_mine && lane_push;
     assign issue_lane = issue_valid && !issue_op.release_op && !issue_op.finish && issue_op.port == 2'(p);
 
-    always_ff @(posedge clk) begin
-      if (lane_mine) begin
-        lane_store[p][lane_write[p]] <= update_grant;
+    for (genvar k = 0; k < LANE_DEPTH; k++) begin : g_lane_entry
+      logic   entry_clk;
+      grant_t grant;
+
+      lcu_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (lane_mine && lane_write[p] == LANE_PTR_W'(k)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        grant <= update_grant;
       end
+
+      assign lane_store[p][k] = grant;
     end
 
     always_ff @(posedge clk) begin
@@ -759,15 +802,35 @@ module lcu_bank
   assign issue_acquire = issue_valid && !issue_op.walker_op && !issue_op.release_op;
   assign issue_release = issue_valid && !issue_op.walker_op && issue_op.release_op;
 
-  always_ff @(posedge clk) begin
-    if (is_acquire) begin
-      write_slot_store[write_tail] <= acquire_first ? slot_first : entry.tail;
-      write_data_store[write_tail].next <= acquire_first ? slot_second : slot_first;
-      write_data_store[write_tail].tag <= update_op.tag;
-      write_data_store[write_tail].exclusive <= update_op.exclusive;
-      write_data_store[write_tail].port <= update_op.port;
-      write_data_store[write_tail].source <= update_op.source;
+  logic [SLOT_W-1:0] write_slot_in;
+  slot_t             write_data_in;
+
+  assign write_slot_in = acquire_first ? slot_first : entry.tail;
+  assign write_data_in.next = acquire_first ? slot_second : slot_first;
+  assign write_data_in.tag = update_op.tag;
+  assign write_data_in.exclusive = update_op.exclusive;
+  assign write_data_in.port = update_op.port;
+  assign write_data_in.source = update_op.source;
+
+  for (genvar k = 0; k < WRITE_QUEUE; k++) begin : g_write_entry
+    logic              entry_clk;
+    logic [SLOT_W-1:0] slot;
+    slot_t             data;
+
+    lcu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (is_acquire && write_tail == WRITE_PTR_W'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slot <= write_slot_in;
+      data <= write_data_in;
     end
+
+    assign write_slot_store[k] = slot;
+    assign write_data_store[k] = data;
   end
 
   always_ff @(posedge clk) begin
@@ -805,15 +868,32 @@ module lcu_bank
   always_ff @(posedge clk) begin
     for (int j = 0; j < JOB_DEPTH; j++) begin
       if (is_release && job_write == JOB_PTR_W'(j)) begin
-        job_store[j].frame <= update_op.frame;
-        job_store[j].head <= entry.head;
-        job_store[j].tail <= entry.tail;
-        job_store[j].writer_ok <= release_frees;
         job_pending[j] <= writes_ahead;
       end else if (write_take && job_pending[j] != '0) begin
         job_pending[j] <= job_pending[j] - 1'b1;
       end
     end
+  end
+
+  for (genvar j = 0; j < JOB_DEPTH; j++) begin : g_job_entry
+    logic       entry_clk;
+    job_entry_t stored;
+
+    lcu_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (is_release && job_write == JOB_PTR_W'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored.frame <= update_op.frame;
+      stored.head <= entry.head;
+      stored.tail <= entry.tail;
+      stored.writer_ok <= release_frees;
+    end
+
+    assign job_store[j] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module lcu_switch
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
 
   input  logic [PORTS-1:0] in_valid,
   input  request_t         in_request [PORTS],
@@ -144,12 +145,22 @@ module lcu_switch
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < PORT_QUEUE; i++) begin
-        if (write[i]) begin
-          queue[b][i] <= column_data[i % PORTS];
-        end
+    for (genvar i = 0; i < PORT_QUEUE; i++) begin : g_entry
+      logic   entry_clk;
+      entry_t stored;
+
+      lcu_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (write[i]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= column_data[i % PORTS];
       end
+
+      assign queue[b][i] = stored;
     end
 
     assign queued_count[b] = count[b];

@@ -165,6 +165,7 @@ module lcu_top
 
   lcu_switch u_switch (
     .clk          (clk),
+    .scan_en      (scan_en),
     .reset        (core_reset),
     .in_valid     (ingress_valid),
     .in_request   (ingress_request),
