@@ -169,7 +169,6 @@ module lcu_bank
   logic [63:0]            dirty_data [DIRTY_ENTRIES];
   logic [DIRTY_ENTRIES-1:0] dirty_write;
   logic [DIRTY_ENTRIES-1:0] dirty_next;
-  logic [DIRTY_ENTRIES-1:0] dirty_clk;
   logic [DIRTY_ENTRIES-1:0] update_alloc;
   logic [DIRTY_ENTRIES-1:0] update_target;
   logic [DIRTY_ENTRIES-1:0] memory_match;
@@ -621,42 +620,39 @@ module lcu_bank
     end
   end
 
-  // Word written into the buffer. The untouched half comes from the hit
-  // entry, or from the read data on a miss.
-  logic [63:0] word_kept;
-  logic [63:0] word_next;
+  // Dirty entries by halves
+  // An entry that Update hits loads only the half that it changes, so its other
+  // half holds itself. A new entry loads both, the other half from the read data.
+  logic [31:0] half_next [2];
 
-  always_comb begin
-    word_kept = update_hit_any ? '0 : read_word;
-    for (int k = 0; k < DIRTY_ENTRIES; k++) begin
-      word_kept = word_kept | ({64{update_hit[k]}} & dirty_data[k]);
-    end
-    word_next = word_kept;
-    if (update_op.frame[3]) begin
-      word_next[63:32] = entry_next;
-    end else begin
-      word_next[31:0] = entry_next;
-    end
-  end
+  assign half_next[0] = update_op.frame[3] ? read_word[31:0] : entry_next;
+  assign half_next[1] = update_op.frame[3] ? entry_next : read_word[63:32];
 
   for (genvar k = 0; k < DIRTY_ENTRIES; k++) begin : g_dirty
     logic [WORD_W-1:0] word;
-    logic [63:0]       data;
+    logic [31:0]       half [2];
+    logic [1:0]        half_clk;
 
-    lcu_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (dirty_write[k]),
-      .test_enable (scan_en),
-      .gated_clk   (dirty_clk[k])
-    );
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      lcu_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (dirty_write[k] && (!update_hit_any || update_op.frame[3] == 1'(h))),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk[h])
+      );
 
-    always_ff @(posedge dirty_clk[k]) begin
+      always_ff @(posedge half_clk[h]) begin
+        half[h] <= half_next[h];
+      end
+    end
+
+    // A hit leaves the word as it is, so it loads with the lower half
+    always_ff @(posedge half_clk[0]) begin
       word <= update_op.frame[11:4];
-      data <= word_next;
     end
 
     assign dirty_word[k] = word;
-    assign dirty_data[k] = data;
+    assign dirty_data[k] = {half[1], half[0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -738,8 +734,8 @@ module lcu_bank
     assign issue_lane = issue_valid && !issue_op.release_op && !issue_op.finish && issue_op.port == 2'(p);
 
     for (genvar k = 0; k < LANE_DEPTH; k++) begin : g_lane_entry
-      logic   entry_clk;
-      grant_t grant;
+      logic             entry_clk;
+      logic [GNT_W-2:0] grant;
 
       lcu_clock_gate u_clock_gate (
         .clk         (clk),
@@ -748,11 +744,12 @@ module lcu_bank
         .gated_clk   (entry_clk)
       );
 
+      // The reserved bit is always zero, so it is not stored
       always_ff @(posedge entry_clk) begin
-        grant <= update_grant;
+        grant <= update_grant[GNT_W-2:0];
       end
 
-      assign lane_store[p][k] = grant;
+      assign lane_store[p][k] = {1'b0, grant};
     end
 
     always_ff @(posedge clk) begin

@@ -28,16 +28,16 @@ PORTS       = "top ports"
 # its indices taken off (g_dirty.data, lane_store, g_bank.read_pointer)
 BANK_STRUCTURES = [
     ("dirty entries",    r"g_dirty\.|dirty_(word|valid)$|update_hit|writeback_choice$"),
-    ("outbox lanes",     r"lane_(store|read|write|count)$"),
-    ("walker queue",     r"walk_|wop_room$"),
-    ("slot write queue", r"write_(slot_store|data_store|read|tail|count)$"),
-    ("slot buffer",      r"slot_(store|read|write|count|want)$"),
-    ("job buffer",       r"job_(store|pending|read|write|count)$"),
+    ("outbox lanes",     r"lane_(store|read|write|count)$|g_lane\."),
+    ("walker queue",     r"walk_|g_walk_entry\.|wop_room$"),
+    ("slot write queue", r"write_(slot_store|data_store|read|tail|count)$|g_write_entry\."),
+    ("slot buffer",      r"slot_(store|read|write|count|want)$|g_slot_entry\."),
+    ("job buffer",       r"job_(store|pending|read|write|count)$|g_job_entry\."),
     ("admission",        r"occupancy$|dirty_(hold|reserve)$|(lane|write|job)_used$|slot_spare$"),
-    ("pipeline",         r"issued(_op)?$|memory_(op|valid)$|update_(op|valid|select)$|read_word$|result(_valid)?$"),
+    ("pipeline",         r"issued(_op)?$|memory_(op|valid)$|update_(op|valid|select)$|read_word$|u_read_clock_gate\.|result(_valid)?$"),
 ]
 SWITCH_STRUCTURES = [
-    ("port queue",       r"queue$|count$|g_bank\.read_pointer$|room$"),
+    ("port queue",       r"queue$|count$|g_bank\.read_pointer$|g_bank\.g_entry\.|room$"),
 ]
 STRUCTURES = {"g_bank": BANK_STRUCTURES, "u_switch": SWITCH_STRUCTURES}
 SRAM_PORT  = "SRAM port"
