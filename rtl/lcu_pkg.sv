@@ -32,7 +32,7 @@ package lcu_pkg;
   localparam int JOB_DEPTH     = 4;
   localparam int SLOT_BUFFER   = 16;
   localparam int PORT_QUEUE    = 8;
-  localparam int WALK_QUEUE    = 8;
+  localparam int WALK_QUEUE    = 4;
   localparam int WRITE_QUEUE   = 8;
 
   // Register map
