@@ -12,9 +12,9 @@ LAYOUT_STAGE ?= 6_final
 RCX_RULES    := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 PATH_COUNT   := 1000
 
-.PHONY: checks check-scan check-reset check-layout check-correlation check-tests
+.PHONY: checks check-scan check-reset check-seeds check-layout check-correlation check-tests
 
-checks: check-scan check-reset check-layout
+checks: check-scan check-reset check-seeds check-layout
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain of a layout netlist
@@ -31,6 +31,16 @@ check-scan: $(BUILD)/$(SCAN_STAGE).v
 check-reset:
 	python3 scripts/reset_unknowns.py --simulator "$(SIM_RUN)" --work $(BUILD)/checks/reset_unknowns \
 	  --report $(CHECKS)/reset_unknowns.txt
+
+# ------------------------------------------------------------------------------
+# Workload throughput over seeds and queue high-water marks
+# ------------------------------------------------------------------------------
+
+SEEDS ?= 0-45
+
+check-seeds:
+	python3 scripts/workload_seeds.py --simulator "$(SIM_RUN)" --work $(BUILD)/checks/seeds \
+	  --seeds $(SEEDS) --jobs $(THREADS) --report $(CHECKS)/workload_seeds.txt
 
 # ------------------------------------------------------------------------------
 # Layout targets of a stage
