@@ -15,8 +15,9 @@ concrete cases through it, recomputing its budgets and looking for its hazards.
 Each finding below comes with a failing case, and the plan was changed for each.
 No limit of the specification was eased. Findings DR-9 to DR-12 came up while
 the micro-architecture was worked out and were handled the same way. Finding
-DR-15 came up in the testbench after the RTL freeze, and finding DR-16 in the
-sign-off command's mutant check. Release 1.2 narrowed the
+DR-15 came up in the testbench after the RTL freeze, finding DR-16 in the
+sign-off command's mutant check, and finding DR-17 while release 1.5 sized the
+bank queues from their measured occupancy. Release 1.2 narrowed the
 acquires that the fixed latency covers instead of changing the RTL. Release 1.3
 restores the definition and changes the RTL (request admission and larger bank
 buffers). The bench runs are named by their ``+test`` argument.
@@ -210,3 +211,21 @@ buffers). The bench runs are named by their ``+test`` argument.
        cycles behind the first walk's end.
      - Walk monitor in every simulator run, ``lcu_walk_race_tb`` (the mutant
        fails at one offset and passes every port check)
+   * - DR-17
+     - Bank queues sized below their bursts
+     - Each queue of the bank was cut on its own and the bench run with the
+       workload over seeds 0 to 45. A walker queue of two let seed 13 fall to
+       1.85 requests a cycle. A slot buffer of eight, a slot write queue of
+       four, outbox lanes of four or a job buffer of two each gave an
+       uncontended acquire its grant at edge 9, because the acquire waits at
+       Issue for a credit that a burst of parked acquires or of one port
+       still holds. Ten dirty entries kept every seed above 2.08 but changed
+       the ready counts of the write-back case, whose entry order the
+       specification leaves open.
+     - medium
+     - Only the walker queue shrinks, from eight entries to four, which the
+       workload never fills beyond two and the hand-off run fills to four
+       with the walkers still granting one waiter every two cycles. The other
+       sizes stay, and ten dirty entries are left out of the release.
+     - ``make check-seeds`` (workload over seeds 0 to 45, high-water marks of
+       every queue), ``handoff``, latency monitor in every simulator run

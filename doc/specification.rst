@@ -283,7 +283,10 @@ of a word are written together.
 ---------------------
 
 The SRAM has a single port, so updated words wait in a dirty word buffer of
-twelve entries. The buffer is the single forwarding source of the pipeline. An entry is
+twelve entries. The buffer is the single forwarding source of the pipeline.
+Each entry loads by halves. An Update that hits an entry loads only the half of
+its frame, and the other half keeps its value, while a new entry loads the
+other half from the read data register. An entry is
 written back to the SRAM in a cycle in which the Issue register is empty, and
 never while an operation in Issue, Memory or Update matches its word. Issue
 stalls when the buffer can't take a new word for each operation in flight.
@@ -301,8 +304,12 @@ fall-through queue of eight entries for each bank that takes up to four requests
 a cycle, lower port first. A port may pass its request to the switch only when
 the registered free count of the target bank's queue is at least four, so all
 arrivals of one cycle are taken together. Walker operations wait in a queue of
-eight entries in the bank, which takes up to ``WALKERS`` operations a cycle and
-signals room when at least ``WALKERS`` entries are free.
+four entries in the bank, which takes up to ``WALKERS`` operations a cycle and
+signals room when at least ``WALKERS`` entries are free. Four entries are
+enough because the walker queue never held more than two operations in the
+testbench's workload over seeds 0 to 45, and seven of eight in the hand-off
+run, where the walkers still grant one waiter every two cycles with four. Two
+entries let seed 13 of the workload fall to 1.85 requests a cycle (run 025).
 
 Issue takes the older of the two queue heads, and a port request is older than a
 walker operation that arrived in the same cycle. Each walker queue entry records
@@ -629,10 +636,27 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain is ordered by
 clock tree leaf, so consecutive registers share a leaf wherever they can and
 the links see little clock skew.
 
-Clock gates (``lcu_clock_gate``) gate wide register groups that load under an
-enable: each bank's dirty word buffer data, the ring node's shadow registers and
-the walkers' job registers. Their test enable is ``scan_en``, so the gated
-clocks run during shift.
+Clock gates (``lcu_clock_gate``) gate the register groups of the banks, the
+request switch and the ring node that load under an enable, one gate for each
+entry or word, so that these registers keep their value without a feedback
+multiplexer. Their test enable is ``scan_en``, so the gated clocks run during
+shift. A register that counts or clears under a condition (pointers, counts,
+walker queue ages, job buffer waits) stays on the free clock, as do the walkers,
+the ingress buffers and the grant switch. The gated groups are listed below.
+
+=======================  ==========================================  =========
+Unit                     Group                                       Gates
+=======================  ==========================================  =========
+Bank                     Dirty word buffer entry, each half          24
+Bank                     Outbox lane entry                           20
+Bank                     Slot buffer entry                           16
+Bank                     Slot write queue entry                      8
+Bank                     Walker queue entry                          4
+Bank                     Job buffer entry                            4
+Bank                     Read data register                          1
+Request switch           Port queue entry                            64
+Ring node                Shadow register                             11
+=======================  ==========================================  =========
 
 
 9. Resets
