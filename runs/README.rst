@@ -42,6 +42,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    022    2c36df9   sign-off     +64.1      0         +7.1       0         0       27,873
    023    2a3fb2f   release      +64.1      0         +7.1       0         0       27,873
    024    (11)      floorplan    -          -         -          -         -       26,813
+   025    (12)      placement    +20.0      0         -          1 (12)    -       23,356
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -67,6 +68,11 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 (11) Cell area of the floorplan netlists of commit 2c36df9 (release 1.4)
      and commit 9eda9f9 (release 1.2), no timing; the area is release 1.4's
      cells and macros at the floorplan.
+(12) Three attempts at the cell area, each synthesized and placed from a
+     copy of the working tree; the row gives the placement of the sources
+     that the release takes (commit d1598be), with the slack before the
+     20 ps margin of the placement estimate and one track of overflow left
+     in the placement stage's global route, which the route stage clears.
 
 ``signoff.csv`` holds the main figures of run 022, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
@@ -89,4 +95,6 @@ passed sign-off, and the project's checks passed but for the starting
 utilization, which stands open; run 023 judged it with the release bars. Run
 024 split the cell area of releases 1.4 and 1.2 by unit, bank structure and
 cell type, and found the banks' dirty word buffer the largest part of the
-growth.
+growth. Run 025 judged three attempts at that area (per-entry clock gates,
+dirty entries by halves, a walker queue of four) and took the starting
+utilization from 70.48% to 59.65%.
