@@ -93,13 +93,18 @@ itself.
 ==============
 
 Every unit but the bank and the request switch was proved equal to release
-1.4 (commit c031af4) by the equivalence checker with ``tools/equiv_units.py``.
+1.4 (commit c031af4) by the equivalence checker, with the command below from
+the repository root (``EQUIV_LIBS`` as in the Makefile)::
+
+   python3 tools/equiv_units.py --base c031af4 --work build/equiv_units --threads 2 \
+     --equal lcu_ingress,lcu_grant_switch,lcu_walker,lcu_wait_ctrl,lcu_free_list,lcu_job_switch,lcu_regs,lcu_ring_bridge,lcu_ring_node,lcu_sync,lcu_reset_sync,lcu_clock_gate,lcu_sram_256x64,lcu_sram_256x32 \
+     --tied "lcu_switch:scan_en=0" --changed lcu_bank,lcu_top $EQUIV_LIBS
+
 The request switch, with its per-entry clock gates, was proved equal with
-``scan_en`` held low. The bank with the first attempt alone was not decided
-(no relation between the registers was found, exit 2) with ``scan_en`` held
-low, also with the library clock gates read as enables, and the bank with the
-third attempt was reported not equivalent because the registers of the
-reserved bit and of the kept half have no partner. For the bank the testbench
+``scan_en`` held low. The bank with the first attempt alone gave no answer (exit
+2) with ``scan_en`` held low, in two settings of the job, and the bank with the
+third attempt was reported not equivalent, because the registers of the
+reserved bit and of the kept halves have no partner on the other side. For the bank the testbench
 stands in: on the first and third attempts every bench run in both simulators
 gives the same figures as release 1.4 (2.649 requests a cycle and 14,892
 judged acquires in the sign-off bench, the same rate on every one of the 46

@@ -131,19 +131,24 @@ The test command, which CI runs (`.ci/run`):
     make ci
 
 It runs `signoff run signoff/lcu.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, the floorplan check, the tests of the project's
-own checks, the four-state reset check, the equivalence of the placed netlist
-with the RTL, and the early sign-off on the placed design.
+the testbench in the simulator with the internal monitors bound into the
+design and the directed walk race bench (`make sim`), the flow through
+placement, the floorplan check, the tests of the project's own checks, the
+four-state reset check, the equivalence of the placed netlist with the RTL, and
+the early sign-off on the placed design. The monitors stay out of the design
+description's bench, since the sign-off command refuses a bench that reaches
+inside the design and runs that bench on netlists as well.
 
 Other targets: `make signoff` (every level to GDS and the views, the sign-off
 command and the project's own checks; `SIGNOFF_FLAGS=--record` renews the run
 record), `make final` (the layout to GDS, with the final stage as an ECO on the
 routed database), `make views` (GDS, LEF, Liberty for each corner, netlist,
 SPEF, SDC and their checksums in `build/lcu/views/`), `make views-commit` and
-`make views-compare`, `make checks` (scan flush, reset check and layout
-targets), `make worst-paths`, `make hold-census`, `make congestion-rounds` and
+`make views-compare`, `make checks` (scan flush, reset check, the workload
+over seeds 0 to 45 with the queue high-water marks, and layout targets),
+`make check-seeds` (the workload seeds alone), `make worst-paths`, `make hold-census`, `make congestion-rounds` and
 `make pictures-final` (reports of a routed build), `make equiv-units` (each
-unit against release 1.2), `make sim` (the testbench in
+unit against an earlier release, `EQUIV_BASE`), `make sim` (the testbench in
 the simulator) and `make model` (the protocol models, outside CI).
 
 ## Layout of the repository
