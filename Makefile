@@ -212,7 +212,7 @@ equiv-synth: $(BUILD)/1_synth.v
 MONITORS := tb/lcu_latency_monitor.sv tb/lcu_walk_monitor.sv tb/lcu_monitor_bind.sv
 
 # Directed benches with a top of their own, run once each after the bench
-DIRECTED := lcu_walk_race_tb
+DIRECTED := lcu_walk_race_tb lcu_dirty_halves_tb
 
 # One run for each plusargs entry of the design description, or for each word
 # of TESTS (make sim TESTS=+test=handoff)

@@ -15,9 +15,9 @@ concrete cases through it, recomputing its budgets and looking for its hazards.
 Each finding below comes with a failing case, and the plan was changed for each.
 No limit of the specification was eased. Findings DR-9 to DR-12 came up while
 the micro-architecture was worked out and were handled the same way. Finding
-DR-15 came up in the testbench after the RTL freeze, finding DR-16 in the
-sign-off command's mutant check, and finding DR-17 while release 1.5 sized the
-bank queues from their measured occupancy. Release 1.2 narrowed the
+DR-15 came up in the testbench after the RTL freeze, findings DR-16, DR-18
+and DR-19 in the sign-off command's mutant check, and finding DR-17 while
+release 1.5 sized the bank queues from their measured occupancy. Release 1.2 narrowed the
 acquires that the fixed latency covers instead of changing the RTL. Release 1.3
 restores the definition and changes the RTL (request admission and larger bank
 buffers). The bench runs are named by their ``+test`` argument.
@@ -229,3 +229,33 @@ buffers). The bench runs are named by their ``+test`` argument.
        sizes stay, and ten dirty entries are left out of the release.
      - ``make check-seeds`` (workload over seeds 0 to 45, high-water marks of
        every queue), ``handoff``, latency monitor in every simulator run
+   * - DR-18
+     - Outbox lane count without a core reset
+     - With the core reset stuck at 0 for the lane counts of bank 1
+       (sign-off survivor 97), grants left in its lanes at a reset keep their
+       count. While the core reset is asserted, the grant switch holds its
+       outputs empty and takes one grant a cycle from every lane that reads
+       valid, so the four-bit count falls to zero within 15 cycles. The
+       shortest reset of the Interface Specification, section 11.1, lasts
+       about 68 core cycles, so no port can see the missing reset. The
+       simulator's four-state run cannot count an unknown power-up value
+       down, and bank 1 then loses its grants, which is an artefact of the
+       unknown value and not of the design.
+     - low
+     - None in the RTL. A directed bench leaves grants in every lane of each
+       bank behind grant ports held not ready, resets the core and checks
+       that no grant follows and that the held frames are free.
+     - ``lcu_dirty_halves_tb`` reset case (the mutant passes with registers
+       started at 0)
+   * - DR-19
+     - Mutants equal to the design
+     - Walker 0's end reason with the grant load stuck at 0 (survivor 98)
+       is loaded only on an end operation, as before. A grant is loaded only while the walk has neither stopped nor
+       been refused, and an end only after one of the two, so both never
+       come in one cycle. Wait RAM 1 with address bit 7 inverted at the
+       macro pin (survivor 15) stores and reads every slot at the same other
+       row, because the pin serves reads and writes alike and the inversion
+       is a one-to-one map of the rows.
+     - none
+     - None needed, since no signal of the design changes.
+     - No bench can catch them

@@ -105,6 +105,18 @@ from   = ["u_ring_bridge.write_address_hold", "u_ring_bridge.write_data_hold",
 reason = "words held stable while the request toggles through its synchronizer, taken on the synchronized request"
 
 # ------------------------------------------------------------------------------
+# Directed benches
+# ------------------------------------------------------------------------------
+
+# Hits on every dirty entry half of every bank while the other half is still
+# dirty, and a core reset with grants left in the outbox lanes
+[[extra_bench]]
+top      = "lcu_dirty_halves_tb"
+files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_dirty_halves_tb.sv"]
+plusargs = ["+case=halves", "+case=reset"]
+
+# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
@@ -145,6 +157,14 @@ says    = "BENCH FAIL latency monitor"
 patch   = "tests/faults/walker_writer_flag.patch"
 command = "make sim TESTS=+test=seed"
 says    = "BENCH FAIL walk monitor"
+
+# Mutant survivor 107 made by hand: a hit on the upper half of dirty entry 7
+# of bank 2 also reloads the lower half from the read data, caught by the
+# directed dirty halves bench
+[[fault]]
+patch   = "tests/faults/dirty_half_reload.patch"
+command = "make sim TESTS=+test=seed"
+says    = "granted before its release"
 
 # Own checks: a cut scan chain, a pin on the wrong edge and grant valid flags
 # without reset
