@@ -630,7 +630,7 @@ module lcu_bank
 
   for (genvar k = 0; k < DIRTY_ENTRIES; k++) begin : g_dirty
     logic [WORD_W-1:0] word;
-    logic [31:0]       half [2];
+    logic [1:0][31:0]  half;
     logic [1:0]        half_clk;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
@@ -652,7 +652,7 @@ module lcu_bank
     end
 
     assign dirty_word[k] = word;
-    assign dirty_data[k] = {half[1], half[0]};
+    assign dirty_data[k] = half;
   end
 
   // ---------------------------------------------------------------------------
