@@ -19,7 +19,7 @@ CONFIG = ROOT / "signoff" / "lcu.toml"
 
 FINAL_STAGE  = "6_final"
 SCAN_REPORT  = f"reports/checks/{FINAL_STAGE}_scan.txt"
-STITCH_LOG   = "logs/3_place.log"
+STITCH_LOG   = "logs/4_cts.log"
 SCAN_EN_TREE = "reports/3_place_scan.rpt"
 CORNER_ORDER = ["SS", "TT", "FF"]
 EDGE_MARGIN  = 1.0      # um from the die edge for a pin to count as on it
@@ -307,7 +307,7 @@ def scan_rows(build, scan_width):
             fail(f"no {build / name}; the layout and its scan check must have run")
 
     stitched = {int(chain): int(count) for chain, count in
-                re.findall(r"^scan stitch: chain (\d+) holds (\d+) flops", (build / STITCH_LOG).read_text(), re.M)}
+                re.findall(r"^scan order: chain (\d+) holds (\d+) flops", (build / STITCH_LOG).read_text(), re.M)}
     flushed = re.findall(r"^(PASS|FAIL)\s+chain (\d+)\s+(\S+)\s+(\d+) flops\s+(\d+) inversions"
                          r"\s+(\d+) bits checked, (\d+) wrong",
                          (build / SCAN_REPORT).read_text(), re.M)
