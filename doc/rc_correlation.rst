@@ -508,6 +508,22 @@ force, the trial layouts of run 014 read +4.5% (A), +1.1% (B), -0.7% (E) and
 -6.3% (F), and run 015 reads -0.7%. The release 1.3 netlist's trials of run
 017 read +4.9% (ten dirty entries) and +0.9% (final sizes).
 
+Release 1.5's netlist gives one layout outside the target. On run 026's
+layout the estimate read +9.0%, with the placement estimate at +3.8%. A run of
+the layout figures with the path ends written out put 581 of the 1,000 worst
+paths on ``scan_en``'s maximum-delay paths to the scan enables of the ring
+clock's registers, which the per-entry clock gates had slowed to +20.9 ps. The
+estimate read those paths +18.7% and the register paths -11.1%. On the short
+arcs of the ``scan_en`` buffer nets, most with 15 to 65 loads, it read two to
+three times the extracted delay, which no layer value can single out. The fit
+of this section, on that layout alone and pooled with run 022's, found splits
+of 0.319 and 0.683 between the lower and upper layers, and its three scale
+trials read -17.8% to -9.5% and -16.6% to -8.1% of mean error, so it bracketed
+no zero mean and wrote no table. The release layout (run 027), whose placement
+moved with the renamed flops of one register, has its ``scan_en`` paths at
++61.0 ps and reads +1.2% on the global-route estimate and +1.5% on the
+placement estimate with the same tables.
+
 All figures of this document are OpenROAD's estimates against OpenRCX
 extraction, as requirement 6 asks. The flow's stages run in the
 place-and-route tool, which reads the same tables but has its own

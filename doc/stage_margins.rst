@@ -42,21 +42,21 @@ Routed repair  flow/eco.tcl     Extraction                              5 ps    
 
 The table of this section is written by ``scripts/stage_margins.py`` from the
 stage reports of a build folder and the sign-off report of its routed layout.
-The script stops if sign-off read another layout. For run 022 it was run as::
+The script stops if sign-off read another layout. For run 027 it was run as::
 
-   python3 scripts/stage_margins.py --build build/run022 \
-     --signoff build/signoff/run022/report.json --run 022
+   python3 scripts/stage_margins.py --build build/run027 \
+     --signoff build/signoff/run027/report.json --run 027
 
-where ``build/run022`` is a link to the run's build folder and the report is a
+where ``build/run027`` is a link to the run's build folder and the report is a
 copy of the run's sign-off report.
 
 .. stage table begins
-.. Written by scripts/stage_margins.py from build/run022/reports and build/signoff/run022/report.json.
+.. Written by scripts/stage_margins.py from build/run027/reports and build/signoff/run027/report.json.
 .. Edit the script and run it again, not this section.
 
-The stage slack of run 022 is listed below in ps, setup at the slow
+The stage slack of run 027 is listed below in ps, setup at the slow
 corner and hold at the fast one. It is read from the stage reports of
-``build/run022/6_final.def`` (sha256 ``8f65463928ae319d``) and from the sign-off
+``build/run027/6_final.def`` (sha256 ``5c6c40d1036d3543``) and from the sign-off
 report of the same layout. Change is the setup WNS less that of the
 stage above, left out at the clock tree, where the clocks become
 propagated. TNS is over both corners, as the stage reports give it, and
@@ -65,13 +65,13 @@ sign-off gives none, so its TNS is shown only where the WNS is positive.
 =============================  ================================  =========  =========  ======  ========  ========
 Stage                          Timing basis                      Setup WNS  Setup TNS  Change  Hold WNS  Hold TNS
 =============================  ================================  =========  =========  ======  ========  ========
-Placement *                    Placement estimate, ideal clocks  +25.1      0.0                -10.2     n/a
-Clock tree                     Placement estimate                +54.3      0.0                -32.7     -1672.1
-Global route, before repair *  Global-route estimate             +67.3      0.0        +13.0   -41.5     -2118.8
-Global route, after repair *   Global-route estimate             +81.6      0.0        +14.3   +10.2     0.0
-Routed                         Extraction                        +64.4      0.0        -17.2   +7.3      0.0
-Routed repair                  Extraction                        +64.4      0.0        0.0     +7.3      0.0
-Sign-off                       Sign-off extraction               +64.1      0.0        -0.3    +7.1      0.0
+Placement *                    Placement estimate, ideal clocks  +18.5      0.0                -8.4      n/a
+Clock tree                     Placement estimate                +74.9      0.0                -23.2     -1261.8
+Global route, before repair *  Global-route estimate             +80.0      0.0        +5.1    -33.1     -1650.3
+Global route, after repair *   Global-route estimate             +58.6      0.0        -21.4   +10.7     0.0
+Routed                         Extraction                        +42.2      0.0        -16.4   +9.4      0.0
+Routed repair                  Extraction                        +42.2      0.0        0.0     +9.4      0.0
+Sign-off                       Sign-off extraction               +49.6      0.0        +7.4    +9.4      0.0
 =============================  ================================  =========  =========  ======  ========  ========
 
 The stages marked * report no slack per corner, so their WNS is the
@@ -86,7 +86,8 @@ differ by 0.6 ps, where run 012, on the place-and-route tool's own
 extraction, read 24.9 ps below sign-off. The layout check, which times the
 clock tree stage in OpenROAD, read the post-CTS WNS 1.0 ps above the stage's
 report in run 015 and 0.5 ps above in run 019, but 16.3 ps below it in run
-022 (+38.0 against +54.3 ps). In run 022 its worst path is not a register
+022 (+38.0 against +54.3 ps) and 26.5 ps below it in run 027 (+48.4 against
++74.9 ps). In run 022 its worst path is not a register
 path of ``clk`` but the ``scan_en`` input's maximum delay to the scan enable
 pins of ring clock registers (group "path delay"). A session with the slow
 corner alone reads that group at +42.6 ps and ``clk`` at +61.0 ps, where the
@@ -126,8 +127,8 @@ Since the global-route estimate reads layer values fitted to extraction (run
 repair gained 14.4 ps on the clock tree stage in run 012 and 15.9 ps in run
 015, and the routed layout lay 14.9 ps above the post-CTS WNS in run 015. The
 layout check, which times the clock tree stage and the routed layout itself,
-read +41.3 ps (run 012), +34.5 ps (run 015), +23.5 ps (run 019) and +41.1 ps
-(run 022) against
+read +41.3 ps (run 012), +34.5 ps (run 015), +23.5 ps (run 019), +41.1 ps
+(run 022) and +21.1 ps (run 027) against
 the -15 to +60 ps that requirement 7 allows. The six trial layouts of run 014
 read +13.3 to +43.0 ps.
 
@@ -152,6 +153,7 @@ Run 014 F   +85.4                 +57.3          28.1
 Run 015     +80.9                 +69.5          11.4
 Run 019     +66.1                 +51.6          14.5
 Run 022     +81.6                 +64.4          17.2
+Run 027     +58.6                 +42.2          16.4
 ==========  ====================  =============  ======
 
 (1) Run 012's layout timed by the place-and-route tool on its OpenRCX SPEF;
@@ -159,42 +161,45 @@ its stage report read +47.3 ps on the tool's own extraction.
 
 The margin therefore does not cover the largest loss seen, 28.1 ps. It has not
 been used. Global routing has read the WNS at +54 ps or more before its repair
-on every layout from run 012 to run 015, +60.9 ps in run 019 and +67.3 ps in
-run 022, so the stage repairs no setup and the loss only
-moves a slack that is far above the limit. The margin was left at 12 ps in
-releases 1.2 to 1.4. A layout that needs setup repair at this stage would need about
+on every layout from run 012 to run 015, +60.9 ps in run 019, +67.3 ps in
+run 022 and +80.0 ps in run 027, so the stage repairs no setup and the loss only
+moves a slack that is far above the limit. In run 027 its hold repair took the
+setup WNS down by 21.4 ps to +58.6 ps, still far above the margin. The margin
+was left at 12 ps in releases 1.2 to 1.5. A layout that needs setup repair at this stage would need about
 30 ps, and the loss of each run is in its stage table.
 
 4.4 Routed repair
 -----------------
 
 The routed repair runs as an ECO on the extracted layout and repairs any slack
-under 5 ps or any broken limit. In run 022 the setup WNS (+64.4 ps) and the
-hold WNS (+7.3 ps) lay above its margins and no limit was broken, so it
-changed nothing. In trial A of run 014 four clock gate pins over the clock
+under 5 ps or any broken limit. In run 027 the setup WNS (+42.2 ps) and the
+hold WNS (+9.4 ps) lay above its margins and no limit was broken, so it
+changed nothing, as in run 022. In trial A of run 014 four clock gate pins over the clock
 transition limit started it; it could not mend them and added 590 hold
 buffers on narrow hold slacks, which the place-and-route tool pads by itself.
 Clock pin slews no longer start it; the clock tree stage mends any pin over
-68 ps at its driver (none in runs 019 and 022).
+68 ps at its driver (none in runs 019, 022 and 027).
 
 
 5. Hold
 =======
 
 Hold is repaired only from global routing on. The clock tree stage repairs no
-hold, so its table shows the hold that the tree leaves (-32.7 ps at the fast
-corner in run 022, -28.5 ps in run 019, -33.2 ps in run 015, -16.5 ps in run
+hold, so its table shows the hold that the tree leaves (-23.2 ps at the fast
+corner in run 027, -32.7 ps in run 022, -28.5 ps in run 019, -33.2 ps in run 015, -16.5 ps in run
 012, where the tree had no bound on its skew). The global-route repair brings
 every endpoint to 10 ps over the 10 ps uncertainty on its estimate, with
-2,561 buffers in run 022 (2,106 in run 019, 2,219 in run 015, 1,526 in run
-012), and the routed extraction then read +7.3 ps on the worst endpoint,
-sign-off +7.1 ps.
+2,085 buffers in run 027 (2,561 in run 022, 2,106 in run 019, 2,219 in run
+015, 1,526 in run 012), and the routed extraction then read +9.4 ps on the
+worst endpoint, sign-off +9.4 ps. The scan chains ordered by clock tree leaf
+cut the buffers on scan links from 1,935 (run 022) to 1,197 (run 027).
 
 The routing stage's margin rests on the measured loss from the global-route
 estimate to extraction. On run 006's layout it was -1.2 ps at the 5th
 percentile of the endpoints and -10.6 ps at the worst (SRAM write data); in
 run 008 the worst endpoint lost 9.2 ps, which the routed repair took back with
-214 buffers, in run 012 it lost 0.3 ps, in run 015 1.3 ps and in run 022 2.9 ps. A margin of 10
+214 buffers, in run 012 it lost 0.3 ps, in run 015 1.3 ps, in run 022 2.9 ps and in run
+027 1.3 ps. A margin of 10
 ps therefore keeps nearly every endpoint met after extraction, and the routed
 repair takes the few that are not. The clock arrival of the placement
 estimate has been within 2 ps of extraction on average since the RC table's
