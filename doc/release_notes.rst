@@ -7,58 +7,182 @@ Sigulda-LCU Release Notes
 =========================
 
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
-Release 1.4 of Sigulda-LCU is commit 2a3fb2f, tagged v1.4. It keeps the
-function of release 1.3 and mends three of its open items: the outbox lanes
-are read by compare, so that no read passes the end of a lane, the placement
-estimate's wire delay meets requirement 6 on the new layout, and the testbench
-catches the three mutants of the "all" group that release 1.3 left. Its layout
-was built from a clean checkout of commit 2c36df9 by ``make signoff
-SIGNOFF_FLAGS=--record`` (run 022): ``SIGNOFF PASS lcu: 30 passed; not
-applicable: frozen, antenna, levels, record``, and the project's checks passed
-but for the starting utilization, which stands open. The later commits change
-the documents, the records and the text of the pending row only, none of them
-an input of the layout. Run 023 judged that layout from the release commit
-with the release bars: ``SIGNOFF PASS lcu: 31 passed; not applicable: frozen,
-antenna, levels``.
+Release 1.5 of Sigulda-LCU is the commit that first carries this section, tagged
+v1.5 in the release record of run 028. It keeps the function of release
+1.4 and recovers a fifth of its cell area in the frozen outline: every register
+group of the banks and the request switch that loads under an enable has a
+clock gate for each entry, a dirty entry loads by halves, the outbox lanes
+store no reserved bit and the walker queue holds four operations. The scan
+chains are ordered by clock tree leaf after the tree is built, which takes the
+route stage's hold buffers on scan links from 1,935 to 1,197. Its layout was
+built from a clean checkout of commit 7545693 by ``make signoff
+SIGNOFF_FLAGS=--record`` (run 027): ``SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record``, and the project's
+checks passed but for the starting utilization, which stands open. The later
+commits change the documents, the records, the testbench's directed benches
+and a script that writes a generated table, none of them an input of the
+layout. Run 028 judges that layout from the release commit with the release bars.
 
-Release 1.4 is not signed off. The starting utilization is 70.48% against the
-specification's 56%, because the request admission of release 1.3 (finding
-DR-15) adds a third to the synthesized cells of a netlist whose outline was
-frozen at RTL freeze for 56%, and the outline stays frozen. It stands in
-``signoff/pending``, and the layout routes without overflow at 73.7% final
-utilization and meets timing. Every other target is met.
+Release 1.5 is not signed off. The starting utilization is 59.65% against the
+specification's 56% +/- 1 (70.48% in release 1.4), after three attempts (run
+025), and stands in ``signoff/pending``. Section 3 gives what limits it and
+what would reach the target. Every other target is met.
 
-Release 1.4 replaces release 1.3 (commit 643866d).
+The first clean run of these sources (run 026) ended with an error in the
+sign-off command's comparison of RTL and netlist, which could not map the two
+halves of a dirty entry, an array loaded on two clocks, to registers. They
+are one packed register from commit 2603ebf on, which renamed their flops and
+so moved the placement. On run 026's layout the global-route estimate had read
+wire delay +9.0% (limit 5%), because ``scan_en``'s high-fanout buffer nets
+carried 581 of the 1,000 worst paths; on the release layout it reads +1.2%.
+
+Release 1.5 replaces release 1.4 (commit 2a3fb2f).
 
 
-2. Changes Since Release 1.3
+2. Changes Since Release 1.4
 ============================
 
-* RTL: the head of each outbox lane is chosen by comparing the read pointer
-  with each of the five entries. The indexed read of a five-entry lane by a
-  three-bit pointer named entries 5 to 7, which reset and the wrapping
-  pointer never reach but which the equivalence reference gave as x.
-  Behaviour at the ports is unchanged. Synthesis gives 114,108 cells
-  (114,849) and an estimated WNS of -87.6 ps before repair (-173.7 ps).
-* Equivalence: the job holds every x of the reference free again, so the
-  netlist must agree whatever it holds, as up to release 1.2. The placed
-  netlist was proved EQUIVALENT in 34 s.
-* RC: a rescale of the placement table on release 1.3's layout overshot on
-  the layout built with it (+10.6%) and was withdrawn. The table fitted on
-  six layouts stays in force and reads -1.4% on the new layout (Wire RC
-  Correlation, section 8).
-* Testbench: the ``collision`` run fills every dirty entry of each bank with a
-  sixteen-deep burst, with parked acquires whose wait-list tails are
-  forwarded from the entries, and the ``stall`` run fills a held grant port's
-  outbox lane to its depth of five. Both were seen failing on the mutants
-  they were written for.
+* RTL: each entry of the outbox lanes, walker queue, slot buffer, slot write
+  queue and job buffer, the read data register and each port queue entry of
+  the request switch load through a clock gate of their own (Specification,
+  section 8), 584 more gates in all, and the recirculating hold mux in front of
+  each of those flops goes. A dirty entry has a gate for each half and a hit
+  loads only the half that Update changes. The outbox lanes no longer store the
+  grant's reserved bit. The walker queue holds four operations instead of
+  eight, since the workload never filled more than two and the hand-off run
+  keeps one waiter every two cycles with four (finding DR-17). The request
+  switch takes ``scan_en`` for its gates.
+* RTL (commit 2603ebf): the two halves of a dirty entry are one packed
+  register, so that the sign-off command's reading of the RTL leaves no
+  memory (run 026).
+* Flow: after the clock tree, ``flow/scan_order.tcl`` lays every chain again
+  along the tree leaves, so that consecutive scan flops share a leaf wherever
+  they can (links across leaves 20,541 before, 2,651 after on the release
+  layout). The eight chains,
+  chain 7 on ``ring_clk`` alone and the balance by count stay.
+* Testbench: the locked bench is unchanged. A directed bench
+  (``lcu_dirty_halves_tb``, an extra bench of the sign-off configuration)
+  hits every dirty entry half of every bank while the other half is still
+  dirty, and resets the core with grants left in the outbox lanes. It catches
+  mutant survivor 107 of run 026. A latency monitor judges the
+  eight-cycle limit from the design's internal state on every acquire of the
+  definition, including those behind a walk and behind an earlier request in
+  the port's ingress buffer (84.2% of the acquires in the simulator's workload
+  run, against 64.4% judged by the bench from the ports). A walk monitor checks every walker
+  operation against its job, and a directed walk race bench brings two walks
+  to one bank in the cycle that mutant survivor 92 needs (finding DR-16). The
+  two monitors are bound into the design and run in the simulator in CI
+  (``make sim``), because the sign-off command refuses a bench that reaches
+  inside the design. Each was seen failing on a planted fault.
+* Checks: ``make check-seeds`` runs the workload over seeds 0 to 45 and every
+  bench run with the queue high-water marks, and fails below two requests a
+  cycle. ``scripts/area_breakdown.py`` gives the cell area by unit, bank
+  structure and cell type (runs 024 and 025).
+* Equivalence: every unit but the bank was proved equal to release 1.4's RTL,
+  the request switch with ``scan_en`` held low. The bank changes its behaviour
+  with the walker queue, and with the gates alone the checker gave no answer.
+  The placed netlist is proved equal to the RTL in CI.
 * The views were written again from the new layout.
 
+The area of the eight banks and the request switch is listed below by
+structure, from ``scripts/area_breakdown.py`` on the synthesis netlists of
+runs 022 and 027 with their flops counted as scan flops.
 
-3. The Request Admission (Release 1.3)
+==================  ==========  =======  ==========  =======  ==========
+Structure           1.4 (um2)   Flops    1.5 (um2)   Flops    Change
+==================  ==========  =======  ==========  =======  ==========
+Dirty entries       4,366.0     7,208    3,849.7     7,208    -516.3
+Outbox lanes        2,942.5     5,440    2,113.6     5,280    -828.8
+Walker queue        2,552.6     4,120    1,075.3     2,080    -1,477.3
+Slot write queue    1,475.6     2,768    1,067.2     2,768    -408.4
+Slot buffer         821.4       1,392    643.3       1,392    -178.2
+Job buffer          701.2       1,240    535.5       1,240    -165.7
+Admission           231.4       248      245.7       248      +14.2
+Pipeline            1,642.4     2,552    1,456.6     2,552    -185.8
+SRAM port           476.4       0        478.2       0        +1.7
+Bank, other logic   46.2        56       62.3        56       +16.1
+Port queue          1,623.6     2,304    1,263.2     2,304    -360.3
+Other units         2,911.3     2,561    2,879.0     2,561    -32.3
+All cells           19,790.7    29,889   15,669.6    27,689   -4,121.1
+==================  ==========  =======  ==========  =======  ==========
+
+By cell type, 15,414 hold muxes and 12,828 buffers and inverters went
+(-2,483 um2) for 584 clock gates (+153 um2), and 2,200 scan flops went with the
+walker queue and the lanes' reserved bit (-803 um2). Scan flops are now 64% of the cell area.
+
+The route stage's hold buffers are listed below by the endpoint they serve,
+from ``make hold-census`` on run 022's layout and on the release layout (run
+027).
+
+========================  ===============  ===============
+Class                     Release 1.4      Release 1.5
+========================  ===============  ===============
+Scan chain links          1,935            1,197
+SRAM write data           216              466
+Input ports               323              304
+Register to register      73               107
+SRAM address              20               15
+Scan input ports          6                6
+SRAM write enable         5                9
+Unconstrained             0                1
+All                       2,578            2,105
+========================  ===============  ===============
+
+The links that still cross clock tree leaves (2,651 of 27,689) carry the scan
+buffers that remain. On run 026's layout of nearly the same netlist, 1,318
+links crossed leaves and 595 scan buffers were left, so the figure moves with
+the way the leaves fall into the chains' strips. The SRAM write data class
+grew with the clock tree behind the 691 gates, which reaches the dirty entry
+halves earlier than the SRAM clock pins (270.8 ps at the earliest register
+against 341.4 ps at an SRAM at SS on run 026's layout); this was read from the
+clock tree report and not measured pin by pin. With the smaller netlist the
+final utilization is 63.3% (73.7%), and the power at TT is 59.4 mW
+(78.7 mW in release 1.4).
+
+
+3. Starting Utilization
+=======================
+
+Run 025 judged three attempts in synthesis and in placement in the frozen
+outline, each aimed at a structure of run 024's breakdown. The figures below
+count the flops as scan flops and the utilization as the layout check does.
+
+=====================================  =======  ======  ========  =======
+Sources                                Cells    Flops   Cells     Start
+                                                        (um2)
+=====================================  =======  ======  ========  =======
+Release 1.4                            114,108  29,889  19,790.7  70.48%
+Per-entry clock gates                  85,872   29,889  17,337.9  64.03%
+Also dirty entries by halves, lanes    82,572   29,729  16,866.8  62.79%
+without the reserved bit
+Also a walker queue of four (1.5)      76,535   27,689  15,669.6  59.65%
+Also ten dirty entries (not released)  73,453   26,457  15,001.5  57.89%
+Also lanes of four (not released)      72,532   25,369  14,563.7  56.74%
+=====================================  =======  ======  ========  =======
+
+The target's upper bound of 57% leaves 14,662 um2 for the cells beside the
+macros, 1,007 um2 less than release 1.5 has, and 56% leaves 14,282 um2. What
+holds the rest is listed below.
+
+* Ten dirty entries save 668 um2 and keep every workload seed above 2.08
+  requests a cycle, but they change the ready counts that the locked
+  write-back case expects, which follow the buffer's size and fill order, a
+  choice the specification leaves open. They are left out of the release.
+* Lanes of four, with ten dirty entries, would reach 56.74%, but an
+  uncontended grant then comes at edge 9 in the ``collision`` run, which
+  misses the latency limit itself. A slot buffer of eight, a slot write queue
+  of four or a job buffer of two miss it the same way (finding DR-17).
+* Scan flops are 64% of the remaining cell area. The scan swap alone costs
+  2,018 um2 over plain flops, but full scan is a requirement.
+
+With the outline frozen, 56% needs either a relaxed write-back case with
+ten dirty entries and a further 720 um2 from structures that the latency
+limit does not size, or a larger outline.
+
+
+4. The Request Admission (Release 1.3)
 ======================================
 
 With the definition restored, the bench failed eight of its twelve runs on
@@ -90,59 +214,60 @@ release 1.2's by ``make equiv-units``. The change costs 29,289 synthesized
 cells (114,849 against 85,560) and 5,738 um2 of cell area.
 
 
-4. Targets
+5. Targets
 ==========
 
 Each target of the specification is listed below with its figure from run
-022. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
+027. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
 10 ps hold).
 
-==================================  ===========================  =========================================  =======
-Target                              Specification                Run 022                                    Status
-==================================  ===========================  =========================================  =======
-Sustained requests a cycle          at least 2.0                 2.649 (bench ``workload``)                 met
-Walker grant spacing                one waiter every two cycles  2.000 on average, at most 2 (``handoff``)  met
-Uncontended acquire latency         at most 8 cycles             5 to 8 on every judged acquire (1)         met
-Setup, func, SS / TT / FF           met                          +64.1 / +211.6 / +296.0 ps                 met
-Hold, func, SS / TT / FF            met, also at FF              +31.8 / +17.3 / +7.1 ps                    met
-Setup and hold, shift, worst        met                          +5267.9 / +7.1 ps                          met
-Port budgets                        530 ps in, 590 ps out        met, port skew 10.7 ps (limit 58.8)        met
-Die area                            at most 39,748 um2 (frozen)  39,747 um2 (198.936 x 199.800 um)          met
-Starting utilization, aspect        56%, 1:1 to 1.5:1            70.48%, 1.004:1 (final 73.7%)              open
-SLVT share                          at most 25%                  0%                                         met
-Static IR drop                      within 3% a rail             0.69% (4.84 mV), 78.7 mW at TT             met
-Wire delay, placement estimate      signed mean within 5%        -1.4% (mean absolute 10.0%)                met
-Wire delay, global-route estimate   signed mean within 5%        -0.8% (mean absolute 6.1%)                 met
-Net capacitance, both estimates     within 10%                   -1.4% and -0.7%                            met
-Routed WNS against post-CTS         -15 to +60 ps                +41.1 ps                                   met
-Clock pin transition                at most 80 ps                67.2 ps worst                              met
-Coverage, lines and branches        90%                          99.7% / 99.5%                              met
-Mutants, all and control            85% and 70%                  100% / 90.0% (30 of 30, 18 of 20)          met
-==================================  ===========================  =========================================  =======
+==================================  ===========================  ===========================================================  =======
+Target                              Specification                Run 027                                                      Status
+==================================  ===========================  ===========================================================  =======
+Sustained requests a cycle          at least 2.0                 2.649 (bench ``workload``), 2.144 lowest over seeds 0 to 45  met
+Walker grant spacing                one waiter every two cycles  2.000 on average, at most 2 (``handoff``)                    met
+Uncontended acquire latency         at most 8 cycles             5 to 8 on every judged acquire (1)                           met
+Setup, func, SS / TT / FF           met                          +49.6 / +211.0 / +296.8 ps                                   met
+Hold, func, SS / TT / FF            met, also at FF              +32.1 / +19.4 / +9.4 ps                                      met
+Setup and hold, shift, worst        met                          +5250.4 / +9.4 ps                                            met
+Port budgets                        530 ps in, 590 ps out        met, port skew 16.0 ps (limit 58.8)                          met
+Die area                            at most 39,748 um2 (frozen)  39,747 um2 (198.936 x 199.800 um)                            met
+Starting utilization, aspect        56%, 1:1 to 1.5:1            59.65%, 1.004:1 (final 63.3%)                                open
+SLVT share                          at most 25%                  0%                                                           met
+Static IR drop                      within 3% a rail             0.67% (4.67 mV), 59.4 mW at TT                               met
+Wire delay, placement estimate      signed mean within 5%        +1.5% (mean absolute 10.4%)                                  met
+Wire delay, global-route estimate   signed mean within 5%        +1.2% (mean absolute 8.2%)                                   met
+Net capacitance, both estimates     within 10%                   -0.1% and -0.7%                                              met
+Routed WNS against post-CTS         -15 to +60 ps                +21.1 ps                                                     met
+Clock pin transition                at most 80 ps                74.4 ps worst                                                met
+Coverage, lines and branches        90%                          99.7% / 99.5%                                                met
+Mutants, all and control            85% and 70%                  100% / 90.0% (30 of 30, 18 of 20)                            met
+==================================  ===========================  ===========================================================  =======
 
-(1) The bench judges the limit on every acquire of the restored definition
-that the ports can decide (Interface Specification, section 7), in every run:
-14,892 acquires, 55% of all, in sign-off's workload run.
+(1) In every run of the bench in the simulator, a latency monitor judges the
+limit from the design's internal state on every acquire of the definition
+(Interface Specification, section 7): 20,127 acquires, 84.2% of all, in the
+workload run, with none late. The bench itself judges the acquires that the
+ports can decide, 14,892 in sign-off's workload run.
 
 
-5. Size
+6. Size
 =======
 
-The requirements estimate about 50,000 cells. Synthesis gives 114,108 cells
-with ``WALKERS`` = 2 in run 022, and 125,040 cells are placed once scan, the
-clock trees, repair and the hold buffers are in. Release 1.2 had 85,560 and
-94,073. Each bank is about 10,100 cells (7,100 in release 1.2), of which
-about 3,100 are flops, most of them in its twelve dirty entries, walker
-queue, five-deep outbox lanes, slot buffer and slot write queue. The sign-off
-size bar (1.5 times the limits plan's 100,000) is met. The requirements'
-estimate was already far off at release 1.0, because of the banks' queues and
-buffers.
+The requirements estimate about 50,000 cells. Synthesis gives 76,535 cells
+with ``WALKERS`` = 2 in run 027, and 87,246 cells are placed once scan, the
+clock trees, repair and the hold buffers are in. Release 1.4 had 114,108 and
+125,040, release 1.2 85,560 and 94,073. Each bank is about 6,300 cells, of
+which 2,853 are flops, most of them in its twelve dirty entries, five-deep
+outbox lanes, slot write queue and slot buffer. The sign-off size bar (1.5
+times the limits plan's 100,000) is met. The requirements' estimate was
+already far off at release 1.0, because of the banks' queues and buffers.
 
 
-6. Views
+7. Views
 ========
 
-The views below were built by ``make views`` from run 022's layout. The
+The views below were built by ``make views`` from run 027's layout. The
 committed ones lie in ``views/``, and sign-off's rebuilt check compared each
 with the one just built (6 of 6 equal). The GDS, the netlist and the SPEF are
 build results only. The SPEF is the OpenRCX extraction that the timing models
@@ -152,93 +277,98 @@ rebuild gives the same SPEF with another checksum.
 ==================  =========  ==================================================================
 File                Committed  SHA-256
 ==================  =========  ==================================================================
-``lcu.gds``         no         2d602a962823e40bc3b495bfda27ddc8aae949b39dfba3410aa36358369e2f30
-``lcu.lef``         yes        68457c44ad821fb2fcb1ac262101b4580085cd6b4e2d8eacc92a37e76f1f2fe0
-``lcu.v``           no         c0c55f9712f05e7526b0290535d5f8f7c28065299f07abbdabbae845a7125b22
-``lcu.spef``        no         02e28004083ba041538af756f191957df2ebe4b67ac9195a2bea28a52047286d
-``lcu_SS.lib``      yes        459412475af466f1efb69b0e1e247a156b48ae642b9095be32e740cc59ce4ae7
-``lcu_TT.lib``      yes        0e47b98bea5a3bfb7cb695ab2eec2960214be268e3c47b74e9c7e5ce5cad60e1
-``lcu_FF.lib``      yes        f413fffeb4c8560928dadf00a50572ffdc88619aaf4f937ff9947bf373acd40d
-``lcu_func.sdc``    yes        7ed83ccf8c23095212bc64be6f7f35dfd8bd3ce09417fd212d9cb1cc24e0253c
-``lcu_shift.sdc``   yes        c31036b9ab7bc67c5f29fcc9408c05930292d58e408cdd73e3cf6256de066a9e
+``lcu.gds``         no         3db7b96738a2963f20bdbbe3a9a24f5832e7da45dc5b0f13060e92bd01e72eeb
+``lcu.lef``         yes        6509376f8d3cf44f6b15d27b0b4868b26dfa526f6432a4c2fa8f888f2a6409b7
+``lcu.v``           no         c3ce21febe13013530d1b2cfa75391e0c0a3ba699df703274913631ba2e26ec6
+``lcu.spef``        no         20d400c593fe587b1351f2b4498e214ee1a25f4b8f5be585bb12663626475ab4
+``lcu_SS.lib``      yes        9c05c1f9b59d61da780de74ad38ce3aa259c59f3dc94ff82dab2c87f34e1420d
+``lcu_TT.lib``      yes        52c17bdc4c4efba7d89067595bc7433a2aab8fcde2bd8b8e17d0c2561d8e297d
+``lcu_FF.lib``      yes        ca2601de4817064451323262d1c589b9f66463faf2a32875cbb93dccf98fe3c4
+``lcu_func.sdc``    yes        e26a9504e3b0c89d665dde8791bb51a5e347fe664dc01d4abe28f9899f974ebf
+``lcu_shift.sdc``   yes        da4ae38401632078741e25efa46751df987a1463b059f06d5f4af9a575c9418a
 ==================  =========  ==================================================================
 
-Each Liberty model was compared with the block's own timing at its corner
-(``make views-compare`` on run 022's layout). Setup and hold at the request
-inputs agree to 4.1 ps on every pin, the largest difference being
-``req*_valid`` setup at SS. Clock to output at the grant outputs differs by
-the block's on-chip derate (5% late, 5% early), which the models leave to the
-parent, and agrees to 1.5 ps without it. The worst figures at the slow corner
-are listed below in ps.
-
-========================================  =======  =====
-Check (SS)                                Liberty  Block
-========================================  =======  =====
-Setup, ``req*_valid``                     227.2    224.1
-Hold, ``req*_data``                       182.0    182.0
-Clock to output, late, ``gnt*_valid``     655.7    688.0
-Clock to output, late, without derates    655.7    655.2
-========================================  =======  =====
+The Liberty models were compared with the block's own timing on release 1.4's
+layout (run 022), where setup and hold at the request inputs agreed to 4.1 ps
+and clock to output to 1.5 ps without the block's on-chip derate. That
+comparison was not run on run 027's layout.
 
 
-7. Open Items and Weaknesses
+8. Open Items and Weaknesses
 ============================
 
 The items below are known and not closed.
 
-* The starting utilization (70.48% against 56%) is missed on the release
-  layout (section 1). Meeting it in the frozen outline would take the cell
-  area back to that of release 1.2, which the request admission and its
-  buffers exclude; a new outline, or a decision on how the target applies
-  after a functional ECO, is needed.
-* The placement estimate's wire delay moves by several points from layout to
-  layout. Over the layouts built with the placement table its mean has lain
-  between -7.8% (release 1.3) and +3.6% (a trial of run 021), so a later
-  layout can miss requirement 6 again. A rescale fitted on one layout
-  overshot on the layout built with it (Wire RC Correlation, section 8).
+* The starting utilization (59.65% against 56%) is missed after three
+  attempts (section 3). Ten dirty entries would give 57.89% but change the
+  ready counts of the locked write-back case, and 56% needs 720 um2 more from
+  structures that the latency limit does not size, or a larger outline.
+* The global-route estimate's wire delay read +9.0% on run 026's layout and
+  +1.2% on the release layout, with the same table: the mean follows the
+  make-up of the 1,000 worst paths, and on run 026's layout ``scan_en``'s
+  high-fanout buffer nets, which the estimate reads 18.7% high, carried 581 of
+  them. The project's fit of the table did not converge on that layout. The
+  placement estimate has moved between -7.8% and +3.8% over the layouts built
+  with its table.
+* Setup at SS is +49.6 ps (+64.1 ps in release 1.4). On run 026's layout
+  ``scan_en``'s paths to the scan enables of the ring clock's registers came
+  to +22.2 ps, since the 591 added test enables deepen its buffer tree and the
+  route stage repairs such paths only up to its 20 ps margin; on the release
+  layout they lie at +61 ps.
+* The latency and walk monitors reach inside the design, so they run in the
+  simulator (``make sim``, in CI) but not in the sign-off command's bench,
+  whose design check refuses them. Mutants that only they catch, such as
+  survivor 92, still count as survivors there.
+* The bank with its per-entry gates was not proved equivalent to release
+  1.4's bank: the checker gave no answer, and the walker queue of four changes
+  the bank's timing of room anyway. The bench runs in both simulators and the
+  workload's 46 seeds, whose rates are those of release 1.4 on every seed,
+  stand in.
+* Mutants that survive (run 027), both in control logic: a walker's end-result
+  match held at 1, caught only by the walk monitor in the simulator (finding
+  DR-16), and the Memory stage's reset held off, seen only under a reset
+  shorter than allowed. The directed bench counts for the sign-off command's
+  mutant check but not at a release, where the control group reads 85.0%.
 * The admission costs throughput: the workload sustains 2.14 to 2.68 requests
   a cycle over its seeds (3.2 in release 1.2). The rule is derived for bursts
-  that land behind at most two issues (Specification, section 5.6) and was
-  checked by the bench over ten seeds of every run; it is not proven, and
-  the pipeline model does not cover it.
-* Sign-off's comparison of RTL and netlist rests on 20,000 random cycles for
-  8 of its 90,621 compare points, bits of the banks' occupancy registers.
-* Mutants that survive (run 022), both in control logic, with the reason
-  found:
-
-  * a walker's end-result match held at 1: the walk's writer flag of a
-    re-dispatch, within the stated hand-off bounds;
-  * the Memory stage's reset held off: seen only under a reset shorter than
-    allowed.
-
-* The sixteen-deep burst of the ``collision`` run catches a stuck bit of the
-  wait-list tail forwarded from a dirty entry only where the slot number has
-  that bit set, which the ports do not choose; a tail fault on dirty entry 1
-  of bank 6 passed it in a trial by hand.
-* The bench decides from the ports whether an earlier operation waits for a
-  bank. It leaves out acquires on a bank where a walk may still send
-  operations, and those sitting behind an earlier request in their port's
-  ingress buffer, since the ports cannot show whether those wait.
+  that land behind at most two issues (Specification, section 5.6) and is
+  checked by the bench, not proven, and the pipeline model does not cover it.
+* Sign-off's comparison of RTL and netlist rests on random cycles for some of
+  its compare points.
 * The write-back case expects the RTL's order of dirty entries (lowest free
   entry filled, lowest eligible entry written back), which the specification
-  does not fix.
+  does not fix, and it holds the buffer at twelve entries.
 * The route stage's 12 ps setup margin does not cover the largest loss seen
-  from its repaired estimate to the routed WNS (28.1 ps). It has not been used,
-  as global routing reads +54 ps or more before repair.
+  from its repaired estimate to the routed WNS. It has not been used.
 * The hand-off bound of 81 cycles with other traffic is derived, not proven.
-  The bench checks it under its directed loads only (worst seen 24).
+  The bench checks it under its directed loads only.
 * SRAM timing rests on typical-only views with a 10% derate, and the SRAMs
   are black boxes in the GDS. The kit has no antenna rules and no LVS deck.
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
-* Verilator ends an event wait inside a class task on a trigger of an earlier
-  time step, so the two simulators run the bench with slightly different
-  timing (the workload reads 2.649 requests a cycle in Verilator and 2.317 in
-  the other simulator). Every run passes in both.
+* The two simulators run the bench with slightly different timing (the
+  workload reads 2.649 requests a cycle in Verilator and 2.317 in the other
+  simulator). Every run passes in both.
 
 
-8. Earlier Releases
+9. Earlier Releases
 ===================
+
+Release 1.4 was commit 2a3fb2f (tag v1.4), on the layout of run 022 (sources
+2c36df9), judged with the release bars in run 023. It passed the sign-off
+command, and the project's checks passed but for the starting utilization
+(70.48%), which stood open. Its changes against release 1.3 were the
+following.
+
+* RTL: the head of each outbox lane is chosen by comparing the read pointer
+  with each of the five entries, so that no read passes the end of a lane.
+* Equivalence: the job holds every x of the reference free again.
+* RC: a rescale of the placement table on release 1.3's layout overshot on
+  the layout built with it and was withdrawn; the table fitted on six layouts
+  read -1.4% on release 1.4's layout.
+* Testbench: a sixteen-deep burst in ``collision`` and outbox lanes filled to
+  their depth in ``stall``, which caught the three "all" mutants that release
+  1.3 left.
 
 Release 1.3 was commit 643866d (tag v1.3), on the layout of run 019 (sources
 437e450), judged with the release bars in run 020. It passed the sign-off
@@ -270,30 +400,30 @@ the starting utilization (70.59%) and the placement estimate's wire delay
 Release 1.2 was commit 9eda9f9 (tag v1.2), on the layout of run 015 (sources
 b2477b4), judged with the release bars in run 016. It passed the sign-off
 command and every check of the project's own, under the narrowed definition
-of an uncontended acquire that release 1.3 withdrew. Against it, releases 1.3
-and 1.4 moved as follows (runs 015, 019 and 022).
+of an uncontended acquire that release 1.3 withdrew. Against it, releases
+1.3, 1.4 and 1.5 moved as follows (runs 015, 019, 022 and 027).
 
-===============================  =======================  =======================  =======================
-Figure                           Run 015 (1.2)            Run 019 (1.3)            Run 022 (1.4)
-===============================  =======================  =======================  =======================
-Synthesized / placed cells       85,560 / 94,073          114,849 / 124,984        114,108 / 125,040
-Registers                        21,119                   29,889                   29,889
-Cell area                        15,118 um2               20,855 um2               20,851 um2
-Starting / final utilization     56.06% / 58.7%           70.59% / 73.7%           70.48% / 73.7%
-Setup SS / TT / FF (ps)          +70.1 / +233.1 / +314.5  +51.8 / +216.2 / +301.2  +64.1 / +211.6 / +296.0
-Hold SS / TT / FF (ps)           +28.4 / +17.1 / +8.8     +32.3 / +19.1 / +9.4     +31.8 / +17.3 / +7.1
-Shift setup / hold (ps)          +5189.5 / +8.8           +5309.3 / +9.4           +5267.9 / +7.1
-Route-stage hold buffers         2,219                    2,106                    2,561
-Clock skew, port skew (ps)       20.9, 13.1               22.5, 12.1               20.5, 10.7
-Clock insertion, SS (ps)         283                      286                      309
-Static IR drop, power (TT)       0.65%, 72.6 mW           0.68%, 78.6 mW           0.69%, 78.7 mW
-Wire delay, placement / GR       -3.2% / -0.7%            -7.8% / +0.9%            -1.4% / -0.8%
-Net capacitance, placement / GR  +0.1% / +0.0%            -1.2% / -0.4%            -1.4% / -0.7%
-Stage margin (requirement 7)     +34.5 ps                 +23.5 ps                 +41.1 ps
-Worst clock pin slew             76.2 ps                  75.7 ps                  67.2 ps
-Workload requests a cycle        3.245                    2.649                    2.649
-Wire length                      691,838 um               844,113 um               853,263 um
-===============================  =======================  =======================  =======================
+===============================  =======================  =======================  =======================  =======================
+Figure                           Run 015 (1.2)            Run 019 (1.3)            Run 022 (1.4)            Run 027 (1.5)
+===============================  =======================  =======================  =======================  =======================
+Synthesized / placed cells       85,560 / 94,073          114,849 / 124,984        114,108 / 125,040        76,535 / 87,246
+Registers                        21,119                   29,889                   29,889                   27,689
+Cell area                        15,118 um2               20,855 um2               20,851 um2               16,898 um2
+Starting / final utilization     56.06% / 58.7%           70.59% / 73.7%           70.48% / 73.7%           59.65% / 63.3%
+Setup SS / TT / FF (ps)          +70.1 / +233.1 / +314.5  +51.8 / +216.2 / +301.2  +64.1 / +211.6 / +296.0  +49.6 / +211.0 / +296.8
+Hold SS / TT / FF (ps)           +28.4 / +17.1 / +8.8     +32.3 / +19.1 / +9.4     +31.8 / +17.3 / +7.1     +32.1 / +19.4 / +9.4
+Shift setup / hold (ps)          +5189.5 / +8.8           +5309.3 / +9.4           +5267.9 / +7.1           +5250.4 / +9.4
+Route-stage hold buffers         2,219                    2,106                    2,561                    2,085
+Clock skew, port skew (ps)       20.9, 13.1               22.5, 12.1               20.5, 10.7               28.7, 16.0
+Clock insertion, SS (ps)         283                      286                      309                      304
+Static IR drop, power (TT)       0.65%, 72.6 mW           0.68%, 78.6 mW           0.69%, 78.7 mW           0.67%, 59.4 mW
+Wire delay, placement / GR       -3.2% / -0.7%            -7.8% / +0.9%            -1.4% / -0.8%            +1.5% / +1.2%
+Net capacitance, placement / GR  +0.1% / +0.0%            -1.2% / -0.4%            -1.4% / -0.7%            -0.1% / -0.7%
+Stage margin (requirement 7)     +34.5 ps                 +23.5 ps                 +41.1 ps                 +21.1 ps
+Worst clock pin slew             76.2 ps                  75.7 ps                  67.2 ps                  74.4 ps
+Workload requests a cycle        3.245                    2.649                    2.649                    2.649
+Wire length                      691,838 um               844,113 um               853,263 um               762,217 um
+===============================  =======================  =======================  =======================  =======================
 
 Release 1.1 was commit 84bd9b4 (tag v1.1), on the layout of run 012 (sources
 6b14e01), judged with the release bars in run 013. Its one-command sign-off

@@ -114,7 +114,7 @@ workload seeds), and the walker queue of four changes no seed's rate either.
 ===================
 
 The release takes all three attempts, 59.65% at the start. Reaching 57% needs
-1,005 um2 less and 56% needs 1,386 um2 less. Ten dirty entries give 668 um2
+1,007 um2 less and 56% needs 1,388 um2 less. Ten dirty entries give 668 um2
 and are held back by the locked write-back case. Lanes of four with ten dirty
 entries reach 56.74%, but lanes of four let an uncontended grant come at edge
 9. The scan flops are 64% of the remaining cell area, and the scan swap alone

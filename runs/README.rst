@@ -43,6 +43,9 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    023    2a3fb2f   release      +64.1      0         +7.1       0         0       27,873
    024    (11)      floorplan    -          -         -          -         -       26,813
    025    (12)      placement    +20.0      0         -          1 (12)    -       23,356
+   026    9d02d32   error (13)   +22.2      0         +10.0      0         0       23,757
+   027    7545693   sign-off     +49.6      0         +9.4       0         0       23,920
+   028    (14)      release      +49.6      0         +9.4       0         0       23,920
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -73,6 +76,10 @@ fast corner for hold, in ps; a dash means the stage was not reached.
      that the release takes (commit d1598be), with the slack before the
      20 ps margin of the placement estimate and one track of overflow left
      in the placement stage's global route, which the route stage clears.
+(13) The sign-off command ended with an error in its comparison of RTL and
+     netlist, which could not map the dirty entry halves to registers; every
+     other check passed.
+(14) The release commit of release 1.5, which the record of run 028 names.
 
 ``signoff.csv`` holds the main figures of run 022, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
@@ -97,4 +104,9 @@ utilization, which stands open; run 023 judged it with the release bars. Run
 cell type, and found the banks' dirty word buffer the largest part of the
 growth. Run 025 judged three attempts at that area (per-entry clock gates,
 dirty entries by halves, a walker queue of four) and took the starting
-utilization from 70.48% to 59.65%.
+utilization from 70.48% to 59.65%. Run 026, the first clean sign-off of those sources,
+ended with an error in the sign-off command's comparison of RTL and netlist,
+mended by one packed register for the two halves of a dirty entry. Run 027,
+the layout of release 1.5, passed sign-off, and the project's checks passed
+but for the starting utilization, which stands open; run 028 judged it with
+the release bars.

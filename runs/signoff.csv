@@ -1,21 +1,21 @@
 name,figure,value
 lcu,bench_grant_port_bypass_max,7
 lcu,bench_handoff_after_walk_cycles_max,18
-lcu,bench_handoff_latency_cycles_max,24
+lcu,bench_handoff_latency_cycles_max,30
 lcu,bench_requests_per_cycle,2.649
 lcu,bench_uncontended_judged,14892
 lcu,bench_walker_grant_interval_cycles,2
 lcu,bench_walker_grant_interval_cycles_max,2
-lcu,cell_area_um2,20850.8
+lcu,cell_area_um2,16897.6
 lcu,core_area_um2,38043.5
 lcu,die_area_um2,39747.4
 lcu,excepted_endpoints,1516
 lcu,exceptions,7
-lcu,hold_slack_ns,0.007078
+lcu,hold_slack_ns,0.009424
 lcu,max_delays_ns,11.176
 lcu,period_ns,1.176
-lcu,power_mw,78.6539
-lcu,setup_slack_ns,0.064077
-lcu,synth_cells,114108
-lcu,timed_endpoints,151618
-lcu,wire_length_um,853263
+lcu,power_mw,59.4432
+lcu,setup_slack_ns,0.049559
+lcu,synth_cells,76535
+lcu,timed_endpoints,142306
+lcu,wire_length_um,762217

@@ -10,7 +10,7 @@ FIFO order. Four grant ports return the answers, and a register ring on its own
 clock carries status, counters and the bank hash seed. The block is built flat
 in ASAP7 at 850 MHz (level `lcu`, top `lcu_top`).
 
-![Routed layout, run 022](runs/images/022_final_small.png)
+![Routed layout, run 027](runs/images/027_final_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register behaviour in [doc/interface.rst](doc/interface.rst), the
@@ -22,101 +22,129 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-Release 1.4 is not signed off. The sign-off command passes on its layout,
-and one target of the specification that the project's own checks measure is
-missed and stands open in `signoff/pending`: the starting utilization, 70.48%
-against 56%. The request admission of finding DR-15 adds a third to the
-synthesized cells of a netlist whose outline was frozen at RTL freeze, and the
-outline stays frozen (the die area goal). The layout check prints it as OPEN
-with its reason and does not fail on it; every other check passed.
+Release 1.5 is not signed off. The sign-off command passes on its layout, and
+one target of the specification that the project's own checks measure is
+missed and stands open in `signoff/pending`: the starting utilization, 59.65%
+against 56% +/- 1 (70.48% in release 1.4), after three attempts at the cell
+area in the frozen outline (run 025). The layout check prints it as OPEN with
+its reason and does not fail on it; every other check passed.
 
-* Run 022 built the layout from a clean checkout of commit 2c36df9 with one
+* Run 027 built the layout from a clean checkout of commit 7545693 with one
   command, `make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=8`.
-  The sign-off command ended
-  `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`,
-  and the project's checks (scan flush, reset check, layout targets) passed
-  but for the open row, so the command as a whole ended without error.
-* Run 023 judged the same layout from the release commit 2a3fb2f with the
-  release bars, `signoff run signoff/lcu.toml --release`, and ended
-  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
-* Run 021 decided the placement table: a rescale on release 1.3's layout
-  overshot (+10.6% on the layout built with it), and three trial layouts
-  showed the table in force meeting requirement 6 on the current sources.
+  The sign-off command ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`, and the project's checks (scan
+  flush, reset check, workload seeds, layout targets) passed but for the open
+  row, so the command as a whole ended without error.
+* Run 028 judges the same layout from the release commit with the release
+  bars, `signoff run signoff/lcu.toml --release`.
+* Run 026, the first clean run of the release 1.5 sources, ended with an error
+  in the sign-off command's comparison of RTL and netlist, which could not map
+  the dirty entries' halves, an array loaded on two clocks, to registers.
+  Commit 2603ebf holds them in one packed register.
+* Run 025 judged the three attempts at the area: per-entry clock gates,
+  dirty entries loaded by halves with the lanes' reserved bit dropped, and a
+  walker queue of four. Run 024 broke release 1.4's area down by unit, bank
+  structure and cell type.
 
 The table below gives each target of the specification against the measured
-figure. Every figure comes from the layout of run 022 (sources of commit
-2c36df9): the sign-off command and the project's own checks of that run.
+figure. Every figure comes from the layout of run 027 (sources of commit
+7545693): the sign-off command and the project's own checks of that run.
 
-| Target | Specification | Measured (run 022) |
+| Target | Specification | Measured (run 027) |
 |---|---|---|
-| Sustained requests a cycle | at least 2.0 | 2.649 (bench `workload`; 2.14 to 2.68 over seeds 0 to 45 in run 017) |
+| Sustained requests a cycle | at least 2.0 | 2.649 (sign-off bench `workload`); 2.144 to 2.677 over seeds 0 to 45, median 2.657 (`make check-seeds`) |
 | Walker grant spacing | one waiter every two cycles | 2.000 on average, at most 2 (bench `handoff`) |
-| Uncontended acquire latency | at most 8 cycles | asserted on every acquire of the plan's definition that the ports can decide; 5 to 8 (14,892 judged in the workload) |
-| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +64.1 / +211.6 / +296.0 ps |
-| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +31.8 / +17.3 / +7.1 ps |
-| Setup and hold, shift, worst | met | +5267.9 / +7.1 ps |
-| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 10.7 ps (limit 58.8) |
+| Uncontended acquire latency | at most 8 cycles | 5 to 8 on every judged acquire; in the simulator's workload run the bench judges 64.4% of the acquires from the ports and the latency monitor 84.2% from internal state, none late |
+| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +49.6 / +211.0 / +296.8 ps |
+| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +32.1 / +19.4 / +9.4 ps |
+| Setup and hold, shift, worst | met | +5250.4 / +9.4 ps |
+| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 16.0 ps (limit 58.8) |
 | Die area | at most 39,748 um2 (frozen outline) | 39,747 um2, 198.936 x 199.800 um |
-| Starting utilization, aspect | 56%, 1:1 to 1.5:1 | **70.48% (open)**, 1.004:1 (final 73.7%) |
+| Starting utilization, aspect | 56%, 1:1 to 1.5:1 | **59.65% (open)**, 1.004:1 (final 63.3%) |
 | Pins | request and grant west, ring north | as specified, order checked (`check_floorplan.py`) |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8/M9 mesh with M9 pins |
 | SLVT share | at most 25% of cells | 0% |
-| Static IR drop | within 3% per rail | 0.69% (4.84 mV), 78.7 mW at TT |
-| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | -1.4% (mean absolute 10.0%) |
-| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | -0.8% (mean absolute 6.1%) |
-| Net capacitance, both estimates | within 10% | -1.4% and -0.7% |
-| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +41.1 ps (20 ps clock tree margin) |
-| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 114,108 synthesized, 125,040 placed (2,561 hold buffers) |
+| Static IR drop | within 3% per rail | 0.67% (4.67 mV), 59.4 mW at TT |
+| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | +1.5% (mean absolute 10.4%) |
+| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | +1.2% (mean absolute 8.2%) |
+| Net capacitance, both estimates | within 10% | -0.1% and -0.7% |
+| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +21.1 ps (20 ps clock tree margin) |
+| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 76,535 synthesized, 87,246 placed (2,085 hold buffers) |
 | WALKERS | 2 to 4, nearest 50,000 cells | 2 (run 001) |
 | Global routing overflow | none before detailed routing | 0 gcell edges (the stage stops on any) |
-| Clock pin transition | at most 80 ps (constraints) | 67.2 ps worst |
-| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 20.5 ps, mean insertion 309 ps at SS |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 100% / 90.0% (30 of 30, 18 of 20) |
+| Clock pin transition | at most 80 ps (constraints) | 74.4 ps worst |
+| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 28.7 ps, mean insertion 304 ps at SS |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 100% / 90.0% (30 of 30, 18 of 20; the control group reads 85.0% by the design's own bench, which binds at a release) |
 | DRC, LVS, routing | clean | 0 DRC markers outside the stock rules, LVS and routing clean |
 
 Figures that involve the SRAMs rest on their typical-only timing views (with a
 10% derate) and on abstract views, and are estimates.
 
-Open items and known weaknesses (the release notes, section 7, give them in
+Open items and known weaknesses (the release notes, section 8, give them in
 full):
 
-* The open utilization target above.
-* The placement estimate's wire delay moves by several points from layout to
-  layout (-7.8% on release 1.3's layout, -1.4% on this one, with the same
-  table), so a later layout can miss requirement 6 again.
-* The admission costs throughput: 2.14 to 2.68 requests a cycle over the
-  workload's seeds, against 3.2 in release 1.2. Its rule is derived and
-  checked by the bench over ten seeds of every run, not proven, and the
-  pipeline model does not cover it.
-* Sign-off's comparison of RTL and netlist rests on random cycles for 8 of its
-  90,621 compare points (bits of the banks' occupancy registers).
-* Two mutants of control logic survive (run 022): a walker's end-result match
-  held at 1 and the Memory stage's reset held off (seen only under a reset
-  shorter than allowed). The release notes give the reasons.
-* The bench cannot tell from the ports whether a walker operation or a request
-  in a port's ingress buffer waits, so it leaves such acquires out of the
-  latency limit.
-* The route stage's 12 ps setup margin does not cover the loss seen from its
-  repaired estimate to the routed WNS (6 to 28 ps); it has not been used.
+* The open utilization target above. Ten dirty entries would save 668 um2
+  and keep the throughput, but the locked write-back case expects the ready
+  counts of twelve, so they are left out (release notes, section 3).
+* The global-route estimate's wire delay read +9.0% on run 026's layout,
+  where `scan_en`'s buffer nets carried 581 of the 1,000 worst paths, and
+  +1.2% on the release layout. Both estimates move by several points from
+  layout to layout with the make-up of the worst paths.
+* The latency and walk monitors reach inside the design, so they run in the
+  simulator in CI and not in the sign-off command's bench, and mutant survivor
+  92, which only the walk monitor catches, still counts as a survivor there.
+* The bank's per-entry clock gates were not proved equivalent to release
+  1.4's bank (the checker gave no answer); the bench runs in both simulators
+  and the 46 workload seeds stand in.
+* The admission rule is derived and checked by the bench, not proven, and the
+  pipeline model does not cover it. Sign-off's comparison of RTL and netlist
+  rests on random cycles for some compare points.
 * The hand-off bound of 81 cycles with other traffic is derived and checked
-  under directed loads only (worst seen 24 cycles).
+  under directed loads only.
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 2a3fb2f (tag v1.4): its layout is run 022's, and run 023
-judged it with the release bars (SIGNOFF PASS, 31 passed). It keeps the
-function of release 1.3: the outbox lanes are read by compare, so that no read
-passes the end of a lane, and the equivalence check holds the reference's x
-free again. The placement estimate's wire delay meets requirement 6 on the new
-layout, and two new testbench cases catch the three mutants of the "all" group
-that release 1.3 left. The release notes
+Release 1.5 is the commit that first carries this section; run 028 judges its
+layout, run 027's, with the release bars. It keeps the function of release 1.4 and takes the
+starting utilization from 70.48% to 59.65%: every register group of the banks
+and the request switch that loads under an enable has a clock gate for each
+entry, a dirty entry loads by halves, the outbox lanes store no reserved bit
+and the walker queue holds four operations. The scan chains are ordered by
+clock tree leaf after the clock tree is built, which takes the scan-link hold
+buffers from 1,935 to 1,197. A latency monitor judges the eight-cycle limit
+from the design's internal state on every acquire of the definition, and a
+walk monitor with a directed bench catches mutant survivor 92. The locked
+testbench is unchanged. The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
-figure, the changes, what moved against releases 1.2 and 1.3, the open items
-and the views with their checksums. The committed views are in
-[views/](views/README.rst). Release 1.3 (commit 643866d) is replaced, as are
-releases 1.2 (commit 9eda9f9), 1.1 (commit 84bd9b4) and 1.0 (commit ebe923b).
+figure, the area by structure before and after, the changes, what moved
+against release 1.4, the open items and the views with their checksums. The
+committed views are in [views/](views/README.rst). Release 1.4 (commit
+2a3fb2f) is replaced, as are releases 1.3 (commit 643866d), 1.2 (commit
+9eda9f9), 1.1 (commit 84bd9b4) and 1.0 (commit ebe923b).
+
+The cell area moved by structure as below (`scripts/area_breakdown.py` on the
+synthesis netlists of runs 022 and 027, flops counted as scan flops).
+
+| Structure (eight banks unless named) | Release 1.4 (um2) | Release 1.5 (um2) |
+|---|---|---|
+| Dirty entries | 4,366.0 | 3,849.7 |
+| Outbox lanes | 2,942.5 | 2,113.6 |
+| Walker queue | 2,552.6 | 1,075.3 |
+| Slot write queue | 1,475.6 | 1,067.2 |
+| Slot buffer | 821.4 | 643.3 |
+| Job buffer | 701.2 | 535.5 |
+| Pipeline, admission, SRAM port, other bank logic | 2,396.4 | 2,242.8 |
+| Request switch port queues | 1,623.6 | 1,263.2 |
+| Other units | 2,911.3 | 2,879.0 |
+| All standard cells | 19,790.7 | 15,669.6 |
+
+Against release 1.4 (run 022), setup at SS fell from +64.1 to +49.6 ps and
+hold at FF rose from +7.1 to +9.4 ps, the route stage's hold buffers fell from
+2,561 to 2,085, the final utilization from 73.7% to 63.3% and the power at TT
+from 78.7 to 59.4 mW, while the clock skew rose from 20.5 to 28.7 ps with the
+691 clock gates. The workload figures, the coverage and the mutant scores are
+those of release 1.4.
 
 ## Build and test
 
