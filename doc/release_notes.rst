@@ -10,8 +10,7 @@ Sigulda-LCU Release Notes
 1. Release 1.5
 ==============
 
-Release 1.5 of Sigulda-LCU is the commit that first carries this section, tagged
-v1.5 in the release record of run 028. It keeps the function of release
+Release 1.5 of Sigulda-LCU is commit a9fe35b, tagged v1.5. It keeps the function of release
 1.4 and recovers a fifth of its cell area in the frozen outline: every register
 group of the banks and the request switch that loads under an enable has a
 clock gate for each entry, a dirty entry loads by halves, the outbox lanes
@@ -23,7 +22,8 @@ SIGNOFF_FLAGS=--record`` (run 027): ``SIGNOFF PASS lcu: 30 passed; not applicabl
 checks passed but for the starting utilization, which stands open. The later
 commits change the documents, the records, the testbench's directed benches
 and a script that writes a generated table, none of them an input of the
-layout. Run 028 judges that layout from the release commit with the release bars.
+layout. Run 028 judged that layout from the release commit with the release
+bars: ``SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels``.
 
 Release 1.5 is not signed off. The starting utilization is 59.65% against the
 specification's 56% +/- 1 (70.48% in release 1.4), after three attempts (run
@@ -328,7 +328,9 @@ The items below are known and not closed.
   match held at 1, caught only by the walk monitor in the simulator (finding
   DR-16), and the Memory stage's reset held off, seen only under a reset
   shorter than allowed. The directed bench counts for the sign-off command's
-  mutant check but not at a release, where the control group reads 85.0%.
+  mutant check but not at a release, where the dirty entry half held loading
+  (caught by that bench in run 027) survives as well and the control group
+  reads 85% (run 028).
 * The admission costs throughput: the workload sustains 2.14 to 2.68 requests
   a cycle over its seeds (3.2 in release 1.2). The rule is derived for bursts
   that land behind at most two issues (Specification, section 5.6) and is

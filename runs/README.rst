@@ -45,7 +45,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    025    (12)      placement    +20.0      0         -          1 (12)    -       23,356
    026    9d02d32   error (13)   +22.2      0         +10.0      0         0       23,757
    027    7545693   sign-off     +49.6      0         +9.4       0         0       23,920
-   028    (14)      release      +49.6      0         +9.4       0         0       23,920
+   028    a9fe35b   release      +49.6      0         +9.4       0         0       23,920
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -79,7 +79,6 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 (13) The sign-off command ended with an error in its comparison of RTL and
      netlist, which could not map the dirty entry halves to registers; every
      other check passed.
-(14) The release commit of release 1.5, which the record of run 028 names.
 
 ``signoff.csv`` holds the main figures of run 022, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
@@ -109,4 +108,4 @@ ended with an error in the sign-off command's comparison of RTL and netlist,
 mended by one packed register for the two halves of a dirty entry. Run 027,
 the layout of release 1.5, passed sign-off, and the project's checks passed
 but for the starting utilization, which stands open; run 028 judged it with
-the release bars.
+the release bars (SIGNOFF PASS, 31 passed).

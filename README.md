@@ -34,8 +34,9 @@ its reason and does not fail on it; every other check passed.
   The sign-off command ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`, and the project's checks (scan
   flush, reset check, workload seeds, layout targets) passed but for the open
   row, so the command as a whole ended without error.
-* Run 028 judges the same layout from the release commit with the release
-  bars, `signoff run signoff/lcu.toml --release`.
+* Run 028 judged the same layout from the release commit a9fe35b with the
+  release bars, `signoff run signoff/lcu.toml --release`, and ended
+  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
 * Run 026, the first clean run of the release 1.5 sources, ended with an error
   in the sign-off command's comparison of RTL and netlist, which could not map
   the dirty entries' halves, an array loaded on two clocks, to registers.
@@ -105,8 +106,8 @@ full):
 
 ## Release 1.5
 
-Release 1.5 is the commit that first carries this section; run 028 judges its
-layout, run 027's, with the release bars. It keeps the function of release 1.4 and takes the
+Release 1.5 is commit a9fe35b (tag v1.5): its layout is run 027's, and run 028
+judged it with the release bars (SIGNOFF PASS, 31 passed). It keeps the function of release 1.4 and takes the
 starting utilization from 70.48% to 59.65%: every register group of the banks
 and the request switch that loads under an enable has a clock gate for each
 entry, a dirty entry loads by halves, the outbox lanes store no reserved bit
