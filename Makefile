@@ -224,7 +224,7 @@ sim:
 	  done
 	for top in $(DIRECTED); do \
 	  echo "run $$top"; \
-	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) tb/$$top.sv --top $$top || exit 1; \
+	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) tb/lcu_port_harness.sv tb/$$top.sv --top $$top || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------

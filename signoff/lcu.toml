@@ -113,7 +113,8 @@ reason = "words held stable while the request toggles through its synchronizer, 
 [[extra_bench]]
 top      = "lcu_dirty_halves_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
-            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_dirty_halves_tb.sv"]
+            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_port_harness.sv",
+            "tb/lcu_dirty_halves_tb.sv"]
 plusargs = ["+case=halves", "+case=reset"]
 
 # ------------------------------------------------------------------------------

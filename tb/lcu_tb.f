@@ -25,5 +25,6 @@ tb/lcu_tb.sv
 tb/lcu_latency_monitor.sv
 tb/lcu_walk_monitor.sv
 tb/lcu_monitor_bind.sv
+tb/lcu_port_harness.sv
 tb/lcu_walk_race_tb.sv
 tb/lcu_dirty_halves_tb.sv
