@@ -68,8 +68,10 @@ load_ff = 10
 figure = "bench_requests_per_cycle"
 min    = 2.0
 
-# Outline fixed at RTL freeze: a die of 198.936 x 199.800 um at 56% starting
-# utilization and aspect 1.004:1.
+# Outline fixed at the second RTL freeze (release 1.5 sources): 15,669.6 um2 of
+# cells after the scan swap and 7,022.4 um2 of macros at 56% starting
+# utilization give a core of about 40,521 um2 and, with 2.16 um core margins, a
+# die of about 42,280 um2. The bar allows grid rounding down to 55.7%.
 [[goal]]
 figure = "die_area_um2"
-max    = 39748
+max    = 42500
