@@ -770,29 +770,117 @@ wrap, and are cleared by a core reset.
 
 The core is a rectangle of aspect between 1:1 and 1.5:1 at 56% starting
 utilization, counted as the scan-inserted cell area plus the macro area over the
-core area. The outline is fixed at RTL freeze from the first synthesis. The
-estimate that sizes it is derived in section 13.
+core area. The outline is fixed at RTL freeze. The first freeze sized it from
+the first synthesis (a die of 198.936 x 199.800 um, release 1.5 and earlier).
+The second freeze, at release 1.5's sources, sizes it again from the figures
+below, measured on the synthesized netlist of run 025 after the scan swap.
+
+===================================  ================
+Quantity                             Value
+===================================  ================
+Standard cells after the scan swap   15,669.6 um2
+Macros (section 13.1)                7,022.4 um2
+Cells and macros                     22,692.0 um2
+Core at 56%                          40,521 um2
+Core margin on each side             2.16 um
+===================================  ================
+
+The aspect follows the data flow. Requests enter on the west edge and their
+words cross the core from west to east, from the switch to the banks and back
+from the banks to the grant switch. The banks also pass the slot request chain
+from one to the next. These horizontal paths were the worst setup paths of the
+first outline, and its routing overflow after the first routes lay in the band
+between the two macro rows. The macro rows need 158.7 um of width for the
+macros, their least channels, the gaps between pairs and the west band (section
+11.2), so the core is made narrower and taller than square, at about 1.26:1.
+The horizontal paths get 15 um shorter, the band between the rows gets 30 um
+more height, and each row keeps 20.8 um to widen its bank channels. At 1.5:1 a
+row would keep only 5.7 um.
+
+The core height is a whole number of 0.27 um rows, and the row count is 4 mod 8
+so that the flipped north macros stand flush with the core's top edge with
+their M4 pins on track. The core width is a whole number of 0.054 um sites.
+Both are rounded to the nearest such value that keeps the utilization at 56%.
+
+==========================  ==========================  ==============
+Quantity                    Value                       Grid
+==========================  ==========================  ==============
+Core                        179.496 x 225.720 um        3,324 sites, 836 rows
+Core area                   40,515.8 um2
+Die                         183.816 x 230.040 um
+Die area                    42,284.0 um2
+Aspect                      1.258:1
+Starting utilization        56.01%
+==========================  ==========================  ==============
+
+The die is 6.4% larger than the first outline's 39,747.4 um2. The starting
+utilization is counted by the layout check on the floorplan's own netlist, so it
+moves with synthesis while the outline stays fixed.
 
 11.2 Macros
 -----------
 
 The macros stand in two rows, flush with the north and south core edges and
-packed towards the east edge. Each row holds two mirrored pairs of bank macros
-and, between them, one mirrored pair of wait macros. The pins of a macro lie on
-its west edge in M4, so the two macros of a pair face each other across a
-channel, and macros are placed only in the N, FN, S and FS orientations. The
-channel between two bank macros holds their SRAM interfaces and hold buffers.
-The channel between two wait macros holds their controllers.
+packed towards the east edge, because the west edge carries the ports and their
+logic. Each row holds two mirrored pairs of bank macros and, between them, one
+mirrored pair of wait macros, so that the walkers and the free-list manager,
+which read all four wait macros and take work from all eight banks, stand in the
+middle of the core. Banks 0, 1, 4 and 5 stand next to the west band, which holds
+the switch and the grant switch. The pins of a macro lie on its west edge in M4,
+so the two macros of a pair face each other across a channel, and macros are
+placed only in the N, FN, S and FS orientations. Two pairs stand back to back
+with only their halos between them, because their outer edges carry no signal
+pins.
+
+The least width of a channel follows from the nets that must leave it
+vertically, on M3, M5 and M7, at the channel's mouth. After the global-route
+adjustments and the power straps these layers give about 52 tracks per um, and a
+mouth is planned at half of that, so that the logic placed in the channel keeps
+the other half. Each macro keeps a 2.16 um halo free of rows, and a 2.16 um
+strip in front of its pin edge is kept free of global placement for the hold
+buffers of its inputs.
+
+==============  =========  ==============  ==============  ============
+Channel         Nets out   Routing width   With halos      Planned
+==============  =========  ==============  ==============  ============
+Bank pair       278        10.6 um         14.9 um         15.12 um
+Wait pair       150        5.7 um          10.0 um         10.80 um
+==============  =========  ==============  ==============  ============
+
+The west band holds the ingress buffers, the switch, the grant switch, the ring
+node, the bridge, the registers and the reset synchronizers, 2,581 um2 of cells
+after the scan swap. It is sized for these at 45% density rather than the core's
+56%, because all 338 port pins and the switch's fan-out to eight banks start
+there, which gives 25.38 um. The width that is left after the west band, the
+macros, the least channels and the back-to-back gaps goes in equal parts to the
+two bank channels, whose logic is the bank's own SRAM interface. The places that
+result are shown below, in um from the die's south-west corner.
+
+==============  ================  ============  ==============  ========
+Macro           Instance          x             Orientation     Row
+==============  ================  ============  ==============  ========
+Bank 0          ``g_bank[0]``     27.540        FN              south
+Bank 1          ``g_bank[1]``     69.768        N               south
+Wait 0          ``g_wait[0]``     90.828        FN              south
+Wait 1          ``g_wait[1]``     109.944       N               south
+Bank 2          ``g_bank[2]``     122.634       FN              south
+Bank 3          ``g_bank[3]``     164.916       N               south
+Bank 4 to 7     as 0 to 3         as 0 to 3     S and FS        north
+==============  ================  ============  ==============  ========
+
+The south row stands at y = 2.160 um and the north row at y = 185.880 um. This
+gives bank channels of 25.5 um, a wait channel of 10.8 um and gaps of 4.3 um
+between the pairs. The band between the rows is 137.4 um high.
 
 11.3 Logic placement
 --------------------
 
-The rest of the two bank pipelines lies in the middle band next to their
-channel. The walkers and the free-list manager stand in the middle band between
-the two pairs of wait macros. The ingress, the request switch and the grant
-switch fill the band between the west edge and the first macro pair, next to
-their pins. The ring node and the bridge stand
-in the north-west corner next to the ring pins.
+The rest of each bank pipeline lies in the middle band next to its channel. The
+walkers and the free-list manager stand in the middle band between the two
+pairs of wait macros. The ingress, the request switch and the grant switch fill
+the west band next to their pins. The ring node and the bridge stand in the
+north-west corner next to the ring pins. No region or fence holds a unit, so
+placement is free to follow the nets.
 
 11.4 Pins
 ---------
@@ -826,10 +914,28 @@ pairs ``scan_in[i]``, ``scan_out[i]`` in chain order.
 --------------------------
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
-straps, and a mesh on M8 and M9 fed from M9 block pins. The macro grids reach
-the macros' M4 supply pins. Static IR drop is held within 3% on each rail with
-each 256x64 macro at 1.2 mW and each 256x32 macro at 0.8 mW.
+straps at a 5.4 um pitch, and a mesh on M7, M8 and M9 at a 10.8 um pitch, fed
+from the M9 straps as block pins. The grid is laid by pitch from the core's
+south-west corner, so it follows the outline without other change. Each macro
+has its supply pins on M4 rails that span its width, and the core's M5 straps
+cross every macro and connect to those rails through a macro grid. A wait macro
+is 8.36 um wide, so at the 5.4 um pitch it is crossed by at least one strap of
+each supply. Static IR drop is held within 3% on each rail with each 256x64
+macro at 1.2 mW and each 256x32 macro at 0.8 mW.
 
+11.6 Clock tree
+---------------
+
+Each clock is one tree from its pin on the west edge, built on the placed
+registers and clock gates, with its wires estimated on M5. The clock pins of
+the SRAMs are taken off the tree while it is built and joined to the register
+tree afterwards, so that they are not balanced as a separate macro tree. Every
+clock pin must have a transition of at most 80 ps at the slow corner, and the
+tree is mended from 68 ps on at the clock tree stage, since routed wires add
+about 10 ps to the worst pin. The clock pin stands in the middle of the west
+edge, so the farthest register is about 292 um of Manhattan distance away in
+both outlines, and the insertion delay is expected near the first outline's
+304 ps.
 
 12. Clocking
 ============

@@ -23,6 +23,7 @@ CORE_MARGIN    = 2.16      # die edge to core edge, um, on rows and M4 tracks
 HALO           = 2.16      # free of rows around each macro, um
 BANK_CHANNEL   = 15.12     # least room between the pin edges of two bank macros, um
 WAIT_CHANNEL   = 10.80     # between the pin edges of two wait macros, um
+WEST_DENSITY   = 0.45      # placement density that sizes the west band
 WEST_BAND_MIN  = 20.0      # least room for the ring and scan pins, um
 PIN_STRIP      = 2.16      # kept for hold buffers beside each macro's pin edge, um
 
@@ -36,13 +37,13 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 PORTS      = 4
 
-# Core outline, frozen at the RTL freeze: 194.616 x 195.480 um, sized then for
-# 56% utilization of the scan-inserted cells and macros at aspect 1.0. It no
-# longer follows the netlist, so the die stays as planned when synthesis moves
-# the cell area. A row count of 4 mod 8 puts the flipped north macros flush
-# with the core top and their M4 pins on track.
-CORE_SITES = 3604
-CORE_ROWS  = 724
+# Core outline, frozen at the second RTL freeze: 179.496 x 225.720 um, sized
+# for 56% utilization of the scan-inserted cells and macros at aspect 1.26:1.
+# It does not follow the netlist, so the die stays as planned when synthesis
+# moves the cell area. A row count of 4 mod 8 puts the flipped north macros
+# flush with the core top and their M4 pins on track.
+CORE_SITES = 3324
+CORE_ROWS  = 836
 
 # M4 and M5 tracks as the platform's track script lays them
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
@@ -97,6 +98,10 @@ def snap_down(value, pitch, offset=0.0):
     return round(math.floor((value - offset) / pitch + 1e-6) * pitch + offset, 3)
 
 
+def snap_up(value, pitch, offset=0.0):
+    return round(math.ceil((value - offset) / pitch - 1e-6) * pitch + offset, 3)
+
+
 def snap_near(value, pitch, offset=0.0):
     return round(round((value - offset) / pitch) * pitch + offset, 3)
 
@@ -137,21 +142,22 @@ def macro_rows(instances, sizes, core, west_area):
     if sorted(banks) != list(range(8)) or sorted(waits) != list(range(4)):
         sys.exit(f"floorplan: expected banks 0..7 and waits 0..3, found {sorted(banks)} {sorted(waits)}")
 
-    # The west band holds its units at the core's utilization. The width left
-    # over goes in equal parts to the two bank channels and the two gaps
-    # between pairs; the last macro ends at the east edge.
-    west_band = max(WEST_BAND_MIN, west_area / (UTILIZATION * (core_y1 - core_y0)))
+    # The west band holds its units at a lower density than the core, since
+    # every port and the switch's fan-out start there. The two gaps between
+    # pairs face the macros' unpinned edges and keep only the halos, so the
+    # width left over goes to the two bank channels.
+    west_band = max(WEST_BAND_MIN, west_area / (WEST_DENSITY * (core_y1 - core_y0)))
     fixed = 4 * bank_width + 2 * wait_width + 2 * BANK_CHANNEL + WAIT_CHANNEL + 2 * 2 * HALO
     spare = (core_x1 - core_x0) - west_band - fixed
     if spare < 0:
         sys.exit(f"floorplan: macro rows need {fixed + west_band:.1f} um, core is {core_x1 - core_x0} um wide")
-    bank_channel = BANK_CHANNEL + spare / 4
-    gap = 2 * HALO + spare / 4
+    bank_channel = BANK_CHANNEL + spare / 2
+    gap = 2 * HALO
 
     columns = []
     x = core_x0 + west_band
     for width, channel in ((bank_width, bank_channel), (wait_width, WAIT_CHANNEL), (bank_width, bank_channel)):
-        west = snap_down(x, SITE_WIDTH, core_x0)
+        west = snap_down(x, SITE_WIDTH, core_x0) if not columns else snap_up(x, SITE_WIDTH, core_x0)
         east = snap_down(west + width + channel, SITE_WIDTH, core_x0)
         columns += [west, east]
         x = east + width + gap
