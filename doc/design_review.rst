@@ -17,7 +17,10 @@ No limit of the specification was eased. Findings DR-9 to DR-12 came up while
 the micro-architecture was worked out and were handled the same way. Finding
 DR-15 came up in the testbench after the RTL freeze, findings DR-16, DR-18
 and DR-19 in the sign-off command's mutant check, and finding DR-17 while
-release 1.5 sized the bank queues from their measured occupancy. Release 1.2 narrowed the
+release 1.5 sized the bank queues from their measured occupancy. Findings DR-20
+to DR-26 came from a review of the second outline's floorplan (specification,
+section 11) before its layout work, made from the specification and the
+floorplan plan alone. Release 1.2 narrowed the
 acquires that the fixed latency covers instead of changing the RTL. Release 1.3
 restores the definition and changes the RTL (request admission and larger bank
 buffers). The bench runs are named by their ``+test`` argument.
@@ -259,3 +262,78 @@ buffers). The bench runs are named by their ``+test`` argument.
      - none
      - None needed, since no signal of the design changes.
      - No bench can catch them
+   * - DR-20
+     - Macro supply only through the core's straps
+     - The macro grid has no straps of its own and only joins the macros' M4
+       rails to M5. If the grid generator cut the core's M5 straps over the
+       macros, all twelve macros (12.8 mW) would be unpowered.
+     - high
+     - None needed. The macro grid has no halo, so the core's M5 straps run
+       on over every macro and join its rails. Each bank macro is crossed by
+       three strap pairs and each wait macro by one or two.
+     - Power grid check of the floorplan stage (all shapes of VDD and VSS
+       connected, run 029), static IR drop of sign-off
+   * - DR-21
+     - Straps across the pin strips
+     - At the derived places, strap pairs at x = 67.26 um (bank 1 and 5) and
+       x = 142.86 um (bank 2 and 6) fall inside the 2.16 um strips in front
+       of the pin edges, where the hold buffers of the SRAM inputs go. Their
+       via stacks on every rail there block the M4 tracks that the pins
+       leave on. No offset of the M5 straps clears all six strips.
+     - medium
+     - Each macro is moved by the fewest whole sites that keep every strap
+       pair off its pin strip, keeping the least channel widths (floorplan
+       derivation, specification section 11.2).
+     - Floorplan derivation, which stops if no such places exist; routing
+       DRC of run 030
+   * - DR-22
+     - West band counted its halo
+     - The 25.38 um west band was measured to bank 0's edge and so held bank
+       0's 2.16 um halo, which has no rows. Its 2,581 um2 of cells then stood
+       at 49.2% density over the rows, not the planned 45%.
+     - low
+     - The band is sized as rows, with bank 0's halo beyond it (25.38 um of
+       rows).
+     - Placement density and congestion maps of run 029
+   * - DR-23
+     - Port pins in the pockets beside the macro rows
+     - Spread over the whole core height, 65 west pins lie beside each macro
+       row, in pockets 23 um wide that the ring logic and scan pins also use.
+       Over a macro only M5 to M7 are free. The tightest gcell of the first
+       outline's routes (run 027) lay over bank 0, 5.7 um above the die edge.
+     - medium
+     - The 338 west pins lie along the band between the macro rows only, in
+       the same order, 0.408 um apart (8.5 M4 tracks), with ``clk`` at
+       mid-height.
+     - Placement-stage global route of run 029: the tightest gcell moved
+       into the middle band at 97% (run 027: 110%, over bank 0)
+   * - DR-24
+     - Ring pins on strap tracks
+     - Six ring pins (``ring_in_data[23:22]``, ``ring_out_data[5:4]``,
+       ``ring_out_data[33:32]``) lie at the x of an M5 strap and cannot drop
+       into the core on their own track.
+     - low
+     - North and south edge pins step past the strap pairs.
+     - Floorplan derivation (no edge pin within a strap pair), routing DRC of
+       run 030
+   * - DR-25
+     - Bank order against the slot requests
+     - If the slot requests ran from bank to bank in bank order, the hop from
+       bank 3 to bank 4 would cross the die (about 232 um). None found:
+       ``slot_want`` runs from each bank to the free-list manager, which
+       serves the banks round robin, so no bank feeds the next. Placing the
+       wait pair at the east end was weighed as well. It brings banks 2, 3,
+       6 and 7 about 32 um nearer the switches but puts the walkers about
+       111 um from banks 0 and 1, and was not taken.
+     - none
+     - None needed.
+     - Placement-stage timing of run 029
+   * - DR-26
+     - Figures of the outline
+     - The plan gave the die as 42,284.0 um2 (42,285.0), the routing widths
+       of the channels as 10.6 and 5.7 um (10.7 and 5.8), placed every clock
+       pin on the west edge (``ring_clk`` is on the north edge) and did not
+       state the cell count behind the outline.
+     - low
+     - Corrected in the specification, sections 1 and 11.
+     - Specification, sections 1 and 11

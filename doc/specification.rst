@@ -28,8 +28,9 @@ carries status, counters and the bank hash seed, and is daisy-chained through
 the neighbouring slices.
 
 The block is the level ``lcu`` with top module ``lcu_top``. It is built flat in
-ASAP7 at 850 MHz from about 50,000 standard cells and twelve SRAM macros (eight
-``fakeram_256x64`` and four ``fakeram7_256x32``). No unit is hardened
+ASAP7 at 850 MHz from 76,535 standard cells (synthesis of release 1.5's
+sources) and twelve SRAM macros (eight ``fakeram_256x64`` and four
+``fakeram7_256x32``). No unit is hardened
 separately, because a flat level of this size routes in minutes and a partition
 would only add port budgets. The behaviour seen at the ports and registers is
 defined in the Interface Specification, which is complete enough to verify from.
@@ -808,7 +809,7 @@ Quantity                    Value                       Grid
 Core                        179.496 x 225.720 um        3,324 sites, 836 rows
 Core area                   40,515.8 um2
 Die                         183.816 x 230.040 um
-Die area                    42,284.0 um2
+Die area                    42,285.0 um2
 Aspect                      1.258:1
 Starting utilization        56.01%
 ==========================  ==========================  ==============
@@ -838,39 +839,44 @@ adjustments and the power straps these layers give about 52 tracks per um, and a
 mouth is planned at half of that, so that the logic placed in the channel keeps
 the other half. Each macro keeps a 2.16 um halo free of rows, and a 2.16 um
 strip in front of its pin edge is kept free of global placement for the hold
-buffers of its inputs.
+buffers of its inputs. No M5 strap may cross such a strip, because the strip
+has rows and a strap's via stacks on every rail there block the M4 tracks on
+which the pins leave.
 
 ==============  =========  ==============  ==============  ============
 Channel         Nets out   Routing width   With halos      Planned
 ==============  =========  ==============  ==============  ============
-Bank pair       278        10.6 um         14.9 um         15.12 um
-Wait pair       150        5.7 um          10.0 um         10.80 um
+Bank pair       278        10.7 um         15.0 um         15.12 um
+Wait pair       150        5.8 um          10.1 um         10.80 um
 ==============  =========  ==============  ==============  ============
 
 The west band holds the ingress buffers, the switch, the grant switch, the ring
 node, the bridge, the registers and the reset synchronizers, 2,581 um2 of cells
 after the scan swap. It is sized for these at 45% density rather than the core's
 56%, because all 338 port pins and the switch's fan-out to eight banks start
-there, which gives 25.38 um. The width that is left after the west band, the
-macros, the least channels and the back-to-back gaps goes in equal parts to the
-two bank channels, whose logic is the bank's own SRAM interface. The places that
-result are shown below, in um from the die's south-west corner.
+there, which gives 25.38 um of rows, with bank 0's halo beyond them. The width
+that is left after the west band, the macros, the least channels and the
+back-to-back gaps goes in equal parts to the two bank channels, whose logic is
+the bank's own SRAM interface. Each macro is then moved by the fewest whole
+sites that keep the M5 straps off its pin strip. The places that result are
+shown below, in um from the die's south-west corner.
 
 ==============  ================  ============  ==============  ========
 Macro           Instance          x             Orientation     Row
 ==============  ================  ============  ==============  ========
-Bank 0          ``g_bank[0]``     27.540        FN              south
-Bank 1          ``g_bank[1]``     69.768        N               south
-Wait 0          ``g_wait[0]``     90.828        FN              south
-Wait 1          ``g_wait[1]``     109.944       N               south
-Bank 2          ``g_bank[2]``     122.634       FN              south
+Bank 0          ``g_bank[0]``     29.700        FN              south
+Bank 1          ``g_bank[1]``     69.390        N               south
+Wait 0          ``g_wait[0]``     91.908        FN              south
+Wait 1          ``g_wait[1]``     111.078       N               south
+Bank 2          ``g_bank[2]``     124.308       FN              south
 Bank 3          ``g_bank[3]``     164.916       N               south
 Bank 4 to 7     as 0 to 3         as 0 to 3     S and FS        north
 ==============  ================  ============  ==============  ========
 
 The south row stands at y = 2.160 um and the north row at y = 185.880 um. This
-gives bank channels of 25.5 um, a wait channel of 10.8 um and gaps of 4.3 um
-between the pairs. The band between the rows is 137.4 um high.
+gives bank channels of 22.97 and 23.89 um, a wait channel of 10.81 um and gaps
+of 5.80 and 4.87 um between the pairs. The band between the rows is 137.4 um
+high.
 
 11.3 Logic placement
 --------------------
@@ -886,7 +892,8 @@ placement is free to follow the nets.
 ---------
 
 Request and grant pins lie on the west edge, grouped by port, and spread over
-the whole core height. The groups follow each other from north to south in the
+the height of the band between the macro rows (0.408 um apart), so that no
+port's logic is drawn into the pockets beside the macro rows. The groups follow each other from north to south in the
 order below. Within a group the pins run from the valid pin through the data
 bits, from bit 0 upward, to the ready pin.
 
@@ -908,7 +915,9 @@ The 94 ring pins lie on the north edge along the west band, running east from
 the west corner with ``ring_clk`` and ``ring_rst_n`` first, then the ``ring_in``
 group and the ``ring_out`` group, each ordered as above. The 17 scan pins lie on
 the south edge along the west band, running east from ``scan_en`` through the
-pairs ``scan_in[i]``, ``scan_out[i]`` in chain order.
+pairs ``scan_in[i]``, ``scan_out[i]`` in chain order. These pins are M5, four
+tracks apart, and step past the M5 straps of the power grid, so that each
+can drop into the core on its own track.
 
 11.5 Power grid and layers
 --------------------------
@@ -926,7 +935,8 @@ macro at 1.2 mW and each 256x32 macro at 0.8 mW.
 11.6 Clock tree
 ---------------
 
-Each clock is one tree from its pin on the west edge, built on the placed
+Each clock is one tree from its pin (``clk`` on the west edge, ``ring_clk`` on
+the north edge), built on the placed
 registers and clock gates, with its wires estimated on M5. The clock pins of
 the SRAMs are taken off the tree while it is built and joined to the register
 tree afterwards, so that they are not balanced as a separate macro tree. Every

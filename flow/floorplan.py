@@ -33,6 +33,14 @@ WEST_LAYER     = "M4"
 EDGE_LAYER     = "M5"      # north and south edges
 EDGE_PIN_PITCH = 0.192     # ring and scan pins, four M5 tracks
 
+# M5 straps of the power grid, a VDD and VSS pair per pitch from the core's
+# west edge, as flow/pdn.tcl lays them
+STRAP_OFFSET = 0.3
+STRAP_WIDTH  = 0.12
+STRAP_SPACE  = 0.072
+STRAP_PITCH  = 5.4
+STRAP_SHIFT  = 60          # most sites a macro moves to keep straps off its pin strip
+
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 PORTS      = 4
@@ -127,6 +135,55 @@ def outline():
 # -----------------------------------------------------------------------------
 
 
+def strap_spans(core):
+    core_x0, _, core_x1, _ = core
+    spans = []
+    x = core_x0 + STRAP_OFFSET
+    while x < core_x1:
+        spans.append((x, x + 2 * STRAP_WIDTH + STRAP_SPACE))
+        x += STRAP_PITCH
+    return spans
+
+
+def clear_of_straps(columns, widths, core):
+    """Moves the macros by whole sites until no strap pair crosses the pin
+    strip in front of a pin edge. The strip has rows, and a strap's via stacks
+    on every rail there block the M4 tracks that the pins leave on. Columns are
+    placed from the west, each as near its derived place as the ones before
+    allow, and the search backs up where a column finds no place."""
+    spans = strap_spans(core)
+    core_x0, _, core_x1, _ = core
+    least = (None, BANK_CHANNEL, 2 * HALO, WAIT_CHANNEL, 2 * HALO, BANK_CHANNEL)
+    steps = sorted(range(-STRAP_SHIFT, STRAP_SHIFT + 1), key=lambda step: (abs(step), step))
+
+    def clear(edge):
+        return all(edge + PIN_STRIP <= x0 or x1 <= edge for x0, x1 in spans)
+
+    def place(index, moved):
+        if index == len(columns):
+            return moved
+        width = widths[index]
+        for step in steps:
+            west = round(columns[index] + step * SITE_WIDTH, 3)
+            if west + width > core_x1 + 1e-6:
+                continue
+            if index == 0 and west < core_x0 + WEST_BAND_MIN + HALO:
+                continue
+            if index and west - (moved[-1] + widths[index - 1]) < least[index] - 1e-6:
+                continue
+            edge = west + width + HALO if index % 2 == 0 else west - HALO - PIN_STRIP
+            if clear(edge):
+                found = place(index + 1, moved + [west])
+                if found:
+                    return found
+        return None
+
+    moved = place(0, [])
+    if not moved:
+        sys.exit("floorplan: no macro places keep the straps off the pin strips")
+    return moved
+
+
 def macro_rows(instances, sizes, core, west_area):
     core_x0, core_y0, core_x1, core_y1 = core
     bank_width, macro_height = sizes[BANK_MASTER]
@@ -147,7 +204,7 @@ def macro_rows(instances, sizes, core, west_area):
     # pairs face the macros' unpinned edges and keep only the halos, so the
     # width left over goes to the two bank channels.
     west_band = max(WEST_BAND_MIN, west_area / (WEST_DENSITY * (core_y1 - core_y0)))
-    fixed = 4 * bank_width + 2 * wait_width + 2 * BANK_CHANNEL + WAIT_CHANNEL + 2 * 2 * HALO
+    fixed = 4 * bank_width + 2 * wait_width + 2 * BANK_CHANNEL + WAIT_CHANNEL + 2 * 2 * HALO + HALO
     spare = (core_x1 - core_x0) - west_band - fixed
     if spare < 0:
         sys.exit(f"floorplan: macro rows need {fixed + west_band:.1f} um, core is {core_x1 - core_x0} um wide")
@@ -155,14 +212,16 @@ def macro_rows(instances, sizes, core, west_area):
     gap = 2 * HALO
 
     columns = []
-    x = core_x0 + west_band
+    x = core_x0 + west_band + HALO
     for width, channel in ((bank_width, bank_channel), (wait_width, WAIT_CHANNEL), (bank_width, bank_channel)):
         west = snap_down(x, SITE_WIDTH, core_x0) if not columns else snap_up(x, SITE_WIDTH, core_x0)
         east = snap_down(west + width + channel, SITE_WIDTH, core_x0)
         columns += [west, east]
         x = east + width + gap
     columns[-1] = snap_down(core_x1 - bank_width, SITE_WIDTH, core_x0)
-    west_band = round(columns[0] - core_x0, 3)
+    columns = clear_of_straps(columns, (bank_width, bank_width, wait_width, wait_width, bank_width, bank_width),
+                              core)
+    west_band = round(columns[0] - HALO - core_x0, 3)
 
     # South row N/FN, north row FS/S: left macro of a pair has its pins east
     south_y = core_y0
@@ -221,29 +280,35 @@ def scan_pin_order():
     return ["scan_en"] + [name for chain in range(8) for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]
 
 
-def pins(die, core, west_band):
+def pins(die, core, west_band, macro_height):
     _, die_y1 = die
     core_x0, core_y0, _, core_y1 = core
     places = []
 
-    # West edge, north to south over the whole core height
+    # West edge, north to south along the band between the macro rows, so
+    # that no port's logic sits in the pockets beside the macros
     names = west_pin_order()
-    span = core_y1 - core_y0 - 2.0
-    pitch = span / (len(names) - 1)
+    north = core_y1 - macro_height - HALO
+    south = core_y0 + macro_height + HALO
+    pitch = (north - south) / (len(names) - 1)
     if pitch < 2 * TRACKS[WEST_LAYER][1]:
         sys.exit(f"floorplan: west pins {pitch:.3f} um apart, too close")
     for index, name in enumerate(names):
-        y = on_track(core_y1 - 1.0 - index * pitch, WEST_LAYER)
+        y = on_track(north - index * pitch, WEST_LAYER)
         places.append((name, WEST_LAYER, PIN_LENGTH / 2, y, PIN_LENGTH, PIN_WIDTH))
 
-    # North and south edges over the west band, from the west corner
+    # North and south edges over the west band, from the west corner, on the
+    # M5 tracks that no strap takes
+    spans = strap_spans(core)
     for names, y in ((ring_pin_order(), die_y1 - PIN_LENGTH / 2), (scan_pin_order(), PIN_LENGTH / 2)):
-        start = core_x0 + 1.0
-        if len(names) * EDGE_PIN_PITCH > west_band - 1.0:
-            sys.exit(f"floorplan: {len(names)} pins do not fit over the west band")
-        for index, name in enumerate(names):
-            x = on_track(start + index * EDGE_PIN_PITCH, EDGE_LAYER)
+        x = on_track(core_x0 + 1.0, EDGE_LAYER)
+        for name in names:
+            while any(x0 - EDGE_PIN_PITCH / 2 < x < x1 + EDGE_PIN_PITCH / 2 for x0, x1 in spans):
+                x = round(x + TRACKS[EDGE_LAYER][1], 3)
+            if x > core_x0 + west_band:
+                sys.exit(f"floorplan: {len(names)} pins do not fit over the west band")
             places.append((name, EDGE_LAYER, x, y, PIN_WIDTH, PIN_LENGTH))
+            x = round(x + EDGE_PIN_PITCH, 3)
     return places
 
 
@@ -296,7 +361,7 @@ def main():
     die = (round(width + 2 * CORE_MARGIN, 3), round(height + 2 * CORE_MARGIN, 3))
     core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + width, 3), round(CORE_MARGIN + height, 3))
     macros, west_band, columns = macro_rows(instances, sizes, core, west_area)
-    pin_places = pins(die, core, west_band)
+    pin_places = pins(die, core, west_band, sizes[BANK_MASTER][1])
 
     figures = {
         "cells": len(instances) - 12,
