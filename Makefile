@@ -120,8 +120,12 @@ place: $(BUILD)/3_place.odb
 # Clock trees, timing repair and legal placement
 # ------------------------------------------------------------------------------
 
+# Scan chain leaves in location or tree order (flow/scan_order.tcl)
+SCAN_LEAF_ORDER ?= location
+export SCAN_LEAF_ORDER
+
 $(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,cts,$(BUILD)/3_place.odb $(CTS) $(SETUP) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call stamp,cts,$(BUILD)/3_place.odb $(CTS) $(SETUP) $(CONSTRAINTS),$(PNR_VERSION) $(SCAN_LEAF_ORDER))
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/hash/cts
 	@mkdir -p $(BUILD)/logs

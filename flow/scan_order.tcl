@@ -8,9 +8,18 @@
 # chain is laid again along the leaves of the built tree. Flops keep their
 # places and only the SI pins move. Chains 0 to 6 share the clk flops evenly
 # and chain 7 takes the ring_clk flops, as at placement.
+#
+# SCAN_LEAF_ORDER sets the order of the leaves themselves: "location" snakes
+# them across the die, "tree" walks the tree depth first, so that leaves of
+# one parent buffer follow each other.
 
 set block [ord::get_db_block]
 set clk_chains 7
+
+set leaf_order [expr {[info exists ::env(SCAN_LEAF_ORDER)] ? $::env(SCAN_LEAF_ORDER) : "location"}]
+if {$leaf_order ni {location tree}} {
+  error "scan order: SCAN_LEAF_ORDER is $leaf_order, not location or tree"
+}
 
 source flow/scan_trace.tcl
 
@@ -52,10 +61,25 @@ for {set chain 0} {$chain <= $clk_chains} {incr chain} {
 # Link census
 # ------------------------------------------------------------------------------
 
-# Links between two flops: count, links across leaves, and length (um)
+# Net at the input of the cell that drives a clock net, NULL at the root
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    return NULL
+  }
+  set input [single_input [$driver getInst]]
+  if {$input == "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+# Links between two flops: count, links across leaves, links across parent
+# buffers, and length (um)
 proc link_census {insts} {
   set links 0
-  set across 0
+  set across_leaves 0
+  set across_parents 0
   set length 0
   foreach inst $insts {
     lassign [trace_source [$inst findITerm SI]] kind source
@@ -63,14 +87,19 @@ proc link_census {insts} {
       continue
     }
     incr links
-    if {[[$source findITerm CLK] getNet] != [[$inst findITerm CLK] getNet]} {
-      incr across
+    set leaf [[$inst findITerm CLK] getNet]
+    set source_leaf [[$source findITerm CLK] getNet]
+    if {$source_leaf != $leaf} {
+      incr across_leaves
+      if {[parent_net $source_leaf] != [parent_net $leaf]} {
+        incr across_parents
+      }
     }
     lassign [$source getLocation] x0 y0
     lassign [$inst getLocation] x1 y1
     incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   }
-  return [list $links $across [format %.0f [ord::dbu_to_microns $length]]]
+  return [list $links $across_leaves $across_parents [format %.0f [ord::dbu_to_microns $length]]]
 }
 
 set census_before [link_census $all_flops]
@@ -103,6 +132,23 @@ proc leaf_groups {insts} {
   return $groups
 }
 
+# Index of the item nearest to x y; each item starts with its own x and y
+proc nearest {items x y} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach item $items {
+    lassign $item item_x item_y
+    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 # Flops of each group by nearest neighbour, from the flop nearest to the end
 # of the group before
 proc flatten {groups} {
@@ -112,26 +158,20 @@ proc flatten {groups} {
     if {[llength $ordered]} {
       lassign [[lindex $ordered end] getLocation] x y
     }
-    while {[llength $insts]} {
-      set best 0
-      set best_distance -1
-      set index 0
-      foreach inst $insts {
-        lassign [$inst getLocation] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
-      }
-      set inst [lindex $insts $best]
-      set insts [lreplace $insts $best $best]
+    set items [lmap inst $insts {concat [$inst getLocation] [list $inst]}]
+    while {[llength $items]} {
+      set best [nearest $items $x $y]
+      lassign [lindex $items $best] x y inst
+      set items [lreplace $items $best $best]
       lappend ordered $inst
-      lassign [$inst getLocation] x y
     }
   }
   return $ordered
+}
+
+proc by_x {insts} {
+  set keyed [lmap inst $insts {list [lindex [$inst getLocation] 0] $inst}]
+  lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}
 }
 
 # Up the west half and down the east half, so both ends lie on the south side
@@ -143,17 +183,120 @@ proc u_order {insts} {
              [snake [lrange $groups $half end] $band 0]]
 }
 
+# ------------------------------------------------------------------------------
+# Order by tree
+# ------------------------------------------------------------------------------
+
+# Clock nets driven from a net through buffers, inverters and clock gates
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [single_input $inst] != $iterm} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+        lappend children [$output getNet]
+      }
+    }
+  }
+  return $children
+}
+
+# Sum of x, sum of y and count of the walked flops below a clock net
+proc subtree_sum {net} {
+  global walk_members walk_sums
+  if {[dict exists $walk_sums $net]} {
+    return [dict get $walk_sums $net]
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  if {[dict exists $walk_members $net]} {
+    foreach inst [dict get $walk_members $net] {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  foreach child [clock_children $net] {
+    lassign [subtree_sum $child] child_x child_y child_count
+    incr sum_x $child_x
+    incr sum_y $child_y
+    incr count $child_count
+  }
+  dict set walk_sums $net [list $sum_x $sum_y $count]
+  return [list $sum_x $sum_y $count]
+}
+
+# Depth first from a clock net: the net's own flops, west to east, then the
+# subtrees below it, each time the one nearest to the leaf taken last
+proc walk_tree {net} {
+  global walk_members walk_at walk_flops
+  if {[dict exists $walk_members $net]} {
+    set own [dict get $walk_members $net]
+    lappend walk_flops {*}[by_x $own]
+    set walk_at [lrange [lindex [leaf_groups $own] 0] 0 1]
+  }
+  set subtrees {}
+  foreach child [clock_children $net] {
+    lassign [subtree_sum $child] sum_x sum_y count
+    if {$count > 0} {
+      lappend subtrees [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $child]
+    }
+  }
+  while {[llength $subtrees]} {
+    set best [nearest $subtrees {*}$walk_at]
+    walk_tree [lindex $subtrees $best 2]
+    set subtrees [lreplace $subtrees $best $best]
+  }
+}
+
+# Flops of one clock in walk order, starting at the clock port
+proc tree_flops {port insts} {
+  global block walk_members walk_sums walk_at walk_flops
+  set walk_members [dict create]
+  foreach inst $insts {
+    dict lappend walk_members [[$inst findITerm CLK] getNet] $inst
+  }
+  set walk_sums [dict create]
+  set walk_flops {}
+  set bterm [$block findBTerm $port]
+  set walk_at [list [[$bterm getBBox] xCenter] [[$bterm getBBox] yCenter]]
+  walk_tree [$bterm getNet]
+  set reached [llength [lsort -unique $walk_flops]]
+  if {$reached != [llength $walk_flops] || $reached != [llength $insts]} {
+    error "scan order: the walk of the $port tree takes [llength $walk_flops] flops,\
+      $reached of them once, of [llength $insts]"
+  }
+  return $walk_flops
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
 # The clk flops are cut into strips of equal count, leaf by leaf from west to
-# east, so that only a leaf on a cut is shared by two chains
-set clk_flops {}
-foreach group [lsort -integer -index 0 [leaf_groups [dict get $flops clk]]] {
-  set keyed {}
-  foreach inst [lindex $group 2] {
-    lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+# east or in walk order, so that only a leaf on a cut is shared by two chains
+if {$leaf_order == "tree"} {
+  set clk_flops [tree_flops clk [dict get $flops clk]]
+  set ring_flops [tree_flops ring_clk [dict get $flops ring_clk]]
+} else {
+  set clk_flops {}
+  foreach group [lsort -integer -index 0 [leaf_groups [dict get $flops clk]]] {
+    lappend clk_flops {*}[by_x [lindex $group 2]]
   }
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend clk_flops [lindex $item 1]
+  set ring_flops [dict get $flops ring_clk]
+}
+
+proc chain_order {insts} {
+  global leaf_order
+  if {$leaf_order == "tree"} {
+    return [flatten [leaf_groups $insts]]
   }
+  return [u_order $insts]
 }
 
 set count [llength $clk_flops]
@@ -161,9 +304,9 @@ set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * $count / $clk_chains}]
   set last [expr {($chain + 1) * $count / $clk_chains - 1}]
-  lappend chains [u_order [lrange $clk_flops $first $last]]
+  lappend chains [chain_order [lrange $clk_flops $first $last]]
 }
-lappend chains [u_order [dict get $flops ring_clk]]
+lappend chains [chain_order $ring_flops]
 
 set ordered [lmap chain $chains {clear_end $chain $first_stages}]
 
@@ -237,12 +380,12 @@ foreach name [lsort -unique $loose] {
 
 set census_after [link_census $all_flops]
 set stream [open $reports/4_cts_scan.rpt w]
-puts $stream [format "%-24s %10s %10s" "" placement "tree leaf"]
-foreach label {links "links across leaves" "link length (um)"} before $census_before \
-        after $census_after {
-  puts $stream [format "%-24s %10s %10s" $label $before $after]
+puts $stream [format "%-26s %10s %10s" "" placement "$leaf_order order"]
+foreach label {links "links across leaves" "links across parents" "link length (um)"} \
+        before $census_before after $census_after {
+  puts $stream [format "%-26s %10s %10s" $label $before $after]
 }
-puts $stream [format "%-24s %10s %10d" "repair buffers dropped" "" $dropped]
+puts $stream [format "%-26s %10s %10d" "repair buffers dropped" "" $dropped]
 puts $stream ""
 set chain_index 0
 foreach chain $ordered {
@@ -253,3 +396,5 @@ foreach chain $ordered {
 close $stream
 puts "scan order: links across leaves [lindex $census_before 1] before,\
   [lindex $census_after 1] after, $dropped repair buffers dropped"
+puts "scan order: $leaf_order order, [lindex $census_after 1] links across leaves,\
+  [lindex $census_after 2] across parent buffers, [lindex $census_after 3] um of links"
