@@ -15,7 +15,7 @@ PATHS_REPORT := $(BUILD)/reports/worst_paths.rst
 HOLD_REPORT  := $(BUILD)/reports/hold_census.txt
 IMAGES       := $(BUILD)/images
 
-.PHONY: worst-paths hold-census pictures-final congestion-rounds
+.PHONY: worst-paths hold-census scan-hold pictures-final congestion-rounds
 
 # ------------------------------------------------------------------------------
 # Worst setup paths at the slow corner, hold paths at the fast one
@@ -51,6 +51,21 @@ hold-census:
 	    || { tail -20 $(BUILD)/logs/hold_$$step.log; exit 1; }; \
 	done
 	@cat $(HOLD_REPORT)
+
+# ------------------------------------------------------------------------------
+# Scan links and their hold repair on global routes
+# ------------------------------------------------------------------------------
+
+# The clock tree stage's scan link census, then the route stage's hold repair
+# classed by endpoint. Detailed routing is not run.
+scan-hold:
+	$(call need,$(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_scan.rpt $(BUILD)/tech/tech.tcl)
+	@mkdir -p $(BUILD)/logs
+	BUILD=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) scripts/scan_hold.tcl > $(BUILD)/logs/scan_hold.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/scan_hold.log; exit 1; }
+	@sed -n '1,6p' $(BUILD)/reports/4_cts_scan.rpt
+	@echo
+	@cat $(BUILD)/reports/scan_hold.txt
 
 # ------------------------------------------------------------------------------
 # Unit and clock tree pictures of the final layout

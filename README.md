@@ -176,9 +176,15 @@ SPEF, SDC and their checksums in `build/lcu/views/`), `make views-commit` and
 `make views-compare`, `make checks` (scan flush, reset check, the workload
 over seeds 0 to 45 with the queue high-water marks, and layout targets),
 `make check-seeds` (the workload seeds alone), `make worst-paths`, `make hold-census`, `make congestion-rounds` and
-`make pictures-final` (reports of a routed build), `make equiv-units` (each
+`make pictures-final` (reports of a routed build), `make scan-hold` (scan link
+census and the route stage's hold repair by endpoint class, on a clock tree
+stage), `make equiv-units` (each
 unit against an earlier release, `EQUIV_BASE`), `make sim` (the testbench in
 the simulator) and `make model` (the protocol models, outside CI).
+
+`SCAN_LEAF_ORDER=tree` walks the clock tree depth first to order the scan
+chains' leaves, in place of the default `location`. The value enters the clock
+tree stage's hash, so it must be given on every call for that build folder.
 
 ## Layout of the repository
 
