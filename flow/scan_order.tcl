@@ -169,11 +169,6 @@ proc flatten {groups} {
   return $ordered
 }
 
-proc by_x {insts} {
-  set keyed [lmap inst $insts {list [lindex [$inst getLocation] 0] $inst}]
-  lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}
-}
-
 # Up the west half and down the east half, so both ends lie on the south side
 proc u_order {insts} {
   set groups [lsort -integer -index 0 [leaf_groups $insts]]
@@ -204,64 +199,57 @@ proc clock_children {net} {
   return $children
 }
 
-# Sum of x, sum of y and count of the walked flops below a clock net
-proc subtree_sum {net} {
-  global walk_members walk_sums
-  if {[dict exists $walk_sums $net]} {
-    return [dict get $walk_sums $net]
+# Walked flops below a clock net as {x y inst}
+proc subtree_items {net} {
+  global walk_members walk_below
+  if {[dict exists $walk_below $net]} {
+    return [dict get $walk_below $net]
   }
-  set sum_x 0
-  set sum_y 0
-  set count 0
+  set items {}
   if {[dict exists $walk_members $net]} {
-    foreach inst [dict get $walk_members $net] {
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
+    set items [lmap inst [dict get $walk_members $net] {concat [$inst getLocation] [list $inst]}]
   }
   foreach child [clock_children $net] {
-    lassign [subtree_sum $child] child_x child_y child_count
-    incr sum_x $child_x
-    incr sum_y $child_y
-    incr count $child_count
+    lappend items {*}[subtree_items $child]
   }
-  dict set walk_sums $net [list $sum_x $sum_y $count]
-  return [list $sum_x $sum_y $count]
+  dict set walk_below $net $items
+  return $items
 }
 
-# Depth first from a clock net: the net's own flops, west to east, then the
-# subtrees below it, each time the one nearest to the leaf taken last
+# Depth first from a clock net: the net's own flops by nearest neighbour,
+# then the subtrees below it, each time the one that holds the flop nearest
+# to the flop taken last
 proc walk_tree {net} {
   global walk_members walk_at walk_flops
   if {[dict exists $walk_members $net]} {
-    set own [dict get $walk_members $net]
-    lappend walk_flops {*}[by_x $own]
-    set walk_at [lrange [lindex [leaf_groups $own] 0] 0 1]
+    set own [flatten [list [list {*}$walk_at [dict get $walk_members $net]]]]
+    lappend walk_flops {*}$own
+    set walk_at [[lindex $own end] getLocation]
   }
-  set subtrees {}
-  foreach child [clock_children $net] {
-    lassign [subtree_sum $child] sum_x sum_y count
-    if {$count > 0} {
-      lappend subtrees [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $child]
-    }
-  }
+  set subtrees [lmap child [clock_children $net] {
+    if {![llength [subtree_items $child]]} continue
+    set child
+  }]
   while {[llength $subtrees]} {
-    set best [nearest $subtrees {*}$walk_at]
-    walk_tree [lindex $subtrees $best 2]
+    set entries {}
+    foreach child $subtrees {
+      set items [subtree_items $child]
+      lappend entries [concat [lrange [lindex $items [nearest $items {*}$walk_at]] 0 1] [list $child]]
+    }
+    set best [nearest $entries {*}$walk_at]
+    walk_tree [lindex $entries $best 2]
     set subtrees [lreplace $subtrees $best $best]
   }
 }
 
 # Flops of one clock in walk order, starting at the clock port
 proc tree_flops {port insts} {
-  global block walk_members walk_sums walk_at walk_flops
+  global block walk_members walk_below walk_at walk_flops
   set walk_members [dict create]
   foreach inst $insts {
     dict lappend walk_members [[$inst findITerm CLK] getNet] $inst
   }
-  set walk_sums [dict create]
+  set walk_below [dict create]
   set walk_flops {}
   set bterm [$block findBTerm $port]
   set walk_at [list [[$bterm getBBox] xCenter] [[$bterm getBBox] yCenter]]
@@ -286,15 +274,19 @@ if {$leaf_order == "tree"} {
 } else {
   set clk_flops {}
   foreach group [lsort -integer -index 0 [leaf_groups [dict get $flops clk]]] {
-    lappend clk_flops {*}[by_x [lindex $group 2]]
+    set keyed [lmap inst [lindex $group 2] {list [lindex [$inst getLocation] 0] $inst}]
+    foreach item [lsort -integer -index 0 $keyed] {
+      lappend clk_flops [lindex $item 1]
+    }
   }
   set ring_flops [dict get $flops ring_clk]
 }
 
+# The walk has already laid each leaf's flops by nearest neighbour
 proc chain_order {insts} {
   global leaf_order
   if {$leaf_order == "tree"} {
-    return [flatten [leaf_groups $insts]]
+    return $insts
   }
   return [u_order $insts]
 }
