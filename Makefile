@@ -121,7 +121,7 @@ place: $(BUILD)/3_place.odb
 # ------------------------------------------------------------------------------
 
 # Scan chain leaves in location or tree order (flow/scan_order.tcl)
-SCAN_LEAF_ORDER ?= location
+SCAN_LEAF_ORDER ?= tree
 export SCAN_LEAF_ORDER
 
 $(BUILD)/hash/cts: $(BUILD)/3_place.odb FORCE

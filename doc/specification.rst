@@ -635,7 +635,9 @@ ring clock's period and ``scan_en`` is high. Full scan uses eight chains. Chains
 registers. No chain mixes clocks or ends on the first stage of a synchronizer.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each chain is ordered by
 clock tree leaf, so consecutive registers share a leaf wherever they can and
-the links see little clock skew.
+the links see little clock skew. The leaves follow a depth-first walk of the
+tree, so a link that leaves one leaf mostly reaches another of the same parent
+buffer.
 
 Clock gates (``lcu_clock_gate``) gate the register groups of the banks, the
 request switch and the ring node that load under an enable, one gate for each

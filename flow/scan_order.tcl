@@ -16,7 +16,7 @@
 set block [ord::get_db_block]
 set clk_chains 7
 
-set leaf_order [expr {[info exists ::env(SCAN_LEAF_ORDER)] ? $::env(SCAN_LEAF_ORDER) : "location"}]
+set leaf_order [expr {[info exists ::env(SCAN_LEAF_ORDER)] ? $::env(SCAN_LEAF_ORDER) : "tree"}]
 if {$leaf_order ni {location tree}} {
   error "scan order: SCAN_LEAF_ORDER is $leaf_order, not location or tree"
 }

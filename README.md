@@ -182,8 +182,9 @@ stage), `make equiv-units` (each
 unit against an earlier release, `EQUIV_BASE`), `make sim` (the testbench in
 the simulator) and `make model` (the protocol models, outside CI).
 
-`SCAN_LEAF_ORDER=tree` walks the clock tree depth first to order the scan
-chains' leaves, in place of the default `location`. The value enters the clock
+The scan chains' leaves are ordered by a depth-first walk of the clock tree
+(`SCAN_LEAF_ORDER=tree`, the default), or by location alone
+(`SCAN_LEAF_ORDER=location`, release 1.5's order). The value enters the clock
 tree stage's hash, so it must be given on every call for that build folder.
 
 ## Layout of the repository
