@@ -213,7 +213,7 @@ equiv-synth: $(BUILD)/1_synth.v
 # Monitors of internal state, bound into the design. They stay out of the
 # design's bench, because the sign-off command runs that bench on flat netlists
 # too and refuses one that reaches inside the design.
-MONITORS := tb/lcu_latency_monitor.sv tb/lcu_walk_monitor.sv tb/lcu_monitor_bind.sv
+MONITORS := tb/lcu_latency_monitor.sv tb/lcu_walk_monitor.sv tb/lcu_scan_enable_monitor.sv tb/lcu_monitor_bind.sv
 
 # Directed benches with a top of their own, run once each after the bench
 DIRECTED := lcu_walk_race_tb lcu_dirty_halves_tb

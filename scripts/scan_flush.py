@@ -17,13 +17,15 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "flow"))
 import tech  # noqa: E402
 
-CHAINS        = 8
-RING_CHAIN    = 7
-EXTRA_SHIFTS  = 200
-CORE_HALF_NS  = 5
-RING_HALF_NS  = 7
-MODELS        = ROOT / "tb" / "models"
-OWN_MODELS    = {"ICGx1_ASAP7_75t_R", "fakeram_256x64", "fakeram7_256x32"}
+CHAINS           = 8
+RING_CHAIN       = 7
+EXTRA_SHIFTS     = 200
+CORE_HALF_NS     = 5
+RING_HALF_NS     = 7
+SCAN_EN_DELAY_NS = 0.5
+MODELS           = ROOT / "tb" / "models"
+SCAN_EN_MONITOR  = ROOT / "tb" / "lcu_scan_enable_monitor.sv"
+OWN_MODELS       = {"ICGx1_ASAP7_75t_R", "fakeram_256x64", "fakeram7_256x32"}
 
 # -----------------------------------------------------------------------------
 # Liberty
@@ -260,13 +262,13 @@ class Chains:
 # Testbench
 # -----------------------------------------------------------------------------
 
-def testbench(top, shifts):
+def testbench(top, shifts, scan_en_delay):
     return f"""\
 `timescale 1ns/1ps
 module scan_flush_tb;
   logic       clk = 0;
   logic       ring_clk = 0;
-  logic       scan_en = 1;
+  logic       scan_en = 0;
   logic [7:0] scan_in = 0;
   wire  [7:0] scan_out;
   logic [31:0] lfsr [8];
@@ -281,6 +283,9 @@ module scan_flush_tb;
     .gnt0_data(), .gnt1_data(), .gnt2_data(), .gnt3_data(),
     .ring_in_ready(), .ring_out_valid(), .ring_out_data());
 
+  lcu_scan_enable_monitor #(.FUNCTIONAL(1'b0)) scan_enable_monitor (.clk(clk), .ring_clk(ring_clk),
+    .core_reset(1'b0), .scan_en(scan_en));
+
   function automatic logic [31:0] step(logic [31:0] value);
     return {{value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]}};
   endfunction
@@ -291,6 +296,14 @@ module scan_flush_tb;
   // the rising one.
   initial begin
     for (int chain = 0; chain < 8; chain++) lfsr[chain] = 32'h1234_5677 + 32'h0101_3579 * chain;
+
+    // One capture edge, then scan_en is raised just after it. The constraints
+    // give scan_en eight core periods, so it must not change at the falling
+    // edge as the scan inputs do.
+    #{CORE_HALF_NS} clk = 1;
+    #{scan_en_delay} scan_en = 1;
+    #{CORE_HALF_NS - scan_en_delay} clk = 0;
+
     fork
       for (int cycle = 0; cycle < {shifts}; cycle++) begin
         for (int chain = 0; chain < 7; chain++) begin
@@ -328,21 +341,22 @@ def build_and_run(args, instances, cells, shifts):
     library = "".join(cell_model(name, cells[name]) for name in sorted(used - OWN_MODELS - physical))
     library += "".join(f"module {name} ();\nendmodule\n" for name in sorted(physical))
     (work / "cells.v").write_text(library)
-    (work / "scan_flush_tb.sv").write_text(testbench(args.top, shifts))
+    (work / "scan_flush_tb.sv").write_text(testbench(args.top, shifts, args.scan_en_delay))
     own = [MODELS / f"{name}.sv" for name in sorted(used & OWN_MODELS)]
 
     command = [args.verilator, "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_flush_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                "--x-initial", "unique", "--x-assign", "unique", "-O1", "-CFLAGS", "-O1",
                "--Mdir", str(work / "obj"), "-o", "scan_flush",
-               str(work / "cells.v"), *map(str, own), str(Path(args.netlist).resolve()), str(work / "scan_flush_tb.sv")]
+               str(work / "cells.v"), *map(str, own), str(Path(args.netlist).resolve()), str(SCAN_EN_MONITOR),
+               str(work / "scan_flush_tb.sv")]
     with open(work / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, check=False).returncode:
             raise RuntimeError(f"the netlist does not build, see {work / 'build.log'}")
     result = subprocess.run([str(work / "obj" / "scan_flush"), "+verilator+rand+reset+2", "+verilator+seed+7"],
                             capture_output=True, text=True, check=False)
     (work / "run.log").write_text(result.stdout + result.stderr)
-    if result.returncode:
+    if result.returncode and "BENCH FAIL scan enable monitor" not in result.stdout:
         raise RuntimeError(f"the simulation stopped, see {work / 'run.log'}")
     return result.stdout
 
@@ -372,6 +386,21 @@ def judge(output, chains):
     return results
 
 
+def judge_scan_enable(output):
+    """Verdict and result line of the scan enable monitor."""
+    summary = re.search(r"^scan enable monitor: (\d+) changes and (\d+) clock edges checked, (\d+) violations",
+                        output, re.M)
+    if not summary:
+        return False, "FAIL  scan enable  the monitor printed no summary"
+    changes, edges, violations = map(int, summary.groups())
+    first = re.search(r"^BENCH FAIL scan enable monitor: .*?first: (.*)$", output, re.M)
+    ok = violations == 0 and changes > 0
+    text = f"{changes} changes, {edges} clock edges, {violations} violations"
+    if first:
+        text += f", first: {first.group(1)}"
+    return ok, f"{'PASS' if ok else 'FAIL'}  scan enable  {text}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
     parser.add_argument("netlist", help="layout netlist with the chains stitched")
@@ -379,6 +408,8 @@ def main():
     parser.add_argument("--work", default="build/checks/scan_flush", help="build folder of the simulation")
     parser.add_argument("--report", help="figures file to write")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--scan-en-delay", type=float, default=SCAN_EN_DELAY_NS,
+                        help="ns from the capture edge of clk to the rise of scan_en")
     parser.add_argument("--verilator", default="verilator")
     args = parser.parse_args()
 
@@ -406,6 +437,10 @@ def main():
             clock = "ring_clk" if chain == RING_CHAIN else "clk"
             lines.append(f"{'PASS' if ok else 'FAIL'}  chain {chain}  {clock:<8} {length:5d} flops  "
                          f"{inversions:5d} inversions  {checked} bits checked, {mismatches} wrong")
+        ok, line = judge_scan_enable(output)
+        passed += 1 if ok else 0
+        failed += 0 if ok else 1
+        lines.append(line)
     except (ValueError, RuntimeError, OSError) as error:
         lines.append(f"FAIL  scan flush cannot run: {error}")
         failed += 1

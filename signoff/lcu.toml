@@ -176,6 +176,21 @@ command = "python3 scripts/scan_flush.py build/lcu/6_final.v --threads 4 --work 
 says    = "FAIL  chain 3"
 needs   = ["build/lcu/6_final.v"]
 
+# scan_en raised at the falling edge of clk in the scan flush, 5 ns ahead of
+# the next rising edge, and raised for one core cycle in the directed benches,
+# both caught by the scan enable monitor. The stages are kept as they are, so
+# that the check reads the copied netlist.
+[[fault]]
+patch   = "tests/faults/scan_en_falling_edge.patch"
+command = "make -o build/lcu/6_final.odb check-scan"
+says    = "FAIL  scan enable"
+needs   = ["build/lcu/6_final.v"]
+
+[[fault]]
+patch   = "tests/faults/scan_en_functional_pulse.patch"
+command = "make sim TESTS=+test=seed"
+says    = "BENCH FAIL scan enable monitor"
+
 [[fault]]
 name    = "pin_off_edge"
 build   = "python3 tests/faults/pin_off_edge.py build/lcu/2_floorplan.def build/lcu/3_place.def"

@@ -4,3 +4,4 @@
 
 bind lcu_top lcu_latency_monitor u_latency_monitor (.*);
 bind lcu_top lcu_walk_monitor #(.WALKERS(WALKERS)) u_walk_monitor (.*);
+bind lcu_top lcu_scan_enable_monitor u_scan_enable_monitor (.*);

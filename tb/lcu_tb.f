@@ -24,6 +24,7 @@ tb/lcu_ref_model.sv
 tb/lcu_tb.sv
 tb/lcu_latency_monitor.sv
 tb/lcu_walk_monitor.sv
+tb/lcu_scan_enable_monitor.sv
 tb/lcu_monitor_bind.sv
 tb/lcu_port_harness.sv
 tb/lcu_walk_race_tb.sv

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# test_scan_flush.py    Scan flush against a stopped and a broken chain
+# test_scan_flush.py    Scan flush against broken chains and a late scan enable
 # -----------------------------------------------------------------------------
 
 import subprocess
@@ -23,8 +23,8 @@ RING_FLOP = "chain7_flop1 (.CLK(ring_clk)"
 CORE_FLOP = "chain7_flop1 (.CLK(clk_leaf)"
 
 
-def run_check(netlist, work):
-    result = subprocess.run([sys.executable, str(CHECK), str(netlist), "--work", str(work)],
+def run_check(netlist, work, *options):
+    result = subprocess.run([sys.executable, str(CHECK), str(netlist), "--work", str(work), *options],
                             capture_output=True, text=True, check=False, cwd=ROOT)
     return result.returncode, result.stdout.splitlines()
 
@@ -61,7 +61,15 @@ class ScanFlush(unittest.TestCase):
         code, lines = run_check(self.edited((STOPPED, RUNNING)), self.work / "running")
         self.assertEqual(code, 0, lines)
         self.assertFalse(failures(lines))
-        self.assertEqual(lines[-1], "8 passed, 0 failed")
+        self.assertEqual(lines[-1], "9 passed, 0 failed")
+
+    def test_late_scan_enable_fails(self):
+        # scan_en rises at the falling edge of clk, 5 ns ahead of the next rising edge
+        code, lines = run_check(self.edited((STOPPED, RUNNING)), self.work / "late", "--scan-en-delay", "5")
+        self.assertEqual(code, 1, lines)
+        self.assertEqual(len(failures(lines)), 1, lines)
+        self.assertIn("scan enable", failures(lines)[0])
+        self.assertIn("clk rose 5.000 ns later", failures(lines)[0])
 
     def test_forked_chain_fails(self):
         # The third flop of chain 2 takes the first one's output, so the chain forks
