@@ -68,10 +68,12 @@ shift  ``scan_in[6:0]``, ``scan_out[6:0]``                       ``clk``       4
 shift  ``scan_in[7]``, ``scan_out[7]``                           ``ring_clk``  4 ns         4 ns
 =====  ========================================================  ============  ===========  ============
 
-In mode shift ``scan_en`` is held high by case analysis and is not timed as
-data. The reset inputs carry no budget. Each is bounded inside the block to
-one ``clk`` period from its pin and enters its own synchronizer, so it may
-switch at any time.
+In mode func ``scan_en`` keeps its 530 ps input delay, but its paths to the
+registers of both clocks are given eight ``clk`` periods (9.408 ns) for setup
+and keep their hold check at the launch edge. In mode shift ``scan_en`` is held
+high by case analysis and is not timed as data. The reset inputs carry no
+budget. Each is bounded inside the block to one ``clk`` period from its pin and
+enters its own synchronizer, so it may switch at any time.
 
 
 4. Clocks
@@ -177,7 +179,10 @@ chain 7 holds ``ring_clk`` registers, so chain 7 must be shifted with
 ``ring_clk`` and the others with ``clk``. Both clocks shift at 100 MHz (10 ns)
 with ``scan_en`` high. The clock gates take ``scan_en`` as their test enable,
 so the gated clocks run during shift. ``scan_en`` must be held low in mode
-func.
+func. It may change only while both clocks run at the shift period, and each
+change must come at least 8.878 ns before the next rising edge of ``clk`` and
+of ``ring_clk``. The scan flush and the scan enable monitor of the testbench
+assert this spacing.
 
 The chains are ordered once the clock trees are built. Each chain runs leaf by
 leaf through the tree, so consecutive flops share a clock buffer or clock gate
@@ -284,7 +289,8 @@ The block does not detect the following at its ports, and the chip must
 ensure them.
 
 * The minimum reset length of section 5, with both clocks running.
-* ``scan_en`` low in mode func.
+* ``scan_en`` low in mode func, and its spacing from the clock edges of
+  section 7 in test.
 * The grant port rule of section 10.
 * A release sent only after its grant and only by a holder of the frame. The
   block records no holders. A valid release from any port releases the frame,
