@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# reports.mk    Worst paths, hold buffer census and final pictures
+# reports.mk    Worst paths, hold and scan enable census, pictures
 # ------------------------------------------------------------------------------
 
 # Included by the Makefile after tools/tools.mk, so BUILD, THREADS and PNR_RUN
@@ -10,12 +10,13 @@
 # report never starts a stage of the flow again.
 need = @for file in $(1); do [ -f $$file ] || { echo "$$file is missing"; exit 1; }; done
 
-PATHS_STAGE  ?= 6_final
-PATHS_REPORT := $(BUILD)/reports/worst_paths.rst
-HOLD_REPORT  := $(BUILD)/reports/hold_census.txt
-IMAGES       := $(BUILD)/images
+PATHS_STAGE   ?= 6_final
+PATHS_REPORT  := $(BUILD)/reports/worst_paths.rst
+HOLD_REPORT   := $(BUILD)/reports/hold_census.txt
+SCAN_EN_STAGE ?= 6_final
+IMAGES        := $(BUILD)/images
 
-.PHONY: worst-paths hold-census scan-hold pictures-final congestion-rounds
+.PHONY: worst-paths hold-census scan-hold scan-en-report pictures-final congestion-rounds
 
 # ------------------------------------------------------------------------------
 # Worst setup paths at the slow corner, hold paths at the fast one
@@ -66,6 +67,19 @@ scan-hold:
 	@sed -n '1,6p' $(BUILD)/reports/4_cts_scan.rpt
 	@echo
 	@cat $(BUILD)/reports/scan_hold.txt
+
+# ------------------------------------------------------------------------------
+# Scan enable buffer tree and the classes of the worst setup paths
+# ------------------------------------------------------------------------------
+
+# A stage without a SPEF of its own is timed on global routes
+scan-en-report:
+	$(call need,$(BUILD)/$(SCAN_EN_STAGE).odb $(BUILD)/tech/tech.tcl)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	BUILD=$(BUILD) STAGE=$(SCAN_EN_STAGE) THREADS=$(THREADS) REPORT=$(BUILD)/reports/scan_en_$(SCAN_EN_STAGE).txt \
+	  $(PNR_RUN) scripts/scan_en_tree.tcl > $(BUILD)/logs/scan_en_$(SCAN_EN_STAGE).log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/scan_en_$(SCAN_EN_STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/scan_en_$(SCAN_EN_STAGE).txt
 
 # ------------------------------------------------------------------------------
 # Unit and clock tree pictures of the final layout
