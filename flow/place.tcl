@@ -80,6 +80,5 @@ puts $report "scan_en tree: $buffers buffers, largest fanout $widest"
 close $report
 
 # Congestion as the global router sees the placed cells
-tee -file $reports/3_place_global_route.log {
-  global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose
-}
+tee -file $reports/3_place_global_route.log \
+  [list global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose]

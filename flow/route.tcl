@@ -16,11 +16,12 @@ file mkdir $reports
 
 set_route_adjustments
 
+# The logging wrapper runs its body unsubstituted, so the command is built as
+# a list
 set congestion $reports/5_route_congestion.rpt
 file delete $congestion
-tee -file $reports/5_route_global.log {
-  global_route -congestion_report_file $congestion -verbose
-}
+tee -file $reports/5_route_global.log \
+  [list global_route -congestion_report_file $congestion -verbose]
 check_overflow route $congestion
 
 # ------------------------------------------------------------------------------
