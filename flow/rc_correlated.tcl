@@ -2,12 +2,8 @@
 # rc_correlated.tcl    Wire RC fitted to the block's extraction (generated)
 # -----------------------------------------------------------------------------
 # Written by scripts/correlate_rc.py from the routed layouts
-#   build/lcu_full2/6_final.def (sha256 d05a0f9acbe93fe7)
-#   build/run006/6_final.def (sha256 66d680d0d2a49f35)
-#   build/run007/6_final.def (sha256 1b32e8e95d1303b0)
-#   build/run008/6_final.def (sha256 8e295f7d2ec3950c)
-#   build/cts20/6_final.def (sha256 7ffa4a09a7872b53)
-#   build/gr1/6_final.def (sha256 b98682b56312ff6a)
+#   build/trial2/6_final.def (sha256 ef0c929d89895170)
+#   build/trial3/6_final.def (sha256 8657cd6730a486b1)
 # extracted with the kit's rcx_patterns.rules. Values per um, in kilohm and fF.
 
 # Layers, fitted to each routed net's extracted resistance and capacitance
@@ -15,22 +11,22 @@
 # keeps the rules' resistance and the kit's capacitance.
 #                                                       signal um  clock um
 set_layer_rc -layer M1 -resistance 0.031287 -capacitance 1e-10  ;#         0         0
-set_layer_rc -layer M2 -resistance 0.029791 -capacitance 0.175468  ;#    603715     50456
-set_layer_rc -layer M3 -resistance 0.031302 -capacitance 0.141264  ;#    987308     60540
-set_layer_rc -layer M4 -resistance 0.018019 -capacitance 0.176981  ;#    878131     24467
-set_layer_rc -layer M5 -resistance 0.018988 -capacitance 0.139966  ;#    683995     14882
-set_layer_rc -layer M6 -resistance 0.011878 -capacitance 0.166106  ;#    564364     13144
-set_layer_rc -layer M7 -resistance 0.012510 -capacitance 0.148868  ;#    294844      8743
+set_layer_rc -layer M2 -resistance 0.029768 -capacitance 0.174215  ;#    209940     20936
+set_layer_rc -layer M3 -resistance 0.031289 -capacitance 0.152726  ;#    377609     50940
+set_layer_rc -layer M4 -resistance 0.018023 -capacitance 0.173135  ;#    284609     34861
+set_layer_rc -layer M5 -resistance 0.018987 -capacitance 0.145108  ;#    245966     14452
+set_layer_rc -layer M6 -resistance 0.011878 -capacitance 0.154341  ;#    154668     20891
+set_layer_rc -layer M7 -resistance 0.012510 -capacitance 0.155995  ;#    114602      8328
 
 # Vias, the kit's values. Extraction takes them from here, as the rules
 # hold none, so they are not fitted.
 #                                               signal     clock
-set_layer_rc -via V1 -resistance 0.0172  ;#   2113171    134208
-set_layer_rc -via V2 -resistance 0.0172  ;#   2530882    146319
-set_layer_rc -via V3 -resistance 0.0172  ;#    774113     39323
-set_layer_rc -via V4 -resistance 0.0118  ;#    297873     12031
-set_layer_rc -via V5 -resistance 0.0118  ;#    133126      4072
-set_layer_rc -via V6 -resistance 0.0082  ;#     61233      2257
+set_layer_rc -via V1 -resistance 0.0172  ;#    615790     65510
+set_layer_rc -via V2 -resistance 0.0172  ;#    832965     75458
+set_layer_rc -via V3 -resistance 0.0172  ;#    296507     40673
+set_layer_rc -via V4 -resistance 0.0118  ;#    102952     11322
+set_layer_rc -via V5 -resistance 0.0118  ;#     43812      4403
+set_layer_rc -via V6 -resistance 0.0082  ;#     20926      2298
 set_layer_rc -via V7 -resistance 0.0082
 set_layer_rc -via V8 -resistance 0.0063
 
@@ -45,7 +41,7 @@ set_layer_rc -via V8 -resistance 0.0063
 # stacks at the pins hold much of the extracted resistance and little of
 # the delay.
 # Clock resistance is the fitted clock wire and vias spread the same way,
-# times 0.179, which gives no mean error in clock arrival at the
+# times 0.267, which gives no mean error in clock arrival at the
 # registers at the fast corner.
-set_wire_rc -signal -h_resistance 0.033003 -v_resistance 0.014365 -h_capacitance 0.174193 -v_capacitance 0.138558
-set_wire_rc -clock  -h_resistance 0.011565 -v_resistance 0.011034 -h_capacitance 0.175848 -v_capacitance 0.114673
+set_wire_rc -signal -h_resistance 0.015274 -v_resistance 0.030549 -h_capacitance 0.170080 -v_capacitance 0.147408
+set_wire_rc -clock  -h_resistance 0.010604 -v_resistance 0.014323 -h_capacitance 0.156126 -v_capacitance 0.120036
