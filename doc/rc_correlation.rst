@@ -25,7 +25,10 @@ on other designs. The tables are part of the hand-off, and later blocks in
 this kit and metal stack can start from them until they have routed layouts
 of their own.
 
-The table in force was fitted on the six routed layouts listed below
+The tables in force since the second outline were fitted on two trial
+layouts of that outline (section 10). Sections 2 to 9 describe the first
+outline's tables and the method, which is unchanged. The first outline's table
+was fitted on the six routed layouts listed below
 together. All are the WALKERS = 2 netlist at 850 MHz. The build folder names
 the copy of each run's build folder that the table's header lists.
 
@@ -540,3 +543,65 @@ paths much as OpenROAD's does, but how far its wire delays follow OpenROAD's
 with the same tables was not measured further. The correlation therefore
 holds for OpenROAD with these tables; a block that runs its stages in the
 tool inherits them with that caveat.
+
+
+10. Second Outline
+==================
+
+The second outline (Specification, section 11.1) is 30 um taller and 15 um
+narrower than the first, and its ``scan_en`` paths are timed against the
+shift period, so they no longer fill the worst paths. With the first
+outline's tables, trial 2 of run 029 read both estimates 18% low. Its worst
+paths ran from the read data of the south wait macro to the free-list
+manager's command registers, through 97 um nets on M5 up the wait channel.
+Their extracted resistance matches the M5 layer value, but the placement
+estimate's vertical resistance (0.0144 kohm/um) is weighted by the first
+outline's mix of layers, and the dense vertical run beside the straps carries
+about 0.2 fF/um against 0.14 fF/um estimated.
+
+Both tables were fitted again with the commands of sections 1 and 9, first on
+trial 2 alone and then on trials 2 and 3 together, with the extractions of
+the earlier fit reused::
+
+   python3 scripts/correlate_rc.py --fit build/trial2 --fit build/trial3 \
+     --table flow/rc_correlated.tcl --work build/rcfit --reuse --threads 7 --jobs 2
+   python3 scripts/fit_global_route_rc.py --fit build/trial2 --fit build/trial3 \
+     --table flow/rc_global_route.tcl --work build/rcfit --reuse --threads 7 --jobs 2
+
+Each took 20 to 25 minutes. The layer values moved by less than 1%, since
+they follow the same rules and layers. The estimate values moved as below.
+
+==========================  ===================  ===================  ===================
+Value                       First outline        Fitted on trial 2    Fitted on 2 and 3
+==========================  ===================  ===================  ===================
+Signal R, h / v (kohm/um)   0.0330 / 0.0144      0.0246 / 0.0273      0.0153 / 0.0305
+Clock R factor              0.179                0.258                0.267
+Global route R, M1-M3       0.5918               0.6368               0.6361
+Global route R, M4-M7       0.7808               1.2735               1.1075
+Global route C              0.8152               0.8182               0.8205
+==========================  ===================  ===================  ===================
+
+The table fitted on trial 2 alone overshot on trial 3, which was built with
+it: the repair had buffered the long read nets, and the worst paths moved to
+shorter ones that the higher vertical resistance reads high. The wire delay of
+each layout against each table is listed below (layout check of each trial,
+``make check-correlation``).
+
+==================  ====================  ============  ============  ============
+Layout              Tables                Placement     Global route  Net cap.
+==================  ====================  ============  ============  ============
+Run 027             first outline         +1.5%         +1.2%         -0.1%
+Trial 2             first outline         -18.3%        -17.7%        -0.4%
+Trial 3             fitted on trial 2     +10.8%        +9.7%         +0.6%
+Trial 4             fitted on 2 and 3     -0.4%         +3.8%         +0.4%
+==================  ====================  ============  ============  ============
+
+Trial 4 was held out of the fit and carries the release's sources. Over the
+three trials of the second outline the signed mean spread over 29 points
+(placement) and 27 points (global route), and the mean absolute path error
+lay between 14% and 26%. One resistance per um in each direction, or one
+factor for each of two layer groups, cannot follow both the long vertical
+runs beside the straps and the short nets on M2 and M3, so the signed mean
+depends on how the two kinds mix in a layout's worst paths, and the repair
+changes that mix with the table. The release layout's own figures are those
+of its run record.

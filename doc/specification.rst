@@ -966,6 +966,14 @@ met at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast
 corners, with a 5% on-chip variation derate on cells and nets. The two SRAM
 macros have a typical timing view only, so their arcs carry an extra 10% derate.
 
+``scan_en`` changes only in test, where both clocks run at the 10 ns shift
+period. In ``func`` its paths to the scan enables and the clock gates' test
+enables are therefore timed against eight core periods (9.408 ns), with hold
+at the launch edge, while the scan links stay timed at one core period. A
+change of ``scan_en`` must come at least 8.878 ns (9.408 ns less its 530 ps
+input budget) before the next rising edge of either clock, which the scan
+flush and a monitor in the benches assert.
+
 The crossings between the two clocks are bounded to one ring clock period or
 less and excluded from hold checks, because each is a synchronizer input or data
 held stable under a synchronized control bit. The reset inputs are asynchronous
@@ -1011,7 +1019,8 @@ core height and 83.6 um of its width in each row. At the square outline this
 leaves a middle band of about 68 um, and about 68 um across each row for the
 three channels, the halos and the west band. The west edge carries 338 pins, one
 every 0.45 um along 152 um. The measured figures are set at RTL freeze from the
-first synthesis. Hold buffers on the SRAM inputs and the clock trees come on top
+first synthesis, and the second RTL freeze sets them again from release 1.5's
+sources (section 11.1). Hold buffers on the SRAM inputs and the clock trees come on top
 at layout, and SLVT cells stay at or below 25% of the cells.
 
 13.2 Port budgets

@@ -43,24 +43,24 @@ the router names in each.
 
 .. table:: Placement and global route against run 027
 
-   ==================================  ==============  ==============  ==============  ==============
-   Figure                              Run 027         Trial 1         Trial 2         Trial 3
-   ==================================  ==============  ==============  ==============  ==============
-   Placement WNS                       +18.5 ps        +25.0 ps        +56.8 ps        +72.9 ps
-   Placement, edges over at first      732             193             177             153
+   ==================================  ==============  ==============  ==============  ==============  ==============
+   Figure                              Run 027         Trial 1         Trial 2         Trial 3         Trial 4
+   ==================================  ==============  ==============  ==============  ==============  ==============
+   Placement WNS                       +18.5 ps        +25.0 ps        +56.8 ps        +72.9 ps        +39.1 ps
+   Placement, edges over at first      732             193             177             153             144
    routes
-   Placement, tightest gcell           110% at         97% at          98% at          95% at
-                                       (30.8, 5.7)     (52.4, 88.9)    (123.1, 140.2)  (112.9, 128.8)
-   Clock tree stage WNS                +74.9 ps        +48.7 ps        +59.8 ps        +70.1 ps
-   Route stage, edges over at first    1,224 (684      609 (66         927 (213        486 (18
-   routes (short of tracks)            short)          short)          short)          short)
-   Route stage, edges over after the   52              51              97              55
+   Placement, tightest gcell           110% at         97% at          98% at          95% at          103% at
+                                       (30.8, 5.7)     (52.4, 88.9)    (123.1, 140.2)  (112.9, 128.8)  (100.3, 125.4)
+   Clock tree stage WNS                +74.9 ps        +48.7 ps        +59.8 ps        +70.1 ps        +44.8 ps
+   Route stage, edges over at first    1,224 (684      609 (66         927 (213        486 (18         758 (77
+   routes (short of tracks)            short)          short)          short)          short)          short)
+   Route stage, edges over after the   52              51              97              55              70
    first round
-   Route stage, tightest gcell         106%            97%             102%            94%
-   Global-route WNS                    +80.0 ps        +54.2 ps        +71.9 ps        +74.7 ps
-   Routed WNS / hold WNS               +42.2 / +9.4    +47.7 / +8.6    +49.7 / +10.0   +29.4 / +9.8
-   Route stage hold buffers            2,085           1,370 (2)       833             1,182
-   ==================================  ==============  ==============  ==============  ==============
+   Route stage, tightest gcell         106%            97%             102%            94%             104%
+   Global-route WNS                    +80.0 ps        +54.2 ps        +71.9 ps        +74.7 ps        +48.5 ps
+   Routed WNS / hold WNS               +42.2 / +9.4    +47.7 / +8.6    +49.7 / +10.0   +29.4 / +9.8    +68.1 / +9.5
+   Route stage hold buffers            2,085           1,370 (2)       833             1,182           1,076
+   ==================================  ==============  ==============  ==============  ==============  ==============
 
 (2) ``make scan-hold`` on the clock tree stage, which repeats the route stage's
 repair on global routes.
@@ -174,6 +174,7 @@ carries 0.2 fF/um against 0.14 estimated.
    Run 027                 +1.5%              +1.2%              -0.1% / -0.7%
    Trial 2, first tables   -18.3%             -17.7%             -0.4% / -1.2%
    Trial 3, fitted on 2    +10.8%             +9.7%              +0.6% / +0.3%
+   Trial 4, fitted on 2+3  -0.4%              +3.8%              +0.4% / +0.1%
    ======================  =================  =================  ===============
 
 Fitted on trial 2 alone, the placement estimate's signal resistance moved from
@@ -183,3 +184,23 @@ Trial 3, built with those tables, buffered the long read nets, so its worst
 paths moved to the banks' outbox lanes and the grant switch, which the new
 values read high. Its routed WNS fell to +29.4 ps, 20.7 ps under the clock tree
 stage's +70.1 ps less its margin, which the stage margin target does not allow.
+
+Fitted on trials 2 and 3 together, as the first outline's tables were fitted
+on six layouts, the placement estimate's signal resistance is 0.0153 /
+0.0305 kohm/um and the global-route factors 0.64 / 1.11, with the
+capacitance factor at 0.82. The fit put the in-fit layouts at -5.0% and
++4.9% on the global-route estimate. Trial 4, built with these tables and
+held out of the fit, reads -0.4% and +3.8%, and its routed WNS of +68.1 ps
+lies 43.3 ps above the clock tree stage's +44.8 ps less its 20 ps margin,
+inside the stage margin target (-15 to +60 ps). Trial 4's sources are those
+of the release, and its views were committed (commit 9dfdd77).
+
+The worst setup paths of trial 4 run from bank 1's slot write queue in the
+south to the north wait macros, across the band between the rows. Both
+estimates still misjudge single paths by 30 to 40% (95th
+percentile of the path error), because one resistance per um in each
+direction, or one factor per layer group, cannot follow both the long
+vertical runs beside the straps and the short nets on M2 and M3. The signed
+mean over the 1,000 worst paths, which the specification bounds, depends on
+how those two kinds mix in the worst paths, so it moved by 28 points between
+trials 2 and 3 as the tables changed the repair.
