@@ -155,15 +155,26 @@ def read_netlist(path, top):
     if not module:
         raise ValueError(f"no module {top} in {path}")
     body = module.group(1)
-    if re.search(r"^\s*assign\b", body, re.M):
-        raise ValueError("assign statements in the netlist are not traced")
     instances = {}
     for master, name, connections in INSTANCE.findall(body):
         if master in ("input", "output", "wire", "inout", "module"):
             continue
         pins = {pin: net.strip() for pin, net in CONNECTION.findall(connections) if net}
         instances[name.strip()] = (master, pins)
-    return instances
+    return instances, read_aliases(body)
+
+
+# A port that the netlist writer joins to another net by an assign. Only a
+# plain net on each side can be traced, so any other assign stops the check.
+def read_aliases(body):
+    aliases = defaultdict(list)
+    for statement in re.findall(r"^\s*assign\b([^;]*);", body, re.M):
+        match = re.fullmatch(r"\s*(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*=\s*"
+                             r"(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*", statement)
+        if not match:
+            raise ValueError(f"assign statement not traced: assign{statement};")
+        aliases[match.group(2)].append(match.group(1))
+    return aliases
 
 
 def physical_masters(instances):
@@ -175,9 +186,10 @@ def physical_masters(instances):
 class Chains:
     """Scan chains traced from scan_in[i] to scan_out[i]."""
 
-    def __init__(self, instances, cells):
+    def __init__(self, instances, cells, aliases=None):
         self.instances = instances
         self.cells = cells
+        self.aliases = aliases or {}
         self.readers = defaultdict(list)
         for name, (master, pins) in instances.items():
             directions = self._directions(master)
@@ -216,6 +228,8 @@ class Chains:
             current, inversions = pending.pop()
             if current == f"scan_out[{chain}]":
                 stops.append(("PORT", None, inversions))
+            for alias in self.aliases.get(current, []):
+                pending.append((alias, inversions))
             for name, pin in self.readers.get(current, []):
                 master = self.instances[name][0]
                 cell = self.cells.get(master)
@@ -416,9 +430,9 @@ def main():
     lines = []
     passed = failed = 0
     try:
-        instances = read_netlist(args.netlist, args.top)
+        instances, aliases = read_netlist(args.netlist, args.top)
         cells = read_cells({master for master, _ in instances.values()} - OWN_MODELS - physical_masters(instances))
-        tracer = Chains(instances, cells)
+        tracer = Chains(instances, cells, aliases)
         chains = {}
         for chain in range(CHAINS):
             try:

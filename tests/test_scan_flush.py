@@ -21,6 +21,9 @@ THIRD_FLOP_INPUT = ".SI(chain2_q1)"
 FIRST_FLOP_OUTPUT = ".SI(chain2_q0)"
 RING_FLOP = "chain7_flop1 (.CLK(ring_clk)"
 CORE_FLOP = "chain7_flop1 (.CLK(clk_leaf)"
+OUTPUT_BUFFER = " BUFx2_ASAP7_75t_R chain0_out (.A(chain0_q1), .Y(scan_out[0]));"
+OUTPUT_ASSIGN = " assign scan_out[0] = chain0_q1;"
+OUTPUT_GATED = " assign scan_out[0] = chain0_q1 & scan_en;"
 
 
 def run_check(netlist, work, *options):
@@ -62,6 +65,19 @@ class ScanFlush(unittest.TestCase):
         self.assertEqual(code, 0, lines)
         self.assertFalse(failures(lines))
         self.assertEqual(lines[-1], "9 passed, 0 failed")
+
+    def test_assigned_output_passes(self):
+        # The netlist writer may join a chain's last net to its port by an assign
+        code, lines = run_check(self.edited((STOPPED, RUNNING), (OUTPUT_BUFFER, OUTPUT_ASSIGN)),
+                                self.work / "assigned")
+        self.assertEqual(code, 0, lines)
+        self.assertEqual(lines[-1], "9 passed, 0 failed")
+
+    def test_untraced_assign_fails(self):
+        code, lines = run_check(self.edited((STOPPED, RUNNING), (OUTPUT_BUFFER, OUTPUT_GATED)),
+                                self.work / "gated")
+        self.assertEqual(code, 1, lines)
+        self.assertIn("assign statement not traced", failures(lines)[0])
 
     def test_late_scan_enable_fails(self):
         # scan_en rises at the falling edge of clk, 5 ns ahead of the next rising edge
