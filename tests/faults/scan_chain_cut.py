@@ -21,10 +21,10 @@ def main():
     args = parser.parse_args()
 
     path = Path(args.netlist)
-    instances = scan_flush.read_netlist(path, "lcu_top")
+    instances, aliases = scan_flush.read_netlist(path, "lcu_top")
     wanted = {master for master, _ in instances.values()}
     wanted -= scan_flush.OWN_MODELS | scan_flush.physical_masters(instances)
-    chains = scan_flush.Chains(instances, scan_flush.read_cells(wanted))
+    chains = scan_flush.Chains(instances, scan_flush.read_cells(wanted), aliases)
     members, _ = chains.trace(args.chain)
     victim = members[len(members) // 2]
     net = instances[victim][1]["SI"]
