@@ -297,19 +297,19 @@ ensure them.
   and an invalid one is only counted in REL_ERRORS.
 * The reserved request bits 47:33, which are ignored.
 
-The sign-off of run 027 left the following unchecked or estimated.
+The sign-off of run 031 left the following unchecked or estimated.
 
 * Equivalence was proved with ``scan_en`` low only, and the scan outputs were
   not compared. Sign-off's register-level comparison of RTL and netlist rests
-  on 20,000 random cycles for 8 of its 84,021 compare points (bits of the
+  on 20,000 random cycles for 7 of its 84,021 compare points (bits of the
   banks' occupancy registers) and is proved for the rest. Shift is covered by the scan flush alone. No test patterns
   were generated and the fault coverage is unknown.
 * The crossing check is structural. Gray coding, pulse widths and the
   stability of held data rest on the testbench, and mode shift was not
   searched.
 * The kit has no antenna rules, so antennas were not checked.
-* The DRC deck ran on 80 of the die's 400 windows, and the 68,131 markers of
-  the 15 rules that stock blocks also break were not judged.
+* The DRC deck ran on 92 of the die's 456 windows, and the 75,887 markers of
+  the 14 rules that stock blocks also break were not judged.
 * The kit has no LVS deck. The metal and vias were traced to the cells' pins,
   and no device was extracted.
 * The IR drop is static. Dynamic drop and electromigration were not analysed.

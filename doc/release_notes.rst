@@ -7,7 +7,267 @@ Sigulda-LCU Release Notes
 =========================
 
 
-1. Release 1.5
+1. Release 2.0
+==============
+
+Release 2.0 of Sigulda-LCU is the commit tagged v2.0. It is the second RTL
+freeze at release 1.5's sources, so its function, its testbench and its
+workload figures are release 1.5's. Its outline is derived again from those
+sources at the specification's 56% starting utilization (Specification,
+section 11.1), and its floorplan was laid out anew for it. Every target of
+the specification is met on its layout, and ``signoff/pending`` holds no row.
+
+Its layout was built from clean checkouts twice, by ``make signoff
+SIGNOFF_FLAGS=--record``, with the same final DEF (sha256
+``dd9b176148721503``) each time. Run 030 (commit a50debc) ended ``SIGNOFF
+FAIL`` on the faults check, because the scan flush refused an assign that
+joins chain 5 to its port and the planted RC table fault no longer applied
+to the refitted table. Run 031 (commit 9734bf3, which mends both) ended
+``SIGNOFF FAIL lcu (not signed off): 29 passed; failed: faults; not
+applicable: frozen, antenna, levels, record``, because the planted scan chain
+cut's build script still read the scan flush's netlist reader as it was
+before. Commit 900cee9 mends it. Every other check of the sign-off command
+passed in run 031, and so did the project's scan flush, reset check and
+workload seeds. The layout check passed on run 029's trial 4, whose final DEF
+and database equal run 031's. The later commits change
+the documents and the records and those fault scripts, none of them an input
+of the layout. Run 032 judges run 031's layout from the release commit with
+the release bars, and its record gives the verdict. Release 1.5 (commit
+a9fe35b, tag v1.5) stays the release of the first outline and builds from
+its commit.
+
+
+2. Changes Since Release 1.5
+============================
+
+The RTL and the locked testbench are unchanged. The changes are the outline,
+the floorplan, the scan order, one exception of the functional mode and the
+wire RC tables.
+
+* Outline (Specification, section 11.1): from 15,669.6 um2 of cells after
+  the scan swap and 7,022.4 um2 of macros (run 025) at 56%, a core of 179.496
+  x 225.720 um (3,324 sites, 836 rows) and a die of 183.816 x 230.040 um,
+  42,285.0 um2 against release 1.5's 39,747.4 um2 (+6.4%). The aspect of
+  1.258:1 shortens the horizontal paths, which were release 1.5's worst, and
+  gives the band between the macro rows 30 um more height.
+* Floorplan (Specification, section 11.2): the same two rows of mirrored
+  pairs, now with channels derived from their pin counts, the gaps between
+  back-to-back pairs at their halos, a west band sized as rows at 45%
+  density, the macros moved by whole sites to keep the M5 straps off the pin
+  strips, the west pins along the band between the macro rows and the edge
+  pins stepping past the straps. A review of the floorplan before layout
+  work gave findings DR-20 to DR-26 (Design Review).
+* Scan order: the leaves of each chain follow a depth-first walk of the
+  clock tree, so neighbouring leaves share a parent buffer. On the same
+  placement this took the route stage's scan-link hold buffers from 491 to
+  71 (run 029).
+* Constraints: ``scan_en`` is timed against eight core periods in ``func``
+  (a multicycle, and a bound of the same length to the ring clock), since it
+  changes only in test at the 10 ns shift period. A bound monitor asserts the
+  spacing in the scan flush and keeps ``scan_en`` low in the functional
+  benches, with two planted faults. ``make scan-en-report`` reports its tree.
+* Wire RC tables: both fitted again on two trial layouts of the second
+  outline (Wire RC Correlation, section 10).
+* Flow: the first global route of the placement and route stages now writes
+  its congestion report where the overflow check reads it (it ran
+  unsubstituted before, with no effect on runs 027 and 029, whose routes ended
+  with no edge over).
+
+The route stage's hold buffers moved by class as below (``make hold-census``,
+run 027 against run 031's layout).
+
+=========================  ===============  ===============
+Class                      Release 1.5      Release 2.0
+=========================  ===============  ===============
+Scan links                 1,197            98
+SRAM write data            466              443
+Input ports                304              365
+Register to register       107              160
+SRAM address               15               22
+SRAM write enable          9                8
+Scan input ports           6                4
+Unconstrained              1                0
+All                        2,105            1,100
+=========================  ===============  ===============
+
+The route stage itself counted 1,076 hold buffers (2,085 in release 1.5).
+The census classes each buffer by the endpoint of least hold slack in its
+fanout, so its total differs from the stage's count.
+
+``scan_en``'s buffer tree and the worst paths moved as below (``make
+scan-en-report``).
+
+===================================  ==================  ==================
+Figure                               Release 1.5         Release 2.0
+===================================  ==================  ==================
+Buffer tree, cells                   1,369               1,343
+Buffer tree, area                    176.35 um2          135.26 um2
+1,000 worst paths: ``scan_en`` /     568 / 177 / 33 /    0 / 149 / 127 /
+SRAM / port / register to register   222                 724
+Worst ``scan_en`` path to ``clk``    +65.8 ps            +6,927.4 ps
+===================================  ==================  ==================
+
+
+3. Targets
+==========
+
+Each target of the specification is listed below with its figure from run
+031. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
+10 ps hold).
+
+==================================  ===========================  ===========================================================  =======
+Target                              Specification                Run 031                                                      Status
+==================================  ===========================  ===========================================================  =======
+Sustained requests a cycle          at least 2.0                 2.649 (bench ``workload``), 2.144 lowest over seeds 0 to 45  met
+Walker grant spacing                one waiter every two cycles  2.000 on average, at most 2 (``handoff``)                    met
+Uncontended acquire latency         at most 8 cycles             5 to 8 on every judged acquire (1)                           met
+Setup, func, SS / TT / FF           met                          +68.6 / +258.4 / +328.4 ps                                   met
+Hold, func, SS / TT / FF            met, also at FF              +33.3 / +20.2 / +9.5 ps                                      met
+Setup and hold, shift, worst        met                          +5270.0 / +9.5 ps                                            met
+Port budgets                        530 ps in, 590 ps out        met, port skew 10.1 ps (limit 58.8)                          met
+Die area                            at most 42,500 um2           42,285 um2 (183.816 x 230.040 um)                            met
+Starting utilization, aspect        56% +/- 1, 1:1 to 1.5:1      56.03%, 1.258:1 (final 59.3%)                                met
+SLVT share                          at most 25%                  0%                                                           met
+Static IR drop                      within 3% a rail             0.66% (4.64 mV), 59.5 mW at TT                               met
+Wire delay, placement estimate      signed mean within 5%        -0.4% (mean absolute 15.9%)                                  met
+Wire delay, global-route estimate   signed mean within 5%        +3.8% (mean absolute 14.3%)                                  met
+Net capacitance, both estimates     within 10%                   +0.4% and +0.1%                                              met
+Routed WNS against post-CTS         -15 to +60 ps                +35.4 ps                                                     met
+Clock pin transition                at most 80 ps                61.0 ps worst                                                met
+Full scan, eight chains             flush and reset check        8 of 8 chains, scan enable spacing, reset check pass         met
+Coverage, lines and branches        90%                          99.7% / 99.5%                                                met
+Mutants, all and control            85% and 70%                  100% / 90.0% (30 of 30, 18 of 20) (2)                        met
+==================================  ===========================  ===========================================================  =======
+
+(1) In every run of the bench in the simulator, a latency monitor judges the
+limit from the design's internal state on every acquire of the definition
+(Interface Specification, section 7): 20,127 acquires, 84.2% of all, in the
+workload run, with none late. The bench itself judges the acquires that the
+ports can decide, 14,892 in sign-off's workload run. The monitor's figures
+are from ``make sim`` on the release 2.0 sources, and equal release 1.5's.
+
+(2) With the directed dirty halves bench. The design's own bench alone, which
+binds at a release, catches 17 of the 20 in control logic (85.0%).
+
+
+4. Against Release 1.5
+======================
+
+The main figures moved as below (runs 027 and 031).
+
+=================================  ============================  ============================
+Figure                             Release 1.5 (run 027)         Release 2.0 (run 031)
+=================================  ============================  ============================
+Die area                           39,747 um2                    42,285 um2
+Core, aspect                       194.616 x 195.480, 1.004:1    179.496 x 225.720, 1.258:1
+Starting / final utilization       59.65% / 63.3%                56.03% / 59.3%
+Synthesized / placed cells         76,535 / 87,246               76,683 / 86,222
+Setup SS / TT / FF (ps)            +49.6 / +211.0 / +296.8       +68.6 / +258.4 / +328.4
+Hold SS / TT / FF (ps)             +32.1 / +19.4 / +9.4          +33.3 / +20.2 / +9.5
+Shift setup / hold (ps)            +5250.4 / +9.4                +5270.0 / +9.5
+Route-stage hold buffers           2,085                         1,076
+Clock skew, port skew (ps)         28.7, 16.0                    19.3, 10.1
+Clock insertion, SS (ps)           304                           308
+Worst clock pin slew               74.4 ps                       61.0 ps
+Static IR drop, power (TT)         0.67%, 59.4 mW                0.66%, 59.5 mW
+Wire delay, placement / GR         +1.5% / +1.2%                 -0.4% / +3.8%
+Net capacitance, placement / GR    -0.1% / -0.7%                 +0.4% / +0.1%
+Stage margin (requirement 7)       +21.1 ps                      +35.4 ps
+Workload requests a cycle          2.649                         2.649
+Wire length                        762,217 um                    773,014 um
+=================================  ============================  ============================
+
+
+5. Views
+========
+
+The views below were built by ``make views`` from run 031's layout. The
+committed ones lie in ``views/``, and sign-off's rebuilt check compared each
+with the one just built (6 of 6 equal).
+
+==================  =========  ==================================================================
+File                Committed  SHA-256
+==================  =========  ==================================================================
+``lcu.gds``         no         3920f05df6aeadd23bb5fa781419838d59c86790852115fee47fd7e137da79a3
+``lcu.lef``         yes        a8779ad9dbaa80bcc80590535c6d9bc877b158db1b65f9485d7a7d22762a0671
+``lcu.v``           no         b17c3a7222af72b1e5fba7e5ac74471c0536bbe4f76d02470b302dc43c1e6ce7
+``lcu.spef``        no         065c78ac5bfbe9a4ef2549c01e6db777c772b7ddaf786af8f3b5ae205e21793f
+``lcu_SS.lib``      yes        56a646203155fb497184ffe9705b45c7aa85f9fa916d1b341a29324f43227f16
+``lcu_TT.lib``      yes        496bad4d81ee9e821fcdbcf4eaa917116414dd7dabbbaddbb783aace709ff6ad
+``lcu_FF.lib``      yes        23ffdf2cbeaac46293839d57b15c9d880f0003e316bf7db2345f8b9a7b63670e
+``lcu_func.sdc``    yes        b5a7c852f9d7299f1af08c3b54296edd509485ed22cb7c82cad523a45f389c62
+``lcu_shift.sdc``   yes        e201c0726fae1b8daff5dc48909140398558b4769dd611e7999ccff6d4beae2a
+==================  =========  ==================================================================
+
+The GDS, the netlist and the SPEF are build results only. The SPEF carries
+the date of its extraction in its first lines, so a rebuild gives the same
+SPEF with another checksum.
+
+``make views-compare`` compared the models with the block's own timing on
+run 031's layout, each corner in a session of its own, and its table is
+committed as ``views/compare.rst``. Setup and hold at the request inputs agree
+to within 2.9 ps at every corner. Clock to output agrees to within 2.4
+ps when the block is timed without its on-chip derates, which the models
+leave to the parent, and the derated block lies 5% above and below the model
+on the late and early arcs.
+
+
+6. Open Items and Weaknesses
+============================
+
+The items below are known and not closed.
+
+* Requirement 6 is met on the release layout, but the signed mean of the
+  estimates' path error moved from -18.3% to +10.8% (placement) and from
+  -17.7% to +9.7% (global route) over the trial layouts of the second
+  outline, as the tables changed the repair and with it the mix of long and
+  short nets in the worst paths. Single paths still read 30 to 40% off at the
+  95th percentile. The tables in force were fitted on trials 2 and 3 and held
+  out on trial 4, whose layout is the release's.
+* The taller outline puts the wait macros' read data about 97 um from the
+  free-list manager and the walkers in the middle of the core. Those nets
+  were trial 2's worst paths, and the paths from the south banks' slot write
+  queues to the north wait macros are the release layout's worst.
+* ``scan_en`` is timed against eight core periods in ``func``. The spacing of
+  at least 8.878 ns from a change to the next clock edge is a rule for the
+  tester and the chip (Integration Notes), asserted in the benches and the
+  scan flush, not a property of the design.
+* The scan pins stay on the south edge along the west band, as the
+  specification places them (section 11.4).
+* The latency and walk monitors reach inside the design, so they run in the
+  simulator (``make sim``, in CI) but not in the sign-off command's bench,
+  whose design check refuses them. Mutants that only they catch, such as
+  survivor 92, still count as survivors there.
+* Mutants that survive (run 031), both in control logic: a walker's
+  end-result match held at 1, caught only by the walk monitor in the
+  simulator (finding DR-16), and the Memory stage's reset held off in bank 5,
+  seen only under a reset shorter than allowed. At a release the directed
+  bench does not count, so the dirty entry half held loading survives as well
+  and the control group reads 85%.
+* A clean ``make signoff`` has not yet ended SIGNOFF PASS. Runs 030 and 031
+  each failed on one planted fault whose own scripts the second outline's
+  netlist or tables broke; both are mended, and the layout did not change.
+* The bank with its per-entry gates was not proved equivalent to release
+  1.4's bank (the checker gave no answer). The bench in both simulators and
+  the workload's 46 seeds stand in.
+* The admission rule is derived for bursts that land behind at most two
+  issues (Specification, section 5.6) and is checked by the bench, not
+  proven. The hand-off bound of 81 cycles with other traffic is derived and
+  checked under directed loads only.
+* Sign-off's comparison of RTL and netlist rests on random cycles for some of
+  its compare points.
+* The write-back case expects the RTL's order of dirty entries, which the
+  specification does not fix, and it holds the buffer at twelve entries.
+* The route stage's 12 ps setup margin does not cover the largest loss seen
+  from its repaired estimate to the routed WNS (trial 3 of run 029 lost 45 ps
+  from global route to extraction).
+* SRAM timing rests on typical-only views with a 10% derate, and the SRAMs
+  are black boxes in the GDS. The kit has no antenna rules and no LVS deck.
+* The SDC views refer their port delays to an internal register clock pin,
+  so they apply with the routed netlist.
+
+
+7. Release 1.5
 ==============
 
 Release 1.5 of Sigulda-LCU is commit a9fe35b, tagged v1.5. It keeps the function of release
@@ -27,7 +287,7 @@ bars: ``SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels``.
 
 Release 1.5 is not signed off. The starting utilization is 59.65% against the
 specification's 56% +/- 1 (70.48% in release 1.4), after three attempts (run
-025), and stands in ``signoff/pending``. Section 3 gives what limits it and
+025), and stands in ``signoff/pending``. Section 9 gives what limits it and
 what would reach the target. Every other target is met.
 
 The first clean run of these sources (run 026) ended with an error in the
@@ -41,7 +301,7 @@ carried 581 of the 1,000 worst paths; on the release layout it reads +1.2%.
 Release 1.5 replaces release 1.4 (commit 2a3fb2f).
 
 
-2. Changes Since Release 1.4
+8. Changes Since Release 1.4
 ============================
 
 * RTL: each entry of the outbox lanes, walker queue, slot buffer, slot write
@@ -142,7 +402,7 @@ final utilization is 63.3% (73.7%), and the power at TT is 59.4 mW
 (78.7 mW in release 1.4).
 
 
-3. Starting Utilization
+9. Starting Utilization
 =======================
 
 Run 025 judged three attempts in synthesis and in placement in the frozen
@@ -182,8 +442,8 @@ ten dirty entries and a further 720 um2 from structures that the latency
 limit does not size, or a larger outline.
 
 
-4. The Request Admission (Release 1.3)
-======================================
+10. The Request Admission (Release 1.3)
+=======================================
 
 With the definition restored, the bench failed eight of its twelve runs on
 release 1.2's RTL. A burst of four acquires on one bank, after a port had sent
@@ -214,8 +474,8 @@ release 1.2's by ``make equiv-units``. The change costs 29,289 synthesized
 cells (114,849 against 85,560) and 5,738 um2 of cell area.
 
 
-5. Targets
-==========
+11. Targets of Release 1.5
+===========================
 
 Each target of the specification is listed below with its figure from run
 027. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
@@ -251,8 +511,8 @@ workload run, with none late. The bench itself judges the acquires that the
 ports can decide, 14,892 in sign-off's workload run.
 
 
-6. Size
-=======
+12. Size
+========
 
 The requirements estimate about 50,000 cells. Synthesis gives 76,535 cells
 with ``WALKERS`` = 2 in run 027, and 87,246 cells are placed once scan, the
@@ -264,8 +524,8 @@ times the limits plan's 100,000) is met. The requirements' estimate was
 already far off at release 1.0, because of the banks' queues and buffers.
 
 
-7. Views
-========
+13. Views of Release 1.5
+========================
 
 The views below were built by ``make views`` from run 027's layout. The
 committed ones lie in ``views/``, and sign-off's rebuilt check compared each
@@ -294,13 +554,13 @@ and clock to output to 1.5 ps without the block's on-chip derate. That
 comparison was not run on run 027's layout.
 
 
-8. Open Items and Weaknesses
-============================
+14. Open Items of Release 1.5
+=============================
 
 The items below are known and not closed.
 
 * The starting utilization (59.65% against 56%) is missed after three
-  attempts (section 3). Ten dirty entries would give 57.89% but change the
+  attempts (section 9). Ten dirty entries would give 57.89% but change the
   ready counts of the locked write-back case, and 56% needs 720 um2 more from
   structures that the latency limit does not size, or a larger outline.
 * The global-route estimate's wire delay read +9.0% on run 026's layout and
@@ -353,8 +613,8 @@ The items below are known and not closed.
   simulator). Every run passes in both.
 
 
-9. Earlier Releases
-===================
+15. Earlier Releases
+====================
 
 Release 1.4 was commit 2a3fb2f (tag v1.4), on the layout of run 022 (sources
 2c36df9), judged with the release bars in run 023. It passed the sign-off
@@ -379,7 +639,7 @@ the starting utilization (70.59%) and the placement estimate's wire delay
 (-7.8%). Its changes against release 1.2 were the following.
 
 * RTL: request admission, twelve dirty entries, outbox lanes of five, four job
-  entries, a slot buffer of 16 and a slot write queue of 8 (section 3). The
+  entries, a slot buffer of 16 and a slot write queue of 8 (section 9). The
   bank writes its dirty entries from one shared word mux.
 * Clock tree stage: after the tree is built, every clock pin over 68 ps at the
   slow corner on the placement estimate is mended at its driver, by a larger

@@ -42,21 +42,21 @@ Routed repair  flow/eco.tcl     Extraction                              5 ps    
 
 The table of this section is written by ``scripts/stage_margins.py`` from the
 stage reports of a build folder and the sign-off report of its routed layout.
-The script stops if sign-off read another layout. For run 027 it was run as::
+The script stops if sign-off read another layout. For run 031 it was run as::
 
-   python3 scripts/stage_margins.py --build build/run027 \
-     --signoff build/signoff/run027/report.json --run 027
+   python3 scripts/stage_margins.py --build build/run031 \
+     --signoff build/signoff/run031/report.json --run 031
 
-where ``build/run027`` is a link to the run's build folder and the report is a
+where ``build/run031`` is a link to the run's build folder and the report is a
 copy of the run's sign-off report.
 
 .. stage table begins
-.. Written by scripts/stage_margins.py from build/run027/reports and build/signoff/run027/report.json.
+.. Written by scripts/stage_margins.py from build/run031/reports and build/signoff/run031/report.json.
 .. Edit the script and run it again, not this section.
 
-The stage slack of run 027 is listed below in ps, setup at the slow
+The stage slack of run 031 is listed below in ps, setup at the slow
 corner and hold at the fast one. It is read from the stage reports of
-``build/run027/6_final.def`` (sha256 ``5c6c40d1036d3543``) and from the sign-off
+``build/run031/6_final.def`` (sha256 ``dd9b176148721503``) and from the sign-off
 report of the same layout. Change is the setup WNS less that of the
 stage above, left out at the clock tree, where the clocks become
 propagated. TNS is over both corners, as the stage reports give it, and
@@ -65,13 +65,13 @@ sign-off gives none, so its TNS is shown only where the WNS is positive.
 =============================  ================================  =========  =========  ======  ========  ========
 Stage                          Timing basis                      Setup WNS  Setup TNS  Change  Hold WNS  Hold TNS
 =============================  ================================  =========  =========  ======  ========  ========
-Placement *                    Placement estimate, ideal clocks  +18.5      0.0                -8.4      n/a
-Clock tree                     Placement estimate                +74.9      0.0                -23.2     -1261.8
-Global route, before repair *  Global-route estimate             +80.0      0.0        +5.1    -33.1     -1650.3
-Global route, after repair *   Global-route estimate             +58.6      0.0        -21.4   +10.7     0.0
-Routed                         Extraction                        +42.2      0.0        -16.4   +9.4      0.0
-Routed repair                  Extraction                        +42.2      0.0        0.0     +9.4      0.0
-Sign-off                       Sign-off extraction               +49.6      0.0        +7.4    +9.4      0.0
+Placement *                    Placement estimate, ideal clocks  +39.1      0.0                -4.0      n/a
+Clock tree                     Placement estimate                +44.8      0.0                -14.4     -636.9
+Global route, before repair *  Global-route estimate             +48.5      0.0        +3.7    -19.0     -901.6
+Global route, after repair *   Global-route estimate             +83.7      0.0        +35.2   +10.6     0.0
+Routed                         Extraction                        +68.1      0.0        -15.6   +9.5      0.0
+Routed repair                  Extraction                        +68.1      0.0        0.0     +9.5      0.0
+Sign-off                       Sign-off extraction               +68.6      0.0        +0.5    +9.5      0.0
 =============================  ================================  =========  =========  ======  ========  ========
 
 The stages marked * report no slack per corner, so their WNS is the
@@ -92,7 +92,11 @@ path of ``clk`` but the ``scan_en`` input's maximum delay to the scan enable
 pins of ring clock registers (group "path delay"). A session with the slow
 corner alone reads that group at +42.6 ps and ``clk`` at +61.0 ps, where the
 stage's report reads +64.6 and +54.3 ps. Why the two timers differ by 22 ps
-on the ``scan_en`` paths was not traced. The margins below
+on the ``scan_en`` paths was not traced. With ``scan_en`` timed against the
+shift period from release 2.0 on, no ``scan_en`` path is among the worst, and
+in run 031 the layout check read the post-CTS WNS 8.5 ps above the stage's
+report (+53.3 against +44.8 ps), where the two timers differ on register
+paths alone. The margins below
 are derived from the stage reports, which are what each stage repairs
 against, and sign-off is the final result.
 

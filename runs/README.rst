@@ -46,6 +46,10 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    026    9d02d32   error (13)   +22.2      0         +10.0      0         0       23,757
    027    7545693   sign-off     +49.6      0         +9.4       0         0       23,920
    028    a9fe35b   release      +49.6      0         +9.4       0         0       23,920
+   029    (14)      route        +29.4 to   0         +8.6 to    0         0       -
+                                 +68.1                +10.0
+   030    a50debc   fail (15)    +68.6      0         +9.5       0         0       23,819
+   031    9734bf3   fail (16)    +68.6      0         +9.5       0         0       23,819
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -79,8 +83,16 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 (13) The sign-off command ended with an error in its comparison of RTL and
      netlist, which could not map the dirty entry halves to registers; every
      other check passed.
+(14) Four trial layouts of the second outline (commits e0d469a and 2eabcbc
+     and the RC tables of commit 5fab7a7, see the record); the flow's routed
+     slack, no full sign-off but the layout and timing checks on trial 1.
+(15) The sign-off command failed the faults check: the scan flush refused an
+     assign in the netlist, and the planted RC table fault no longer applied.
+(16) The sign-off command failed the faults check: the planted scan chain
+     cut could not be built. Every other check and the project's checks
+     passed.
 
-``signoff.csv`` holds the main figures of run 022, written by the sign-off
+``signoff.csv`` holds the main figures of run 030, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
 with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
 check, see their records), and runs 009 and 010 judged run 008's layout again
@@ -108,4 +120,9 @@ ended with an error in the sign-off command's comparison of RTL and netlist,
 mended by one packed register for the two halves of a dirty entry. Run 027,
 the layout of release 1.5, passed sign-off, and the project's checks passed
 but for the starting utilization, which stands open; run 028 judged it with
-the release bars (SIGNOFF PASS, 31 passed).
+the release bars (SIGNOFF PASS, 31 passed). Run 029 built four trial layouts of the second outline, derived
+again from release 1.5's sources at 56%, and decided the scan leaf order,
+the timing of ``scan_en`` in the functional mode and the wire RC tables. Run
+030 and 031 built the layout of release 2.0 from clean checkouts, and each
+failed the sign-off command's faults check on one planted fault's own
+scripts, mended after each run.

@@ -10,7 +10,7 @@ FIFO order. Four grant ports return the answers, and a register ring on its own
 clock carries status, counters and the bank hash seed. The block is built flat
 in ASAP7 at 850 MHz (level `lcu`, top `lcu_top`).
 
-![Routed layout, run 027](runs/images/027_final_small.png)
+![Routed layout, run 031](runs/images/031_final_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register behaviour in [doc/interface.rst](doc/interface.rst), the
@@ -22,74 +22,83 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-Release 1.5 is not signed off. The sign-off command passes on its layout, and
-one target of the specification that the project's own checks measure is
-missed and stands open in `signoff/pending`: the starting utilization, 59.65%
-against 56% +/- 1 (70.48% in release 1.4), after three attempts at the cell
-area in the frozen outline (run 025). The layout check prints it as OPEN with
-its reason and does not fail on it; every other check passed.
+Release 2.0 is the commit tagged v2.0, on the layout of run 031. It keeps
+release 1.5's sources at a second RTL freeze and lays them out in an outline
+derived again from their cell area at 56% starting utilization
+(Specification, section 11.1). Every target of the specification is met on
+that layout, and `signoff/pending` holds no row. Run 032 judges the release
+commit with the release bars; the record of that run gives its verdict. A
+clean `make signoff` has not yet ended SIGNOFF PASS: runs 030 and 031 built
+the same layout from clean checkouts and passed every check of the sign-off
+command but one planted fault whose own build script or check script the
+second outline broke. Release 1.5, the release of the first outline, is
+commit a9fe35b (tag v1.5) and builds from it.
 
-* Run 027 built the layout from a clean checkout of commit 7545693 with one
-  command, `make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_JOBS=8`.
-  The sign-off command ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`, and the project's checks (scan
-  flush, reset check, workload seeds, layout targets) passed but for the open
-  row, so the command as a whole ended without error.
-* Run 028 judged the same layout from the release commit a9fe35b with the
-  release bars, `signoff run signoff/lcu.toml --release`, and ended
-  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
-* Run 026, the first clean run of the release 1.5 sources, ended with an error
-  in the sign-off command's comparison of RTL and netlist, which could not map
-  the dirty entries' halves, an array loaded on two clocks, to registers.
-  Commit 2603ebf holds them in one packed register.
-* Run 025 judged the three attempts at the area: per-entry clock gates,
-  dirty entries loaded by halves with the lanes' reserved bit dropped, and a
-  walker queue of four. Run 024 broke release 1.4's area down by unit, bank
-  structure and cell type.
+* Run 031 built the layout from a clean checkout of commit 9734bf3 with one
+  command, `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`.
+  The sign-off command ended `SIGNOFF FAIL lcu (not signed off): 29 passed;
+  failed: faults; not applicable: frozen, antenna, levels, record`: the
+  planted scan chain cut could not be built, because its build script still
+  read the scan flush's netlist reader as it was before commit 9734bf3.
+  Commit 900cee9 mends it. Every other check passed, and so did the
+  project's scan flush, reset check and workload seeds. The layout check
+  passed on run 029's trial 4, whose final DEF and database equal the run's.
+* Run 030, the first clean run (commit a50debc), built the same layout and
+  ended `SIGNOFF FAIL` on the faults check as well: the scan flush refused an
+  assign that joins chain 5 to its port, and the planted RC table fault no
+  longer applied to the refitted table. Commit 9734bf3 mends both.
+* Run 029 built four trial layouts of the second outline: the floorplan
+  against run 027, the scan leaf order, the timing of `scan_en` in the
+  functional mode and the wire RC tables fitted again on the new outline.
 
 The table below gives each target of the specification against the measured
-figure. Every figure comes from the layout of run 027 (sources of commit
-7545693): the sign-off command and the project's own checks of that run.
+figure. Every figure comes from the layout of run 031 (sources of commit
+9734bf3): the sign-off command and the project's own checks of that run.
 
-| Target | Specification | Measured (run 027) |
+| Target | Specification | Measured (run 031) |
 |---|---|---|
-| Sustained requests a cycle | at least 2.0 | 2.649 (sign-off bench `workload`); 2.144 to 2.677 over seeds 0 to 45, median 2.657 (`make check-seeds`) |
+| Sustained requests a cycle | at least 2.0 | 2.649 (sign-off bench `workload`); 2.144 to 2.677 over seeds 0 to 45, median 2.657, lowest on seed 24 (`make check-seeds`) |
 | Walker grant spacing | one waiter every two cycles | 2.000 on average, at most 2 (bench `handoff`) |
 | Uncontended acquire latency | at most 8 cycles | 5 to 8 on every judged acquire; in the simulator's workload run the bench judges 64.4% of the acquires from the ports and the latency monitor 84.2% from internal state, none late |
-| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +49.6 / +211.0 / +296.8 ps |
-| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +32.1 / +19.4 / +9.4 ps |
-| Setup and hold, shift, worst | met | +5250.4 / +9.4 ps |
-| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 16.0 ps (limit 58.8) |
-| Die area | at most 39,748 um2 (frozen outline) | 39,747 um2, 198.936 x 199.800 um |
-| Starting utilization, aspect | 56%, 1:1 to 1.5:1 | **59.65% (open)**, 1.004:1 (final 63.3%) |
+| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +68.6 / +258.4 / +328.4 ps |
+| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +33.3 / +20.2 / +9.5 ps |
+| Setup and hold, shift, worst | met | +5270.0 / +9.5 ps |
+| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 10.1 ps (limit 58.8) |
+| Die area | at most 42,500 um2 (second outline) | 42,285 um2, 183.816 x 230.040 um |
+| Starting utilization, aspect | 56% +/- 1, 1:1 to 1.5:1 | 56.03%, 1.258:1 (final 59.3%) |
 | Pins | request and grant west, ring north | as specified, order checked (`check_floorplan.py`) |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8/M9 mesh with M9 pins |
 | SLVT share | at most 25% of cells | 0% |
-| Static IR drop | within 3% per rail | 0.67% (4.67 mV), 59.4 mW at TT |
-| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | +1.5% (mean absolute 10.4%) |
-| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | +1.2% (mean absolute 8.2%) |
-| Net capacitance, both estimates | within 10% | -0.1% and -0.7% |
-| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +21.1 ps (20 ps clock tree margin) |
-| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 76,535 synthesized, 87,246 placed (2,085 hold buffers) |
+| Static IR drop | within 3% per rail | 0.66% (4.64 mV), 59.5 mW at TT |
+| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | -0.4% (mean absolute 15.9%) |
+| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | +3.8% (mean absolute 14.3%) |
+| Net capacitance, both estimates | within 10% | +0.4% and +0.1% |
+| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +35.4 ps (20 ps clock tree margin) |
+| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 76,683 synthesized, 86,222 placed (1,076 hold buffers) |
 | WALKERS | 2 to 4, nearest 50,000 cells | 2 (run 001) |
 | Global routing overflow | none before detailed routing | 0 gcell edges (the stage stops on any) |
-| Clock pin transition | at most 80 ps (constraints) | 74.4 ps worst |
-| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 28.7 ps, mean insertion 304 ps at SS |
+| Clock pin transition | at most 80 ps (constraints) | 61.0 ps worst |
+| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 19.3 ps, mean insertion 308 ps at SS |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 100% / 90.0% (30 of 30, 18 of 20; the control group reads 85.0% by the design's own bench, which binds at a release) |
 | DRC, LVS, routing | clean | 0 DRC markers outside the stock rules, LVS and routing clean |
 
 Figures that involve the SRAMs rest on their typical-only timing views (with a
 10% derate) and on abstract views, and are estimates.
 
-Open items and known weaknesses (the release notes, section 8, give them in
+Open items and known weaknesses (the release notes, section 6, give them in
 full):
 
-* The open utilization target above. Ten dirty entries would save 668 um2
-  and keep the throughput, but the locked write-back case expects the ready
-  counts of twelve, so they are left out (release notes, section 3).
-* The global-route estimate's wire delay read +9.0% on run 026's layout,
-  where `scan_en`'s buffer nets carried 581 of the 1,000 worst paths, and
-  +1.2% on the release layout. Both estimates move by several points from
-  layout to layout with the make-up of the worst paths.
+* A clean `make signoff` has not yet ended SIGNOFF PASS (runs 030 and 031,
+  each failed by one planted fault's own scripts, both mended).
+* The wire estimates meet requirement 6 on the release layout, but the
+  signed mean of their path error moved from -18.3% to +10.8% over the trial
+  layouts of the second outline as the tables changed the repair, and single
+  paths still read 30 to 40% off (95th percentile). The tables in force were
+  fitted on two trial layouts and held out on the release's.
+* `scan_en` is timed against eight core periods in the functional mode. The
+  spacing of at least 8.878 ns from a change to the next clock edge is a rule
+  for the tester and the chip (integration notes), asserted in the benches
+  and the scan flush, not a property of the design.
 * The latency and walk monitors reach inside the design, so they run in the
   simulator in CI and not in the sign-off command's bench, and mutant survivor
   92, which only the walk monitor catches, still counts as a survivor there.
@@ -104,10 +113,55 @@ full):
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
 
+## Release 2.0
+
+Release 2.0 is the commit tagged v2.0: its layout is run 031's, and run 032
+judges it with the release bars. It is the second RTL freeze at release 1.5's
+sources, and its function is release 1.5's. The outline is derived again from
+their cell area of 15,669.6 um2 after the scan swap and the macros' 7,022.4
+um2 at 56%: a core of 179.496 x 225.720 um at aspect 1.258:1 and a die of
+183.816 x 230.040 um, 42,285.0 um2, which costs 6.4% more die than release
+1.5's 39,747.4 um2. The core is narrower and taller than square, so the paths
+from the switch to the banks and from the banks to the grant switch get
+shorter and the band between the macro rows, where release 1.5's routing
+overflowed, gets 30 um more height. The floorplan was laid out anew from the
+data flow and reviewed before layout (findings DR-20 to DR-26): the M5 straps
+stay off the strips in front of the macro pins, the west band is sized as
+rows at 45% density, and the west pins lie between the macro rows. The scan
+chains order their leaves by a depth-first walk of the clock tree, `scan_en`
+is timed against the shift period in the functional mode, and the wire RC
+tables were fitted again on the new outline. The release notes
+([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
+figure, what moved against release 1.5, the open items and the views with
+their checksums, and the records of runs 029 to 032 give the runs.
+
+The table below gives the main figures that moved against release 1.5 (runs
+027 and 031).
+
+| Figure | Release 1.5 (run 027) | Release 2.0 (run 031) |
+|---|---|---|
+| Die area, core | 39,747 um2, 194.616 x 195.480 um (1.004:1) | 42,285 um2, 179.496 x 225.720 um (1.258:1) |
+| Starting / final utilization | 59.65% / 63.3% | 56.03% / 59.3% |
+| Synthesized / placed cells | 76,535 / 87,246 | 76,683 / 86,222 |
+| Setup, func, SS / TT / FF | +49.6 / +211.0 / +296.8 ps | +68.6 / +258.4 / +328.4 ps |
+| Hold, func, SS / TT / FF | +32.1 / +19.4 / +9.4 ps | +33.3 / +20.2 / +9.5 ps |
+| Shift setup / hold | +5250.4 / +9.4 ps | +5270.0 / +9.5 ps |
+| Route-stage hold buffers (scan links in the census) | 2,085 (1,197) | 1,076 (98) |
+| Clock skew, port skew, insertion at SS | 28.7, 16.0, 304 ps | 19.3, 10.1, 308 ps |
+| Worst clock pin slew | 74.4 ps | 61.0 ps |
+| Static IR drop, power at TT | 0.67%, 59.4 mW | 0.66%, 59.5 mW |
+| Wire delay, placement / global-route estimate | +1.5% / +1.2% | -0.4% / +3.8% |
+| Stage margin (requirement 7) | +21.1 ps | +35.4 ps |
+| `scan_en` buffer tree | 1,369 cells, 176.35 um2 | 1,343 cells, 135.26 um2 |
+| Route stage, gcell edges over at the first routes | 1,224 | 758 |
+| Wire length | 762,217 um | 773,014 um |
+
 ## Release 1.5
 
-Release 1.5 is commit a9fe35b (tag v1.5): its layout is run 027's, and run 028
-judged it with the release bars (SIGNOFF PASS, 31 passed). It keeps the function of release 1.4 and takes the
+Release 1.5 is commit a9fe35b (tag v1.5), the release of the first outline,
+which builds from that commit: its layout is run 027's, and run 028 judged it
+with the release bars (SIGNOFF PASS, 31 passed). It missed one target, the
+starting utilization (59.65%), which release 2.0 meets in its own outline. It keeps the function of release 1.4 and takes the
 starting utilization from 70.48% to 59.65%: every register group of the banks
 and the request switch that loads under an enable has a clock gate for each
 entry, a dirty entry loads by halves, the outbox lanes store no reserved bit
@@ -178,7 +232,8 @@ over seeds 0 to 45 with the queue high-water marks, and layout targets),
 `make check-seeds` (the workload seeds alone), `make worst-paths`, `make hold-census`, `make congestion-rounds` and
 `make pictures-final` (reports of a routed build), `make scan-hold` (scan link
 census and the route stage's hold repair by endpoint class, on a clock tree
-stage), `make equiv-units` (each
+stage), `make scan-en-report` (`scan_en`'s buffer tree and the classes of the
+1,000 worst setup paths, `SCAN_EN_STAGE`), `make equiv-units` (each
 unit against an earlier release, `EQUIV_BASE`), `make sim` (the testbench in
 the simulator) and `make model` (the protocol models, outside CI).
 
