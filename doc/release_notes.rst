@@ -10,7 +10,7 @@ Sigulda-LCU Release Notes
 1. Release 2.0
 ==============
 
-Release 2.0 of Sigulda-LCU is the commit tagged v2.0. It is the second RTL
+Release 2.0 of Sigulda-LCU is commit 0f1e44f, tagged v2.0. It is the second RTL
 freeze at release 1.5's sources, so its function, its testbench and its
 workload figures are release 1.5's. Its outline is derived again from those
 sources at the specification's 56% starting utilization (Specification,
@@ -27,12 +27,17 @@ to the refitted table. Run 031 (commit 9734bf3, which mends both) ended
 applicable: frozen, antenna, levels, record``, because the planted scan chain
 cut's build script still read the scan flush's netlist reader as it was
 before. Commit 900cee9 mends it. Every other check of the sign-off command
-passed in run 031, and so did the project's scan flush, reset check and
-workload seeds. The layout check passed on run 029's trial 4, whose final DEF
-and database equal run 031's. The later commits change
+passed in run 031, and so did the project's checks (scan flush, reset check,
+workload seeds, layout targets). The later commits change
 the documents and the records and those fault scripts, none of them an input
-of the layout. Run 032 judges run 031's layout from the release commit with
-the release bars, and its record gives the verdict. Release 1.5 (commit
+of the layout. Run 032 judged run 031's layout from the release commit with
+the release bars: ``SIGNOFF FAIL lcu (not signed off): 30 passed; failed:
+faults; not applicable: frozen, antenna, levels``. The record check found run
+031's figures again, and the faults check failed because eight of its eleven
+copies of the project ran out of disk space. Run 033 ran the faults check
+alone on the same checkout once the disk was cleared (11 of 11 faults caught). Release
+2.0 is therefore not signed off: no whole run has passed the faults check on
+its layout. Release 1.5 (commit
 a9fe35b, tag v1.5) stays the release of the first outline and builds from
 its commit.
 
@@ -244,9 +249,12 @@ The items below are known and not closed.
   seen only under a reset shorter than allowed. At a release the directed
   bench does not count, so the dirty entry half held loading survives as well
   and the control group reads 85%.
-* A clean ``make signoff`` has not yet ended SIGNOFF PASS. Runs 030 and 031
-  each failed on one planted fault whose own scripts the second outline's
-  netlist or tables broke; both are mended, and the layout did not change.
+* No whole run of the sign-off command has ended SIGNOFF PASS on the release
+  layout. Runs 030 and 031 each failed the faults check on one planted fault
+  whose own scripts the second outline's netlist or tables broke (both
+  mended), and run 032 failed it on a full disk. The faults check alone
+  passed in run 033. A clean ``make signoff`` and a run of the release bars
+  are to be repeated.
 * The bank with its per-entry gates was not proved equivalent to release
   1.4's bank (the checker gave no answer). The bench in both simulators and
   the workload's 46 seeds stand in.

@@ -69,9 +69,8 @@ The scan flush passed on all eight chains and on the scan enable monitor
 (9 passed), the reset check found every control output known from the end
 of reset, and the workload over seeds 0 to 45 sustained 2.144 to 2.677
 requests a cycle (median 2.657, lowest on seed 24), as release 1.5's sources
-do. The layout check, run by ``make check-layout`` on run 029's trial 4,
-whose final DEF and database are those of this run byte for byte, printed
-the following.
+do. The layout check printed the following, the same lines as on run 029's
+trial 4, whose final DEF and database are those of this run byte for byte.
 
 ::
 
@@ -89,8 +88,8 @@ the following.
 
 Requirements 6 and 7 are met: both estimates lie within 5% of extraction on
 the 1,000 worst paths and the net capacitance within 0.4%, and the routed WNS
-lies 35.4 ps above the post-CTS WNS less its margin. The run's own layout
-check was still running when this record was written.
+lies 35.4 ps above the post-CTS WNS less its margin. The command as a whole
+ended with an error after 63 minutes, because the sign-off command failed.
 
 3. Layout
 =========

@@ -50,6 +50,8 @@ fast corner for hold, in ps; a dash means the stage was not reached.
                                  +68.1                +10.0
    030    a50debc   fail (15)    +68.6      0         +9.5       0         0       23,819
    031    9734bf3   fail (16)    +68.6      0         +9.5       0         0       23,819
+   032    0f1e44f   fail (17)    +68.6      0         +9.5       0         0       23,819
+   033    0f1e44f   faults (18)  -          -         -          -         -       -
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -91,6 +93,9 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 (16) The sign-off command failed the faults check: the planted scan chain
      cut could not be built. Every other check and the project's checks
      passed.
+(17) Release bars: the faults check failed because eight of its eleven
+     copies of the project ran out of disk space; every other check passed.
+(18) The faults check alone on run 032's checkout, no sign-off.
 
 ``signoff.csv`` holds the main figures of run 030, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
@@ -125,4 +130,5 @@ again from release 1.5's sources at 56%, and decided the scan leaf order,
 the timing of ``scan_en`` in the functional mode and the wire RC tables. Run
 030 and 031 built the layout of release 2.0 from clean checkouts, and each
 failed the sign-off command's faults check on one planted fault's own
-scripts, mended after each run.
+scripts, mended after each run. Run 032 judged that layout with the release bars and failed
+the faults check on a full disk, and run 033 ran the faults check alone.

@@ -22,18 +22,28 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-Release 2.0 is the commit tagged v2.0, on the layout of run 031. It keeps
+Release 2.0 is commit 0f1e44f (tag v2.0), on the layout of run 031. It keeps
 release 1.5's sources at a second RTL freeze and lays them out in an outline
 derived again from their cell area at 56% starting utilization
 (Specification, section 11.1). Every target of the specification is met on
-that layout, and `signoff/pending` holds no row. Run 032 judges the release
-commit with the release bars; the record of that run gives its verdict. A
-clean `make signoff` has not yet ended SIGNOFF PASS: runs 030 and 031 built
-the same layout from clean checkouts and passed every check of the sign-off
-command but one planted fault whose own build script or check script the
-second outline broke. Release 1.5, the release of the first outline, is
-commit a9fe35b (tag v1.5) and builds from it.
+that layout, and `signoff/pending` holds no row. It is not signed off yet:
+no run of the sign-off command has ended SIGNOFF PASS on it. Every check of
+the command has passed on this layout, but the faults check has never passed
+within a whole run. Runs 030 and 031 built the same layout from clean
+checkouts and each failed it on one planted fault whose own scripts the
+second outline broke (both mended). Run 032, with the release bars on the
+release commit, passed 30 checks, the record check among them, and failed the
+faults check because the disk filled while it copied the project for each
+fault. The faults check alone then passed (run 033, 11 of 11 faults caught). Release 1.5,
+the release of the first outline, is commit a9fe35b (tag v1.5) and builds
+from it.
 
+* Run 032 judged run 031's layout from the release commit 0f1e44f with the
+  release bars, `signoff run signoff/lcu.toml --release`, and ended `SIGNOFF
+  FAIL lcu (not signed off): 30 passed; failed: faults; not applicable:
+  frozen, antenna, levels`: eight of the eleven planted faults could not be
+  copied for want of disk space. Run 033 ran the faults check alone on the
+  same checkout once the disk was cleared (11 of 11 faults caught).
 * Run 031 built the layout from a clean checkout of commit 9734bf3 with one
   command, `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`.
   The sign-off command ended `SIGNOFF FAIL lcu (not signed off): 29 passed;
@@ -41,8 +51,7 @@ commit a9fe35b (tag v1.5) and builds from it.
   planted scan chain cut could not be built, because its build script still
   read the scan flush's netlist reader as it was before commit 9734bf3.
   Commit 900cee9 mends it. Every other check passed, and so did the
-  project's scan flush, reset check and workload seeds. The layout check
-  passed on run 029's trial 4, whose final DEF and database equal the run's.
+  project's checks (scan flush, reset check, workload seeds, layout targets).
 * Run 030, the first clean run (commit a50debc), built the same layout and
   ended `SIGNOFF FAIL` on the faults check as well: the scan flush refused an
   assign that joins chain 5 to its port, and the planted RC table fault no
@@ -88,8 +97,10 @@ Figures that involve the SRAMs rest on their typical-only timing views (with a
 Open items and known weaknesses (the release notes, section 6, give them in
 full):
 
-* A clean `make signoff` has not yet ended SIGNOFF PASS (runs 030 and 031,
-  each failed by one planted fault's own scripts, both mended).
+* No whole run of the sign-off command has ended SIGNOFF PASS on the
+  release layout: the faults check failed in runs 030 and 031 on the planted
+  faults' own scripts (mended) and in run 032 on a full disk; it passed alone
+  in run 033. A clean `make signoff` and a release run are to be repeated.
 * The wire estimates meet requirement 6 on the release layout, but the
   signed mean of their path error moved from -18.3% to +10.8% over the trial
   layouts of the second outline as the tables changed the repair, and single
@@ -115,8 +126,9 @@ full):
 
 ## Release 2.0
 
-Release 2.0 is the commit tagged v2.0: its layout is run 031's, and run 032
-judges it with the release bars. It is the second RTL freeze at release 1.5's
+Release 2.0 is commit 0f1e44f (tag v2.0): its layout is run 031's, and run
+032 judged it with the release bars (every check passed but faults, which the
+disk stopped; run 033 passed it alone). It is the second RTL freeze at release 1.5's
 sources, and its function is release 1.5's. The outline is derived again from
 their cell area of 15,669.6 um2 after the scan swap and the macros' 7,022.4
 um2 at 56%: a core of 179.496 x 225.720 um at aspect 1.258:1 and a die of
