@@ -221,11 +221,19 @@ class Chains:
         return None
 
     def _next_stops(self, net, chain):
-        """Scan inputs and scan_out reached from a net, with inversions."""
+        """Scan inputs and scan_out reached from a net, with inversions.
+
+        The walk passes assigns, buffers and inverters. A net reached twice
+        lies on a loop of them, which a chain cannot pass, so it fails."""
         stops = []
         pending = [(net, 0)]
+        visited = set()
         while pending:
             current, inversions = pending.pop()
+            if current in visited:
+                raise ValueError(f"chain {chain} loops through net {current} after its assigns "
+                                 f"and repeaters")
+            visited.add(current)
             if current == f"scan_out[{chain}]":
                 stops.append(("PORT", None, inversions))
             for alias in self.aliases.get(current, []):

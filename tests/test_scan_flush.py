@@ -24,11 +24,13 @@ CORE_FLOP = "chain7_flop1 (.CLK(clk_leaf)"
 OUTPUT_BUFFER = " BUFx2_ASAP7_75t_R chain0_out (.A(chain0_q1), .Y(scan_out[0]));"
 OUTPUT_ASSIGN = " assign scan_out[0] = chain0_q1;"
 OUTPUT_GATED = " assign scan_out[0] = chain0_q1 & scan_en;"
+OUTPUT_LOOP = " assign scan_out[0] = chain0_q1;\n assign chain0_q1 = scan_out[0];"
 
 
 def run_check(netlist, work, *options):
     result = subprocess.run([sys.executable, str(CHECK), str(netlist), "--work", str(work), *options],
-                            capture_output=True, text=True, check=False, cwd=ROOT)
+                            capture_output=True, text=True, check=False, cwd=ROOT,
+                            timeout=600)
     return result.returncode, result.stdout.splitlines()
 
 
@@ -78,6 +80,13 @@ class ScanFlush(unittest.TestCase):
                                 self.work / "gated")
         self.assertEqual(code, 1, lines)
         self.assertIn("assign statement not traced", failures(lines)[0])
+
+    def test_assign_loop_fails(self):
+        # Two assigns that join the same nets both ways would send the walk round for ever
+        code, lines = run_check(self.edited((STOPPED, RUNNING), (OUTPUT_BUFFER, OUTPUT_LOOP)),
+                                self.work / "loop", "--verilator", "false")
+        self.assertEqual(code, 1, lines)
+        self.assertIn("chain 0 loops through net", failures(lines)[0])
 
     def test_late_scan_enable_fails(self):
         # scan_en rises at the falling edge of clk, 5 ns ahead of the next rising edge
