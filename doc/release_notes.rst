@@ -10,36 +10,36 @@ Sigulda-LCU Release Notes
 1. Release 2.0
 ==============
 
-Release 2.0 of Sigulda-LCU is commit 0f1e44f, tagged v2.0. It is the second RTL
+Release 2.0 of Sigulda-LCU is the commit tagged v2.0. It is the second RTL
 freeze at release 1.5's sources, so its function, its testbench and its
 workload figures are release 1.5's. Its outline is derived again from those
 sources at the specification's 56% starting utilization (Specification,
 section 11.1), and its floorplan was laid out anew for it. Every target of
 the specification is met on its layout, and ``signoff/pending`` holds no row.
 
-Its layout was built from clean checkouts twice, by ``make signoff
-SIGNOFF_FLAGS=--record``, with the same final DEF (sha256
-``dd9b176148721503``) each time. Run 030 (commit a50debc) ended ``SIGNOFF
-FAIL`` on the faults check, because the scan flush refused an assign that
-joins chain 5 to its port and the planted RC table fault no longer applied
-to the refitted table. Run 031 (commit 9734bf3, which mends both) ended
-``SIGNOFF FAIL lcu (not signed off): 29 passed; failed: faults; not
-applicable: frozen, antenna, levels, record``, because the planted scan chain
-cut's build script still read the scan flush's netlist reader as it was
-before. Commit 900cee9 mends it. Every other check of the sign-off command
-passed in run 031, and so did the project's checks (scan flush, reset check,
-workload seeds, layout targets). The later commits change
-the documents and the records and those fault scripts, none of them an input
-of the layout. Run 032 judged run 031's layout from the release commit with
-the release bars: ``SIGNOFF FAIL lcu (not signed off): 30 passed; failed:
-faults; not applicable: frozen, antenna, levels``. The record check found run
-031's figures again, and the faults check failed because eight of its eleven
-copies of the project ran out of disk space. Run 033 ran the faults check
-alone on the same checkout once the disk was cleared (11 of 11 faults caught). Release
-2.0 is therefore not signed off: no whole run has passed the faults check on
-its layout. Release 1.5 (commit
-a9fe35b, tag v1.5) stays the release of the first outline and builds from
-its commit.
+Its layout was built from a clean checkout of commit c3beca1 by ``make
+signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`` (run 034):
+``SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels,
+record``, with all eleven planted faults caught, and the project's checks
+passed (scan flush, reset check, workload seeds, layout targets). The final
+DEF (sha256 ``dd9b176148721503``) is the one of runs 029 (trial 4), 030 and
+031, and the record written equals the committed one. The release commit
+adds the scan flush's guard against a loop of assigns (commit f27213f), the
+records and the documents, none of them an input of the layout. Run 035
+judges the layout from the release commit with the release bars.
+
+The first candidate, commit 0f1e44f, was not signed off. Runs 030 (commit
+a50debc) and 031 (commit 9734bf3) built the same layout from clean checkouts,
+and each ended ``SIGNOFF FAIL`` on the faults check, because the second
+outline's netlist or tables broke one planted fault's own scripts: the scan
+flush refused an assign that joins chain 5 to its port, the planted RC table
+fault no longer applied to the refitted table, and the planted scan chain
+cut's build script read the scan flush's netlist reader as it was before
+(mended in commits 9734bf3 and 900cee9). Run 032 judged it from commit
+0f1e44f with the release bars and failed the faults check because eight of
+its eleven copies of the project ran out of disk space; run 033 passed the
+faults check alone (11 of 11). Release 1.5 (commit a9fe35b, tag v1.5) stays
+the release of the first outline and builds from its commit.
 
 
 2. Changes Since Release 1.5
@@ -117,11 +117,11 @@ Worst ``scan_en`` path to ``clk``    +65.8 ps            +6,927.4 ps
 ==========
 
 Each target of the specification is listed below with its figure from run
-031. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
+034, which read the same figures as run 031 on the same layout. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
 10 ps hold).
 
 ==================================  ===========================  ===========================================================  =======
-Target                              Specification                Run 031                                                      Status
+Target                              Specification                Run 034                                                      Status
 ==================================  ===========================  ===========================================================  =======
 Sustained requests a cycle          at least 2.0                 2.649 (bench ``workload``), 2.144 lowest over seeds 0 to 45  met
 Walker grant spacing                one waiter every two cycles  2.000 on average, at most 2 (``handoff``)                    met
@@ -158,10 +158,10 @@ binds at a release, catches 17 of the 20 in control logic (85.0%).
 4. Against Release 1.5
 ======================
 
-The main figures moved as below (runs 027 and 031).
+The main figures moved as below (runs 027 and 034).
 
 =================================  ============================  ============================
-Figure                             Release 1.5 (run 027)         Release 2.0 (run 031)
+Figure                             Release 1.5 (run 027)         Release 2.0 (run 034)
 =================================  ============================  ============================
 Die area                           39,747 um2                    42,285 um2
 Core, aspect                       194.616 x 195.480, 1.004:1    179.496 x 225.720, 1.258:1
@@ -186,9 +186,10 @@ Wire length                        762,217 um                    773,014 um
 5. Views
 ========
 
-The views below were built by ``make views`` from run 031's layout. The
+The views below were built by ``make views`` from run 031's layout, and run
+034 built the same files from its clean checkout but for the SPEF. The
 committed ones lie in ``views/``, and sign-off's rebuilt check compared each
-with the one just built (6 of 6 equal).
+with the one just built (6 of 6 equal, runs 031 and 034).
 
 ==================  =========  ==================================================================
 File                Committed  SHA-256
@@ -243,18 +244,12 @@ The items below are known and not closed.
   simulator (``make sim``, in CI) but not in the sign-off command's bench,
   whose design check refuses them. Mutants that only they catch, such as
   survivor 92, still count as survivors there.
-* Mutants that survive (run 031), both in control logic: a walker's
+* Mutants that survive (runs 031 and 034), both in control logic: a walker's
   end-result match held at 1, caught only by the walk monitor in the
   simulator (finding DR-16), and the Memory stage's reset held off in bank 5,
   seen only under a reset shorter than allowed. At a release the directed
   bench does not count, so the dirty entry half held loading survives as well
   and the control group reads 85%.
-* No whole run of the sign-off command has ended SIGNOFF PASS on the release
-  layout. Runs 030 and 031 each failed the faults check on one planted fault
-  whose own scripts the second outline's netlist or tables broke (both
-  mended), and run 032 failed it on a full disk. The faults check alone
-  passed in run 033. A clean ``make signoff`` and a run of the release bars
-  are to be repeated.
 * The bank with its per-entry gates was not proved equivalent to release
   1.4's bank (the checker gave no answer). The bench in both simulators and
   the workload's 46 seeds stand in.

@@ -52,6 +52,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    031    9734bf3   fail (16)    +68.6      0         +9.5       0         0       23,819
    032    0f1e44f   fail (17)    +68.6      0         +9.5       0         0       23,819
    033    0f1e44f   faults (18)  -          -         -          -         -       -
+   034    c3beca1   sign-off     +68.6      0         +9.5       0         0       23,819
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -97,8 +98,9 @@ fast corner for hold, in ps; a dash means the stage was not reached.
      copies of the project ran out of disk space; every other check passed.
 (18) The faults check alone on run 032's checkout, no sign-off.
 
-``signoff.csv`` holds the main figures of run 030, written by the sign-off
-command's ``--record`` option; the command's record check compares later runs
+``signoff.csv`` holds the main figures of run 034 (the same as runs 030 and
+031, on the same layout), written by the sign-off command's ``--record``
+option; the command's record check compares later runs
 with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
 check, see their records), and runs 009 and 010 judged run 008's layout again
 with the release bars. Run 011 passed with the 20 ps clock tree margin, and
@@ -131,4 +133,6 @@ the timing of ``scan_en`` in the functional mode and the wire RC tables. Run
 030 and 031 built the layout of release 2.0 from clean checkouts, and each
 failed the sign-off command's faults check on one planted fault's own
 scripts, mended after each run. Run 032 judged that layout with the release bars and failed
-the faults check on a full disk, and run 033 ran the faults check alone.
+the faults check on a full disk, and run 033 ran the faults check alone. Run
+034 built the same layout from a clean checkout of commit c3beca1 and passed
+sign-off (SIGNOFF PASS, 30 passed) and every check of the project's own.

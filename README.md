@@ -22,49 +22,42 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-Release 2.0 is commit 0f1e44f (tag v2.0), on the layout of run 031. It keeps
-release 1.5's sources at a second RTL freeze and lays them out in an outline
-derived again from their cell area at 56% starting utilization
-(Specification, section 11.1). Every target of the specification is met on
-that layout, and `signoff/pending` holds no row. It is not signed off yet:
-no run of the sign-off command has ended SIGNOFF PASS on it. Every check of
-the command has passed on this layout, but the faults check has never passed
-within a whole run. Runs 030 and 031 built the same layout from clean
-checkouts and each failed it on one planted fault whose own scripts the
-second outline broke (both mended). Run 032, with the release bars on the
-release commit, passed 30 checks, the record check among them, and failed the
-faults check because the disk filled while it copied the project for each
-fault. The faults check alone then passed (run 033, 11 of 11 faults caught). Release 1.5,
-the release of the first outline, is commit a9fe35b (tag v1.5) and builds
-from it.
+Release 2.0 is the commit tagged v2.0, on the layout of runs 031 and 034
+(the same final DEF). It keeps release 1.5's sources at a second RTL freeze
+and lays them out in an outline derived again from their cell area at 56%
+starting utilization (Specification, section 11.1). Every target of the
+specification is met on that layout, and `signoff/pending` holds no row.
+Run 034 built the layout from a clean checkout of commit c3beca1 with one
+command and ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen,
+antenna, levels, record`; the project's own checks passed as well. Run 035
+judges that layout from the release commit with the release bars. Release
+1.5, the release of the first outline, is commit a9fe35b (tag v1.5) and
+builds from it.
 
-* Run 032 judged run 031's layout from the release commit 0f1e44f with the
-  release bars, `signoff run signoff/lcu.toml --release`, and ended `SIGNOFF
-  FAIL lcu (not signed off): 30 passed; failed: faults; not applicable:
-  frozen, antenna, levels`: eight of the eleven planted faults could not be
-  copied for want of disk space. Run 033 ran the faults check alone on the
-  same checkout once the disk was cleared (11 of 11 faults caught).
-* Run 031 built the layout from a clean checkout of commit 9734bf3 with one
-  command, `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`.
-  The sign-off command ended `SIGNOFF FAIL lcu (not signed off): 29 passed;
-  failed: faults; not applicable: frozen, antenna, levels, record`: the
-  planted scan chain cut could not be built, because its build script still
-  read the scan flush's netlist reader as it was before commit 9734bf3.
-  Commit 900cee9 mends it. Every other check passed, and so did the
-  project's checks (scan flush, reset check, workload seeds, layout targets).
-* Run 030, the first clean run (commit a50debc), built the same layout and
-  ended `SIGNOFF FAIL` on the faults check as well: the scan flush refused an
-  assign that joins chain 5 to its port, and the planted RC table fault no
-  longer applied to the refitted table. Commit 9734bf3 mends both.
+* Run 034 built the layout from a clean checkout of commit c3beca1 with one
+  command, `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`,
+  in 79 minutes. The sign-off command ended `SIGNOFF PASS lcu: 30 passed;
+  not applicable: frozen, antenna, levels, record`, with all eleven planted
+  faults caught, and the project's checks passed (scan flush 9 of 9, reset
+  check, workload seeds, layout check 9 of 9).
+* Release 2.0's first candidate, commit 0f1e44f, did not pass. Runs 030
+  (commit a50debc) and 031 (commit 9734bf3) built the same layout from clean
+  checkouts, and each failed the faults check on one planted fault whose own
+  scripts the second outline broke (both mended, commits 9734bf3 and
+  900cee9). Run 032 judged it from commit 0f1e44f with the release bars and
+  passed 30 checks, the record check among them, but failed the faults check
+  because the disk filled while it copied the project for each fault; run
+  033 then passed the faults check alone (11 of 11).
 * Run 029 built four trial layouts of the second outline: the floorplan
   against run 027, the scan leaf order, the timing of `scan_en` in the
   functional mode and the wire RC tables fitted again on the new outline.
 
 The table below gives each target of the specification against the measured
-figure. Every figure comes from the layout of run 031 (sources of commit
-9734bf3): the sign-off command and the project's own checks of that run.
+figure. Every figure comes from the layout of run 034 (sources of commit
+c3beca1): the sign-off command and the project's own checks of that run,
+which read the same figures as run 031 on the same layout.
 
-| Target | Specification | Measured (run 031) |
+| Target | Specification | Measured (run 034) |
 |---|---|---|
 | Sustained requests a cycle | at least 2.0 | 2.649 (sign-off bench `workload`); 2.144 to 2.677 over seeds 0 to 45, median 2.657, lowest on seed 24 (`make check-seeds`) |
 | Walker grant spacing | one waiter every two cycles | 2.000 on average, at most 2 (bench `handoff`) |
@@ -97,10 +90,6 @@ Figures that involve the SRAMs rest on their typical-only timing views (with a
 Open items and known weaknesses (the release notes, section 6, give them in
 full):
 
-* No whole run of the sign-off command has ended SIGNOFF PASS on the
-  release layout: the faults check failed in runs 030 and 031 on the planted
-  faults' own scripts (mended) and in run 032 on a full disk; it passed alone
-  in run 033. A clean `make signoff` and a release run are to be repeated.
 * The wire estimates meet requirement 6 on the release layout, but the
   signed mean of their path error moved from -18.3% to +10.8% over the trial
   layouts of the second outline as the tables changed the repair, and single
@@ -126,9 +115,12 @@ full):
 
 ## Release 2.0
 
-Release 2.0 is commit 0f1e44f (tag v2.0): its layout is run 031's, and run
-032 judged it with the release bars (every check passed but faults, which the
-disk stopped; run 033 passed it alone). It is the second RTL freeze at release 1.5's
+Release 2.0 is the commit tagged v2.0: its layout is run 034's, which
+passed sign-off from a clean checkout of commit c3beca1, and run 035 judges
+it with the release bars. Its first candidate, commit 0f1e44f, did not pass
+sign-off (runs 030 to 033); the release commit adds the scan flush's guard
+against a loop of assigns (commit f27213f) and the documents, none of them an
+input of the layout. It is the second RTL freeze at release 1.5's
 sources, and its function is release 1.5's. The outline is derived again from
 their cell area of 15,669.6 um2 after the scan swap and the macros' 7,022.4
 um2 at 56%: a core of 179.496 x 225.720 um at aspect 1.258:1 and a die of
@@ -145,12 +137,12 @@ is timed against the shift period in the functional mode, and the wire RC
 tables were fitted again on the new outline. The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
 figure, what moved against release 1.5, the open items and the views with
-their checksums, and the records of runs 029 to 032 give the runs.
+their checksums, and the records of runs 029 to 034 give the runs.
 
 The table below gives the main figures that moved against release 1.5 (runs
-027 and 031).
+027 and 034).
 
-| Figure | Release 1.5 (run 027) | Release 2.0 (run 031) |
+| Figure | Release 1.5 (run 027) | Release 2.0 (run 034) |
 |---|---|---|
 | Die area, core | 39,747 um2, 194.616 x 195.480 um (1.004:1) | 42,285 um2, 179.496 x 225.720 um (1.258:1) |
 | Starting / final utilization | 59.65% / 63.3% | 56.03% / 59.3% |
