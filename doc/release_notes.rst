@@ -10,7 +10,7 @@ Sigulda-LCU Release Notes
 1. Release 2.0
 ==============
 
-Release 2.0 of Sigulda-LCU is the commit tagged v2.0. It is the second RTL
+Release 2.0 of Sigulda-LCU is commit 7e96c0d, tagged v2.0. It is the second RTL
 freeze at release 1.5's sources, so its function, its testbench and its
 workload figures are release 1.5's. Its outline is derived again from those
 sources at the specification's 56% starting utilization (Specification,
@@ -26,7 +26,10 @@ DEF (sha256 ``dd9b176148721503``) is the one of runs 029 (trial 4), 030 and
 031, and the record written equals the committed one. The release commit
 adds the scan flush's guard against a loop of assigns (commit f27213f), the
 records and the documents, none of them an input of the layout. Run 035
-judges the layout from the release commit with the release bars.
+judged the layout from the release commit with the release bars:
+``SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels``,
+with the record check finding run 034's figures again. Release 2.0 is signed
+off.
 
 The first candidate, commit 0f1e44f, was not signed off. Runs 030 (commit
 a50debc) and 031 (commit 9734bf3) built the same layout from clean checkouts,
@@ -268,6 +271,19 @@ The items below are known and not closed.
   are black boxes in the GDS. The kit has no antenna rules and no LVS deck.
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
+* The route stage put 365 hold buffers on input port paths, against 304 in
+  release 1.5, although the hold need before repair fell (request data: 174
+  endpoints under the margin and 2,219 ps of deficit, against 199 and 2,940
+  ps). The repair now places nearly every buffer behind the fork of a request
+  data bit to its two ingress entries, where release 1.5 had about one in
+  seven ahead of it (run 036). Why was not found. The rise of register to
+  register buffers (107 to 160) was not traced.
+* In the router's session the sign-off command's SDC helper counts the SRAM
+  clock pins among the clock's sinks, because their ``is_macro`` property
+  reads 0 there, so the route stage referred the ``clk`` port budgets to an
+  SRAM clock pin (``g_bank[5].u_bank.u_sram.u_macro/clk``, 182.1 ps at FF,
+  near the mean). Sign-off chooses a register, and no figure of the release
+  moves by it (run 036).
 
 
 7. Release 1.5
@@ -611,6 +627,19 @@ The items below are known and not closed.
   are black boxes in the GDS. The kit has no antenna rules and no LVS deck.
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
+* The route stage put 365 hold buffers on input port paths, against 304 in
+  release 1.5, although the hold need before repair fell (request data: 174
+  endpoints under the margin and 2,219 ps of deficit, against 199 and 2,940
+  ps). The repair now places nearly every buffer behind the fork of a request
+  data bit to its two ingress entries, where release 1.5 had about one in
+  seven ahead of it (run 036). Why was not found. The rise of register to
+  register buffers (107 to 160) was not traced.
+* In the router's session the sign-off command's SDC helper counts the SRAM
+  clock pins among the clock's sinks, because their ``is_macro`` property
+  reads 0 there, so the route stage referred the ``clk`` port budgets to an
+  SRAM clock pin (``g_bank[5].u_bank.u_sram.u_macro/clk``, 182.1 ps at FF,
+  near the mean). Sign-off chooses a register, and no figure of the release
+  moves by it (run 036).
 * The two simulators run the bench with slightly different timing (the
   workload reads 2.649 requests a cycle in Verilator and 2.317 in the other
   simulator). Every run passes in both.

@@ -53,6 +53,8 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    032    0f1e44f   fail (17)    +68.6      0         +9.5       0         0       23,819
    033    0f1e44f   faults (18)  -          -         -          -         -       -
    034    c3beca1   sign-off     +68.6      0         +9.5       0         0       23,819
+   035    7e96c0d   release      +68.6      0         +9.5       0         0       23,819
+   036    (19)      route        -          -         -          -         -       -
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -97,6 +99,8 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 (17) Release bars: the faults check failed because eight of its eleven
      copies of the project ran out of disk space; every other check passed.
 (18) The faults check alone on run 032's checkout, no sign-off.
+(19) Analysis of the route stage's input port hold buffers on the layouts
+     of runs 027 and 034, with the route stage replayed in memory.
 
 ``signoff.csv`` holds the main figures of run 034 (the same as runs 030 and
 031, on the same layout), written by the sign-off command's ``--record``
@@ -135,4 +139,8 @@ failed the sign-off command's faults check on one planted fault's own
 scripts, mended after each run. Run 032 judged that layout with the release bars and failed
 the faults check on a full disk, and run 033 ran the faults check alone. Run
 034 built the same layout from a clean checkout of commit c3beca1 and passed
-sign-off (SIGNOFF PASS, 30 passed) and every check of the project's own.
+sign-off (SIGNOFF PASS, 30 passed) and every check of the project's own,
+and run 035 judged it from the release commit of release 2.0 with the
+release bars (SIGNOFF PASS, 31 passed). Run 036 traced the rise of the input
+port hold buffers from release 1.5 to release 2.0 to the placement of the
+repair's buffers behind the fork of each request data bit.

@@ -22,7 +22,7 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-Release 2.0 is the commit tagged v2.0, on the layout of runs 031 and 034
+Release 2.0 is commit 7e96c0d (tag v2.0), on the layout of runs 031 and 034
 (the same final DEF). It keeps release 1.5's sources at a second RTL freeze
 and lays them out in an outline derived again from their cell area at 56%
 starting utilization (Specification, section 11.1). Every target of the
@@ -30,10 +30,17 @@ specification is met on that layout, and `signoff/pending` holds no row.
 Run 034 built the layout from a clean checkout of commit c3beca1 with one
 command and ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen,
 antenna, levels, record`; the project's own checks passed as well. Run 035
-judges that layout from the release commit with the release bars. Release
+judged that layout from the release commit 7e96c0d with the release bars
+and ended `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna,
+levels`. Release 2.0 is signed off. Release
 1.5, the release of the first outline, is commit a9fe35b (tag v1.5) and
 builds from it.
 
+* Run 035 judged run 034's layout from the release commit 7e96c0d with the
+  release bars, `signoff run signoff/lcu.toml --release`, in 56 minutes:
+  `SIGNOFF PASS lcu: 31 passed; not applicable: frozen, antenna, levels`.
+  The record check found run 034's figures again, and the mutant check
+  caught 17 of 20 control mutants by the design's own bench (85%, bar 70%).
 * Run 034 built the layout from a clean checkout of commit c3beca1 with one
   command, `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`,
   in 79 minutes. The sign-off command ended `SIGNOFF PASS lcu: 30 passed;
@@ -112,12 +119,21 @@ full):
   under directed loads only.
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
+* The route stage put 365 hold buffers on input port paths against release
+  1.5's 304, although the need before repair fell: the repair now places
+  nearly every buffer behind the fork of a request data bit to its two
+  ingress entries (run 036). Why was not found, and the rise of register to
+  register buffers (107 to 160) was not traced.
+* In the router's session the sign-off command's SDC helper counts the SRAM
+  clock pins among the clock's sinks (their `is_macro` property reads 0), so
+  the route stage referred the `clk` port budgets to an SRAM clock pin near
+  the mean arrival. Sign-off chooses a register, and no figure moves by it.
 
 ## Release 2.0
 
-Release 2.0 is the commit tagged v2.0: its layout is run 034's, which
-passed sign-off from a clean checkout of commit c3beca1, and run 035 judges
-it with the release bars. Its first candidate, commit 0f1e44f, did not pass
+Release 2.0 is commit 7e96c0d (tag v2.0): its layout is run 034's, which
+passed sign-off from a clean checkout of commit c3beca1, and run 035 judged
+it from the release commit with the release bars (SIGNOFF PASS, 31 passed). Its first candidate, commit 0f1e44f, did not pass
 sign-off (runs 030 to 033); the release commit adds the scan flush's guard
 against a loop of assigns (commit f27213f) and the documents, none of them an
 input of the layout. It is the second RTL freeze at release 1.5's
@@ -137,7 +153,7 @@ is timed against the shift period in the functional mode, and the wire RC
 tables were fitted again on the new outline. The release notes
 ([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
 figure, what moved against release 1.5, the open items and the views with
-their checksums, and the records of runs 029 to 034 give the runs.
+their checksums, and the records of runs 029 to 036 give the runs.
 
 The table below gives the main figures that moved against release 1.5 (runs
 027 and 034).
