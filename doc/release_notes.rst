@@ -120,8 +120,8 @@ Worst ``scan_en`` path to ``clk``    +65.8 ps            +6,927.4 ps
 ==========
 
 Each target of the specification is listed below with its figure from run
-034, which read the same figures as run 031 on the same layout. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
-10 ps hold).
+034, which read the same figures as run 031 on the same layout. Slacks are
+sign-off's and include the clock uncertainties (35 ps setup, 10 ps hold).
 
 ==================================  ===========================  ===========================================================  =======
 Target                              Specification                Run 034                                                      Status
