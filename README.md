@@ -133,11 +133,12 @@ full):
 
 Release 2.0 is commit 7e96c0d (tag v2.0): its layout is run 034's, which
 passed sign-off from a clean checkout of commit c3beca1, and run 035 judged
-it from the release commit with the release bars (SIGNOFF PASS, 31 passed). Its first candidate, commit 0f1e44f, did not pass
-sign-off (runs 030 to 033); the release commit adds the scan flush's guard
-against a loop of assigns (commit f27213f) and the documents, none of them an
-input of the layout. It is the second RTL freeze at release 1.5's
-sources, and its function is release 1.5's. The outline is derived again from
+it from the release commit with the release bars (SIGNOFF PASS, 31
+passed). Its first candidate, commit 0f1e44f, did not pass sign-off (runs
+030 to 033). The release commit adds the scan flush's guard against a loop
+of assigns (commit f27213f) and the documents, none of them an input of the
+layout. It is the second RTL freeze at release 1.5's sources, and its
+function is release 1.5's. The outline is derived again from
 their cell area of 15,669.6 um2 after the scan swap and the macros' 7,022.4
 um2 at 56%: a core of 179.496 x 225.720 um at aspect 1.258:1 and a die of
 183.816 x 230.040 um, 42,285.0 um2, which costs 6.4% more die than release
