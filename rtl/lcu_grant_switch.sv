@@ -19,6 +19,7 @@ module lcu_grant_switch
 );
 
   logic [PORTS-1:0] fifo_empty;
+  logic [PORTS-1:0] valid_reg;
 
   for (genvar n = 0; n < PORTS; n++) begin : g_port
     logic [BANKS-1:0] request;
@@ -54,7 +55,7 @@ module lcu_grant_switch
     assign winner_grant = lane_grant[winner][n];
 
     // Room depends only on registers, so gnt_ready never reaches the lanes
-    assign full = gnt_valid[n] && second_valid;
+    assign full = valid_reg[n] && second_valid;
     assign push = found && !full;
     assign pop  = gnt_valid[n] && gnt_ready[n];
 
@@ -76,24 +77,28 @@ module lcu_grant_switch
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        gnt_valid[n] <= 1'b0;
+        valid_reg[n] <= 1'b0;
         second_valid <= 1'b0;
       end else begin
-        gnt_valid[n] <= (gnt_valid[n] && !pop) || second_valid || push;
-        second_valid <= second_valid ? !pop : (push && gnt_valid[n] && !pop);
+        valid_reg[n] <= (valid_reg[n] && !pop) || second_valid || push;
+        second_valid <= second_valid ? !pop : (push && valid_reg[n] && !pop);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!gnt_valid[n] || pop) begin
+      if (!valid_reg[n] || pop) begin
         gnt_data[n] <= second_valid ? second : winner_grant;
       end
-      if (push && gnt_valid[n] && !(pop && !second_valid)) begin
+      if (push && valid_reg[n] && !(pop && !second_valid)) begin
         second <= winner_grant;
       end
     end
 
-    assign fifo_empty[n] = !gnt_valid[n];
+    // The edge after the synchronized reset rises clears the lock state, so
+    // no grant is sent from the cycle in which that reset is high.
+    assign gnt_valid[n] = valid_reg[n] && !reset;
+
+    assign fifo_empty[n] = !valid_reg[n];
   end
 
   assign idle = &fifo_empty;

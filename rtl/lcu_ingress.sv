@@ -40,6 +40,7 @@ module lcu_ingress
   logic       accept;
   logic       pop;
   logic [1:0] count_next;
+  logic       ready_reg;
 
   // Bits 47:33 of the request word are reserved
   logic reserved_unused;
@@ -94,11 +95,15 @@ module lcu_ingress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      req_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
-      req_ready <= init_done && (count_next != 2'd2) && admit;
+      ready_reg <= init_done && (count_next != 2'd2) && admit;
     end
   end
+
+  // The edge after the synchronized reset rises clears the entries, so the
+  // port is closed from the cycle in which that reset is high.
+  assign req_ready = ready_reg && !reset;
 
   // ---------------------------------------------------------------------------
   // Head decode

@@ -46,6 +46,7 @@ module lcu_ring_node
   logic       accept;
   logic       move;
   logic       write_next;
+  logic       in_ready_reg;
 
   assign incoming = packet_t'(ring_in_data);
   assign accept   = ring_in_valid && ring_in_ready;
@@ -78,13 +79,17 @@ module lcu_ring_node
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid   <= 2'b00;
-      ring_in_ready <= 1'b0;
+      entry_valid  <= 2'b00;
+      in_ready_reg <= 1'b0;
     end else begin
-      entry_valid   <= entry_valid_next;
-      ring_in_ready <= !entry_valid_next[1] && !write_next;
+      entry_valid  <= entry_valid_next;
+      in_ready_reg <= !entry_valid_next[1] && !write_next;
     end
   end
+
+  // The edge after the synchronized reset rises clears the node, so neither
+  // port transfers from the cycle in which that reset is high.
+  assign ring_in_ready = in_ready_reg && !reset;
 
   always_ff @(posedge clk) begin
     entry <= entry_next;
@@ -101,10 +106,11 @@ module lcu_ring_node
   logic    write_status;
   logic    head_complete;
   logic    out_free;
+  logic    out_valid_reg;
 
   assign head       = entry[0];
   assign head_write = entry_valid[0] && served_write(head.response, head.hops, head.write);
-  assign out_free   = !ring_out_valid || ring_out_ready;
+  assign out_free   = !out_valid_reg || ring_out_ready;
 
   // A write that finds the core in reset or init is answered with retry at once
   assign write_start   = head_write && !write_issued && !write_finished && write_ready;
@@ -191,13 +197,15 @@ module lcu_ring_node
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ring_out_valid <= 1'b0;
+      out_valid_reg <= 1'b0;
     end else if (move) begin
-      ring_out_valid <= 1'b1;
+      out_valid_reg <= 1'b1;
     end else if (ring_out_ready) begin
-      ring_out_valid <= 1'b0;
+      out_valid_reg <= 1'b0;
     end
   end
+
+  assign ring_out_valid = out_valid_reg && !reset;
 
   always_ff @(posedge clk) begin
     if (move) begin
