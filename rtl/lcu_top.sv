@@ -194,6 +194,11 @@ module lcu_top
   chain_t               walker_push_chain [WALKERS];
   logic [WALKERS-1:0]   walker_push_take;
   logic [WALKERS-1:0]   walker_idle;
+  logic [WALKERS-1:0]   walker_parity;
+  logic [WALKERS-1:0]   walker_choosing;
+  logic [WALKERS-1:0]   walker_reading;
+  logic [WALKERS-1:0]   walker_read_late;
+  logic [WALKERS-1:0]   walker_parity_choice;
 
   // ---------------------------------------------------------------------------
   // Lock banks
@@ -352,6 +357,7 @@ module lcu_top
       .bank_data      (write_data),
       .bank_take      (wait_bank_take[m]),
       .walker_valid   (walker_valid),
+      .walker_late    (walker_read_late),
       .walker_address (walker_read_address),
       .walker_take    (walker_take),
       .list_valid     (list_valid[m]),
@@ -396,30 +402,90 @@ module lcu_top
   // Walkers
   // ---------------------------------------------------------------------------
 
+  // Walk parity
+  // A starting walk takes the parity that fewer reading walks use, and on a
+  // tie the parity of the next cycle, so that its first read is delayed only
+  // when another walk already reads in that parity. Walkers that start in one
+  // cycle choose in index order.
+  function automatic logic [WALKERS-1:0] parity_plan(input logic               phase,
+                                                     input logic [WALKERS-1:0] reading,
+                                                     input logic [WALKERS-1:0] parity,
+                                                     input logic [WALKERS-1:0] choosing);
+    logic [WALKERS-1:0] plan;
+    int                 even_walks;
+    int                 odd_walks;
+    plan = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      even_walks = 0;
+      odd_walks = 0;
+      for (int v = 0; v < WALKERS; v++) begin
+        if (v != w && reading[v]) begin
+          if (parity[v]) begin
+            odd_walks++;
+          end else begin
+            even_walks++;
+          end
+        end else if (v < w && choosing[v]) begin
+          if (plan[v]) begin
+            odd_walks++;
+          end else begin
+            even_walks++;
+          end
+        end
+      end
+      if (even_walks < odd_walks) begin
+        plan[w] = 1'b0;
+      end else if (odd_walks < even_walks) begin
+        plan[w] = 1'b1;
+      end else begin
+        plan[w] = !phase;
+      end
+    end
+    return plan;
+  endfunction
+
+  logic walk_phase;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      walk_phase <= 1'b0;
+    end else begin
+      walk_phase <= !walk_phase;
+    end
+  end
+
+  assign walker_parity_choice = parity_plan(walk_phase, walker_reading, walker_parity, walker_choosing);
+
   for (genvar w = 0; w < WALKERS; w++) begin : g_walker
     lcu_walker #(
       .ID (w)
     ) u_walker (
-      .clk          (clk),
-      .reset        (core_reset),
-      .job_valid    (walker_job_valid[w]),
-      .job          (walker_job),
-      .job_ready    (walker_job_ready[w]),
-      .read_valid   (walker_read_valid[w]),
-      .read_address (walker_read_address[w]),
-      .read_take    (walker_read_take[w]),
-      .data_valid   (read_valid),
-      .data_owner   (read_owner),
-      .data         (read_data),
-      .op_valid     (walker_op_valid[w]),
-      .op           (walker_op[w]),
-      .op_room      (wop_room),
-      .result_valid (result_valid),
-      .result       (result),
-      .push_valid   (walker_push_valid[w]),
-      .push_chain   (walker_push_chain[w]),
-      .push_take    (walker_push_take[w]),
-      .idle         (walker_idle[w])
+      .clk           (clk),
+      .reset         (core_reset),
+      .phase         (walk_phase),
+      .parity_choice (walker_parity_choice[w]),
+      .parity        (walker_parity[w]),
+      .choosing      (walker_choosing[w]),
+      .reading       (walker_reading[w]),
+      .read_late     (walker_read_late[w]),
+      .job_valid     (walker_job_valid[w]),
+      .job           (walker_job),
+      .job_ready     (walker_job_ready[w]),
+      .read_valid    (walker_read_valid[w]),
+      .read_address  (walker_read_address[w]),
+      .read_take     (walker_read_take[w]),
+      .data_valid    (read_valid),
+      .data_owner    (read_owner),
+      .data          (read_data),
+      .op_valid      (walker_op_valid[w]),
+      .op            (walker_op[w]),
+      .op_room       (wop_room),
+      .result_valid  (result_valid),
+      .result        (result),
+      .push_valid    (walker_push_valid[w]),
+      .push_chain    (walker_push_chain[w]),
+      .push_take     (walker_push_take[w]),
+      .idle          (walker_idle[w])
     );
   end
 

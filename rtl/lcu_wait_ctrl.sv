@@ -19,6 +19,7 @@ module lcu_wait_ctrl
   output logic [BANKS-1:0]   bank_take,
 
   input  logic [WALKERS-1:0] walker_valid,
+  input  logic [WALKERS-1:0] walker_late,
   input  logic [7:0]         walker_address [WALKERS],
   output logic [WALKERS-1:0] walker_take,
 
@@ -38,6 +39,10 @@ module lcu_wait_ctrl
 
   logic [SOURCES-1:0] request;
   logic [3:0]         pointer;
+  logic               shared_found;
+  logic [3:0]         shared_winner;
+  logic               walker_found;
+  logic [3:0]         walker_winner;
   logic               found;
   logic [3:0]         winner;
   logic [SOURCES-1:0] grant;
@@ -49,27 +54,53 @@ module lcu_wait_ctrl
   logic [31:0]        sram_read_data;
 
   // ---------------------------------------------------------------------------
-  // Round-robin arbiter
+  // Arbiter
   // ---------------------------------------------------------------------------
 
-  assign request = init_active ? '0 : {list_valid, walker_valid, bank_valid};
+  // A walker read goes first, because a walk has no spare cycle in its
+  // two-cycle step. Walkers offer reads on alternate cycles by parity, so
+  // with two walkers at most one read arrives in a cycle. With more, a late
+  // read goes ahead of one in its own parity, so that a walk loses one cycle
+  // and not two. Slot writes and free-list commands share the remaining
+  // cycles in round robin.
+  assign request = init_active ? '0 : {list_valid, {WALKERS{1'b0}}, bank_valid};
 
   always_comb begin
-    found = 1'b0;
-    winner = '0;
-    for (int index = 0; index < SOURCES; index++) begin
-      if (!found && request[index] && 4'(index) >= pointer) begin
-        found = 1'b1;
-        winner = 4'(index);
+    walker_found = 1'b0;
+    walker_winner = '0;
+    for (int index = 0; index < WALKERS; index++) begin
+      if (!walker_found && walker_valid[index] && walker_late[index] && !init_active) begin
+        walker_found = 1'b1;
+        walker_winner = 4'(FIRST_WALK + index);
       end
     end
-    for (int index = 0; index < SOURCES; index++) begin
-      if (!found && request[index]) begin
-        found = 1'b1;
-        winner = 4'(index);
+    for (int index = 0; index < WALKERS; index++) begin
+      if (!walker_found && walker_valid[index] && !init_active) begin
+        walker_found = 1'b1;
+        walker_winner = 4'(FIRST_WALK + index);
       end
     end
   end
+
+  always_comb begin
+    shared_found = 1'b0;
+    shared_winner = '0;
+    for (int index = 0; index < SOURCES; index++) begin
+      if (!shared_found && request[index] && 4'(index) >= pointer) begin
+        shared_found = 1'b1;
+        shared_winner = 4'(index);
+      end
+    end
+    for (int index = 0; index < SOURCES; index++) begin
+      if (!shared_found && request[index]) begin
+        shared_found = 1'b1;
+        shared_winner = 4'(index);
+      end
+    end
+  end
+
+  assign found = walker_found || shared_found;
+  assign winner = walker_found ? walker_winner : shared_winner;
 
   always_comb begin
     grant = '0;
@@ -83,8 +114,8 @@ module lcu_wait_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= '0;
-    end else if (found) begin
-      pointer <= (winner == 4'(LIST_SOURCE)) ? 4'd0 : winner + 4'd1;
+    end else if (shared_found && !walker_found) begin
+      pointer <= (shared_winner == 4'(LIST_SOURCE)) ? 4'd0 : shared_winner + 4'd1;
     end
   end
 

@@ -9,6 +9,12 @@ module lcu_walker
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 phase,
+  input  logic                 parity_choice,
+  output logic                 parity,
+  output logic                 choosing,
+  output logic                 reading,
+  output logic                 read_late,
 
   input  logic                 job_valid,
   input  job_t                 job,
@@ -54,6 +60,7 @@ module lcu_walker
   logic               job_writer_ok;
 
   // Walk position
+  logic [WAIT_RAMS-1:0] read_held;
   logic [SLOT_W-1:0]  cur;
   logic               first;
   logic               awaiting;
@@ -103,6 +110,16 @@ module lcu_walker
   assign op_free = !op_pending || op_valid;
 
   assign read_taken = (read_valid & read_take) != '0;
+
+  // A read is offered in the cycles of the walk's parity. Reads follow each
+  // other by exactly two cycles, so a walk keeps its parity, and two walkers
+  // of different parity never meet at a controller. A read that another
+  // walker of the same parity took the controller from is offered again in
+  // the next cycle, as a late read, and the walk then keeps that parity.
+  logic late;
+
+  assign read_late = late;
+  assign read_valid = read_held & {WAIT_RAMS{phase == parity || late}};
   assign push_done = !push_valid || push_take;
 
   assign op.finish = op_finish;
@@ -166,7 +183,26 @@ module lcu_walker
     end
   end
 
-  assign load_end = state == S_WALK && !end_sent && (stop || refused) && read_valid == '0
+  // The parity is chosen as the walk starts, against the walks that are
+  // still reading
+  assign choosing = state == S_START && push_done;
+  assign reading = state == S_WALK && !stop && !refused;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parity <= 1'b0;
+      late <= 1'b0;
+    end else begin
+      if (choosing) begin
+        parity <= parity_choice;
+      end else if (read_taken) begin
+        parity <= phase;
+      end
+      late <= phase == parity && read_held != '0 && !read_taken && !refused && !refusal && !read_issue;
+    end
+  end
+
+  assign load_end = state == S_WALK && !end_sent && (stop || refused) && read_held == '0
                     && !awaiting && grant_count == '0 && !op_pending;
 
   // ---------------------------------------------------------------------------
@@ -186,7 +222,7 @@ module lcu_walker
       reason <= END_TAIL;
       refused <= 1'b0;
       end_sent <= 1'b0;
-      read_valid <= '0;
+      read_held <= '0;
       read_address <= '0;
       awaiting <= 1'b0;
       await_ram <= '0;
@@ -196,13 +232,13 @@ module lcu_walker
         await_ram <= (read_valid & read_take) == 4'b0001 ? 2'd0
                    : (read_valid & read_take) == 4'b0010 ? 2'd1
                    : (read_valid & read_take) == 4'b0100 ? 2'd2 : 2'd3;
-        read_valid <= '0;
+        read_held <= '0;
       end
       if (refused || refusal) begin
-        read_valid <= '0;
+        read_held <= '0;
       end
       if (read_issue) begin
-        read_valid <= 4'b0001 << read_slot[9:8];
+        read_held <= 4'b0001 << read_slot[9:8];
         read_address <= read_slot[7:0];
       end
 
