@@ -32,8 +32,11 @@ set_multicycle_path -hold  7 -from [get_ports scan_en]
 
 # The clock crossing bound of the common constraints outranks a multicycle, so
 # the scan enables of chain 7 and of the ring clock gates get the same eight
-# core periods from this more specific bound.
+# core periods from this more specific bound. Their hold check stays at the
+# launch edge by a zero minimum delay, because the multicycle hold counts core
+# periods against ring clock edges and would ask for arrival some 61 ns late.
 set_max_delay [expr {8 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_min_delay 0 -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Chains 0 to 6 (clk)
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
