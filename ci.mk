@@ -29,6 +29,7 @@ ci:
 	signoff run signoff/lcu.toml --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) sim
 	$(MAKE) ci-flow
+	$(MAKE) check-scan-en-hold SCAN_EN_STAGE=1_synth.v
 	$(MAKE) check-floorplan
 	python3 tests/test_check_floorplan.py
 	$(MAKE) check-tests

@@ -12,9 +12,10 @@ LAYOUT_STAGE ?= 6_final
 RCX_RULES    := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 PATH_COUNT   := 1000
 
-.PHONY: checks check-scan check-reset check-seeds check-layout check-correlation check-tests
+.PHONY: checks check-scan check-reset check-seeds check-layout check-correlation check-tests \
+        check-scan-en-hold
 
-checks: check-scan check-reset check-seeds check-layout
+checks: check-scan check-reset check-seeds check-layout check-scan-en-hold
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain of a layout netlist
@@ -23,6 +24,20 @@ checks: check-scan check-reset check-seeds check-layout
 check-scan: $(BUILD)/$(SCAN_STAGE).v
 	python3 scripts/scan_flush.py $< --threads $(THREADS) --work $(BUILD)/checks/scan_flush \
 	  --report $(CHECKS)/$(SCAN_STAGE)_scan.txt
+
+# ------------------------------------------------------------------------------
+# Hold checks of scan_en at the ring_clk registers in mode func
+# ------------------------------------------------------------------------------
+
+SCAN_EN_STAGE ?= 6_final.odb
+
+check-scan-en-hold: $(BUILD)/$(SCAN_EN_STAGE)
+	@mkdir -p $(CHECKS) $(BUILD)/logs
+	NETLIST=$< BUILD=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) scripts/scan_en_hold.tcl \
+	  > $(BUILD)/logs/scan_en_hold.log 2>&1; \
+	  grep -E '^(no hold check|shifted hold check|scan_en to ring_clk|SCAN_EN HOLD)' \
+	    $(BUILD)/logs/scan_en_hold.log | tee $(CHECKS)/scan_en_hold.txt
+	grep -q '^SCAN_EN HOLD PASS' $(CHECKS)/scan_en_hold.txt
 
 # ------------------------------------------------------------------------------
 # Control outputs after reset, in four states
