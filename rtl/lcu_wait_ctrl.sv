@@ -37,21 +37,23 @@ module lcu_wait_ctrl
   localparam int LIST_SOURCE = BANKS + WALKERS;
   localparam int WALK_BITS   = (WALKERS > 2) ? 2 : 1;
 
-  logic [SOURCES-1:0] request;
-  logic [3:0]         pointer;
-  logic               shared_found;
-  logic [3:0]         shared_winner;
-  logic               walker_found;
-  logic [3:0]         walker_winner;
-  logic               found;
-  logic [3:0]         winner;
-  logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0]   request;
+  logic [3:0]           pointer;
+  logic                 shared_found;
+  logic [3:0]           shared_winner;
+  logic                 walker_found;
+  logic [3:0]           walker_winner;
+  logic [WALK_BITS-1:0] walker_pointer;
+  logic [WALK_BITS-1:0] walker_index;
+  logic                 found;
+  logic [3:0]           winner;
+  logic [SOURCES-1:0]   grant;
 
-  logic               sram_enable;
-  logic               sram_write;
-  logic [7:0]         sram_address;
-  slot_t              sram_write_data;
-  logic [31:0]        sram_read_data;
+  logic                 sram_enable;
+  logic                 sram_write;
+  logic [7:0]           sram_address;
+  slot_t                sram_write_data;
+  logic [31:0]          sram_read_data;
 
   // ---------------------------------------------------------------------------
   // Arbiter
@@ -61,24 +63,35 @@ module lcu_wait_ctrl
   // two-cycle step. Walkers offer reads on alternate cycles by parity, so
   // with two walkers at most one read arrives in a cycle. With more, a late
   // read goes ahead of one in its own parity, so that a walk loses one cycle
-  // and not two. Slot writes and free-list commands share the remaining
-  // cycles in round robin.
+  // and not two, and the walkers take turns. Slot writes and free-list
+  // commands share the remaining cycles in round robin.
   assign request = init_active ? '0 : {list_valid, {WALKERS{1'b0}}, bank_valid};
 
   always_comb begin
     walker_found = 1'b0;
     walker_winner = '0;
-    for (int index = 0; index < WALKERS; index++) begin
-      if (!walker_found && walker_valid[index] && walker_late[index] && !init_active) begin
+    walker_index = '0;
+    for (int step = 0; step < WALKERS; step++) begin
+      if (!walker_found && walker_valid[(walker_pointer + step) % WALKERS]
+          && walker_late[(walker_pointer + step) % WALKERS] && !init_active) begin
         walker_found = 1'b1;
-        walker_winner = 4'(FIRST_WALK + index);
+        walker_index = WALK_BITS'((walker_pointer + step) % WALKERS);
       end
     end
-    for (int index = 0; index < WALKERS; index++) begin
-      if (!walker_found && walker_valid[index] && !init_active) begin
+    for (int step = 0; step < WALKERS; step++) begin
+      if (!walker_found && walker_valid[(walker_pointer + step) % WALKERS] && !init_active) begin
         walker_found = 1'b1;
-        walker_winner = 4'(FIRST_WALK + index);
+        walker_index = WALK_BITS'((walker_pointer + step) % WALKERS);
       end
+    end
+    walker_winner = 4'(FIRST_WALK) + 4'(walker_index);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walker_pointer <= '0;
+    end else if (walker_found) begin
+      walker_pointer <= WALK_BITS'((walker_index + 1) % WALKERS);
     end
   end
 
