@@ -14,8 +14,39 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 
 # Every switching input meets a buffer first, as the sign-off electrical rules
-# ask. The outputs leave from registers and repair buffers already.
+# ask. Most outputs leave from registers and repair buffers already.
 buffer_ports -inputs
+
+# The control outputs leave from the gate that closes them while the
+# synchronized reset is high. Each gets a buffer that drives only its pin,
+# and the gate's other loads stay where they are.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set gated_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && ![$master isSequential] && ![string match BUF* [$master getName]]} {
+      lappend gated_outputs [list $bterm $iterm]
+    }
+  }
+}
+foreach output $gated_outputs {
+  lassign $output bterm driver
+  set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer output_buffer_$name]
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block output_net_$name]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $net
+  $bterm connect $net
+}
+puts "output buffers: [llength $gated_outputs]"
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins off the root
