@@ -90,7 +90,9 @@ Clock         func      shift     Source
 ============  ========  ========  ==========================================
 
 The chip's constraints must declare the two clocks asynchronous. Every path
-between them lies inside the block and is bounded there.
+between them lies inside the block and is bounded there. Outside the resets
+``ring_clk`` may stop. The request and grant ports are not affected, and the
+ring resumes when the clock runs again.
 
 Because the port budgets count from the mean arrival at the registers, the
 chip's clock tree should reach each clock pin of the block earlier than the

@@ -179,16 +179,19 @@ parked acquires are then granted from the oldest onward, as follows.
 
 Each grant of a hand-off has waited set and goes to the port of its acquire.
 Parked acquires of one frame are granted in the order in which they were parked.
-Each parked acquire is granted once the holds ahead of it have been released,
+A parked acquire waits at most until the holds ahead of it have been released,
 provided the grant ports follow the rule of section 8. Each walker grants one
 parked acquire every two cycles, and ``WALKERS`` walkers (two to four) run at
 once.
 
-A hand-off ends some cycles after its last grant, and its end is not visible at
-the ports. An acquire that reaches its bank while a hand-off of its frame is
-still running is parked, even when all earlier acquires have been granted, and
-is then granted with waited set. Where a testbench can't tell whether the
-hand-off had ended, it must accept either value of the waited bit.
+A hand-off ends after its last grant, and its end is not visible at the ports.
+When no other request for its bank arrives, a hand-off has ended by the second
+edge after its last grant rises. An acquire that reaches its bank while a
+hand-off of its frame is still running is parked, even when all earlier
+acquires have been granted, and is then granted with waited set. If only
+readers hold the frame, such a shared acquire is granted by that hand-off.
+Where a testbench can't tell whether the hand-off had ended, it must accept
+either value of the waited bit.
 
 5.5 Busy rule
 -------------
@@ -301,15 +304,16 @@ below.
 =========================
 
 An acquire is uncontended when its frame is free with no parked acquire, its
-grant port is ready with no other grant ahead of it, and no operation of an
-earlier cycle waits for its bank. Operations of earlier cycles that have issued,
-and the dirty words that they leave, do not make it contended. Its
-``gnt<N>_valid`` rises at edge 5 when no other acquire of that cycle goes to its
-bank, and never later than edge 8 (the specification's limit). When four ports
-send uncontended acquires to one bank in one cycle, they issue in port order and
-the last grant rises no later than edge 8. This holds however many words the
-bank's earlier operations left dirty (finding DR-15), because the request ports
-are made ready only for as many requests as every bank can still take in time.
+grant port is ready with no other grant ahead of it, no operation of an earlier
+cycle waits for its bank, and no earlier request of its port still waits in its
+ingress buffer. Operations of earlier cycles that have issued, and the dirty
+words that they leave, do not make it contended. Its ``gnt<N>_valid`` rises at
+edge 5 when no request of a lower port in that cycle goes to its bank, and never
+later than edge 8 (the specification's limit). When four ports send
+uncontended acquires to one bank in one cycle, they issue in port order and the
+last grant rises no later than edge 8. This holds however many words the bank's
+earlier operations left dirty (finding DR-15), because the request ports are
+made ready only for as many requests as every bank can still take in time.
 
 Each request port takes at most one request a cycle and each grant port sends
 at most one grant a cycle. Under uniform traffic over all frames the unit
@@ -325,7 +329,7 @@ the rise of ``gnt<N>_valid`` for the first parked acquire. It holds while the
 grant ports keep accepting, the release leaves its ingress in the next cycle
 (section 6) and no further request for the frame's bank arrives before that
 grant. Waiting jobs of different banks are taken by the walkers in a free
-order. The bounds with the two walkers of this build are listed below.
+order. The bounds below hold for each ``WALKERS`` value from two to four.
 
 =========================================================  ==========================
 Walkers and other traffic                                  Hand-off latency
@@ -333,9 +337,8 @@ Walkers and other traffic                                  Hand-off latency
 A walker idle, the rest of the unit idle                   14 cycles
 A walker idle, any traffic on other banks and ports        at most 81 cycles
 Every walker busy, the rest of the unit idle               at most 18 cycles after
-                                                           the last grant of the
-                                                           walk whose walker takes
-                                                           the job
+                                                           the earliest last grant
+                                                           of the running walks
 =========================================================  ==========================
 
 On one grant port the grant switch serves the eight banks in turn, so a grant
@@ -406,8 +409,9 @@ write that waits for the core. The node handles each packet as shown below.
 
 A write to a read-only or unmapped address is taken and ignored, and is answered
 with status 0. ``ring_in_ready`` is low during the ring reset, while a write
-waits for the core, and while the node holds packets that ``ring_out_ready`` has
-not taken. With ``ring_out_ready`` high the node passes one packet a cycle.
+waits for the core, and while two packets wait in the node behind the one
+offered on ``ring_out``. With ``ring_out_ready`` high the node passes one packet
+a cycle.
 
 9.3 Shadow copies
 -----------------
@@ -465,6 +469,7 @@ the free-list manager's output buffer of eight. It equals 1,024 less the slots
 of parked acquires, their tail slots, the slots of running hand-offs and the
 slots in the banks' buffers. A bank refills its buffer of 16 slots whenever it
 holds fewer, so an idle unit with no parked acquire reads the idle value.
+During the initialization STATUS bit 2 and FREE_SLOTS may read any value.
 
 The counters and the two occupancy registers obey the equations below, modulo
 2^32, in each cycle in which no request is in flight. Reads see them once

@@ -347,9 +347,9 @@ Release 1.5 replaces release 1.4 (commit 2a3fb2f).
   dirty, and resets the core with grants left in the outbox lanes. It catches
   mutant survivor 107 of run 026. A latency monitor judges the
   eight-cycle limit from the design's internal state on every acquire of the
-  definition, including those behind a walk and behind an earlier request in
-  the port's ingress buffer (84.2% of the acquires in the simulator's workload
-  run, against 64.4% judged by the bench from the ports). A walk monitor checks every walker
+  definition (Interface Specification, section 7), including those behind a
+  walk (84.2% of the acquires in the simulator's workload run, against 64.4%
+  judged by the bench from the ports). A walk monitor checks every walker
   operation against its job, and a directed walk race bench brings two walks
   to one bank in the cycle that mutant survivor 92 needs (finding DR-16). The
   two monitors are bound into the design and run in the simulator in CI

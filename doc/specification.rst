@@ -581,12 +581,9 @@ testbench does (``collision`` run).
 7. Latency and Throughput
 =========================
 
-An acquire is uncontended when its frame is free with no waiting acquire, its
-grant port is ready with no other grant ahead of it, and no operation of an
-earlier cycle waits for its bank. Operations of earlier cycles that have
-issued, and the dirty words that they leave, do not make it contended. Edge 0
-is the clock edge that accepts it, and the table below gives the register
-loaded at each later edge.
+An uncontended acquire is defined in the Interface Specification, section 7.
+Edge 0 is the clock edge that accepts it, and the table below gives the
+register loaded at each later edge.
 
 =====  ====================================================================
 Edge   Register
@@ -599,7 +596,8 @@ Edge   Register
 5      Grant output register (``gnt<N>_valid``)
 =====  ====================================================================
 
-The grant is valid five cycles after acceptance. When four ports send
+The grant is valid five cycles after acceptance when no request of a lower
+port in that cycle goes to its bank. When four ports send
 uncontended acquires to one bank in the same cycle, the fourth issues three
 cycles after the first and is granted at edge 8, which meets the specification's
 limit of eight cycles. Request admission (section 5.6) makes sure that such a
@@ -723,15 +721,16 @@ bound the time until both sides have settled.
 10.1 Ring node
 --------------
 
-The ring node holds an input skid register and an output register, and passes a
-packet from ``ring_in`` to ``ring_out`` in one ring clock cycle. Responses pass
-unchanged. A request whose hop count is not zero passes with the count lowered
-by one. A request with a hop count of zero is served by this node. A read is
-answered at once from shadow copies of the registers in the ring domain, which
-the core refreshes through the bridge. A write goes to the core through the
-bridge, ``ring_in_ready`` stays low while it waits, and the response leaves once
-the core has taken it. A write that finds the core in reset or initialization is
-answered with the retry status. The node is not ready during the ring reset.
+The ring node holds an input skid buffer of two packets and an output register,
+and passes a packet from ``ring_in`` to ``ring_out`` in one ring clock cycle.
+Responses pass unchanged. A request whose hop count is not zero passes with the
+count lowered by one. A request with a hop count of zero is served by this node.
+A read is answered at once from shadow copies of the registers in the ring
+domain, which the core refreshes through the bridge. A write goes to the core
+through the bridge, ``ring_in_ready`` stays low while it waits, and the response
+leaves once the core has taken it. A write that finds the core in reset or
+initialization is answered with the retry status. The node is not ready during
+the ring reset.
 
 The core refreshes the shadows round robin, so that each register is refreshed
 at least once every 100 ring clock cycles while the core is out of reset.
