@@ -18,18 +18,22 @@ file mkdir $reports
 buffer_ports -inputs
 
 # The control outputs leave from the gate that closes them while the
-# synchronized reset is high. Each gets a buffer that drives only its pin,
-# and the gate's other loads stay where they are.
+# synchronized reset is high. Each output driven by other than a register,
+# buffer or inverter gets a buffer that drives only its pin, and the gate's
+# other loads stay where they are.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set gated_outputs {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
   }
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && ![$master isSequential] && ![string match BUF* [$master getName]]} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver_cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+    if {![get_property $driver_cell is_sequential] && ![get_property $driver_cell is_buffer]
+        && ![get_property $driver_cell is_inverter]} {
       lappend gated_outputs [list $bterm $iterm]
     }
   }
