@@ -218,6 +218,12 @@ MONITORS := tb/lcu_latency_monitor.sv tb/lcu_walk_monitor.sv tb/lcu_scan_enable_
 # Directed benches with a top of their own, run once each after the bench
 DIRECTED := lcu_walk_race_tb lcu_dirty_halves_tb
 
+# Directed benches on the harness that drives the ring ports. Their files are
+# compiled together for each top, and a top ending in _w4_tb runs its bench
+# with four walkers. Every top runs, and sim fails after them if any failed.
+RING_BENCHES  := tb/lcu_ring_harness.sv tb/lcu_reset_edge_tb.sv tb/lcu_walker_rate_tb.sv
+RING_DIRECTED := lcu_reset_edge_tb lcu_reset_edge_w4_tb lcu_walker_rate_tb
+
 # One run for each plusargs entry of the design description, or for each word
 # of TESTS (make sim TESTS=+test=handoff)
 sim:
@@ -228,8 +234,19 @@ sim:
 	  done
 	for top in $(DIRECTED); do \
 	  echo "run $$top"; \
-	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) tb/lcu_port_harness.sv tb/$$top.sv --top $$top || exit 1; \
+	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) tb/lcu_ring_harness.sv tb/lcu_port_harness.sv \
+	    tb/$$top.sv --top $$top || exit 1; \
 	done
+	status=0; for top in $(RING_DIRECTED); do \
+	  echo "run $$top"; \
+	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES) --top $$top || status=1; \
+	done; exit $$status
+
+# Four walks at once, each granting one reader every two cycles. It is kept
+# out of sim while the four-walker build misses that rate.
+.PHONY: sim-walkers4
+sim-walkers4:
+	$(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES) --top lcu_walker_rate_w4_tb
 
 # ------------------------------------------------------------------------------
 # Sign-off

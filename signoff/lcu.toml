@@ -113,9 +113,30 @@ reason = "words held stable while the request toggles through its synchronizer, 
 [[extra_bench]]
 top      = "lcu_dirty_halves_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
-            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_port_harness.sv",
-            "tb/lcu_dirty_halves_tb.sv"]
+            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_ring_harness.sv",
+            "tb/lcu_port_harness.sv", "tb/lcu_dirty_halves_tb.sv"]
 plusargs = ["+case=halves", "+case=reset"]
+defines  = ["LCU_FLAT_TOP"]
+
+# No transfer on a request, grant or ring port from the third edge after its
+# reset falls, with the fall at five points of the cycle. Mutated designs are
+# flat modules without WALKERS, so LCU_FLAT_TOP has the harness take the
+# design as it stands.
+[[extra_bench]]
+top      = "lcu_reset_edge_tb"
+files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_ring_harness.sv",
+            "tb/lcu_reset_edge_tb.sv"]
+defines  = ["LCU_FLAT_TOP"]
+
+# Two walks at once, the second holder released 0 to 7 cycles after the
+# first, each granting one reader every two cycles
+[[extra_bench]]
+top      = "lcu_walker_rate_tb"
+files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_ring_harness.sv",
+            "tb/lcu_walker_rate_tb.sv"]
+defines  = ["LCU_FLAT_TOP"]
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// lcu_port_harness.sv    Clocks and port map for directed benches
+// lcu_port_harness.sv    Request and grant ports, ring ports idle
 // -----------------------------------------------------------------------------
 
 module lcu_port_harness
@@ -23,57 +23,24 @@ module lcu_port_harness
   logic        ring_in_ready;
   logic        ring_out_valid;
   logic [43:0] ring_out_data;
-  logic [7:0]  scan_out;
 
-  lcu_top dut (
+  lcu_ring_harness u_harness (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .req0_valid     (req_valid[0]),
-    .req0_data      (req_data[0]),
-    .req0_ready     (req_ready[0]),
-    .req1_valid     (req_valid[1]),
-    .req1_data      (req_data[1]),
-    .req1_ready     (req_ready[1]),
-    .req2_valid     (req_valid[2]),
-    .req2_data      (req_data[2]),
-    .req2_ready     (req_ready[2]),
-    .req3_valid     (req_valid[3]),
-    .req3_data      (req_data[3]),
-    .req3_ready     (req_ready[3]),
-    .gnt0_valid     (gnt_valid[0]),
-    .gnt0_data      (gnt_data[0]),
-    .gnt0_ready     (gnt_ready[0]),
-    .gnt1_valid     (gnt_valid[1]),
-    .gnt1_data      (gnt_data[1]),
-    .gnt1_ready     (gnt_ready[1]),
-    .gnt2_valid     (gnt_valid[2]),
-    .gnt2_data      (gnt_data[2]),
-    .gnt2_ready     (gnt_ready[2]),
-    .gnt3_valid     (gnt_valid[3]),
-    .gnt3_data      (gnt_data[3]),
-    .gnt3_ready     (gnt_ready[3]),
     .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
+    .req_valid      (req_valid),
+    .req_data       (req_data),
+    .req_ready      (req_ready),
+    .gnt_valid      (gnt_valid),
+    .gnt_data       (gnt_data),
+    .gnt_ready      (gnt_ready),
     .ring_in_valid  (1'b0),
     .ring_in_data   ('0),
     .ring_in_ready  (ring_in_ready),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .ring_out_ready (1'b1),
-    .scan_en        (1'b0),
-    .scan_in        ('0),
-    .scan_out       (scan_out)
+    .ring_out_ready (1'b1)
   );
-
-  initial begin
-    clk = 1'b0;
-    forever #0.588 clk = ~clk;
-  end
-
-  initial begin
-    ring_clk = 1'b0;
-    #3.301;
-    forever #5.0 ring_clk = ~ring_clk;
-  end
 
 endmodule
