@@ -134,7 +134,8 @@ The two resets need no order. Either may be applied alone, and when both are
 applied they may be asserted and released in either order. At power-up both
 are held low with both clocks running for at least 80 ns. The control outputs
 (``req<N>_ready``, ``gnt<N>_valid``, ``ring_in_ready``, ``ring_out_valid``)
-are low from the third edge of their clock after their reset falls.
+can still transfer at the first two edges of their clock after their reset
+falls, and are low from the cycle after edge 2 until the reset has ended.
 
 After ``rst_n`` rises the block initializes its SRAMs for 256 cycles, and the
 request ports become ready no later than 360 ``clk`` edges after the first edge

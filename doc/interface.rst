@@ -24,7 +24,8 @@ Specification.
 ========
 
 The ports of ``lcu_top`` are listed below. The value during reset is the value
-from the third edge of the port's clock after its reset input falls.
+from the third edge of the port's clock after its reset input falls. A control
+output can still transfer at the first two edges (sections 11.2 and 11.3).
 
 =======================  ===  =====  ==========  ========  =====================================
 Port                     Dir  Width  Clock       In reset  Function
@@ -61,7 +62,7 @@ are known from the third edge of their clock after their reset input falls.
 All data ports use valid and ready. A transfer takes place at a clock edge at
 which both are high. The rules below apply to each port pair.
 
-- A ready output is driven from a flip-flop and does not depend on the valid
+- A ready output is driven from flip-flops only and does not depend on the valid
   input of the same cycle.
 - The unit places no rule on a valid input between transfers. The sender may
   raise, drop or change it in any cycle.
@@ -180,9 +181,11 @@ parked acquires are then granted from the oldest onward, as follows.
 Each grant of a hand-off has waited set and goes to the port of its acquire.
 Parked acquires of one frame are granted in the order in which they were parked.
 A parked acquire waits at most until the holds ahead of it have been released,
-provided the grant ports follow the rule of section 8. Each walker grants one
-parked acquire every two cycles, and ``WALKERS`` walkers (two to four) run at
-once.
+provided the grant ports follow the rule of section 8. ``WALKERS`` walkers (two
+to four) run at once. With two walkers each grants one parked acquire every two
+cycles while the other walk runs too, as long as its grant ports accept and no
+port request waits for its bank. With three or four, two walks can meet at one
+wait SRAM, and one of them then leaves three or more cycles between two grants.
 
 A hand-off ends after its last grant, and its end is not visible at the ports.
 When no other request for its bank arrives, a hand-off has ended by the second
@@ -493,13 +496,16 @@ synchronizers and handshakes.
 11.2 Core reset alone
 ---------------------
 
-From the third ``clk`` edge after ``rst_n`` falls, all ``req<N>_ready`` and
-``gnt<N>_valid`` outputs are low. The locks, parked acquires, pending seed and
-counters are cleared, and the registers take the idle values of section 10.1
-once the initialization has ended. Acquires still in flight and grants not yet transferred are dropped
-without a response. Requests and grants may still be transferred at the first
-two edges after ``rst_n`` falls, and a grant transferred then is correct for the
-frame state before the reset.
+Requests and grants may still be transferred at the first two ``clk`` edges
+after ``rst_n`` falls, and a grant transferred then is correct for the frame
+state before the reset. All ``req<N>_ready`` and ``gnt<N>_valid`` outputs are
+low in the cycle after edge 2, so edge 2 is the last edge at which a request or
+a grant can be transferred. Edge 3 clears the locks, parked acquires, pending
+seed and counters, and the registers take the idle values of section 10.1 once
+the initialization has ended. Requests taken at edges 1 and 2, acquires still
+in flight and grants not yet transferred are dropped without a response. When
+``rst_n`` falls inside the setup window of edge 1, each of these edges may come
+one edge later.
 
 The ring side keeps running during a core reset. Reads are answered from the
 shadow copies and writes with retry (section 6).
@@ -513,9 +519,12 @@ unit.
 11.3 Ring reset alone
 ---------------------
 
-From the third ``ring_clk`` edge after ``ring_rst_n`` falls, ``ring_in_ready``
-and ``ring_out_valid`` are low, and the packets inside the node are dropped. A
-write waiting at the bridge is treated as section 6 states. The request and
+Packets may still be taken on ``ring_in`` and passed on ``ring_out`` at the
+first two ``ring_clk`` edges after ``ring_rst_n`` falls. ``ring_in_ready`` and
+``ring_out_valid`` are low in the cycle after edge 2, so edge 2 is the last edge
+at which either can transfer, and edge 3 drops the packets inside the node. As
+for the core reset, a fall inside the setup window of edge 1 may move each edge
+one later. A write waiting at the bridge is treated as section 6 states. The request and
 grant ports, the locks, the counters and a pending seed are not affected.
 ``ring_in_ready`` rises within three ``ring_clk`` edges after ``ring_rst_n``
 rises, and the first packet taken is handled normally, with the shadow copies of

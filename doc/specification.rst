@@ -491,10 +491,14 @@ acquire is refused.
 6.2 Wait controllers
 --------------------
 
-A wait controller executes one command a cycle on its SRAM. A round-robin
-arbiter takes it from holding registers of the eight banks' slot writes, the
-walkers' reads and one free-list command, and drives the SRAM pins in the same
-cycle. Commands therefore execute in the order they are taken. Read data is
+A wait controller executes one command a cycle on its SRAM. Its arbiter takes
+it from holding registers of the walkers' reads, the eight banks' slot writes
+and one free-list command, and drives the SRAM pins in the same cycle. Commands
+therefore execute in the order they are taken. A walker read is taken first, a
+late read (section 6.3) ahead of one in its own parity and then the lowest
+walker. The slot writes and the free-list command share the other cycles round
+robin. Two walks whose slots lie in one macro can keep its controller busy in
+every cycle, and its slot writes then wait until one walk moves on. Read data is
 broadcast in the next cycle with an owner number (0 to ``WALKERS`` - 1 for a
 walker, ``WALKERS`` for the free-list manager).
 
@@ -510,8 +514,7 @@ A walk proceeds as follows.
    walk on a free frame, and the walk then ends with reason writer granted. A
    writer found elsewhere ends the walk with reason writer waits.
 4. A reader is granted and the walker moves to its next slot, issuing that read
-   in the cycle the data arrives. With an idle controller a walker grants one
-   waiter every two cycles.
+   in the cycle the data arrives, so that it grants one waiter every two cycles.
 5. The walker sends at most one operation every two cycles, and only when the
    target bank's walker queue has room. It counts grants in flight. A refused
    grant stops the reads, and all later results of that walk are refusals too.
@@ -520,6 +523,21 @@ A walk proceeds as follows.
    The granted slots form a chain. If the end result reports an empty list, the
    chain is extended by the tail slot. The walker pushes the chain in one push
    and continues with the new job, or goes idle.
+
+A step of a walk takes exactly two cycles and leaves no spare cycle, so two
+walks must not meet at a wait controller. A phase bit that toggles every cycle
+divides the cycles into two parities, and a walker offers its reads only in the
+cycles of its walk's parity. A walk takes its parity as it starts: the parity
+that fewer reading walks use, or on a tie the parity of the next cycle, so that
+its first read waits one cycle only when another walk already reads in that
+parity. With two walkers the two reading walks are then always of different
+parity and never meet. With three or four, two walks share a parity. When their
+reads meet at one controller, the read that is not taken is offered again in
+the next cycle as a late read, which goes first there, and that walk continues
+in the other parity after a gap of three cycles, or more where it meets another
+late read. The walkers take turns at each controller. Four walks whose slots
+lie in one macro would need two reads a cycle from it, so with more than two
+walkers the rate of one waiter every two cycles can't be kept in every case.
 
 6.4 Ordering rules
 ------------------
@@ -615,7 +633,7 @@ so the banks run at half load at the specification's throughput. Admission
 holds the ports back when a bank's buffer runs full, which caps the testbench's
 workload at 2.14 to 2.68 requests a cycle over its seeds (section 5.6). Walker
 operations add the share of requests that conflict. A walker grants one waiter
-every two cycles, and ``WALKERS`` walkers run in parallel.
+every two cycles, and ``WALKERS`` walkers run in parallel (section 6.3).
 
 
 8. Clock Domains and Modes
@@ -666,6 +684,9 @@ Ring node                Shadow register                             11
 Each domain has its own reset input (``rst_n`` and ``ring_rst_n``, active low).
 ``lcu_reset_sync`` synchronizes it into a synchronous active-high reset of its
 own domain. Each domain also sees the other's reset through a synchronizer.
+The synchronized reset rises after the second edge and clears the domain at the
+third, so the domain's control outputs are gated with it. No port can then
+transfer at the edge that clears the logic behind it.
 
 A core reset clears the locks, wait lists, counters and the seed. After it ends,
 the free-list manager runs a 256-cycle initialization in which each bank
