@@ -72,13 +72,15 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
 # The ring bridge holds its data words stable while a control bit passes a
 # two-flop synchronizer, so every path between the clocks is bounded to one
-# core period with the tree latency left out. Hold is not checked between the
-# registers of the two clocks. Ports keep it, since scan_en has its input
-# delay on clk and reaches registers of both clocks.
+# core period with the tree latency left out. Hold is not checked on the paths
+# that leave the bridge's registers for the other clock, which are all of the
+# crossing. Other paths between the clocks keep it, since scan_en has its
+# input delay on clk and reaches registers of both clocks.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set bridge_outputs [get_pins {u_ring_bridge.*/Q*}]
+set_false_path -hold -from [get_clocks clk] -through $bridge_outputs -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -through $bridge_outputs -to [get_clocks clk]
 
 # -----------------------------------------------------------------------------
 # Asynchronous reset inputs
