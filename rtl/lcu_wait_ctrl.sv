@@ -14,6 +14,7 @@ module lcu_wait_ctrl
   input  logic [7:0]         init_address,
 
   input  logic [BANKS-1:0]   bank_valid,
+  input  logic [BANKS-1:0]   bank_urgent,
   input  logic [7:0]         bank_address [BANKS],
   input  slot_t              bank_data [BANKS],
   output logic [BANKS-1:0]   bank_take,
@@ -38,9 +39,13 @@ module lcu_wait_ctrl
   localparam int WALK_BITS   = (WALKERS > 2) ? 2 : 1;
 
   logic [SOURCES-1:0]   request;
+  logic [SOURCES-1:0]   urgent;
   logic [3:0]           pointer;
+  logic                 urgent_found;
+  logic [3:0]           urgent_winner;
   logic                 shared_found;
   logic [3:0]           shared_winner;
+  logic                 walker_first;
   logic                 walker_found;
   logic [3:0]           walker_winner;
   logic [WALK_BITS-1:0] walker_pointer;
@@ -59,13 +64,16 @@ module lcu_wait_ctrl
   // Arbiter
   // ---------------------------------------------------------------------------
 
-  // A walker read goes first, because a walk has no spare cycle in its
-  // two-cycle step. Walkers offer reads on alternate cycles by parity, so
-  // with two walkers at most one read arrives in a cycle. With more, a late
-  // read goes ahead of one in its own parity, so that a walk loses one cycle
-  // and not two, and the walkers take turns. Slot writes and free-list
-  // commands share the remaining cycles in round robin.
+  // The head write of a bank whose slot write queue is full goes first,
+  // because that bank takes no acquire until it leaves. A walker read comes
+  // next, because a walk has no spare cycle in its two-cycle step. Walkers
+  // offer reads on alternate cycles by parity, so with two walkers at most
+  // one read arrives in a cycle. With more, a late read goes ahead of one in
+  // its own parity, so that a walk loses one cycle and not two, and the
+  // walkers take turns. Slot writes and free-list commands share the other
+  // cycles in round robin.
   assign request = init_active ? '0 : {list_valid, {WALKERS{1'b0}}, bank_valid};
+  assign urgent = init_active ? '0 : {1'b0, {WALKERS{1'b0}}, bank_valid & bank_urgent};
 
   always_comb begin
     walker_found = 1'b0;
@@ -90,8 +98,25 @@ module lcu_wait_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       walker_pointer <= '0;
-    end else if (walker_found) begin
+    end else if (walker_first) begin
       walker_pointer <= WALK_BITS'((walker_index + 1) % WALKERS);
+    end
+  end
+
+  always_comb begin
+    urgent_found = 1'b0;
+    urgent_winner = '0;
+    for (int index = 0; index < SOURCES; index++) begin
+      if (!urgent_found && urgent[index] && 4'(index) >= pointer) begin
+        urgent_found = 1'b1;
+        urgent_winner = 4'(index);
+      end
+    end
+    for (int index = 0; index < SOURCES; index++) begin
+      if (!urgent_found && urgent[index]) begin
+        urgent_found = 1'b1;
+        urgent_winner = 4'(index);
+      end
     end
   end
 
@@ -112,8 +137,9 @@ module lcu_wait_ctrl
     end
   end
 
+  assign walker_first = walker_found && !urgent_found;
   assign found = walker_found || shared_found;
-  assign winner = walker_found ? walker_winner : shared_winner;
+  assign winner = urgent_found ? urgent_winner : walker_first ? walker_winner : shared_winner;
 
   always_comb begin
     grant = '0;
@@ -127,8 +153,8 @@ module lcu_wait_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= '0;
-    end else if (shared_found && !walker_found) begin
-      pointer <= (shared_winner == 4'(LIST_SOURCE)) ? 4'd0 : shared_winner + 4'd1;
+    end else if (found && !walker_first) begin
+      pointer <= (winner == 4'(LIST_SOURCE)) ? 4'd0 : winner + 4'd1;
     end
   end
 
