@@ -138,6 +138,16 @@ files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
             "tb/lcu_walker_rate_tb.sv"]
 defines  = ["LCU_FLAT_TOP"]
 
+# An acquire of a free frame in bank 5 granted by edge 8 while bank 5's slot
+# writes wait at one wait controller, behind a burst of bank 1 and behind two
+# walks that read it in every cycle
+[[extra_bench]]
+top      = "lcu_slot_write_tb"
+files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_ring_harness.sv",
+            "tb/lcu_slot_write_tb.sv"]
+defines  = ["LCU_FLAT_TOP"]
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------

@@ -32,3 +32,4 @@ tb/lcu_walk_race_tb.sv
 tb/lcu_dirty_halves_tb.sv
 tb/lcu_reset_edge_tb.sv
 tb/lcu_walker_rate_tb.sv
+tb/lcu_slot_write_tb.sv
