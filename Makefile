@@ -221,8 +221,8 @@ DIRECTED := lcu_walk_race_tb lcu_dirty_halves_tb
 # Directed benches on the harness that drives the ring ports. Their files are
 # compiled together for each top, and a top ending in _w4_tb runs its bench
 # with four walkers. Every top runs, and sim fails after them if any failed.
-RING_BENCHES  := tb/lcu_ring_harness.sv tb/lcu_reset_edge_tb.sv tb/lcu_walker_rate_tb.sv \
-                 tb/lcu_slot_write_tb.sv
+RING_BENCHES  := tb/lcu_ring_harness.sv tb/lcu_ring_bench.sv tb/lcu_reset_edge_tb.sv \
+                 tb/lcu_walker_rate_tb.sv tb/lcu_slot_write_tb.sv
 RING_DIRECTED := lcu_reset_edge_tb lcu_reset_edge_w4_tb lcu_walker_rate_tb lcu_slot_write_tb
 
 # One run for each plusargs entry of the design description, or for each word

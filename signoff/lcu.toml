@@ -126,7 +126,7 @@ defines  = ["LCU_FLAT_TOP"]
 top      = "lcu_reset_edge_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
             "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_ring_harness.sv",
-            "tb/lcu_reset_edge_tb.sv"]
+            "tb/lcu_ring_bench.sv", "tb/lcu_reset_edge_tb.sv"]
 defines  = ["LCU_FLAT_TOP"]
 
 # Two walks at once, the second holder released 0 to 7 cycles after the
@@ -135,7 +135,7 @@ defines  = ["LCU_FLAT_TOP"]
 top      = "lcu_walker_rate_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
             "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_ring_harness.sv",
-            "tb/lcu_walker_rate_tb.sv"]
+            "tb/lcu_ring_bench.sv", "tb/lcu_walker_rate_tb.sv"]
 defines  = ["LCU_FLAT_TOP"]
 
 # An acquire of a free frame in bank 5 granted by edge 8 while bank 5's slot
@@ -145,7 +145,7 @@ defines  = ["LCU_FLAT_TOP"]
 top      = "lcu_slot_write_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
             "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/lcu_ring_harness.sv",
-            "tb/lcu_slot_write_tb.sv"]
+            "tb/lcu_ring_bench.sv", "tb/lcu_slot_write_tb.sv"]
 defines  = ["LCU_FLAT_TOP"]
 
 # ------------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// lcu_reset_edge_tb.sv    Port transfers at the edges after a reset
+// lcu_reset_edge_sv    Port transfers at the edges after a reset
 // -----------------------------------------------------------------------------
 
 module lcu_reset_edge_tb #(
@@ -19,39 +19,15 @@ module lcu_reset_edge_tb #(
   localparam int  GRANT_LIMIT = 60;
   localparam int  STALLED     = 3;
 
-  // ---------------------------------------------------------------------------
-  // Clocks, resets and ports
-  // ---------------------------------------------------------------------------
-
-  logic        clk;
-  logic        ring_clk;
-  logic        rst_n          = 1'b0;
-  logic        ring_rst_n     = 1'b0;
-  logic [3:0]  req_valid      = '0;
-  logic [47:0] req_data [PORTS];
-  logic [3:0]  req_ready;
-  logic [3:0]  gnt_valid;
-  logic [31:0] gnt_data [PORTS];
-  logic [3:0]  gnt_ready      = 4'hF;
-  logic        ring_in_valid  = 1'b0;
-  logic [43:0] ring_in_data   = '0;
-  logic        ring_in_ready;
-  logic        ring_out_valid;
-  logic [43:0] ring_out_data;
-  logic        ring_out_ready = 1'b1;
-
-  lcu_ring_harness #(.WALKERS(WALKERS)) u_harness (.*);
+  lcu_ring_bench #(.WALKERS(WALKERS), .QUEUED(1'b0), .WATCHDOG_US(400)) tb ();
 
   // ---------------------------------------------------------------------------
   // Bookkeeping
   // ---------------------------------------------------------------------------
 
-  int          errors   = 0;
-  int          resets   = 0;
-  int          late     = 0;
-  int          early    = 0;
-  logic [15:0] next_tag = '0;
-  string       round_name = "start";
+  int resets = 0;
+  int late   = 0;
+  int early  = 0;
 
   // Edges since the reset input fell, -1 while it is high
   int core_edge = -1;
@@ -70,15 +46,6 @@ module lcu_reset_edge_tb #(
   int late_edges [OUTPUTS];
   int late_first [OUTPUTS];
   int late_taken [OUTPUTS];
-
-  function automatic int key_of(int port, logic [15:0] tag);
-    return port * 65536 + int'(tag);
-  endfunction
-
-  function automatic void error(string text);
-    errors++;
-    $display("error at %0t: WALKERS %0d, %s: %s", $time, WALKERS, round_name, text);
-  endfunction
 
   function automatic void clear_late();
     for (int i = 0; i < OUTPUTS; i++) begin
@@ -103,39 +70,40 @@ module lcu_reset_edge_tb #(
     return 1'b0;
   endfunction
 
-  always @(negedge rst_n) core_edge = 0;
-  always @(posedge rst_n) core_edge = -1;
-  always @(negedge ring_rst_n) ring_edge = 0;
-  always @(posedge ring_rst_n) ring_edge = -1;
+  always @(negedge tb.rst_n) core_edge = 0;
+  always @(posedge tb.rst_n) core_edge = -1;
+  always @(negedge tb.ring_rst_n) ring_edge = 0;
+  always @(posedge tb.ring_rst_n) ring_edge = -1;
 
   // ---------------------------------------------------------------------------
   // Core port monitor
   // ---------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  always @(posedge tb.clk) begin
     if (core_edge >= 0)
       core_edge++;
     for (int p = 0; p < PORTS; p++) begin
-      req_taken[p] = req_valid[p] && req_ready[p];
+      req_taken[p] = tb.req_valid[p] && tb.req_ready[p];
       if (req_taken[p]) begin
-        automatic logic [11:0] frame = req_data[p][11:0];
-        automatic op_e         op    = op_e'(req_data[p][13:12]);
-        automatic logic [15:0] tag   = req_data[p][29:14];
+        automatic logic [11:0] frame = tb.req_data[p][11:0];
+        automatic op_e         op    = op_e'(tb.req_data[p][13:12]);
+        automatic logic [15:0] tag   = tb.req_data[p][29:14];
         if (!op[1])
-          pending_frame[key_of(p, tag)] = frame;
+          pending_frame[tb.key_of(p, tag)] = frame;
       end
-      void'(late_edge(p, core_edge, req_ready[p], req_taken[p]));
+      void'(late_edge(p, core_edge, tb.req_ready[p], req_taken[p]));
 
-      if (!late_edge(PORTS + p, core_edge, gnt_valid[p], gnt_valid[p] && gnt_ready[p]) &&
-          gnt_valid[p] && gnt_ready[p]) begin
-        automatic grant_t grant = grant_t'(gnt_data[p]);
-        automatic int     key   = key_of(p, grant.tag);
+      if (!late_edge(PORTS + p, core_edge, tb.gnt_valid[p],
+                     tb.gnt_valid[p] && tb.gnt_ready[p]) &&
+          tb.gnt_valid[p] && tb.gnt_ready[p]) begin
+        automatic grant_t grant = grant_t'(tb.gnt_data[p]);
+        automatic int     key   = tb.key_of(p, grant.tag);
         if (!pending_frame.exists(key))
-          error($sformatf("grant on port %0d for tag 0x%04h of frame 0x%03h without a request",
-                          p, grant.tag, grant.frame));
+          tb.error($sformatf("grant on port %0d for tag 0x%04h of frame 0x%03h without a request",
+                             p, grant.tag, grant.frame));
         else if (grant.frame != pending_frame[key])
-          error($sformatf("grant on port %0d for tag 0x%04h names frame 0x%03h, expected 0x%03h",
-                          p, grant.tag, grant.frame, pending_frame[key]));
+          tb.error($sformatf("grant on port %0d for tag 0x%04h names frame 0x%03h, expected 0x%03h",
+                             p, grant.tag, grant.frame, pending_frame[key]));
         pending_frame.delete(key);
         granted[key] = grant;
       end
@@ -152,44 +120,39 @@ module lcu_reset_edge_tb #(
   op_e         stream_op [PORTS];
   logic [11:0] stream_frame [PORTS];
 
-  function automatic logic [47:0] request_word(int port, logic [11:0] frame, op_e op,
-                                               logic [15:0] tag);
-    return {15'd0, 3'(port), tag, op, frame};
-  endfunction
-
-  always @(negedge clk)
+  always @(negedge tb.clk)
     for (int p = 0; p < PORTS; p++)
-      if (stream_on[p] && (!req_valid[p] || req_taken[p])) begin
-        if (req_valid[p])
+      if (stream_on[p] && (!tb.req_valid[p] || req_taken[p])) begin
+        if (tb.req_valid[p])
           stream_frame[p] = stream_frame[p] + 12'd17;
-        req_data[p]  = request_word(p, stream_frame[p], stream_op[p], next_tag);
-        req_valid[p] = 1'b1;
-        next_tag++;
+        tb.req_data[p]  = tb.request_word(p, stream_frame[p], stream_op[p], tb.next_tag);
+        tb.req_valid[p] = 1'b1;
+        tb.next_tag++;
       end
 
   task automatic send(int port, logic [11:0] frame, op_e op, output logic [15:0] tag);
-    tag = next_tag;
-    next_tag++;
-    @(negedge clk);
-    req_valid[port] = 1'b1;
-    req_data[port]  = request_word(port, frame, op, tag);
-    do @(posedge clk); while (!req_ready[port]);
-    @(negedge clk);
-    req_valid[port] = 1'b0;
+    tag = tb.next_tag;
+    tb.next_tag++;
+    @(negedge tb.clk);
+    tb.req_valid[port] = 1'b1;
+    tb.req_data[port]  = tb.request_word(port, frame, op, tag);
+    do @(posedge tb.clk); while (!tb.req_ready[port]);
+    @(negedge tb.clk);
+    tb.req_valid[port] = 1'b0;
   endtask
 
   task automatic await_grant(int port, logic [15:0] tag, status_e status);
-    int key = key_of(port, tag);
+    int key = tb.key_of(port, tag);
     repeat (GRANT_LIMIT) begin
       if (granted.exists(key))
         break;
-      @(posedge clk);
+      @(posedge tb.clk);
     end
     if (!granted.exists(key))
-      error($sformatf("no grant on port %0d for tag 0x%04h", port, tag));
+      tb.error($sformatf("no grant on port %0d for tag 0x%04h", port, tag));
     else if (granted[key].status != status || granted[key].waited != 1'b0)
-      error($sformatf("grant on port %0d for tag 0x%04h has status %0d waited %0d, expected %0d and 0",
-                      port, tag, granted[key].status, granted[key].waited, status));
+      tb.error($sformatf("grant on port %0d for tag 0x%04h has status %0d waited %0d, expected %0d and 0",
+                         port, tag, granted[key].status, granted[key].waited, status));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -212,49 +175,50 @@ module lcu_reset_edge_tb #(
     return packet;
   endfunction
 
-  always @(posedge ring_clk) begin
+  always @(posedge tb.ring_clk) begin
     if (ring_edge >= 0)
       ring_edge++;
-    ring_taken = ring_in_valid && ring_in_ready;
-    void'(late_edge(RING_IN, ring_edge, ring_in_ready, ring_taken));
-    if (!late_edge(RING_OUT, ring_edge, ring_out_valid, ring_out_valid && ring_out_ready) &&
-        ring_out_valid && ring_out_ready)
-      ring_seen.push_back(packet_t'(ring_out_data));
+    ring_taken = tb.ring_in_valid && tb.ring_in_ready;
+    void'(late_edge(RING_IN, ring_edge, tb.ring_in_ready, ring_taken));
+    if (!late_edge(RING_OUT, ring_edge, tb.ring_out_valid,
+                   tb.ring_out_valid && tb.ring_out_ready) &&
+        tb.ring_out_valid && tb.ring_out_ready)
+      ring_seen.push_back(packet_t'(tb.ring_out_data));
   end
 
   // Reads of an unmapped address, answered at once with data 0, and writes
   // addressed past this node, passed on. No write reaches the seed.
-  always @(negedge ring_clk)
-    if (ring_stream_on && (!ring_in_valid || ring_taken)) begin
-      ring_in_data  = ring_count[0] ? ring_packet(1'b1, 3'd3, REG_SEED, 32'(ring_count))
-                                    : ring_packet(1'b0, 3'd0, 6'h3F, 32'(ring_count));
-      ring_in_valid = 1'b1;
+  always @(negedge tb.ring_clk)
+    if (ring_stream_on && (!tb.ring_in_valid || ring_taken)) begin
+      tb.ring_in_data  = ring_count[0] ? ring_packet(1'b1, 3'd3, REG_SEED, 32'(ring_count))
+                                       : ring_packet(1'b0, 3'd0, 6'h3F, 32'(ring_count));
+      tb.ring_in_valid = 1'b1;
       ring_count++;
     end
 
   task automatic ring_read(logic [5:0] address, logic [31:0] expected, string what);
     packet_t response;
     ring_seen.delete();
-    @(negedge ring_clk);
-    ring_in_data  = ring_packet(1'b0, 3'd0, address, 32'h5A5A_0000);
-    ring_in_valid = 1'b1;
-    do @(posedge ring_clk); while (!ring_in_ready);
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
+    @(negedge tb.ring_clk);
+    tb.ring_in_data  = ring_packet(1'b0, 3'd0, address, 32'h5A5A_0000);
+    tb.ring_in_valid = 1'b1;
+    do @(posedge tb.ring_clk); while (!tb.ring_in_ready);
+    @(negedge tb.ring_clk);
+    tb.ring_in_valid = 1'b0;
     repeat (20) begin
       if (ring_seen.size() != 0)
         break;
-      @(posedge ring_clk);
+      @(posedge tb.ring_clk);
     end
     if (ring_seen.size() == 0) begin
-      error($sformatf("%s: no response to a read of 0x%02h", what, address));
+      tb.error($sformatf("%s: no response to a read of 0x%02h", what, address));
       return;
     end
     response = ring_seen.pop_front();
     if (!response.response || response.status || response.write || response.hops != 3'd0 ||
         response.address != address || response.data != expected)
-      error($sformatf("%s: read of 0x%02h answered 0x%011h, expected data 0x%08h", what, address,
-                      response, expected));
+      tb.error($sformatf("%s: read of 0x%02h answered 0x%011h, expected data 0x%08h", what, address,
+                         response, expected));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -268,8 +232,8 @@ module lcu_reset_edge_tb #(
   function automatic void report_late(int index, string what);
     if (late_edges[index] != 0) begin
       late += late_taken[index];
-      error($sformatf("%s high at edge %0d after the reset fell, %0d edges of 3 or later, %0d transfers",
-                      what, late_first[index], late_edges[index], late_taken[index]));
+      tb.error($sformatf("%s high at edge %0d after the reset fell, %0d edges of 3 or later, %0d transfers",
+                         what, late_first[index], late_edges[index], late_taken[index]));
     end
   endfunction
 
@@ -288,15 +252,16 @@ module lcu_reset_edge_tb #(
 
     pending_frame.delete();
     granted.delete();
-    @(negedge clk);
-    rst_n = 1'b1;
-    while (req_ready != 4'hF && edges < READY_EDGES) begin
-      @(posedge clk);
+    @(negedge tb.clk);
+    tb.rst_n = 1'b1;
+    while (tb.req_ready != 4'hF && edges < READY_EDGES) begin
+      @(posedge tb.clk);
       edges++;
     end
-    if (req_ready != 4'hF)
-      error($sformatf("request ports 0b%04b ready %0d edges after the reset", req_ready, edges));
-    repeat (10) @(posedge clk);
+    if (tb.req_ready != 4'hF)
+      tb.error($sformatf("request ports 0b%04b ready %0d edges after the reset", tb.req_ready,
+                         edges));
+    repeat (10) @(posedge tb.clk);
 
     for (int p = 0; p < PORTS; p++)
       send(p, frames[p], OP_ACQUIRE_EXCLUSIVE, tags[p]);
@@ -304,9 +269,9 @@ module lcu_reset_edge_tb #(
       await_grant(p, tags[p], STATUS_EXCLUSIVE);
     for (int p = 0; p < PORTS; p++)
       send(p, frames[p], OP_RELEASE_EXCLUSIVE, tags[p]);
-    repeat (30) @(posedge clk);
+    repeat (30) @(posedge tb.clk);
     if (pending_frame.size() != 0)
-      error($sformatf("%0d acquires after the reset never answered", pending_frame.size()));
+      tb.error($sformatf("%0d acquires after the reset never answered", pending_frame.size()));
   endtask
 
   // Every request port streams acquires or releases into the fall of rst_n
@@ -314,24 +279,24 @@ module lcu_reset_edge_tb #(
     real         fraction = fraction_of(position);
     logic [11:0] frames [PORTS];
 
-    round_name = $sformatf("request round, rst_n falls %.2f into the cycle", fraction);
+    tb.step_name = $sformatf("request round, rst_n falls %.2f into the cycle", fraction);
     for (int p = 0; p < PORTS; p++) begin
       stream_op[p]    = (p + position) % 2 == 0 ? OP_ACQUIRE_EXCLUSIVE : OP_RELEASE_SHARED;
       stream_frame[p] = 12'(1024 * p + 64 * position);
     end
     clear_late();
-    gnt_ready = 4'hF;
+    tb.gnt_ready = 4'hF;
     for (int p = 0; p < PORTS; p++)
       stream_on[p] = 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(posedge tb.clk);
 
     #(fraction * CLK_PERIOD);
-    rst_n = 1'b0;
+    tb.rst_n = 1'b0;
     resets++;
     #(RESET_NS);
     for (int p = 0; p < PORTS; p++)
       stream_on[p] = 1'b0;
-    req_valid = '0;
+    tb.req_valid = '0;
     report_core_late();
 
     // Frames taken just before the fall, held had the reset not cleared them
@@ -347,26 +312,26 @@ module lcu_reset_edge_tb #(
     logic [11:0] firsts [PORTS];
     logic [15:0] tag;
 
-    round_name = $sformatf("grant round, rst_n falls %.2f into the cycle", fraction);
+    tb.step_name = $sformatf("grant round, rst_n falls %.2f into the cycle", fraction);
     clear_late();
-    gnt_ready = 4'h0;
+    tb.gnt_ready = 4'h0;
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < STALLED; i++)
         frames[p][i] = 12'(1024 * p + 256 * i + 8 * position + p);
     for (int i = 0; i < STALLED; i++)
       for (int p = 0; p < PORTS; p++)
         send(p, frames[p][i], OP_ACQUIRE_EXCLUSIVE, tag);
-    repeat (40) @(posedge clk);
-    if (gnt_valid != 4'hF)
-      error($sformatf("grant valid 0b%04b with grants waiting on every port", gnt_valid));
+    repeat (40) @(posedge tb.clk);
+    if (tb.gnt_valid != 4'hF)
+      tb.error($sformatf("grant valid 0b%04b with grants waiting on every port", tb.gnt_valid));
 
-    @(posedge clk);
+    @(posedge tb.clk);
     #(fraction * CLK_PERIOD);
-    rst_n = 1'b0;
+    tb.rst_n = 1'b0;
     resets++;
     wait (core_edge == 2);
-    @(negedge clk);
-    gnt_ready = 4'hF;
+    @(negedge tb.clk);
+    tb.gnt_ready = 4'hF;
     #(RESET_NS);
     report_core_late();
 
@@ -383,40 +348,42 @@ module lcu_reset_edge_tb #(
 
     if (held)
       kind = "response held";
-    round_name = $sformatf("ring round, %s, ring_rst_n falls %.2f into the cycle", kind, fraction);
+    tb.step_name = $sformatf("ring round, %s, ring_rst_n falls %.2f into the cycle", kind,
+                             fraction);
     clear_late();
-    ring_out_ready = !held;
+    tb.ring_out_ready = !held;
     ring_stream_on = 1'b1;
-    repeat (6) @(posedge ring_clk);
-    if (held && !ring_out_valid)
-      error("no response held at ring_out");
+    repeat (6) @(posedge tb.ring_clk);
+    if (held && !tb.ring_out_valid)
+      tb.error("no response held at ring_out");
 
     #(fraction * RING_PERIOD);
-    ring_rst_n = 1'b0;
+    tb.ring_rst_n = 1'b0;
     resets++;
     if (held) begin
       wait (ring_edge == 2);
-      @(negedge ring_clk);
-      ring_out_ready = 1'b1;
+      @(negedge tb.ring_clk);
+      tb.ring_out_ready = 1'b1;
     end
     #(RESET_NS);
-    ring_stream_on = 1'b0;
-    ring_in_valid  = 1'b0;
+    ring_stream_on   = 1'b0;
+    tb.ring_in_valid = 1'b0;
     report_late(RING_IN, "ring_in_ready");
     report_late(RING_OUT, "ring_out_valid");
 
     // ring_in_ready rises within three edges, and only new packets come out
     ring_seen.delete();
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    repeat (3) @(posedge ring_clk);
-    @(negedge ring_clk);
-    if (!ring_in_ready)
-      error("ring_in_ready low three ring edges after the ring reset");
+    @(negedge tb.ring_clk);
+    tb.ring_rst_n = 1'b1;
+    repeat (3) @(posedge tb.ring_clk);
+    @(negedge tb.ring_clk);
+    if (!tb.ring_in_ready)
+      tb.error("ring_in_ready low three ring edges after the ring reset");
     if (ring_seen.size() != 0)
-      error($sformatf("%0d ring packets out after the ring reset with none sent", ring_seen.size()));
+      tb.error($sformatf("%0d ring packets out after the ring reset with none sent",
+                         ring_seen.size()));
     ring_read(6'h3F, 32'd0, "after the ring reset");
-    repeat (4) @(posedge ring_clk);
+    repeat (4) @(posedge tb.ring_clk);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -424,24 +391,16 @@ module lcu_reset_edge_tb #(
   // ---------------------------------------------------------------------------
 
   initial begin
-    #400000.0;
-    $display("BENCH FAIL watchdog: still running after 400 us");
-    $error("watchdog");
-    $finish;
-  end
-
-  initial begin
     logic [11:0] frames [PORTS];
 
     for (int p = 0; p < PORTS; p++) begin
-      req_data[p]  = '0;
       stream_on[p] = 1'b0;
       frames[p]    = 12'(p);
     end
     clear_late();
 
     #100.0;
-    ring_rst_n = 1'b1;
+    tb.ring_rst_n = 1'b1;
     core_restart(frames);
 
     for (int position = 0; position < POSITIONS; position++)
@@ -454,19 +413,13 @@ module lcu_reset_edge_tb #(
     end
 
     // Shadow copies refreshed after the last ring reset
-    round_name = "end";
-    repeat (120) @(posedge ring_clk);
+    tb.step_name = "end";
+    repeat (120) @(posedge tb.ring_clk);
     ring_read(REG_ID, ID_VALUE, "at the end");
 
     $display("reset edge: WALKERS %0d, %0d resets, %0d transfers at edges 1 and 2, %0d at edge 3 or later, %0d errors",
-             WALKERS, resets, early, late, errors);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-      $error("%0d checks failed", errors);
-    end
-    $finish;
+             WALKERS, resets, early, late, tb.errors);
+    tb.finish_bench();
   end
 
 endmodule

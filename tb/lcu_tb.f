@@ -28,6 +28,7 @@ tb/lcu_scan_enable_monitor.sv
 tb/lcu_monitor_bind.sv
 tb/lcu_ring_harness.sv
 tb/lcu_port_harness.sv
+tb/lcu_ring_bench.sv
 tb/lcu_walk_race_tb.sv
 tb/lcu_dirty_halves_tb.sv
 tb/lcu_reset_edge_tb.sv
