@@ -19,8 +19,9 @@ buffer_ports -inputs
 
 # The control outputs leave from the gate that closes them while the
 # synchronized reset is high. Each output driven by other than a register,
-# buffer or inverter gets a buffer that drives only its pin, and the gate's
-# other loads stay where they are.
+# buffer or inverter gets a buffer that drives only its pin. The port keeps
+# its net, so that the netlist's port name stays a single net, and the gate
+# and its other loads move to a net of their own.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set gated_outputs {}
 foreach bterm [$block getBTerms] {
@@ -41,14 +42,17 @@ foreach bterm [$block getBTerms] {
 foreach output $gated_outputs {
   lassign $output bterm driver
   set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set port_net [$bterm getNet]
+  set gate_net [odb::dbNet_create $block gated_$name]
+  foreach iterm [$port_net getITerms] {
+    $iterm connect $gate_net
+  }
   set buffer [odb::dbInst_create $block $port_buffer output_buffer_$name]
   lassign [[$driver getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block output_net_$name]
-  [$buffer findITerm A] connect [$bterm getNet]
-  [$buffer findITerm Y] connect $net
-  $bterm connect $net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
 }
 puts "output buffers: [llength $gated_outputs]"
 
