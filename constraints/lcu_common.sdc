@@ -72,15 +72,20 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
 # The ring bridge holds its data words stable while a control bit passes a
 # two-flop synchronizer, so every path between the clocks is bounded to one
-# core period with the tree latency left out. Hold is not checked on the paths
-# that leave the bridge's registers for the other clock, which are all of the
-# crossing. Other paths between the clocks keep it, since scan_en has its
-# input delay on clk and reaches registers of both clocks.
+# core period with the tree latency left out. Hold is not checked from the
+# bridge registers that launch the crossing, the synchronizer sources and the
+# held words of each side. Other paths between the clocks keep it, since
+# scan_en has its input delay on clk and reaches registers of both clocks.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set bridge_outputs [get_pins {u_ring_bridge.*/Q*}]
-set_false_path -hold -from [get_clocks clk] -through $bridge_outputs -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -through $bridge_outputs -to [get_clocks clk]
+set core_sources [get_cells {u_ring_bridge.core_ready_source* u_ring_bridge.write_ack*
+                             u_ring_bridge.refresh_request* u_ring_bridge.refresh_address_hold*
+                             u_ring_bridge.refresh_data_hold*}]
+set ring_sources [get_cells {u_ring_bridge.ring_active* u_ring_bridge.write_request*
+                             u_ring_bridge.refresh_ack* u_ring_bridge.write_address_hold*
+                             u_ring_bridge.write_data_hold*}]
+set_false_path -hold -from $core_sources -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_sources -to [get_clocks clk]
 
 # -----------------------------------------------------------------------------
 # Asynchronous reset inputs
