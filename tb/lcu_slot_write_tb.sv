@@ -18,6 +18,8 @@ module lcu_slot_write_tb #(
   localparam int HANDOFF_LIMIT = 81;
   localparam int WAIT_LIMIT    = 400;
   localparam int ROUNDS        = 24;
+  localparam int FILL_READERS  = 12;
+  localparam int SHARED_ROUNDS = 24;
 
   lcu_ring_bench #(.WALKERS(WALKERS)) tb ();
 
@@ -45,6 +47,44 @@ module lcu_slot_write_tb #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Rounds
+  // ---------------------------------------------------------------------------
+
+  // Resets both domains and forgets the requests of the round before
+  task automatic fresh_unit();
+    tb.rst_n      = 1'b0;
+    tb.ring_rst_n = 1'b0;
+    tb.expected.delete();
+    tb.taken_at.delete();
+    tb.risen_at.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      tb.queue[p].delete();
+      tb.order[p].delete();
+    end
+    tb.release_resets();
+  endtask
+
+  // Latency of an uncontended acquire, from the edge that takes it to the
+  // rise of its grant
+  task automatic probe_grant(int probe, logic [11:0] frame, int bank, int limit,
+                             output longint latency);
+    tb.await_grants('{probe}, limit);
+    latency = -1;
+    if (tb.taken_at.exists(probe) && tb.risen_at.exists(probe))
+      latency = tb.risen_at[probe] - tb.taken_at[probe];
+    if (latency < 0 || latency > GRANT_LIMIT)
+      tb.error($sformatf("uncontended acquire of frame 0x%03h in bank %0d granted at edge %0d, limit %0d",
+                         frame, bank, latency, GRANT_LIMIT));
+  endtask
+
+  task automatic all_granted();
+    foreach (tb.expected[key])
+      if (!tb.risen_at.exists(key))
+        tb.error($sformatf("acquire of frame 0x%03h on port %0d never granted",
+                           tb.expected[key].frame, key / 65536));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Walks on one wait SRAM
   // ---------------------------------------------------------------------------
 
@@ -65,16 +105,7 @@ module lcu_slot_write_tb #(
     queued_frame = tb.frame_at(5, 70 + round);
     free_frame   = tb.frame_at(5, 100 + round);
 
-    tb.rst_n      = 1'b0;
-    tb.ring_rst_n = 1'b0;
-    tb.expected.delete();
-    tb.taken_at.delete();
-    tb.risen_at.delete();
-    for (int p = 0; p < PORTS; p++) begin
-      tb.queue[p].delete();
-      tb.order[p].delete();
-    end
-    tb.release_resets();
+    fresh_unit();
 
     holders.push_back(tb.key_of(0, tb.push(0, walk_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
                                            1'b0)));
@@ -102,21 +133,95 @@ module lcu_slot_write_tb #(
     tb.await_taken(queued[PARKED - 1], 50);
     repeat (PROBE_DELAY + round % 3) @(posedge tb.clk);
     probe = tb.key_of(3, tb.push(3, free_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
-    tb.await_grants('{probe}, 200);
-    latency = -1;
-    if (tb.taken_at.exists(probe) && tb.risen_at.exists(probe))
-      latency = tb.risen_at[probe] - tb.taken_at[probe];
-    if (latency < 0 || latency > GRANT_LIMIT)
-      tb.error($sformatf("uncontended acquire of frame 0x%03h in bank 5 granted at edge %0d, limit %0d",
-                         free_frame, latency, GRANT_LIMIT));
+    probe_grant(probe, free_frame, 5, 200, latency);
 
     void'(tb.push(2, queued_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
     tb.await_grants(queued, WAIT_LIMIT);
     repeat (50) @(posedge tb.clk);
-    foreach (tb.expected[key])
-      if (!tb.risen_at.exists(key))
-        tb.error($sformatf("acquire of frame 0x%03h on port %0d never granted",
-                           tb.expected[key].frame, key / 65536));
+    all_granted();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Two full slot write queues on one wait SRAM
+  // ---------------------------------------------------------------------------
+
+  // After the initialization banks 3 and 7 hold only slots of wait SRAM 3.
+  // Both walks are on frames of bank 3, so that no walker operation reaches
+  // bank 7 while the probe is in flight. Readers of a fill frame keep bank 3's
+  // queue full there while those of a parked frame fill bank 7's.
+  task automatic shared_round(int round, output longint latency);
+    logic [11:0] first_frame;
+    logic [11:0] second_frame;
+    logic [11:0] fill_frame;
+    logic [11:0] queued_frame;
+    logic [11:0] held_frame;
+    logic [11:0] free_frame;
+    int          holders [$];
+    int          waiters [$];
+    int          release_key;
+    int          probe;
+
+    first_frame  = tb.frame_at(3, 20 + round);
+    second_frame = tb.frame_at(3, 40 + round);
+    fill_frame   = tb.frame_at(3, 130 + round);
+    queued_frame = tb.frame_at(7, 70 + round);
+    held_frame   = tb.frame_at(7, 160 + round);
+    free_frame   = tb.frame_at(7, 100 + round);
+
+    fresh_unit();
+
+    // Holders
+    holders.push_back(tb.key_of(0, tb.push(0, first_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
+                                           1'b0)));
+    holders.push_back(tb.key_of(1, tb.push(1, second_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
+                                           1'b0)));
+    holders.push_back(tb.key_of(2, tb.push(2, queued_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
+                                           1'b0)));
+    holders.push_back(tb.key_of(2, tb.push(2, fill_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
+                                           1'b0)));
+    holders.push_back(tb.key_of(0, tb.push(0, held_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
+                                           1'b0)));
+    tb.drain(50);
+    tb.await_grants(holders, 50);
+    repeat (10) @(posedge tb.clk);
+    for (int n = 0; n < 4; n++)
+      void'(tb.push(0, first_frame, OP_ACQUIRE_SHARED, STATUS_SHARED, 1'b1));
+    for (int n = 0; n < 3; n++)
+      void'(tb.push(1, second_frame, OP_ACQUIRE_SHARED, STATUS_SHARED, 1'b1));
+    tb.drain(100);
+    repeat (30) @(posedge tb.clk);
+
+    // Walks, then both queues filled
+    void'(tb.push(0, first_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
+    void'(tb.push(1, second_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
+    for (int n = 0; n < FILL_READERS; n++)
+      waiters.push_back(tb.key_of(0, tb.push(0, fill_frame, OP_ACQUIRE_SHARED, STATUS_SHARED,
+                                             1'b1)));
+    repeat (2 + round / 6) @(posedge tb.clk);
+    for (int n = 0; n < PARKED; n++)
+      waiters.push_back(tb.key_of(1, tb.push(1, queued_frame, OP_ACQUIRE_SHARED, STATUS_SHARED,
+                                            1'b1)));
+    tb.await_taken(waiters[$], 50);
+    repeat (2 + round % 6) @(posedge tb.clk);
+
+    // A release and a parked reader from lower ports reach bank 7 in the
+    // probe's cycle. They move its issue two cycles on, to where bank 7's
+    // queue is full while bank 3's is, and the limit still covers them.
+    release_key = tb.key_of(0, tb.push(0, held_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE,
+                                       1'b0));
+    waiters.push_back(tb.key_of(2, tb.push(2, queued_frame, OP_ACQUIRE_SHARED, STATUS_SHARED,
+                                           1'b1)));
+    probe = tb.key_of(3, tb.push(3, free_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
+    probe_grant(probe, free_frame, 7, 200, latency);
+    if (tb.taken_at[release_key] != tb.taken_at[probe] ||
+        tb.taken_at[waiters[$]] != tb.taken_at[probe])
+      tb.error("requests of ports 0 and 2 not accepted in the probe's cycle");
+
+    void'(tb.push(2, queued_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
+    void'(tb.push(2, fill_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
+    tb.await_grants(waiters, WAIT_LIMIT);
+    repeat (50) @(posedge tb.clk);
+    all_granted();
   endtask
 
   // After the initialization banks 1 and 5 hold only slots of wait SRAM 1,
@@ -136,6 +241,7 @@ module lcu_slot_write_tb #(
   longint      parked_handoff;
   longint      round_latency;
   longint      walk_worst = 0;
+  longint      shared_worst = 0;
   int          grants;
 
   initial begin
@@ -172,13 +278,7 @@ module lcu_slot_write_tb #(
     tb.step_name = "probe";
     repeat (PROBE_DELAY) @(posedge tb.clk);
     probe_key = tb.key_of(3, tb.push(3, probe_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
-    tb.await_grants('{probe_key}, 100);
-    probe_latency = -1;
-    if (tb.taken_at.exists(probe_key) && tb.risen_at.exists(probe_key))
-      probe_latency = tb.risen_at[probe_key] - tb.taken_at[probe_key];
-    if (probe_latency < 0 || probe_latency > GRANT_LIMIT)
-      tb.error($sformatf("uncontended acquire of frame 0x%03h in bank 5 granted at edge %0d, limit %0d",
-                         probe_frame, probe_latency, GRANT_LIMIT));
+    probe_grant(probe_key, probe_frame, 5, 100, probe_latency);
     tb.drain(100);
 
     // Hand-offs, one walk at a time
@@ -197,10 +297,7 @@ module lcu_slot_write_tb #(
     tb.drain(200);
     repeat (100) @(posedge tb.clk);
 
-    foreach (tb.expected[key])
-      if (!tb.risen_at.exists(key))
-        tb.error($sformatf("acquire of frame 0x%03h on port %0d never granted",
-                           tb.expected[key].frame, key / 65536));
+    all_granted();
     grants = tb.risen_at.size();
 
     // Two walks on frames of banks 1 and 5 read wait SRAM 1 in every cycle
@@ -214,11 +311,24 @@ module lcu_slot_write_tb #(
         walk_worst = round_latency;
     end
 
+    // Banks 3 and 7 fill their slot write queues on wait SRAM 3 at once, and
+    // the probe on a free frame of bank 7 needs an entry there. Four offsets
+    // of the parked readers and six of the probe cover both parities of bank
+    // 3's full cycles.
+    for (int round = 0; round < SHARED_ROUNDS; round++) begin
+      tb.step_name = $sformatf("shared round %0d", round);
+      shared_round(round, round_latency);
+      if (round_latency > shared_worst)
+        shared_worst = round_latency;
+    end
+
     $display("slot write: WALKERS %0d, uncontended acquire behind %0d parked readers granted at edge %0d (limit %0d), hand-offs after %0d and %0d cycles (limit %0d), %0d grants",
              WALKERS, PARKED, probe_latency, GRANT_LIMIT, burst_handoff, parked_handoff,
              HANDOFF_LIMIT, grants);
     $display("slot write: WALKERS %0d, %0d rounds of two walks on one wait SRAM, uncontended acquire granted at edge %0d at the latest (limit %0d)",
              WALKERS, ROUNDS, walk_worst, GRANT_LIMIT);
+    $display("slot write: WALKERS %0d, %0d rounds of two full slot write queues on one wait SRAM, uncontended acquire granted at edge %0d at the latest (limit %0d)",
+             WALKERS, SHARED_ROUNDS, shared_worst, GRANT_LIMIT);
     tb.finish_bench();
   end
 
