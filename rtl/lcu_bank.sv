@@ -36,7 +36,6 @@ module lcu_bank
   input  logic [PORTS-1:0]     lane_take,
 
   output logic                 write_valid,
-  output logic                 write_urgent,
   output logic [SLOT_W-1:0]    write_slot,
   output slot_t                write_data,
   input  logic                 write_take,
@@ -850,12 +849,7 @@ module lcu_bank
 
   assign write_room = write_used < (WRITE_PTR_W + 1)'(WRITE_QUEUE);
   assign write_idle = write_used == '0;
-  assign write_valid = write_count != '0;
-
-  // A full queue holds back every acquire of the bank, so its head write asks
-  // to go ahead of the walkers' reads
-  assign write_urgent = write_valid && !write_room;
-  assign write_slot = write_slot_store[write_read];
+  assign write_valid = write_count != '0;  assign write_slot = write_slot_store[write_read];
   assign write_data = write_data_store[write_read];
 
   // ---------------------------------------------------------------------------

@@ -214,7 +214,6 @@ module lcu_top
   grant_t            lane_grant [BANKS][PORTS];
   logic [PORTS-1:0]  lane_take [BANKS];
   logic [BANKS-1:0]  write_valid;
-  logic [BANKS-1:0]  write_urgent;
   logic [SLOT_W-1:0] write_slot [BANKS];
   slot_t             write_data [BANKS];
   logic [BANKS-1:0]  write_take;
@@ -269,7 +268,6 @@ module lcu_top
       .lane_grant     (lane_grant[b]),
       .lane_take      (lane_take[b]),
       .write_valid    (write_valid[b]),
-      .write_urgent   (write_urgent[b]),
       .write_slot     (write_slot[b]),
       .write_data     (write_data[b]),
       .write_take     (write_take[b]),
@@ -355,7 +353,6 @@ module lcu_top
       .init_active    (init_active),
       .init_address   (init_address),
       .bank_valid     (bank_valid),
-      .bank_urgent    (write_urgent),
       .bank_address   (bank_address),
       .bank_data      (write_data),
       .bank_take      (wait_bank_take[m]),

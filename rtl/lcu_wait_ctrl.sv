@@ -14,7 +14,6 @@ module lcu_wait_ctrl
   input  logic [7:0]         init_address,
 
   input  logic [BANKS-1:0]   bank_valid,
-  input  logic [BANKS-1:0]   bank_urgent,
   input  logic [7:0]         bank_address [BANKS],
   input  slot_t              bank_data [BANKS],
   output logic [BANKS-1:0]   bank_take,
@@ -39,10 +38,10 @@ module lcu_wait_ctrl
   localparam int WALK_BITS   = (WALKERS > 2) ? 2 : 1;
 
   logic [SOURCES-1:0]   request;
-  logic [SOURCES-1:0]   urgent;
+  logic [SOURCES-1:0]   writes;
   logic [3:0]           pointer;
-  logic                 urgent_found;
-  logic [3:0]           urgent_winner;
+  logic                 write_found;
+  logic [3:0]           write_winner;
   logic                 shared_found;
   logic [3:0]           shared_winner;
   logic                 walker_first;
@@ -64,16 +63,16 @@ module lcu_wait_ctrl
   // Arbiter
   // ---------------------------------------------------------------------------
 
-  // The head write of a bank whose slot write queue is full goes first,
-  // because that bank takes no acquire until it leaves. A walker read comes
-  // next, because a walk has no spare cycle in its two-cycle step. Walkers
-  // offer reads on alternate cycles by parity, so with two walkers at most
-  // one read arrives in a cycle. With more, a late read goes ahead of one in
-  // its own parity, so that a walk loses one cycle and not two, and the
-  // walkers take turns. Slot writes and free-list commands share the other
-  // cycles in round robin.
+  // Slot writes go first, in round robin, because a bank whose slot write
+  // queue fills takes no acquire, and the latency limit leaves it no cycle to
+  // wait. A walker read comes next, because a walk has no spare cycle in its
+  // two-cycle step. Walkers offer reads on alternate cycles by parity, so
+  // with two walkers at most one read arrives in a cycle. With more, a late
+  // read goes ahead of one in its own parity, so that a walk loses one cycle
+  // and not two, and the walkers take turns. The free-list command takes the
+  // cycles left.
   assign request = init_active ? '0 : {list_valid, {WALKERS{1'b0}}, bank_valid};
-  assign urgent = init_active ? '0 : {1'b0, {WALKERS{1'b0}}, bank_valid & bank_urgent};
+  assign writes = init_active ? '0 : {1'b0, {WALKERS{1'b0}}, bank_valid};
 
   always_comb begin
     walker_found = 1'b0;
@@ -104,18 +103,18 @@ module lcu_wait_ctrl
   end
 
   always_comb begin
-    urgent_found = 1'b0;
-    urgent_winner = '0;
+    write_found = 1'b0;
+    write_winner = '0;
     for (int index = 0; index < SOURCES; index++) begin
-      if (!urgent_found && urgent[index] && 4'(index) >= pointer) begin
-        urgent_found = 1'b1;
-        urgent_winner = 4'(index);
+      if (!write_found && writes[index] && 4'(index) >= pointer) begin
+        write_found = 1'b1;
+        write_winner = 4'(index);
       end
     end
     for (int index = 0; index < SOURCES; index++) begin
-      if (!urgent_found && urgent[index]) begin
-        urgent_found = 1'b1;
-        urgent_winner = 4'(index);
+      if (!write_found && writes[index]) begin
+        write_found = 1'b1;
+        write_winner = 4'(index);
       end
     end
   end
@@ -137,9 +136,9 @@ module lcu_wait_ctrl
     end
   end
 
-  assign walker_first = walker_found && !urgent_found;
+  assign walker_first = walker_found && !write_found;
   assign found = walker_found || shared_found;
-  assign winner = urgent_found ? urgent_winner : walker_first ? walker_winner : shared_winner;
+  assign winner = write_found ? write_winner : walker_first ? walker_winner : shared_winner;
 
   always_comb begin
     grant = '0;
