@@ -101,8 +101,9 @@ if {$repair} {
   }
   set congestion $reports/6_eco_congestion.rpt
   file delete $congestion
-  global_route -end_incremental -congestion_report_file $congestion
-  check_overflow eco $congestion
+  tee -file $reports/6_eco_global.log \
+    [list global_route -end_incremental -congestion_report_file $congestion]
+  check_overflow eco $congestion $reports/6_eco_global.log
 
   set_thread_count 8
   detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 40 -verbose 1

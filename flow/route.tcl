@@ -22,7 +22,7 @@ set congestion $reports/5_route_congestion.rpt
 file delete $congestion
 tee -file $reports/5_route_global.log \
   [list global_route -congestion_report_file $congestion -verbose]
-check_overflow route $congestion
+check_overflow route $congestion $reports/5_route_global.log
 
 # ------------------------------------------------------------------------------
 # Repair on global routes
@@ -60,8 +60,9 @@ detailed_placement
 check_placement
 set congestion $reports/5_route_congestion_repair.rpt
 file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
-check_overflow route $congestion
+tee -file $reports/5_route_global_repair.log \
+  [list global_route -end_incremental -congestion_report_file $congestion]
+check_overflow route $congestion $reports/5_route_global_repair.log
 
 estimate_parasitics -global_routing
 set stream [open $global_slack a]

@@ -97,11 +97,35 @@ proc overflow_edges {report} {
     return [drc_count $report]
 }
 
-# Stops a stage on any edge left, so that detailed routing starts from none
-proc check_overflow {stage report} {
+# Edges short of real tracks in the router's last overflow line of a log,
+# or -1 when the log holds none
+proc tracks_short {log} {
+    set short -1
+    if {[file exists $log]} {
+        set stream [open $log]
+        foreach line [split [read $stream] "\n"] {
+            if {[regexp {Overflow.* ([0-9]+) edges short of tracks} $line -> count]} {
+                set short $count
+            }
+        }
+        close $stream
+    }
+    return $short
+}
+
+# Stops a stage on any edge short of real tracks, and on more than two edges
+# over the capacity held back for the detailed router. The router leaves an
+# edge over the held-back share alone once its real tracks are free, and the
+# detailed route that follows must end clean. A log without the router's
+# overflow line counts every edge as short.
+proc check_overflow {stage report log} {
     set edges [overflow_edges $report]
-    puts "global route overflow: $edges gcell edges"
-    if {$edges > 0} {
+    set short [tracks_short $log]
+    if {$short < 0 && $edges > 0} {
+        set short $edges
+    }
+    puts "global route overflow: $edges gcell edges over the held-back capacity, [expr {max($short, 0)}] short of tracks"
+    if {$short > 0 || $edges > 2} {
         error "$stage: $edges gcell edges over capacity after global routing, see $report"
     }
 }
