@@ -97,8 +97,9 @@ proc overflow_edges {report} {
     return [drc_count $report]
 }
 
-# Edges short of real tracks in the router's last overflow line of a log,
-# or -1 when the log holds none
+# Edges short of real tracks by the router's last overflow line of a log,
+# or -1 when the log holds none. An incremental route says only whether the
+# edges over the held-back share have free tracks.
 proc tracks_short {log} {
     set short -1
     if {[file exists $log]} {
@@ -106,6 +107,8 @@ proc tracks_short {log} {
         foreach line [split [read $stream] "\n"] {
             if {[regexp {Overflow.* ([0-9]+) edges short of tracks} $line -> count]} {
                 set short $count
+            } elseif {[regexp {gcell edges exceed the adjusted capacity .*; all have free tracks} $line]} {
+                set short 0
             }
         }
         close $stream
