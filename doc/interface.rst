@@ -183,9 +183,11 @@ Parked acquires of one frame are granted in the order in which they were parked.
 A parked acquire waits at most until the holds ahead of it have been released,
 provided the grant ports follow the rule of section 8. ``WALKERS`` walkers (two
 to four) run at once. With two walkers each grants one parked acquire every two
-cycles while the other walk runs too, as long as its grant ports accept and no
-port request waits for its bank. With three or four, two walks can meet at one
-wait SRAM, and one of them then leaves three or more cycles between two grants.
+cycles while the other walk runs too, as long as its grant ports accept, no
+port request waits for its bank and no slot write waits for its wait SRAM. A
+slot write that does wait costs the walk one cycle. With three or four, two
+walks can meet at one wait SRAM, and one of them then leaves three or more
+cycles between two grants.
 
 A hand-off ends after its last grant, and its end is not visible at the ports.
 When no other request for its bank arrives, a hand-off has ended by the second

@@ -492,13 +492,15 @@ acquire is refused.
 --------------------
 
 A wait controller executes one command a cycle on its SRAM. Its arbiter takes
-it from holding registers of the walkers' reads, the eight banks' slot writes
+it from holding registers of the eight banks' slot writes, the walkers' reads
 and one free-list command, and drives the SRAM pins in the same cycle. Commands
-therefore execute in the order they are taken. A walker read is taken first, a
-late read (section 6.3) ahead of one in its own parity and then the lowest
-walker. The slot writes and the free-list command share the other cycles round
-robin. Two walks whose slots lie in one macro can keep its controller busy in
-every cycle, and its slot writes then wait until one walk moves on. Read data is
+therefore execute in the order they are taken. Slot writes are taken first,
+round robin among the banks, because a bank whose slot write queue is full
+takes no acquire. Walker reads come next, a late read (section 6.3) ahead of
+one in its own parity and the walkers in turn. The free-list command takes the
+cycles left, so two walks whose slots lie in one macro keep it waiting there
+until one walk moves on, and the free-list manager pops and links at the
+other macros meanwhile. Read data is
 broadcast in the next cycle with an owner number (0 to ``WALKERS`` - 1 for a
 walker, ``WALKERS`` for the free-list manager).
 
@@ -531,7 +533,9 @@ cycles of its walk's parity. A walk takes its parity as it starts: the parity
 that fewer reading walks use, or on a tie the parity of the next cycle, so that
 its first read waits one cycle only when another walk already reads in that
 parity. With two walkers the two reading walks are then always of different
-parity and never meet. With three or four, two walks share a parity. When their
+parity and never meet. A slot write of the same macro takes the cycle first,
+and the read is then offered again in the next cycle, one cycle late. With
+three or four, two walks share a parity. When their
 reads meet at one controller, the read that is not taken is offered again in
 the next cycle as a late read, which goes first there, and that walk continues
 in the other parity after a gap of three cycles, or more where it meets another
