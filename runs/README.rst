@@ -55,6 +55,12 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    034    c3beca1   sign-off     +68.6      0         +9.5       0         0       23,819
    035    7e96c0d   release      +68.6      0         +9.5       0         0       23,819
    036    (19)      route        -          -         -          -         -       -
+   037    (20)      route        +37.7 to   0         +8.6 to    0         -       -
+                                 +74.5                +9.3
+   038    37c908c   stop (21)    -          -         -          0         -       -
+   039    713abe9   stop (22)    +38.1      0         +8.8       0         -       -
+   040    de831de   sign-off     +38.1      0         +8.8       0         0       23,886
+   041    bd48963   sign-off     +60.9      0         +9.5       1 (23)    0       23,701
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -101,10 +107,17 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 (18) The faults check alone on run 032's checkout, no sign-off.
 (19) Analysis of the route stage's input port hold buffers on the layouts
      of runs 027 and 034, with the route stage replayed in memory.
+(20) Nine layouts of the release 2.1 mends (see the record); the flow's
+     final slack of the seven that were routed, two stopped at global route.
+(21) Stopped after the structure and equiv checks failed on the nets of the
+     buffered outputs.
+(22) Stopped when CI's early sign-off found the crossing's hold exclusion
+     matching no path; the slack check had passed.
+(23) One M2 gcell edge over the capacity held back for the detailed router,
+     with its real tracks free; none short of tracks.
 
-``signoff.csv`` holds the main figures of run 034 (the same as runs 030 and
-031, on the same layout), written by the sign-off command's ``--record``
-option; the command's record check compares later runs
+``signoff.csv`` holds the main figures of run 041, written by the sign-off
+command's ``--record`` option; the command's record check compares later runs
 with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
 check, see their records), and runs 009 and 010 judged run 008's layout again
 with the release bars. Run 011 passed with the 20 ps clock tree margin, and
@@ -143,4 +156,11 @@ sign-off (SIGNOFF PASS, 30 passed) and every check of the project's own,
 and run 035 judged it from the release commit of release 2.0 with the
 release bars (SIGNOFF PASS, 31 passed). Run 036 traced the rise of the input
 port hold buffers from release 1.5 to release 2.0 to the placement of the
-repair's buffers behind the fork of each request data bit.
+repair's buffers behind the fork of each request data bit. Run 037 built the
+nine layouts of the release 2.1 mends (the reset gate, the walker parity and
+the order at the wait controllers, the hold check of ``scan_en``). Runs 038
+and 039, clean sign-offs of two of them, were stopped on the nets of the
+buffered outputs and on the crossing's hold exclusion, and run 040 passed
+sign-off on sources that a probe then found short of the latency limit in
+one case. Run 041 built the layout of release 2.1 from a clean checkout and
+passed sign-off (SIGNOFF PASS, 30 passed) and the project's checks.
