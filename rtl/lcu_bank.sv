@@ -849,7 +849,8 @@ module lcu_bank
 
   assign write_room = write_used < (WRITE_PTR_W + 1)'(WRITE_QUEUE);
   assign write_idle = write_used == '0;
-  assign write_valid = write_count != '0;  assign write_slot = write_slot_store[write_read];
+  assign write_valid = write_count != '0;
+  assign write_slot = write_slot_store[write_read];
   assign write_data = write_data_store[write_read];
 
   // ---------------------------------------------------------------------------
