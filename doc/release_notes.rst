@@ -15,8 +15,10 @@ three faults of release 2.0 in one new layout of the same outline: no port
 transfers at the edge that resets the logic behind it, each of the two
 walkers grants one waiter every two cycles while both walk, and ``scan_en``
 keeps its hold check at the ``ring_clk`` registers in ``func``. Every target
-of the specification is met on its layout, and ``signoff/pending`` holds no
-row.
+of the specification is met on its layout by the delivered two-walker build.
+``signoff/pending`` holds one row of the project's own, which names no
+sign-off check: the walker rate of three- and four-walker builds, which they
+miss (section 6).
 
 Its layout was built from a clean checkout of commit bd48963 by ``make
 signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`` (run 041):

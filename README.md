@@ -28,7 +28,9 @@ transfers any more at the edge that resets the logic behind it, each of the
 two walkers grants one waiter every two cycles also while the other walks,
 and `scan_en` keeps its hold check at the `ring_clk` registers in the
 functional mode. Every target of the specification is met by the delivered
-build, and `signoff/pending` holds no row. Run 041 built the layout from a
+build. `signoff/pending` holds one row of the project's own, not a sign-off
+check: the walker rate of three- and four-walker builds, which they miss
+(open items). Run 041 built the layout from a
 clean checkout of commit bd48963 with one command and ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`; the
 project's own checks passed (scan flush 9 of 9, `scan_en` hold checks, reset
 check, workload seeds, layout check 9 of 9). Release 2.1 is signed off by that run; no
