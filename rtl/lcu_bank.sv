@@ -6,7 +6,7 @@ module lcu_bank
   import lcu_pkg::*;
 #(
   parameter int BANK    = 0,
-  parameter int WALKERS = 4
+  parameter int WALKERS = 2
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -39,6 +39,8 @@ module lcu_bank
   output logic [SLOT_W-1:0]    write_slot,
   output slot_t                write_data,
   input  logic                 write_take,
+  input  logic                 write_hold,
+  input  logic [2:0]           write_done,
 
   output logic                 slot_want,
   input  logic                 slot_valid,
@@ -145,6 +147,7 @@ module lcu_bank
   logic [WRITE_PTR_W:0]   write_used;
   logic                   write_room;
   logic                   write_idle;
+  logic [4:0]             write_held;
   logic [JOB_PTR_W:0]     job_used;
   logic                   job_room;
   logic signed [SPARE_W-1:0] slot_spare;
@@ -847,8 +850,18 @@ module lcu_bank
     end
   end
 
+  // Slot writes taken into a wait controller's held queue and not yet in its
+  // SRAM. A job or an end result also waits until none is held.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_held <= '0;
+    end else begin
+      write_held <= write_held + 5'(write_hold) - 5'(write_done);
+    end
+  end
+
   assign write_room = write_used < (WRITE_PTR_W + 1)'(WRITE_QUEUE);
-  assign write_idle = write_used == '0;
+  assign write_idle = write_used == '0 && write_held == '0;
   assign write_valid = write_count != '0;
   assign write_slot = write_slot_store[write_read];
   assign write_data = write_data_store[write_read];
@@ -911,7 +924,7 @@ module lcu_bank
   end
 
   assign job_room = job_used < (JOB_PTR_W + 1)'(JOB_DEPTH);
-  assign job_valid = job_count != '0 && job_pending[job_read] == '0;
+  assign job_valid = job_count != '0 && job_pending[job_read] == '0 && write_held == '0;
   assign job.bank = BANK_ID;
   assign job.frame = job_store[job_read].frame;
   assign job.head = job_store[job_read].head;

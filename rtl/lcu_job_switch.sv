@@ -5,7 +5,7 @@
 module lcu_job_switch
   import lcu_pkg::*;
 #(
-  parameter int WALKERS = 4
+  parameter int WALKERS = 2
 ) (
   input  logic               clk,
   input  logic               reset,

@@ -50,6 +50,12 @@ module lcu_top
   output logic [7:0]        scan_out
 );
 
+  // Walk parity keeps two walks apart at the wait controllers, and a third
+  // walker would meet one of them, so the top accepts two walkers only
+  if (WALKERS != 2) begin : g_walkers_check
+    $error("lcu_top: WALKERS is %0d, and only 2 meets one grant every two cycles for each walker", WALKERS);
+  end
+
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
@@ -197,7 +203,6 @@ module lcu_top
   logic [WALKERS-1:0]   walker_parity;
   logic [WALKERS-1:0]   walker_choosing;
   logic [WALKERS-1:0]   walker_reading;
-  logic [WALKERS-1:0]   walker_read_late;
   logic [WALKERS-1:0]   walker_parity_choice;
 
   // ---------------------------------------------------------------------------
@@ -224,8 +229,13 @@ module lcu_top
   logic [BANKS-1:0]  bank_idle;
   logic [3:0]        occupancy [BANKS];
 
-  // Per macro, the wait controllers' take of each bank's slot write
+  // Per macro, the wait controllers' take of each bank's slot write, and
+  // the takes into and writes from its held queue
   logic [BANKS-1:0]  wait_bank_take [WAIT_RAMS];
+  logic [BANKS-1:0]  wait_bank_held [WAIT_RAMS];
+  logic [BANKS-1:0]  wait_bank_written [WAIT_RAMS];
+  logic [BANKS-1:0]  write_hold;
+  logic [2:0]        write_done [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [WALKERS-1:0] wop_valid;
@@ -234,11 +244,17 @@ module lcu_top
       assign wop_valid[w] = walker_op_valid[w] && (walker_op[w].bank == 3'(b));
     end
 
-    // Only the controller that owns the slot sees the write, so an OR is enough
+    // Only the controller that owns the slot sees the queue head, so an OR is
+    // enough for the takes. Held writes of several controllers can reach their
+    // SRAMs in one cycle.
     always_comb begin
       write_take[b] = 1'b0;
+      write_hold[b] = 1'b0;
+      write_done[b] = '0;
       for (int m = 0; m < WAIT_RAMS; m++) begin
         write_take[b] = write_take[b] || wait_bank_take[m][b];
+        write_hold[b] = write_hold[b] || wait_bank_held[m][b];
+        write_done[b] = write_done[b] + 3'(wait_bank_written[m][b]);
       end
     end
 
@@ -271,6 +287,8 @@ module lcu_top
       .write_slot     (write_slot[b]),
       .write_data     (write_data[b]),
       .write_take     (write_take[b]),
+      .write_hold     (write_hold[b]),
+      .write_done     (write_done[b]),
       .slot_want      (slot_want[b]),
       .slot_valid     (slot_valid[b]),
       .slot_number    (slot_number[b]),
@@ -356,8 +374,9 @@ module lcu_top
       .bank_address   (bank_address),
       .bank_data      (write_data),
       .bank_take      (wait_bank_take[m]),
+      .bank_held      (wait_bank_held[m]),
+      .bank_written   (wait_bank_written[m]),
       .walker_valid   (walker_valid),
-      .walker_late    (walker_read_late),
       .walker_address (walker_read_address),
       .walker_take    (walker_take),
       .list_valid     (list_valid[m]),
@@ -467,7 +486,6 @@ module lcu_top
       .parity        (walker_parity[w]),
       .choosing      (walker_choosing[w]),
       .reading       (walker_reading[w]),
-      .read_late     (walker_read_late[w]),
       .job_valid     (walker_job_valid[w]),
       .job           (walker_job),
       .job_ready     (walker_job_ready[w]),

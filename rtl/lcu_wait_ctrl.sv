@@ -6,7 +6,7 @@ module lcu_wait_ctrl
   import lcu_pkg::*;
 #(
   parameter int MACRO   = 0,
-  parameter int WALKERS = 4
+  parameter int WALKERS = 2
 ) (
   input  logic               clk,
   input  logic               reset,
@@ -17,9 +17,10 @@ module lcu_wait_ctrl
   input  logic [7:0]         bank_address [BANKS],
   input  slot_t              bank_data [BANKS],
   output logic [BANKS-1:0]   bank_take,
+  output logic [BANKS-1:0]   bank_held,
+  output logic [BANKS-1:0]   bank_written,
 
   input  logic [WALKERS-1:0] walker_valid,
-  input  logic [WALKERS-1:0] walker_late,
   input  logic [7:0]         walker_address [WALKERS],
   output logic [WALKERS-1:0] walker_take,
 
@@ -32,26 +33,27 @@ module lcu_wait_ctrl
   output slot_t              read_data
 );
 
-  localparam int SOURCES     = BANKS + WALKERS + 1;
-  localparam int FIRST_WALK  = BANKS;
-  localparam int LIST_SOURCE = BANKS + WALKERS;
-  localparam int WALK_BITS   = (WALKERS > 2) ? 2 : 1;
+  localparam int WALK_BITS = $clog2(WALKERS);
+  localparam int HELD      = 4;
+  localparam int HELD_W    = $clog2(HELD);
 
-  logic [SOURCES-1:0]   request;
-  logic [SOURCES-1:0]   writes;
-  logic [3:0]           pointer;
-  logic                 write_found;
-  logic [3:0]           write_winner;
-  logic                 shared_found;
-  logic [3:0]           shared_winner;
-  logic                 walker_first;
   logic                 walker_found;
-  logic [3:0]           walker_winner;
-  logic [WALK_BITS-1:0] walker_pointer;
   logic [WALK_BITS-1:0] walker_index;
-  logic                 found;
-  logic [3:0]           winner;
-  logic [SOURCES-1:0]   grant;
+  logic [2:0]           pointer;
+  logic                 write_found;
+  logic [2:0]           write_index;
+  logic                 walker_pick;
+  logic                 held_pick;
+  logic                 write_pick;
+  logic                 hold_pick;
+  logic                 list_pick;
+
+  logic [2:0]           held_bank [HELD];
+  logic [7:0]           held_address [HELD];
+  slot_t                held_data [HELD];
+  logic [HELD_W-1:0]    held_read;
+  logic [HELD_W-1:0]    held_write;
+  logic [HELD_W:0]      held_count;
 
   logic                 sram_enable;
   logic                 sram_write;
@@ -63,97 +65,90 @@ module lcu_wait_ctrl
   // Arbiter
   // ---------------------------------------------------------------------------
 
-  // Slot writes go first, in round robin, because a bank whose slot write
-  // queue fills takes no acquire, and the latency limit leaves it no cycle to
-  // wait. A walker read comes next, because a walk has no spare cycle in its
-  // two-cycle step. Walkers offer reads on alternate cycles by parity, so
-  // with two walkers at most one read arrives in a cycle. With more, a late
-  // read goes ahead of one in its own parity, so that a walk loses one cycle
-  // and not two, and the walkers take turns. The free-list command takes the
-  // cycles left.
-  assign request = init_active ? '0 : {list_valid, {WALKERS{1'b0}}, bank_valid};
-  assign writes = init_active ? '0 : {1'b0, {WALKERS{1'b0}}, bank_valid};
-
+  // A walker read goes first, because a walk's two-cycle step leaves no
+  // spare cycle. The two walkers read in different parities, so at most one
+  // read arrives in a cycle. A slot write that meets a walker read, or finds
+  // older ones held, is taken into the held queue, so that its bank's queue
+  // still moves on. Held writes go to the SRAM in order in the cycles without
+  // a walker read, and the free-list command takes the cycles left.
   always_comb begin
     walker_found = 1'b0;
-    walker_winner = '0;
     walker_index = '0;
-    for (int step = 0; step < WALKERS; step++) begin
-      if (!walker_found && walker_valid[(walker_pointer + step) % WALKERS]
-          && walker_late[(walker_pointer + step) % WALKERS] && !init_active) begin
+    for (int w = WALKERS - 1; w >= 0; w--) begin
+      if (walker_valid[w]) begin
         walker_found = 1'b1;
-        walker_index = WALK_BITS'((walker_pointer + step) % WALKERS);
+        walker_index = WALK_BITS'(w);
       end
-    end
-    for (int step = 0; step < WALKERS; step++) begin
-      if (!walker_found && walker_valid[(walker_pointer + step) % WALKERS] && !init_active) begin
-        walker_found = 1'b1;
-        walker_index = WALK_BITS'((walker_pointer + step) % WALKERS);
-      end
-    end
-    walker_winner = 4'(FIRST_WALK) + 4'(walker_index);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      walker_pointer <= '0;
-    end else if (walker_first) begin
-      walker_pointer <= WALK_BITS'((walker_index + 1) % WALKERS);
     end
   end
 
   always_comb begin
     write_found = 1'b0;
-    write_winner = '0;
-    for (int index = 0; index < SOURCES; index++) begin
-      if (!write_found && writes[index] && 4'(index) >= pointer) begin
+    write_index = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (!write_found && bank_valid[b] && 3'(b) >= pointer) begin
         write_found = 1'b1;
-        write_winner = 4'(index);
+        write_index = 3'(b);
       end
     end
-    for (int index = 0; index < SOURCES; index++) begin
-      if (!write_found && writes[index]) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!write_found && bank_valid[b]) begin
         write_found = 1'b1;
-        write_winner = 4'(index);
+        write_index = 3'(b);
       end
     end
   end
+
+  assign walker_pick = !init_active && walker_found;
+  assign held_pick = !init_active && !walker_found && held_count != '0;
+  assign write_pick = !init_active && !walker_found && held_count == '0 && write_found;
+  assign hold_pick = !init_active && write_found && !write_pick
+                     && (held_count != (HELD_W + 1)'(HELD) || held_pick);
+  assign list_pick = !init_active && !walker_found && held_count == '0 && !write_found && list_valid;
 
   always_comb begin
-    shared_found = 1'b0;
-    shared_winner = '0;
-    for (int index = 0; index < SOURCES; index++) begin
-      if (!shared_found && request[index] && 4'(index) >= pointer) begin
-        shared_found = 1'b1;
-        shared_winner = 4'(index);
-      end
+    bank_take = '0;
+    bank_take[write_index] = write_pick || hold_pick;
+    bank_held = '0;
+    bank_held[write_index] = hold_pick;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_written[b] = held_pick && held_bank[held_read] == 3'(b);
     end
-    for (int index = 0; index < SOURCES; index++) begin
-      if (!shared_found && request[index]) begin
-        shared_found = 1'b1;
-        shared_winner = 4'(index);
-      end
-    end
+    walker_take = '0;
+    walker_take[walker_index] = walker_pick;
   end
 
-  assign walker_first = walker_found && !write_found;
-  assign found = walker_found || shared_found;
-  assign winner = write_found ? write_winner : walker_first ? walker_winner : shared_winner;
-
-  always_comb begin
-    grant = '0;
-    grant[winner] = found;
-  end
-
-  assign bank_take = grant[BANKS-1:0];
-  assign walker_take = grant[LIST_SOURCE-1:FIRST_WALK];
-  assign list_take = grant[LIST_SOURCE];
+  assign list_take = list_pick;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= '0;
-    end else if (found && !walker_first) begin
-      pointer <= (winner == 4'(LIST_SOURCE)) ? 4'd0 : winner + 4'd1;
+    end else if (write_pick || hold_pick) begin
+      pointer <= write_index + 3'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Held slot writes
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_read <= '0;
+      held_write <= '0;
+      held_count <= '0;
+    end else begin
+      held_read <= held_read + HELD_W'(held_pick);
+      held_write <= held_write + HELD_W'(hold_pick);
+      held_count <= held_count + (HELD_W + 1)'(hold_pick) - (HELD_W + 1)'(held_pick);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_pick) begin
+      held_bank[held_write] <= write_index;
+      held_address[held_write] <= bank_address[write_index];
+      held_data[held_write] <= bank_data[write_index];
     end
   end
 
@@ -169,18 +164,21 @@ module lcu_wait_ctrl
     sram_write_data = '0;
     sram_write_data.next = {2'(MACRO), init_address + 8'd1};
     if (!init_active) begin
-      sram_enable = found;
-      sram_write = 1'b0;
+      sram_enable = walker_pick || held_pick || write_pick || list_pick;
+      sram_write = list_cmd.write;
       sram_address = list_cmd.address;
       sram_write_data = list_cmd.data;
-      if (winner < 4'(FIRST_WALK)) begin
+      if (walker_pick) begin
+        sram_write = 1'b0;
+        sram_address = walker_address[walker_index];
+      end else if (held_pick) begin
         sram_write = 1'b1;
-        sram_address = bank_address[winner[2:0]];
-        sram_write_data = bank_data[winner[2:0]];
-      end else if (winner < 4'(LIST_SOURCE)) begin
-        sram_address = walker_address[WALK_BITS'(winner - 4'(FIRST_WALK))];
-      end else begin
-        sram_write = list_cmd.write;
+        sram_address = held_address[held_read];
+        sram_write_data = held_data[held_read];
+      end else if (write_pick) begin
+        sram_write = 1'b1;
+        sram_address = bank_address[write_index];
+        sram_write_data = bank_data[write_index];
       end
     end
   end
@@ -204,7 +202,7 @@ module lcu_wait_ctrl
       read_owner <= '0;
     end else begin
       read_valid <= sram_enable && !sram_write;
-      read_owner <= (winner < 4'(LIST_SOURCE)) ? 3'(winner - 4'(FIRST_WALK)) : 3'(WALKERS);
+      read_owner <= walker_pick ? 3'(walker_index) : 3'(WALKERS);
     end
   end
 

@@ -14,7 +14,6 @@ module lcu_walker
   output logic                 parity,
   output logic                 choosing,
   output logic                 reading,
-  output logic                 read_late,
 
   input  logic                 job_valid,
   input  job_t                 job,
@@ -111,15 +110,10 @@ module lcu_walker
 
   assign read_taken = (read_valid & read_take) != '0;
 
-  // A read is offered in the cycles of the walk's parity. Reads follow each
-  // other by exactly two cycles, so a walk keeps its parity, and two walkers
-  // of different parity never meet at a controller. A read that another
-  // walker of the same parity took the controller from is offered again in
-  // the next cycle, as a late read, and the walk then keeps that parity.
-  logic late;
-
-  assign read_late = late;
-  assign read_valid = read_held & {WAIT_RAMS{phase == parity || late}};
+  // A read is offered only in the cycles of the walk's parity. Reads follow
+  // each other by exactly two cycles, so a walk keeps its parity, and the two
+  // walkers, being of different parity, never meet at a controller.
+  assign read_valid = read_held & {WAIT_RAMS{phase == parity}};
   assign push_done = !push_valid || push_take;
 
   assign op.finish = op_finish;
@@ -191,14 +185,8 @@ module lcu_walker
   always_ff @(posedge clk) begin
     if (reset) begin
       parity <= 1'b0;
-      late <= 1'b0;
-    end else begin
-      if (choosing) begin
-        parity <= parity_choice;
-      end else if (read_taken) begin
-        parity <= phase;
-      end
-      late <= phase == parity && read_held != '0 && !read_taken && !refused && !refusal && !read_issue;
+    end else if (choosing) begin
+      parity <= parity_choice;
     end
   end
 
