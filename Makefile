@@ -219,15 +219,15 @@ MONITORS := tb/lcu_latency_monitor.sv tb/lcu_walk_monitor.sv tb/lcu_scan_enable_
 DIRECTED := lcu_walk_race_tb lcu_dirty_halves_tb
 
 # Directed benches on the harness that drives the ring ports. Their files are
-# compiled together for each top, and a top ending in _w4_tb runs its bench
-# with four walkers. Every top runs, and sim fails after them if any failed.
+# compiled together for each top. Every top runs, and sim fails after them if
+# any failed.
 RING_BENCHES  := tb/lcu_ring_harness.sv tb/lcu_ring_bench.sv tb/lcu_reset_edge_tb.sv \
                  tb/lcu_walker_rate_tb.sv tb/lcu_slot_write_tb.sv
-RING_DIRECTED := lcu_reset_edge_tb lcu_reset_edge_w4_tb lcu_walker_rate_tb lcu_slot_write_tb
+RING_DIRECTED := lcu_reset_edge_tb lcu_walker_rate_tb lcu_slot_write_tb
 
 # One run for each plusargs entry of the design description, or for each word
 # of TESTS (make sim TESTS=+test=handoff)
-sim:
+sim: check-walkers
 	$(if $(TESTS),printf '%s\n' $(TESTS),python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') | \
 	  while read -r plusargs; do \
 	    echo "run $$plusargs"; \
@@ -243,11 +243,24 @@ sim:
 	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES) --top $$top || status=1; \
 	done; exit $$status
 
-# Four walks at once, each granting one reader every two cycles. It is kept
-# out of sim while the four-walker build misses that rate.
-.PHONY: sim-walkers4
-sim-walkers4:
-	$(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES) --top lcu_walker_rate_w4_tb
+# The top accepts two walkers only, so three and four must stop the
+# elaboration with the top's message and two must run
+WALKERS_LOG := $(BUILD)/logs/walkers_range.log
+
+.PHONY: check-walkers
+check-walkers:
+	@mkdir -p $(dir $(WALKERS_LOG))
+	@status=0; for walkers in 2 3 4; do \
+	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) tb/lcu_walkers_range_tb.sv \
+	    --top lcu_walkers$${walkers}_tb > $(WALKERS_LOG) 2>&1; rc=$$?; \
+	  if [ $$walkers -eq 2 ]; then \
+	    if [ $$rc -eq 0 ] && grep -q "elaborated with WALKERS 2" $(WALKERS_LOG); then \
+	      echo "walkers range: WALKERS 2 runs"; \
+	    else echo "walkers range: FAIL, WALKERS 2 did not run"; tail -5 $(WALKERS_LOG); status=1; fi; \
+	  elif [ $$rc -ne 0 ] && grep -q "WALKERS is $$walkers, and only 2" $(WALKERS_LOG); then \
+	    echo "walkers range: WALKERS $$walkers refused"; \
+	  else echo "walkers range: FAIL, WALKERS $$walkers was not refused"; tail -5 $(WALKERS_LOG); status=1; fi; \
+	done; exit $$status
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -130,7 +130,8 @@ files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
 defines  = ["LCU_FLAT_TOP"]
 
 # Two walks at once, the second holder released 0 to 7 cycles after the
-# first, each granting one reader every two cycles
+# first, and one or two walks while three ports park acquires on a frame of
+# another bank, each walk granting one reader every two cycles
 [[extra_bench]]
 top      = "lcu_walker_rate_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
@@ -140,7 +141,8 @@ defines  = ["LCU_FLAT_TOP"]
 
 # An acquire of a free frame in bank 5 granted by edge 8 while bank 5's slot
 # writes wait at one wait controller, behind a burst of bank 1 and behind two
-# walks that read it in every cycle
+# walks that read it in every cycle, and a walk of bank 5's frame released
+# while its slot writes are held there
 [[extra_bench]]
 top      = "lcu_slot_write_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",

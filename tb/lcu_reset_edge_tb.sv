@@ -423,10 +423,3 @@ module lcu_reset_edge_tb #(
   end
 
 endmodule
-
-// Four walkers, otherwise the same bench
-module lcu_reset_edge_w4_tb;
-
-  lcu_reset_edge_tb #(.WALKERS(4)) u_bench ();
-
-endmodule

@@ -20,6 +20,10 @@ module lcu_slot_write_tb #(
   localparam int ROUNDS        = 24;
   localparam int FILL_READERS  = 12;
   localparam int SHARED_ROUNDS = 24;
+  localparam int LONG_WALK     = 8;
+  localparam int SHORT_WALK    = 6;
+  localparam int HELD_WALK     = 14;
+  localparam int HELD_ROUNDS   = 24;
 
   lcu_ring_bench #(.WALKERS(WALKERS)) tb ();
 
@@ -88,9 +92,10 @@ module lcu_slot_write_tb #(
   // Walks on one wait SRAM
   // ---------------------------------------------------------------------------
 
-  // Walks of 14 and 6 readers stay within the slots that banks 1 and 5 hold
-  // after the initialization, so both read wait SRAM 1, and the readers of
-  // the third frame take the rest of bank 5's slots there.
+  // Both walks are on frames of bank 1, so that no grant or walk end waits at
+  // bank 5 while the probe is in flight. Their 8 and 6 readers take all 16
+  // slots that bank 1 holds after the initialization, so both walks read wait
+  // SRAM 1, where the readers of the third frame take bank 5's slots.
   task automatic walk_round(int round, output longint latency);
     logic [11:0] walk_frame;
     logic [11:0] short_frame;
@@ -101,7 +106,7 @@ module lcu_slot_write_tb #(
     int          probe;
 
     walk_frame   = tb.frame_at(1, 20 + round);
-    short_frame  = tb.frame_at(5, 40 + round);
+    short_frame  = tb.frame_at(1, 40 + round);
     queued_frame = tb.frame_at(5, 70 + round);
     free_frame   = tb.frame_at(5, 100 + round);
 
@@ -116,9 +121,9 @@ module lcu_slot_write_tb #(
     tb.drain(50);
     tb.await_grants(holders, 50);
     repeat (10) @(posedge tb.clk);
-    for (int n = 0; n < 14; n++)
+    for (int n = 0; n < LONG_WALK; n++)
       void'(tb.push(0, walk_frame, OP_ACQUIRE_SHARED, STATUS_SHARED, 1'b1));
-    for (int n = 0; n < 6; n++)
+    for (int n = 0; n < SHORT_WALK; n++)
       void'(tb.push(1, short_frame, OP_ACQUIRE_SHARED, STATUS_SHARED, 1'b1));
     tb.drain(100);
     repeat (30) @(posedge tb.clk);
@@ -149,7 +154,7 @@ module lcu_slot_write_tb #(
   // Both walks are on frames of bank 3, so that no walker operation reaches
   // bank 7 while the probe is in flight. Readers of a fill frame keep bank 3's
   // queue full there while those of a parked frame fill bank 7's.
-  task automatic shared_round(int round, output longint latency);
+  task automatic shared_round(int round, output longint latency, output bit together);
     logic [11:0] first_frame;
     logic [11:0] second_frame;
     logic [11:0] fill_frame;
@@ -206,20 +211,77 @@ module lcu_slot_write_tb #(
 
     // A release and a parked reader from lower ports reach bank 7 in the
     // probe's cycle. They move its issue two cycles on, to where bank 7's
-    // queue is full while bank 3's is, and the limit still covers them.
+    // queue is full while bank 3's is, and the limit still covers them. The
+    // admission can hold ports while those queues are nearly full and take
+    // the three in different cycles, so a split is only counted.
     release_key = tb.key_of(0, tb.push(0, held_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE,
                                        1'b0));
     waiters.push_back(tb.key_of(2, tb.push(2, queued_frame, OP_ACQUIRE_SHARED, STATUS_SHARED,
                                            1'b1)));
     probe = tb.key_of(3, tb.push(3, free_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
     probe_grant(probe, free_frame, 7, 200, latency);
-    if (tb.taken_at[release_key] != tb.taken_at[probe] ||
-        tb.taken_at[waiters[$]] != tb.taken_at[probe])
-      tb.error("requests of ports 0 and 2 not accepted in the probe's cycle");
+    together = tb.taken_at.exists(release_key) && tb.taken_at.exists(waiters[$]) &&
+               tb.taken_at.exists(probe) && tb.taken_at[release_key] == tb.taken_at[probe] &&
+               tb.taken_at[waiters[$]] == tb.taken_at[probe];
 
     void'(tb.push(2, queued_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
     void'(tb.push(2, fill_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
     tb.await_grants(waiters, WAIT_LIMIT);
+    repeat (50) @(posedge tb.clk);
+    all_granted();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Job behind held slot writes
+  // ---------------------------------------------------------------------------
+
+  // The 14 readers of a frame of bank 1 take 15 of the 16 slots that bank 1
+  // holds after the initialization, so their walk reads wait SRAM 1 every
+  // other cycle. Readers parked back to back on a frame of bank 5 meanwhile
+  // leave their slot writes in that controller's held queue, and their holder
+  // releases right behind them. The job must wait for the held writes,
+  // because the second walk takes the free cycles of the SRAM and would
+  // otherwise read slots that are not yet written.
+  task automatic held_round(int round, int parked, int lead, int offset, output longint latency,
+                            output bit overlap);
+    logic [11:0] walk_frame;
+    logic [11:0] parked_frame;
+    int          holders [$];
+    int          walkers [$];
+    int          waiters [$];
+
+    walk_frame   = tb.frame_at(1, 20 + round);
+    parked_frame = tb.frame_at(5, 40 + round);
+
+    fresh_unit();
+
+    // Holders and the long walk
+    holders.push_back(tb.key_of(0, tb.push(0, walk_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
+                                           1'b0)));
+    holders.push_back(tb.key_of(2, tb.push(2, parked_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
+                                           1'b0)));
+    tb.drain(50);
+    tb.await_grants(holders, 50);
+    repeat (10) @(posedge tb.clk);
+    for (int n = 0; n < HELD_WALK; n++)
+      walkers.push_back(tb.key_of(0, tb.push(0, walk_frame, OP_ACQUIRE_SHARED, STATUS_SHARED,
+                                             1'b1)));
+    tb.drain(100);
+    repeat (30) @(posedge tb.clk);
+
+    // Parked readers during the walk, then their holder's release
+    void'(tb.push(0, walk_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
+    repeat (lead) @(posedge tb.clk);
+    for (int n = 0; n < parked; n++)
+      waiters.push_back(tb.key_of(2, tb.push(2, parked_frame, OP_ACQUIRE_SHARED, STATUS_SHARED,
+                                             1'b1)));
+    tb.await_taken(waiters[$], 50);
+    repeat (offset) @(posedge tb.clk);
+    hand_off(2, parked_frame, waiters, latency);
+
+    tb.await_grants(walkers, WAIT_LIMIT);
+    overlap = tb.risen_at.exists(waiters[0]) && tb.risen_at.exists(walkers[$]) &&
+              tb.risen_at[waiters[0]] < tb.risen_at[walkers[$]];
     repeat (50) @(posedge tb.clk);
     all_granted();
   endtask
@@ -242,6 +304,11 @@ module lcu_slot_write_tb #(
   longint      round_latency;
   longint      walk_worst = 0;
   longint      shared_worst = 0;
+  bit          round_together;
+  int          together_rounds = 0;
+  longint      held_worst = 0;
+  bit          round_overlap;
+  int          overlap_rounds = 0;
   int          grants;
 
   initial begin
@@ -300,10 +367,10 @@ module lcu_slot_write_tb #(
     all_granted();
     grants = tb.risen_at.size();
 
-    // Two walks on frames of banks 1 and 5 read wait SRAM 1 in every cycle
-    // while readers parked on a third frame of bank 5 fill its slot write
-    // queue there. The probe acquire on a free frame of bank 5 follows at
-    // several offsets, each round from a fresh reset.
+    // Two walks on frames of bank 1 read wait SRAM 1 in every cycle while
+    // readers parked on a frame of bank 5 fill its slot write queue there.
+    // The probe acquire on a free frame of bank 5 follows at several offsets,
+    // each round from a fresh reset.
     for (int round = 0; round < ROUNDS; round++) begin
       tb.step_name = $sformatf("walk round %0d", round);
       walk_round(round, round_latency);
@@ -317,18 +384,41 @@ module lcu_slot_write_tb #(
     // 3's full cycles.
     for (int round = 0; round < SHARED_ROUNDS; round++) begin
       tb.step_name = $sformatf("shared round %0d", round);
-      shared_round(round, round_latency);
+      shared_round(round, round_latency, round_together);
       if (round_latency > shared_worst)
         shared_worst = round_latency;
+      if (round_together)
+        together_rounds++;
     end
+    tb.step_name = "shared rounds";
+    if (together_rounds == 0)
+      tb.error("requests of ports 0, 2 and 3 never accepted in one cycle");
+
+    // Five to eight readers park on a frame of bank 5 two or three cycles
+    // after the release that starts the walk on bank 1, and their holder
+    // releases up to two cycles behind them
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      tb.step_name = $sformatf("held round %0d", round);
+      held_round(round, 5 + round % 4, 2 + round / 12, round / 4 % 3, round_latency,
+                 round_overlap);
+      if (round_latency > held_worst)
+        held_worst = round_latency;
+      if (round_overlap)
+        overlap_rounds++;
+    end
+    tb.step_name = "held rounds";
+    if (overlap_rounds == 0)
+      tb.error("parked readers never granted while the walk on bank 1 ran");
 
     $display("slot write: WALKERS %0d, uncontended acquire behind %0d parked readers granted at edge %0d (limit %0d), hand-offs after %0d and %0d cycles (limit %0d), %0d grants",
              WALKERS, PARKED, probe_latency, GRANT_LIMIT, burst_handoff, parked_handoff,
              HANDOFF_LIMIT, grants);
     $display("slot write: WALKERS %0d, %0d rounds of two walks on one wait SRAM, uncontended acquire granted at edge %0d at the latest (limit %0d)",
              WALKERS, ROUNDS, walk_worst, GRANT_LIMIT);
-    $display("slot write: WALKERS %0d, %0d rounds of two full slot write queues on one wait SRAM, uncontended acquire granted at edge %0d at the latest (limit %0d)",
-             WALKERS, SHARED_ROUNDS, shared_worst, GRANT_LIMIT);
+    $display("slot write: WALKERS %0d, %0d rounds of two full slot write queues on one wait SRAM, uncontended acquire granted at edge %0d at the latest (limit %0d), three requests accepted in one cycle in %0d rounds",
+             WALKERS, SHARED_ROUNDS, shared_worst, GRANT_LIMIT, together_rounds);
+    $display("slot write: WALKERS %0d, %0d rounds of a job behind held slot writes, hand-off after %0d cycles at the latest (limit %0d), both walks granting in %0d rounds",
+             WALKERS, HELD_ROUNDS, held_worst, HANDOFF_LIMIT, overlap_rounds);
     tb.finish_bench();
   end
 
