@@ -34,7 +34,7 @@ module lcu_wait_ctrl
 );
 
   localparam int WALK_BITS = $clog2(WALKERS);
-  localparam int HELD      = 4;
+  localparam int HELD      = 2;
   localparam int HELD_W    = $clog2(HELD);
 
   logic                 walker_found;
