@@ -181,13 +181,10 @@ parked acquires are then granted from the oldest onward, as follows.
 Each grant of a hand-off has waited set and goes to the port of its acquire.
 Parked acquires of one frame are granted in the order in which they were parked.
 A parked acquire waits at most until the holds ahead of it have been released,
-provided the grant ports follow the rule of section 8. ``WALKERS`` walkers (two
-to four) run at once. With two walkers each grants one parked acquire every two
-cycles while the other walk runs too, as long as its grant ports accept, no
-port request waits for its bank and no slot write waits for its wait SRAM. A
-slot write that does wait costs the walk one cycle. With three or four, two
-walks can meet at one wait SRAM, and one of them then leaves three or more
-cycles between two grants.
+provided the grant ports follow the rule of section 8. Two walkers run at once,
+and ``WALKERS`` takes the value 2 only. Each grants one parked acquire every
+two cycles, also while the other walks and other banks park acquires, as long
+as its grant ports accept and no port request waits for its bank.
 
 A hand-off ends after its last grant, and its end is not visible at the ports.
 When no other request for its bank arrives, a hand-off has ended by the second
@@ -334,7 +331,7 @@ the rise of ``gnt<N>_valid`` for the first parked acquire. It holds while the
 grant ports keep accepting, the release leaves its ingress in the next cycle
 (section 6) and no further request for the frame's bank arrives before that
 grant. Waiting jobs of different banks are taken by the walkers in a free
-order. The bounds below hold for each ``WALKERS`` value from two to four.
+order.
 
 =========================================================  ==========================
 Walkers and other traffic                                  Hand-off latency

@@ -7,7 +7,294 @@ Sigulda-LCU Release Notes
 =========================
 
 
-1. Release 2.1
+1. Release 2.2
+==============
+
+Release 2.2 of Sigulda-LCU is the commit tagged v2.2. It mends the walker
+rate of release 2.1 in one new layout of the same outline: each walker grants
+one waiter every two cycles also while other banks park acquires and the
+other walker walks. The top takes two walkers only. Every target of the
+specification is met on its layout, and ``signoff/pending`` holds no row.
+
+Its layout was built from a clean checkout of commit 4db03e7 by ``make
+signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`` (run 042):
+``SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record``, with all eleven planted faults caught, and the project's checks
+passed (scan flush, ``scan_en`` hold checks, reset check, workload seeds,
+layout targets). The release commit adds the record and the documents, none
+of them an input of the layout. Release 2.2 is signed off by that run; no
+separate run with the release bars was made for it. A first clean run of
+commit 67190ad failed only the rebuilt check, on release 2.1's committed
+views, and was stopped in its faults check after every other sign-off check
+had passed. Its views were committed as commit 4db03e7.
+
+
+2. Changes Since Release 2.1
+============================
+
+The outline, the floorplan, the scan order, the constraints and the wire RC
+tables are release 2.1's. The changes are the following.
+
+* RTL, wait controllers: a walker read takes the SRAM ahead of every other
+  command. The controller takes one slot write a cycle from the banks, round
+  robin, and writes it straight to the SRAM when no walker reads and no
+  earlier write is held, and otherwise into a held queue of two entries,
+  which writes its oldest entry in every cycle without a walker read
+  (Specification, section 6.2). Before, slot writes went ahead of the
+  walkers, and every slot write of a walk's SRAM cost the walk a cycle.
+* RTL, ordering: a bank releases a job, from its job buffer or in an end
+  result, only while none of its slot writes is held (Specification, section
+  6.4, finding DR-9).
+* RTL, walkers: the top takes ``WALKERS`` = 2 only and stops the elaboration
+  on any other value, because the walk parity keeps exactly two walks apart
+  (Specification, sections 2 and 6.3). The late reads and the walkers' round
+  robin at the controllers, which served three and four walkers, are gone.
+* Testbench: the walker rate bench runs 24 rounds of one walk and 24 of two
+  walks while three ports park acquires on a frame of another bank, and its
+  four-walker round and top are gone. The slot write bench puts both walks
+  of its walk rounds on bank 1, so that no walker operation waits at the
+  probe's bank, and gains 24 rounds that release a frame while its slot
+  writes are held. ``make check-walkers``, run by ``make sim``, needs the
+  top to refuse three and four walkers. The planted DR-9 fault removes the
+  held part of the rule too.
+* Documents: the walker rate and its one condition (Interface
+  Specification, section 5.4), the arbitration, the held queue and the
+  ordering rule (Specification, sections 6.2 to 6.4), and the walker count
+  (Specification, section 2).
+
+The benches read as below on release 2.1's RTL and now. A round is off when
+a gap between two grants of a walk is other than 2 cycles, and the cycles
+lost are those of one walk beyond 2 a grant.
+
+=================================  =========================================  ==========================
+Bench or check                     Release 2.1                                Release 2.2
+=================================  =========================================  ==========================
+One walk, parked traffic           24 of 24 rounds off, gaps to 6, 15 lost    0 of 24 off
+Two walks, parked traffic          24 of 24 rounds off, gaps to 5, 16 lost    0 of 24 off
+Two walks at once                  0 of 33 rounds off                         0 of 33 off
+Top with ``WALKERS`` 3 and 4       elaborated, worst gap 5 with four          refused
+Slot write probe acquires          edge 5 and 7 at the latest                 edge 5 and 7 at the latest
+Slot write held rounds             pass, no held queue                        pass, and 20 of 24 fail without the held part of the rule
+=================================  =========================================  ==========================
+
+
+3. Targets
+==========
+
+Each target of the specification is listed below with its figure from run
+042. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
+10 ps hold).
+
+=================================  ===========================================  ===========================================================  ======
+Target                             Specification                                Run 042                                                      Status
+=================================  ===========================================  ===========================================================  ======
+Sustained requests a cycle         at least 2.0                                 2.669 (bench ``workload``), 2.183 lowest over seeds 0 to 45  met
+Walker grant spacing               one waiter every two cycles for each walker  2 cycles, also under other traffic (3)                       met
+Uncontended acquire latency        at most 8 cycles                             5 to 8 on every judged acquire (1) (4)                       met
+Transfers after a reset falls      none into logic in reset                     edge 2 the last, 20 resets                                   met
+Setup, func, SS / TT / FF          met                                          +15.3 / +234.2 / +331.1 ps                                   met
+Hold, func, SS / TT / FF           met, also at FF                              +30.6 / +19.0 / +7.7 ps                                      met
+Setup and hold, shift, worst       met                                          +5346.4 / +7.7 ps                                            met
+``scan_en`` hold at ``ring_clk``   at the launch edge                           590 of 590 endpoints with a hold check (5)                   met
+Port budgets                       530 ps in, 590 ps out                        met, port skew 16.5 ps (limit 58.8)                          met
+Die area                           at most 42,500 um2                           42,285 um2 (183.816 x 230.040 um)                            met
+Starting utilization, aspect       56% +/- 1, 1:1 to 1.5:1                      56.65%, 1.258:1 (final 59.8%)                                met
+SLVT share                         at most 25%                                  0%                                                           met
+Static IR drop                     within 3% a rail                             0.66% (4.64 mV), 60.5 mW at TT                               met
+Wire delay, placement estimate     signed mean within 5%                        -0.4% (mean absolute 14.2%)                                  met
+Wire delay, global-route estimate  signed mean within 5%                        -0.2% (mean absolute 8.7%)                                   met
+Net capacitance, both estimates    within 10%                                   +0.7% and +0.5%                                              met
+Routed WNS against post-CTS        -15 to +60 ps                                -12.5 ps                                                     met
+Clock pin transition               at most 80 ps                                67.0 ps worst                                                met
+Full scan, eight chains            flush and reset check                        scan flush 9 of 9 checks pass, reset check                   met
+Coverage, lines and branches       90%                                          99.7% / 99.5%                                                met
+Mutants, all and control           85% and 70%                                  100% / 90.0%, 30 of 30 and 18 of 20 (2)                      met
+=================================  ===========================================  ===========================================================  ======
+
+(1) In every run of the bench in the simulator, a latency monitor judges the
+limit from the design's internal state on every acquire of the definition
+(Interface Specification, section 7), with none late in ``make sim`` on the
+release 2.2 sources. The bench itself judges the acquires that the ports can
+decide.
+
+(2) By the design's own bench, which binds at a release. The two survivors
+are walker 1 taking the writer flag of another walker's new job (survivor
+92, caught by the walk monitor in ``make sim``) and the Memory stage's reset
+held off in bank 5, seen only under a reset shorter than allowed.
+
+(3) The handoff bench's walks (2.000 on average, at most 2) and the directed
+walker rate bench: 33 rounds of two walks at once released 0 to 7 cycles
+apart, and 24 rounds of one walk and 24 of two walks while ports 1 to 3 park
+15 to 35 acquires each on a frame of another bank, 4,727 grants, every gap 2
+cycles.
+
+(4) Also in the cases of the slot write bench, whose probe acquires rise at
+edge 5 and 7 at the latest behind walks that read one wait SRAM in every
+cycle.
+
+(5) ``make check-scan-en-hold`` finds a hold check at every ``ring_clk``
+endpoint that ``scan_en`` reaches on the release layout. Sign-off's slack
+check covers the same paths in its worst hold figures. Their slacks were not
+read out for this release.
+
+
+4. Against Release 2.1
+======================
+
+The main figures moved as below (runs 041 and 042).
+
+=================================  ============================  ============================
+Figure                             Release 2.1 (run 041)         Release 2.2 (run 042)
+=================================  ============================  ============================
+Synthesized / placed cells         76,429 / 83,695               78,185 / 83,666
+Starting / final utilization       56.00% / 59.0%                56.65% / 59.8%
+Setup SS / TT / FF (ps)            +60.9 / +250.4 / +344.9       +15.3 / +234.2 / +331.1
+Hold SS / TT / FF (ps)             +28.5 / +17.5 / +9.5          +30.6 / +19.0 / +7.7
+Shift setup / hold (ps)            +5230.0 / +9.5                +5346.4 / +7.7
+Route-stage hold buffers           1,492                         1,809
+Clock skew, port skew (ps)         39.8, 24.3                    29.2, 16.5
+Clock insertion, SS (ps)           326                           328
+Worst clock pin slew               67.3 ps                       67.0 ps
+Static IR drop, power (TT)         0.66%, 59.8 mW                0.66%, 60.5 mW
+Wire delay, placement / GR         -3.4% / +1.6%                 -0.4% (mean absolute 14.2%) / -0.2% (mean absolute 8.7%)
+Net capacitance, placement / GR    +0.3% / -0.0%                 +0.7% / +0.5%
+Stage margin (requirement 7)       +24.2 ps                      -12.5 ps
+Workload requests a cycle          2.668                         2.669
+Workload seeds, lowest / median    2.185 / 2.646                 2.183 / 2.649
+Wire length                        754,886 um                    771,442 um
+=================================  ============================  ============================
+
+The worst setup path at SS now runs from a bank's slot write queue through a
+wait controller's write arbiter to the wait SRAM's data pins, where release
+2.1's ran inside bank 4. The synthesized netlist has 1,756 more cells, and its
+area was not split by unit.
+
+
+5. Views
+========
+
+The views below were built by ``make views`` from the release layout in run
+042. The committed ones lie in ``views/``, copied from the first clean run's
+build of the same layout, and sign-off's rebuilt check compared each with
+the one just built (run 042).
+
+==================  =========  ==================================================================
+File                Committed  SHA-256
+==================  =========  ==================================================================
+``lcu.gds``         no         8993110bf5f7985d2667c7e7d908512bc16643cbcebad8a5819b8a6e59e913f0
+``lcu.lef``         yes        557725a4b5e8ef14476201c6fbadacdfea3147dd1ff40a735ee45100f863923e
+``lcu.v``           no         241cb737b2f9b80cc1e824b2c461d8df40ca678996244459e01b661e2abd2ffe
+``lcu.spef``        no         e92abe28818592c73ba0baffcc3bbc7b690a600b5d416135a834c982158b3302
+``lcu_SS.lib``      yes        ca39ba91183571deefb462b0e02b82e37067275416bc2a7481dd631c5d8ec93a
+``lcu_TT.lib``      yes        c83f29c20b3e35a5c6890aa57ebbe0b675e41129f3700ff98f449dfb2d6260c1
+``lcu_FF.lib``      yes        b824216a9958d8eba04f43f6340f1de36b1204684c5f0403be5e31cad49a6856
+``lcu_func.sdc``    yes        862c70938031b0ecd89c6aef994691888511b044c8a53cb4dfc2c913b98aa81d
+``lcu_shift.sdc``   yes        93959d56f1a82f40a0a7e969e862a7ea086860884ba12af7407d54389a5d8d8e
+==================  =========  ==================================================================
+
+The GDS, the netlist and the SPEF are build results only. The SPEF carries
+the date of its extraction in its first lines, so a rebuild gives the same
+SPEF with another checksum.
+
+``make views-compare`` compared the models with the block's own timing on
+the release layout, each corner in a session of its own, and its table is
+committed as ``views/compare.rst``. Setup and hold at the request inputs
+agree to within 0.1 ps at every corner. Clock to output agrees to within
+1.3 ps at any pin when the block is timed without its on-chip derates, which
+the models leave to the parent, and the derated block lies 5% above and
+below the model on the late and early arcs.
+
+
+6. Open Items and Weaknesses
+============================
+
+The items below are known and not closed.
+
+* An uncontended acquire still needs a free place in its bank's slot write
+  queue. While two walks read one wait SRAM in every cycle, a bank whose
+  slot writes for that SRAM exceed the eight queued and the two held would
+  keep its acquires waiting until one walk moves on. The benches did not
+  reach that state (the slot write bench's probes rose at edge 5 and 7 at
+  the latest), and the limit of section 7 of the Interface Specification
+  is not proven for it.
+* A job and an end result wait while any slot write of their bank is held,
+  also one queued after the job. Under parking into an SRAM that two walks
+  read, a walk of that bank can start later than the queued writes alone
+  would allow. The hand-off bounds held in every bench.
+* The walker rate rests on the benches: the locked bench's ``handoff`` test
+  and the directed walker rate bench (33 rounds of two walks at once, 24 of
+  one walk and 24 of two walks under parked traffic on another bank). A port
+  request that waits for the walk's bank is the one condition on the rate
+  (Interface Specification, section 5.4), and its effect was not measured.
+* The worst setup path at SS (+15.3 ps) runs from a bank's slot write queue
+  through the wait controller's write arbiter to the wait SRAM's data pins.
+  Writing every slot write through the held queue would take the arbiter
+  off the pins, but cut the workload's seed 9 to 1.795 requests a cycle
+  (run 042), so it was not kept.
+* The free-list command of one SRAM waits while a walker reads it, a slot
+  write is held there or a bank offers one. The hand-off bound of 81 cycles
+  with other traffic is derived and checked under directed loads only.
+* The stage margin reads -12.5 ps against the allowed -15 to +60 ps: the
+  routed WNS of +15.3 ps against the post-CTS +47.8 ps less its 20 ps margin.
+  The worst routed path is the slot write path above.
+* The route stage's overflow check passes up to two gcell edges over the
+  capacity held back for the detailed router when the router reports their
+  real tracks free (GRT-9010). The release layout has none over it.
+* Requirement 6 is met on the release layout, but the signed mean of the
+  estimates' path error moves with the mix of long and short nets in the
+  worst paths (from -18.3% to +10.8% over release 2.0's trial layouts).
+  Single paths still read 30 to 40% off at the 95th percentile. The tables
+  in force were fitted on two trial layouts of release 2.0 and not again.
+* The wait macros' read data lie about 97 um from the free-list manager and
+  the walkers.
+* ``scan_en`` is timed against eight core periods in ``func``. The spacing of
+  at least 8.878 ns from a change to the next clock edge is a rule for the
+  tester and the chip (Integration Notes), asserted in the benches and the
+  scan flush, not a property of the design.
+* The scan pins stay on the south edge along the west band, as the
+  specification places them (section 11.4).
+* The latency and walk monitors reach inside the design, so they run in the
+  simulator (``make sim``, in CI) but not in the sign-off command's bench,
+  whose design check refuses them. Mutants that only they catch still count
+  as survivors there.
+* Two mutants survive the design's own bench in run 042: walker 1 taking the
+  writer flag of another walker's new job (survivor 92, caught by the walk
+  monitor in ``make sim``) and the Memory stage's reset held off in bank 5,
+  seen only under a reset shorter than allowed.
+* Clock skew reads 29.2 ps and port skew 16.5 ps at SS (limit 58.8), against
+  39.8 and 24.3 ps in release 2.1, with the same clock tree settings. The
+  layout check's clock tree figures read 80.0 ps between the earliest and the
+  latest clock pin at SS, gates and SRAMs included. Neither was traced.
+* The bank with its per-entry gates was not proved equivalent to release
+  1.4's bank (the checker gave no answer). The bench in both simulators and
+  the workload's 46 seeds stand in.
+* The admission rule is derived for bursts that land behind at most two
+  issues (Specification, section 5.6) and is checked by the bench, not
+  proven.
+* Sign-off's comparison of RTL and netlist rests on random cycles for some of
+  its compare points.
+* The write-back case expects the RTL's order of dirty entries, which the
+  specification does not fix, and it holds the buffer at twelve entries.
+* SRAM timing rests on typical-only views with a 10% derate, and the SRAMs
+  are black boxes in the GDS. The kit has no antenna rules and no LVS deck.
+* The SDC views refer their port delays to an internal register clock pin,
+  so they apply with the routed netlist.
+* The route stage placed 1,809 hold buffers, against 1,492 in release 2.1
+  and 1,076 in release 2.0. No census was run on the release layout. The
+  census of run 037's fourth layout put the rise from release 2.0 on SRAM
+  write data and input ports, and on release 2.0 the input port buffers were
+  found placed behind the fork of each request data bit to its two ingress
+  entries (run 036), and why was not found.
+* In the router's session the sign-off command's SDC helper counts the SRAM
+  clock pins among the clock's sinks, because their ``is_macro`` property
+  reads 0 there, so the route stage may refer the ``clk`` port budgets to an
+  SRAM clock pin near the mean. Sign-off chooses a register (run 036).
+* ``flow/rc_global_route.tcl``, generated by ``scripts/fit_global_route_rc.py``,
+  says in its comment that the factors lie below one, while the M4 to M7
+  factor is 1.1075. The generator's text is mended at the next fit of the
+  tables, which the layout reads.
+
+
+7. Release 2.1
 ==============
 
 Release 2.1 of Sigulda-LCU is the commit tagged v2.1. It mends
@@ -18,7 +305,7 @@ keeps its hold check at the ``ring_clk`` registers in ``func``. Every target
 of the specification is met on its layout by the delivered two-walker build.
 ``signoff/pending`` holds one row of the project's own, which names no
 sign-off check: the walker rate of three- and four-walker builds, which they
-miss (section 6).
+miss (section 12).
 
 Its layout was built from a clean checkout of commit bd48963 by ``make
 signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`` (run 041):
@@ -35,11 +322,11 @@ third passed but carried an arbitration that a probe then found to miss the
 latency limit in one case.
 
 With three or four walkers the rate of one waiter every two cycles is not
-met when walks meet at one wait SRAM (section 6). The delivered build has
+met when walks meet at one wait SRAM (section 12). The delivered build has
 two walkers.
 
 
-2. Changes Since Release 2.0
+8. Changes Since Release 2.0
 ============================
 
 The outline, the floorplan, the scan order and the wire RC tables are release
@@ -98,8 +385,8 @@ arbitration that no release carried (edge 9 or 10 with walker reads first,
 edge 9 with only a full queue's write ahead of them, run 037).
 
 
-3. Targets
-==========
+9. Targets of Release 2.1
+=========================
 
 Each target of the specification is listed below with its figure from run
 041. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
@@ -146,7 +433,7 @@ than allowed.
 (3) The handoff bench's walks (2.000 on average, at most 2) and the directed
 walker rate bench, 33 rounds of two walks at once released 0 to 7 cycles
 apart, 2,267 grants, every gap 2 cycles. With three or four walkers the rate
-is not met (section 6).
+is not met (section 12).
 
 (4) Also in the three cases of the slot write bench, one of which release
 2.1's intermediate arbitration had missed (run 037).
@@ -158,8 +445,8 @@ register data pins; the sign-off command's slack check covers the same paths
 in its worst hold figures.
 
 
-4. Against Release 2.0
-======================
+10. Release 2.1 Against Release 2.0
+===================================
 
 The main figures moved as below (runs 034 and 041).
 
@@ -189,8 +476,8 @@ valid flags to its outbox lane counts, where release 2.0's ran from a slot
 write queue to a wait SRAM.
 
 
-5. Views
-========
+11. Views of Release 2.1
+========================
 
 The views below were built by ``make views`` from run 037's ninth layout,
 and run 041 built the same files from its clean checkout but for the SPEF.
@@ -225,8 +512,8 @@ and below the model on the late and early arcs. The SDC views now carry the hold
 ``ring_clk`` registers.
 
 
-6. Open Items and Weaknesses
-============================
+12. Open Items of Release 2.1
+=============================
 
 The items below are known and not closed.
 
@@ -303,8 +590,8 @@ The items below are known and not closed.
   tables, which the layout reads.
 
 
-7. Release 2.0
-==============
+13. Release 2.0
+===============
 
 Release 2.0 of Sigulda-LCU is commit 7e96c0d, tagged v2.0. It is the second RTL
 freeze at release 1.5's sources, so its function, its testbench and its
@@ -341,8 +628,8 @@ faults check alone (11 of 11). Release 1.5 (commit a9fe35b, tag v1.5) stays
 the release of the first outline and builds from its commit.
 
 
-8. Changes Since Release 1.5
-============================
+14. Changes Since Release 1.5
+=============================
 
 The RTL and the locked testbench are unchanged. The changes are the outline,
 the floorplan, the scan order, one exception of the functional mode and the
@@ -412,8 +699,8 @@ Worst ``scan_en`` path to ``clk``    +65.8 ps            +6,927.4 ps
 ===================================  ==================  ==================
 
 
-9. Targets of Release 2.0
-=========================
+15. Targets of Release 2.0
+==========================
 
 Each target of the specification is listed below with its figure from run
 034, which read the same figures as run 031 on the same layout. Slacks are
@@ -454,7 +741,7 @@ are from ``make sim`` on the release 2.0 sources, and equal release 1.5's.
 binds at a release, catches 17 of the 20 in control logic (85.0%).
 
 
-10. Against Release 1.5
+16. Against Release 1.5
 =======================
 
 The main figures moved as below (runs 027 and 034).
@@ -482,7 +769,7 @@ Wire length                        762,217 um                    773,014 um
 =================================  ============================  ============================
 
 
-11. Views of Release 2.0
+17. Views of Release 2.0
 ========================
 
 The views below were built by ``make views`` from run 031's layout, and run
@@ -518,7 +805,7 @@ leave to the parent, and the derated block lies 5% above and below the model
 on the late and early arcs.
 
 
-12. Open Items of Release 2.0
+18. Open Items of Release 2.0
 =============================
 
 The items below were open at release 2.0.
@@ -583,7 +870,7 @@ The items below were open at release 2.0.
   moves by it (run 036).
 
 
-13. Release 1.5
+19. Release 1.5
 ===============
 
 Release 1.5 of Sigulda-LCU is commit a9fe35b, tagged v1.5. It keeps the function of release
@@ -617,7 +904,7 @@ carried 581 of the 1,000 worst paths; on the release layout it reads +1.2%.
 Release 1.5 replaces release 1.4 (commit 2a3fb2f).
 
 
-14. Changes Since Release 1.4
+20. Changes Since Release 1.4
 =============================
 
 * RTL: each entry of the outbox lanes, walker queue, slot buffer, slot write
@@ -718,7 +1005,7 @@ final utilization is 63.3% (73.7%), and the power at TT is 59.4 mW
 (78.7 mW in release 1.4).
 
 
-15. Starting Utilization
+21. Starting Utilization
 ========================
 
 Run 025 judged three attempts in synthesis and in placement in the frozen
@@ -758,7 +1045,7 @@ ten dirty entries and a further 720 um2 from structures that the latency
 limit does not size, or a larger outline.
 
 
-16. The Request Admission (Release 1.3)
+22. The Request Admission (Release 1.3)
 =======================================
 
 With the definition restored, the bench failed eight of its twelve runs on
@@ -790,7 +1077,7 @@ release 1.2's by ``make equiv-units``. The change costs 29,289 synthesized
 cells (114,849 against 85,560) and 5,738 um2 of cell area.
 
 
-17. Targets of Release 1.5
+23. Targets of Release 1.5
 ==========================
 
 Each target of the specification is listed below with its figure from run
@@ -827,7 +1114,7 @@ workload run, with none late. The bench itself judges the acquires that the
 ports can decide, 14,892 in sign-off's workload run.
 
 
-18. Size
+24. Size
 ========
 
 The requirements estimate about 50,000 cells. Synthesis gives 76,535 cells
@@ -840,7 +1127,7 @@ times the limits plan's 100,000) is met. The requirements' estimate was
 already far off at release 1.0, because of the banks' queues and buffers.
 
 
-19. Views of Release 1.5
+25. Views of Release 1.5
 ========================
 
 The views below were built by ``make views`` from run 027's layout. The
@@ -870,13 +1157,13 @@ and clock to output to 1.5 ps without the block's on-chip derate. That
 comparison was not run on run 027's layout.
 
 
-20. Open Items of Release 1.5
+26. Open Items of Release 1.5
 =============================
 
 The items below are known and not closed.
 
 * The starting utilization (59.65% against 56%) is missed after three
-  attempts (section 15). Ten dirty entries would give 57.89% but change the
+  attempts (section 21). Ten dirty entries would give 57.89% but change the
   ready counts of the locked write-back case, and 56% needs 720 um2 more from
   structures that the latency limit does not size, or a larger outline.
 * The global-route estimate's wire delay read +9.0% on run 026's layout and
@@ -942,7 +1229,7 @@ The items below are known and not closed.
   simulator). Every run passes in both.
 
 
-21. Earlier Releases
+27. Earlier Releases
 ====================
 
 Release 1.4 was commit 2a3fb2f (tag v1.4), on the layout of run 022 (sources
@@ -968,7 +1255,7 @@ the starting utilization (70.59%) and the placement estimate's wire delay
 (-7.8%). Its changes against release 1.2 were the following.
 
 * RTL: request admission, twelve dirty entries, outbox lanes of five, four job
-  entries, a slot buffer of 16 and a slot write queue of 8 (section 15). The
+  entries, a slot buffer of 16 and a slot write queue of 8 (section 21). The
   bank writes its dirty entries from one shared word mux.
 * Clock tree stage: after the tree is built, every clock pin over 68 ps at the
   slow corner on the placement estimate is mended at its driver, by a larger

@@ -114,9 +114,11 @@ its test enable on ``scan_en``. ``lcu_sync`` is a two-flop synchronizer of
 parameter width ``WIDTH``, and ``lcu_reset_sync`` turns an asynchronous
 active-low reset input into a synchronous active-high reset of its clock.
 
-The parameter ``WALKERS`` sets the number of walkers. Four are planned and two
-to four are accepted. It is set at RTL freeze from the first synthesis, to the
-value whose cell count lies nearest 50,000.
+The parameter ``WALKERS`` sets the number of walkers. Four were planned and
+two to four accepted, and the first synthesis put two nearest 50,000 cells.
+The top takes two only and stops the elaboration on any other value, because
+the walk parity of section 6.3 keeps exactly two walks apart at the wait
+controllers.
 
 
 3. Ports
@@ -493,16 +495,22 @@ acquire is refused.
 
 A wait controller executes one command a cycle on its SRAM. Its arbiter takes
 it from holding registers of the eight banks' slot writes, the walkers' reads
-and one free-list command, and drives the SRAM pins in the same cycle. Commands
-therefore execute in the order they are taken. Slot writes are taken first,
-round robin among the banks, because a bank whose slot write queue is full
-takes no acquire. Walker reads come next, a late read (section 6.3) ahead of
-one in its own parity and the walkers in turn. The free-list command takes the
-cycles left, so two walks whose slots lie in one macro keep it waiting there
-until one walk moves on, and the free-list manager pops and links at the
-other macros meanwhile. Read data is
-broadcast in the next cycle with an owner number (0 to ``WALKERS`` - 1 for a
-walker, ``WALKERS`` for the free-list manager).
+and one free-list command, and drives the SRAM pins in the same cycle. A walker
+read goes first, because a step of a walk leaves no spare cycle (section 6.3).
+The controller takes one slot write a cycle from the banks, round robin. The
+write goes straight to the SRAM when no walker reads and no earlier write is
+held, and otherwise into a held queue of two entries, whose oldest entry is
+written in every cycle without a walker read. A bank's slot write queue
+therefore moves on while a walker reads the macro, and it waits only while
+the held queue is full. One walk on a macro leaves every other cycle free, so
+the held queue fills by at most one entry in two cycles and takes four slot
+writes in a row. Two walks on one macro leave no free cycle, and the held
+queue then takes two. Four entries passed the same testbench but took the
+starting utilization to 57.26% (section 11.1), and two give 56.65%. The
+free-list command takes the cycles left, and the free-list manager pops and
+links at the other macros meanwhile. Read data is
+broadcast in the next cycle with an owner number (0 or 1 for a walker, 2 for
+the free-list manager).
 
 6.3 Walk protocol
 -----------------
@@ -526,22 +534,16 @@ A walk proceeds as follows.
    chain is extended by the tail slot. The walker pushes the chain in one push
    and continues with the new job, or goes idle.
 
-A step of a walk takes exactly two cycles and leaves no spare cycle, so two
-walks must not meet at a wait controller. A phase bit that toggles every cycle
-divides the cycles into two parities, and a walker offers its reads only in the
-cycles of its walk's parity. A walk takes its parity as it starts: the parity
-that fewer reading walks use, or on a tie the parity of the next cycle, so that
-its first read waits one cycle only when another walk already reads in that
-parity. With two walkers the two reading walks are then always of different
-parity and never meet. A slot write of the same macro takes the cycle first,
-and the read is then offered again in the next cycle, one cycle late. With
-three or four, two walks share a parity. When their
-reads meet at one controller, the read that is not taken is offered again in
-the next cycle as a late read, which goes first there, and that walk continues
-in the other parity after a gap of three cycles, or more where it meets another
-late read. The walkers take turns at each controller. Four walks whose slots
-lie in one macro would need two reads a cycle from it, so with more than two
-walkers the rate of one waiter every two cycles can't be kept in every case.
+A step of a walk takes exactly two cycles and leaves no spare cycle, so a
+walker read must never wait at a wait controller. A phase bit that toggles
+every cycle divides the cycles into two parities, and a walker offers its reads
+only in the cycles of its walk's parity. A walk takes its parity as it starts:
+the other parity when the other walker is reading, and otherwise the parity of
+the next cycle, walker 0 choosing first when both start in one cycle. The two
+reading walks are therefore always of different parity, at most one walker read
+reaches a controller in a cycle, and it goes ahead of every other command
+(section 6.2). A third walker would share a parity with one of the two, and
+walks of one parity whose slots lie in one macro would meet there.
 
 6.4 Ordering rules
 ------------------
@@ -550,7 +552,8 @@ Two rules keep a walk correct when operations overtake each other.
 
 - A bank releases a job to the walkers, from its job buffer or in an end result,
   only after all slot writes that it queued before that job have been taken by
-  its wait controller. A walker therefore never reads a slot before the write
+  their wait controllers, and while none of its slot writes waits in a held
+  queue (section 6.2). A walker therefore never reads a slot before the write
   that fills it, and a pushed free slot is popped only after its linking write
   was taken.
 - Each walker grant carries its slot and is refused unless the slot is the
@@ -637,7 +640,7 @@ so the banks run at half load at the specification's throughput. Admission
 holds the ports back when a bank's buffer runs full, which caps the testbench's
 workload at 2.14 to 2.68 requests a cycle over its seeds (section 5.6). Walker
 operations add the share of requests that conflict. A walker grants one waiter
-every two cycles, and ``WALKERS`` walkers run in parallel (section 6.3).
+every two cycles, and the two walkers run in parallel (section 6.3).
 
 
 8. Clock Domains and Modes

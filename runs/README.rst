@@ -163,4 +163,8 @@ and 039, clean sign-offs of two of them, were stopped on the nets of the
 buffered outputs and on the crossing's hold exclusion, and run 040 passed
 sign-off on sources that a probe then found short of the latency limit in
 one case. Run 041 built the layout of release 2.1 from a clean checkout and
-passed sign-off (SIGNOFF PASS, 30 passed) and the project's checks.
+passed sign-off (SIGNOFF PASS, 30 passed) and the project's checks. Run 042
+records the mend of the walker rate under other traffic (walker reads first,
+held slot writes, two walkers only), the variants not kept, and the clean
+sign-off of release 2.2 (SIGNOFF PASS, 30 passed), whose project checks
+passed.

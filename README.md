@@ -10,7 +10,7 @@ FIFO order. Four grant ports return the answers, and a register ring on its own
 clock carries status, counters and the bank hash seed. The block is built flat
 in ASAP7 at 850 MHz (level `lcu`, top `lcu_top`).
 
-![Routed layout, run 041](runs/images/041_final_small.png)
+![Routed layout, run 042](runs/images/042_final_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register behaviour in [doc/interface.rst](doc/interface.rst), the
@@ -22,66 +22,62 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-Release 2.1 is the commit tagged v2.1, on the layout of run 041. It mends
-three faults of release 2.0 in one new layout of the same outline: no port
-transfers any more at the edge that resets the logic behind it, each of the
-two walkers grants one waiter every two cycles also while the other walks,
-and `scan_en` keeps its hold check at the `ring_clk` registers in the
-functional mode. Every target of the specification is met by the delivered
-build. `signoff/pending` holds one row of the project's own, not a sign-off
-check: the walker rate of three- and four-walker builds, which they miss
-(open items). Run 041 built the layout from a
-clean checkout of commit bd48963 with one command and ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`; the
-project's own checks passed (scan flush 9 of 9, `scan_en` hold checks, reset
-check, workload seeds, layout check 9 of 9). Release 2.1 is signed off by that run; no
-separate run with the release bars was made. Releases 2.0 (commit 7e96c0d,
+Release 2.2 is the commit tagged v2.2, on the layout of run 042. It mends the
+walker rate of release 2.1 in one new layout of the same outline: each walker
+grants one waiter every two cycles also while other banks park acquires and
+the other walker walks, because a walker read now goes ahead of every other
+command at the wait controllers and slot writes wait in a held queue of their
+own. The top takes two walkers only (`WALKERS` = 2) and refuses any other
+value. Every target of the specification is met, and `signoff/pending` holds
+no row. Run 042 built the layout from a clean checkout of commit 4db03e7 with
+one command and ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`; the project's own checks passed (scan flush
+9 of 9, `scan_en` hold checks, reset check, workload seeds, layout check 9 of
+9). Release 2.2 is signed off by that run; no separate run with the release
+bars was made. Releases 2.1 (commit c859e65, tag v2.1), 2.0 (commit 7e96c0d,
 tag v2.0) and 1.5 (commit a9fe35b, tag v1.5) build from their commits.
 
-* Run 041 built the layout from a clean checkout of commit bd48963 with
-  `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8` in 85
-  minutes: `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`, with all eleven planted faults caught.
-* Runs 038 to 040, the clean sign-offs of three earlier commits, did not
-  lead to the release: the buffered outputs left a net with the port's name
-  (structure and equiv failed), the crossing's hold exclusion written through
-  the bridge outputs matched no path in the exceptions check (CI's early
-  sign-off), and run 040 passed on sources whose arbitration a probe then
-  found to miss the latency limit in one case.
-* Run 037 records the three mends, the benches that show each fault on
-  release 2.0 and pass now, and the nine layouts on the way.
+* Run 042 built the layout from a clean checkout of commit 4db03e7 with
+  `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8` in
+  61 minutes: `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`, with all eleven planted faults caught.
+  A first clean run of commit 67190ad failed only the rebuilt check, on
+  release 2.1's committed views, and was stopped in its faults check; the
+  views of its layout were committed (4db03e7) and the run repeated.
+* Run 042 also records the benches that show the fault on release 2.1's RTL
+  and pass now, and the variants that were not kept.
 
-Release 2.1 needed no ECO or metal change beyond the layout's own final
+Release 2.2 needed no ECO or metal change beyond the layout's own final
 stage, so no such script of an earlier layout is kept.
 
 The table below gives each target of the specification against the measured
-figure, from run 041: the sign-off command and the project's own checks.
+figure, from run 042: the sign-off command and the project's own checks.
 
-| Target | Specification | Measured (run 041) |
+| Target | Specification | Measured (run 042) |
 |---|---|---|
-| Sustained requests a cycle | at least 2.0 | 2.668 (sign-off bench `workload`); 2.185 to 2.680 over seeds 0 to 45, median 2.646, lowest on seed 9 (`make check-seeds`) |
-| Walker grant spacing | one waiter every two cycles | 2 cycles between every two grants of a walk, also with two walks at once (directed bench `lcu_walker_rate_tb`, 33 rounds, 2,267 grants) and in the bench `handoff` (2.000 on average, at most 2); the delivered build has two walkers, and three or four miss it (open items) |
-| Uncontended acquire latency | at most 8 cycles | 5 to 8 on every judged acquire, also behind waiting slot writes (`lcu_slot_write_tb`, edge 7 at the latest); in the simulator's workload run the bench judges 64.7% of the acquires from the ports and the latency monitor 83.8% from internal state, none late |
-| Transfers after a reset falls | no port takes a transfer while the logic behind it is in reset | edge 2 is the last edge that transfers (`lcu_reset_edge_tb`, 20 resets, two and four walkers) |
-| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +60.9 / +250.4 / +344.9 ps |
-| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +28.5 / +17.5 / +9.5 ps |
-| Setup and hold, shift, worst | met | +5230.0 / +9.5 ps |
-| `scan_en` hold at the `ring_clk` registers, func | kept at the launch edge | checked at every endpoint (`make check-scan-en-hold`), worst +312.4 ps at SS and +183.8 ps at FF (the router's timer on sign-off's parasitics) |
-| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 24.3 ps (limit 58.8) |
+| Sustained requests a cycle | at least 2.0 | 2.669 (sign-off bench `workload`); 2.183 to 2.692 over seeds 0 to 45, median 2.649, lowest on seed 29 (`make check-seeds`) |
+| Walker grant spacing | one waiter every two cycles for each walker | 2 cycles between every two grants of a walk: two walks at once (33 rounds), one walk and two walks while three ports park acquires on another bank (24 rounds each, 2,460 grants), directed bench `lcu_walker_rate_tb`; bench `handoff` 2.000 on average, at most 2 |
+| Uncontended acquire latency | at most 8 cycles | 5 to 8 on every judged acquire, also behind waiting slot writes (`lcu_slot_write_tb`, edge 7 at the latest); in the simulator's workload run the latency monitor judged none late |
+| Transfers after a reset falls | no port takes a transfer while the logic behind it is in reset | edge 2 is the last edge that transfers (`lcu_reset_edge_tb`, 20 resets) |
+| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +15.3 / +234.2 / +331.1 ps |
+| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +30.6 / +19.0 / +7.7 ps |
+| Setup and hold, shift, worst | met | +5346.4 / +7.7 ps |
+| `scan_en` hold at the `ring_clk` registers, func | kept at the launch edge | checked at every endpoint (`make check-scan-en-hold`), 590 endpoints with setup and hold on the final layout, none without or shifted |
+| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 16.5 ps (limit 58.8) |
 | Die area | at most 42,500 um2 (second outline) | 42,285 um2, 183.816 x 230.040 um |
-| Starting utilization, aspect | 56% +/- 1, 1:1 to 1.5:1 | 56.00%, 1.258:1 (final 59.0%) |
+| Starting utilization, aspect | 56% +/- 1, 1:1 to 1.5:1 | 56.65%, 1.258:1 (final 59.8%) |
 | Pins | request and grant west, ring north | as specified, order checked (`check_floorplan.py`) |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8/M9 mesh with M9 pins |
 | SLVT share | at most 25% of cells | 0% |
-| Static IR drop | within 3% per rail | 0.66% (4.64 mV), 59.8 mW at TT |
-| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | -3.4% (mean absolute 16.2%) |
-| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | +1.6% (mean absolute 12.7%) |
-| Net capacitance, both estimates | within 10% | +0.3% and -0.0% |
-| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | +24.2 ps (20 ps clock tree margin) |
-| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 76,429 synthesized, 83,695 placed (1,492 hold buffers) |
-| WALKERS | 2 to 4, nearest 50,000 cells | 2 (run 001) |
-| Global routing overflow | none before detailed routing | 0 gcell edges short of tracks; 1 M2 edge over the held-back capacity with free tracks (the route stage passes up to two) |
-| Clock pin transition | at most 80 ps (constraints) | 67.3 ps worst |
-| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 39.8 ps, mean insertion 326 ps at SS |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.6%; 100% / 95.0% (29 of 30 and 19 of 20 by the design's own bench, which binds at a release: 96.7% / 95.0%) |
+| Static IR drop | within 3% per rail | 0.66% (4.64 mV), 60.5 mW at TT |
+| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | -0.4% (mean absolute 14.2%) |
+| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | -0.2% (mean absolute 8.7%) |
+| Net capacitance, both estimates | within 10% | +0.7% and +0.5% |
+| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | -12.5 ps (20 ps clock tree margin) |
+| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 78,185 synthesized, 83,666 placed (1,809 route-stage hold buffers) |
+| WALKERS | two to four accepted, nearest 50,000 cells | 2, the only value that the top takes (`make check-walkers`) |
+| Global routing overflow | none before detailed routing | 0 gcell edges short of tracks and none over the held-back capacity |
+| Clock pin transition | at most 80 ps (constraints) | 67.0 ps worst |
+| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 29.2 ps, mean insertion 328 ps at SS |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 100% / 90.0% (30 of 30 and 18 of 20 by the design's own bench, which binds at a release) |
 | DRC, LVS, routing | clean | 0 DRC markers outside the stock rules, LVS and routing clean |
 
 Figures that involve the SRAMs rest on their typical-only timing views (with a
@@ -90,27 +86,25 @@ Figures that involve the SRAMs rest on their typical-only timing views (with a
 Open items and known weaknesses (the release notes, section 6, give them in
 full):
 
-* With three or four walkers, two walks can meet at one wait SRAM, and one
-  then leaves three or more cycles between two grants. Four walks whose slots
-  lie in one SRAM need two reads a cycle from it, which no arbitration
-  provides, so requirement 2 holds for the delivered two-walker build only.
-  The four-walker bench (`make sim-walkers4`) stays a known miss: worst gap 5
-  cycles, four walks of 22 readers ending 64 cycles after the releases
-  against 56 for one walk.
-* With two walkers, a slot write of a walk's SRAM takes that SRAM's cycle
-  first, and the walker then leaves three cycles between two grants. Two
-  walks on one SRAM keep its free-list command waiting until one moves on.
-  The hand-off bound of 81 cycles with other traffic is derived and checked
-  under directed loads only.
-* The worst setup path (+60.9 ps at SS) runs inside bank 4, from its
-  dirty entries' valid flags to its outbox lane counts. The route stage
-  placed 1,492 hold buffers against release 2.0's 1,076; the census of run
-  037's fourth layout put the rise on SRAM write data (443 to 635) and input
-  ports (365 to 381), and neither rise was traced on the release layout.
-* The route stage's overflow check now passes up to two gcell edges over the
-  capacity held back for the detailed router when their real tracks are free
-  (the router's GRT-9010 note); the release layout has one such M2 edge in
-  front of bank 4's clock gates, and detailed routing ended clean.
+* An uncontended acquire still needs a free place in its bank's slot write
+  queue. While two walks read one wait SRAM in every cycle, a bank with more
+  slot writes for it than its eight queued and the two held would keep its
+  acquires waiting until a walk moves on. No bench reached that state, and
+  the limit is not proven there.
+* A job and an end result wait while any slot write of their bank is held,
+  also one queued after the job, so a walk can start later than its own
+  writes alone would allow. The hand-off bounds held in every bench.
+* The worst setup path at SS (+15.3 ps) runs from a bank's slot write queue
+  through a wait controller's write arbiter to the wait SRAM's data pins. A
+  variant that wrote every slot write through the held queue took the
+  arbiter off the pins but cut workload seed 9 to 1.795 requests a cycle.
+* The stage margin reads -12.5 ps, inside the allowed -15 to +60 ps but near
+  its low end (routed WNS +15.3 ps against post-CTS +47.8 ps less 20).
+* The free-list command of one SRAM waits while a walker reads it, a slot
+  write is held there or a bank offers one. The hand-off bound of 81 cycles
+  with other traffic is derived and checked under directed loads only.
+* The walker rate rests on the benches; its one condition, a port request
+  that waits for the walk's bank, was not measured.
 * The wire estimates meet requirement 6, but the signed mean of their path
   error moves with the mix of nets in the worst paths, and single paths still
   read 30 to 40% off. The tables were fitted on release 2.0's trial layouts.
@@ -119,11 +113,17 @@ full):
   for the tester and the chip (integration notes), asserted in the benches
   and the scan flush, not a property of the design.
 * The latency and walk monitors reach inside the design, so they run in the
-  simulator in CI and not in the sign-off command's bench. One mutant
-  survives the design's own bench: the Memory stage's reset held off in bank
-  5, seen only under a reset shorter than allowed.
-* Clock skew rose from 19.3 to 39.8 ps and port skew from 10.1 to 24.3 ps
-  (limit 58.8) against release 2.0, on the new placement; not traced.
+  simulator in CI and not in the sign-off command's bench. Two mutants
+  survive the design's own bench: walker 1 taking the writer flag of another
+  walker's new job (survivor 92, which the walk monitor catches in `make
+  sim`), and the Memory stage's reset held off in bank 5, seen only under a
+  reset shorter than allowed.
+* Clock skew reads 29.2 ps and port skew 16.5 ps (limit 58.8),
+  against 19.3 and 10.1 ps on release 2.0's placement; not traced. The route
+  stage placed 1,809 hold buffers, against 1,492 in release 2.1; not traced.
+* The route stage's overflow check passes up to two gcell edges over the
+  capacity held back for the detailed router when their real tracks are free
+  (the router's GRT-9010 note); the release layout has none.
 * The bank's per-entry clock gates were not proved equivalent to release
   1.4's bank (the checker gave no answer); the bench runs in both simulators
   and the 46 workload seeds stand in.
@@ -136,6 +136,43 @@ full):
   clock pins among the clock's sinks (their `is_macro` property reads 0), so
   the route stage may refer the `clk` port budgets to an SRAM clock pin near
   the mean arrival. Sign-off chooses a register, and no figure moves by it.
+
+## Release 2.2
+
+Release 2.2 keeps release 2.1's outline, floorplan, scan order, constraints
+and wire RC tables, and changes the wait controllers. A walker read takes its
+SRAM ahead of every other command. A slot write that meets a walker read, or
+finds an older write held, waits in a held queue of two entries and is
+written in a cycle without a walker read, so the banks' slot write queues
+keep moving. A bank releases a job or an end result only while none of its
+slot writes is held. The top stops the elaboration for any `WALKERS` value
+but 2, and the late reads and the walkers' round robin that served three and
+four walkers are gone. The walker rate bench gains rounds under parked
+traffic, which fail on release 2.1's RTL in every round and pass now, and the
+slot write bench gains rounds that release a frame while its slot writes are
+held. The release notes ([doc/release_notes.rst](doc/release_notes.rst)) give
+each target against its figure, what moved against release 2.1, the open
+items and the views with their checksums, and the record of run 042 gives the
+runs.
+
+The table below gives the main figures that moved against release 2.1 (runs
+041 and 042).
+
+| Figure | Release 2.1 (run 041) | Release 2.2 (run 042) |
+|---|---|---|
+| Synthesized / placed cells | 76,429 / 83,695 | 78,185 / 83,666 |
+| Starting / final utilization | 56.00% / 59.0% | 56.65% / 59.8% |
+| Setup, func, SS / TT / FF | +60.9 / +250.4 / +344.9 ps | +15.3 / +234.2 / +331.1 ps |
+| Hold, func, SS / TT / FF | +28.5 / +17.5 / +9.5 ps | +30.6 / +19.0 / +7.7 ps |
+| Shift setup / hold | +5230.0 / +9.5 ps | +5346.4 / +7.7 ps |
+| Route-stage hold buffers | 1,492 | 1,809 |
+| Clock skew, port skew, insertion at SS | 39.8, 24.3, 326 ps | 29.2, 16.5, 328 ps |
+| Worst clock pin slew | 67.3 ps | 67.0 ps |
+| Static IR drop, power at TT | 0.66%, 59.8 mW | 0.66%, 60.5 mW |
+| Wire delay, placement / global-route estimate | -3.4% / +1.6% | -0.4% / -0.2% |
+| Stage margin (requirement 7) | +24.2 ps | -12.5 ps |
+| Workload requests a cycle, lowest seed | 2.668, 2.185 | 2.669, 2.183 |
+| Wire length | 754,886 um | 771,442 um |
 
 ## Release 2.1
 
@@ -306,9 +343,9 @@ census and the route stage's hold repair by endpoint class, on a clock tree
 stage), `make scan-en-report` (`scan_en`'s buffer tree and the classes of the
 1,000 worst setup paths, `SCAN_EN_STAGE`), `make equiv-units` (each
 unit against an earlier release, `EQUIV_BASE`), `make sim` (the testbench in
-the simulator), `make sim-walkers4` (four walks at once in a four-walker
-build, a known miss kept out of `make sim`) and `make model` (the protocol
-models, outside CI).
+the simulator, after `make check-walkers`, which needs the top to refuse
+every `WALKERS` value but 2) and `make model` (the protocol models, outside
+CI).
 
 The scan chains' leaves are ordered by a depth-first walk of the clock tree
 (`SCAN_LEAF_ORDER=tree`, the default), or by location alone
