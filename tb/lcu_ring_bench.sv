@@ -190,6 +190,16 @@ module lcu_ring_bench
     error($sformatf("acquires not granted after %0d cycles", limit));
   endtask
 
+  // Exclusive holders of frames, frame i on port i of the list, all granted
+  task automatic take_holders(int ports [$], logic [11:0] frames [$]);
+    int keys [$];
+    foreach (frames[i])
+      keys.push_back(key_of(ports[i], push(ports[i], frames[i], OP_ACQUIRE_EXCLUSIVE,
+                                           STATUS_EXCLUSIVE, 1'b0)));
+    drain(50);
+    await_grants(keys, 50);
+  endtask
+
   task automatic await_taken(int key, int limit);
     repeat (limit) begin
       if (taken_at.exists(key))

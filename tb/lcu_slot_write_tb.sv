@@ -101,7 +101,6 @@ module lcu_slot_write_tb #(
     logic [11:0] short_frame;
     logic [11:0] queued_frame;
     logic [11:0] free_frame;
-    int          holders [$];
     int          queued [$];
     int          probe;
 
@@ -112,14 +111,7 @@ module lcu_slot_write_tb #(
 
     fresh_unit();
 
-    holders.push_back(tb.key_of(0, tb.push(0, walk_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    holders.push_back(tb.key_of(1, tb.push(1, short_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    holders.push_back(tb.key_of(2, tb.push(2, queued_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    tb.drain(50);
-    tb.await_grants(holders, 50);
+    tb.take_holders('{0, 1, 2}, '{walk_frame, short_frame, queued_frame});
     repeat (10) @(posedge tb.clk);
     for (int n = 0; n < LONG_WALK; n++)
       void'(tb.push(0, walk_frame, OP_ACQUIRE_SHARED, STATUS_SHARED, 1'b1));
@@ -161,7 +153,6 @@ module lcu_slot_write_tb #(
     logic [11:0] queued_frame;
     logic [11:0] held_frame;
     logic [11:0] free_frame;
-    int          holders [$];
     int          waiters [$];
     int          release_key;
     int          probe;
@@ -176,18 +167,8 @@ module lcu_slot_write_tb #(
     fresh_unit();
 
     // Holders
-    holders.push_back(tb.key_of(0, tb.push(0, first_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    holders.push_back(tb.key_of(1, tb.push(1, second_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    holders.push_back(tb.key_of(2, tb.push(2, queued_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    holders.push_back(tb.key_of(2, tb.push(2, fill_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    holders.push_back(tb.key_of(0, tb.push(0, held_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    tb.drain(50);
-    tb.await_grants(holders, 50);
+    tb.take_holders('{0, 1, 2, 2, 0}, '{first_frame, second_frame, queued_frame, fill_frame,
+                                        held_frame});
     repeat (10) @(posedge tb.clk);
     for (int n = 0; n < 4; n++)
       void'(tb.push(0, first_frame, OP_ACQUIRE_SHARED, STATUS_SHARED, 1'b1));
@@ -246,7 +227,6 @@ module lcu_slot_write_tb #(
                             output bit overlap);
     logic [11:0] walk_frame;
     logic [11:0] parked_frame;
-    int          holders [$];
     int          walkers [$];
     int          waiters [$];
 
@@ -256,12 +236,7 @@ module lcu_slot_write_tb #(
     fresh_unit();
 
     // Holders and the long walk
-    holders.push_back(tb.key_of(0, tb.push(0, walk_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    holders.push_back(tb.key_of(2, tb.push(2, parked_frame, OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                           1'b0)));
-    tb.drain(50);
-    tb.await_grants(holders, 50);
+    tb.take_holders('{0, 2}, '{walk_frame, parked_frame});
     repeat (10) @(posedge tb.clk);
     for (int n = 0; n < HELD_WALK; n++)
       walkers.push_back(tb.key_of(0, tb.push(0, walk_frame, OP_ACQUIRE_SHARED, STATUS_SHARED,
@@ -295,7 +270,6 @@ module lcu_slot_write_tb #(
   logic [11:0] probe_frame;
   int          burst_keys [$];
   int          parked_keys [$];
-  int          holder_keys [$];
   int          probe_key;
   int          last_parked;
   longint      probe_latency;
@@ -320,12 +294,7 @@ module lcu_slot_write_tb #(
 
     // Holders
     tb.step_name = "holders";
-    holder_keys.push_back(tb.key_of(0, tb.push(0, burst_frame, OP_ACQUIRE_EXCLUSIVE,
-                                               STATUS_EXCLUSIVE, 1'b0)));
-    holder_keys.push_back(tb.key_of(1, tb.push(1, parked_frame, OP_ACQUIRE_EXCLUSIVE,
-                                               STATUS_EXCLUSIVE, 1'b0)));
-    tb.drain(50);
-    tb.await_grants(holder_keys, 50);
+    tb.take_holders('{0, 1}, '{burst_frame, parked_frame});
     repeat (20) @(posedge tb.clk);
 
     // Burst on bank 1, parked readers on bank 5

@@ -109,10 +109,10 @@ module lcu_walker_rate_tb #(
   task automatic walk_round(int frames, int counts [PORTS], int offsets [PORTS], int first_bank,
                             int step, int word);
     logic [11:0] frame [PORTS];
-    logic [15:0] holder [PORTS];
     logic [15:0] readers [PORTS][$];
     logic [15:0] release_tag [PORTS];
-    int          holders [$];
+    int          holder_ports [$];
+    logic [11:0] holder_frames [$];
     int          waiters [$];
     int          most     = 0;
     int          last     = 0;
@@ -130,11 +130,10 @@ module lcu_walker_rate_tb #(
 
     // Holders
     for (int i = 0; i < frames; i++) begin
-      holder[i] = tb.push(i, frame[i], OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0);
-      holders.push_back(tb.key_of(i, holder[i]));
+      holder_ports.push_back(i);
+      holder_frames.push_back(frame[i]);
     end
-    tb.drain(50);
-    tb.await_grants(holders, 50);
+    tb.take_holders(holder_ports, holder_frames);
 
     park_readers(frames, frame, counts, readers, waiters);
 
@@ -219,7 +218,8 @@ module lcu_walker_rate_tb #(
     int          counts [PORTS];
     logic [15:0] readers [PORTS][$];
     logic [15:0] release_tag [2];
-    int          holders [$];
+    int          holder_ports [$];
+    logic [11:0] holder_frames [$];
     int          waiters [$];
     int          parked_port [$];
     logic [15:0] parked_tag [$];
@@ -247,13 +247,13 @@ module lcu_walker_rate_tb #(
     lead          = random_range(0, LEAD_MOST);
 
     // Holders
-    for (int i = 0; i < walks; i++)
-      holders.push_back(tb.key_of(0, tb.push(0, frame[i], OP_ACQUIRE_EXCLUSIVE, STATUS_EXCLUSIVE,
-                                             1'b0)));
-    holders.push_back(tb.key_of(1, tb.push(1, traffic_frame, OP_ACQUIRE_EXCLUSIVE,
-                                           STATUS_EXCLUSIVE, 1'b0)));
-    tb.drain(50);
-    tb.await_grants(holders, 50);
+    for (int i = 0; i < walks; i++) begin
+      holder_ports.push_back(0);
+      holder_frames.push_back(frame[i]);
+    end
+    holder_ports.push_back(1);
+    holder_frames.push_back(traffic_frame);
+    tb.take_holders(holder_ports, holder_frames);
 
     park_readers(walks, frame, counts, readers, waiters);
 
