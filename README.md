@@ -46,7 +46,10 @@ tag v2.0) and 1.5 (commit a9fe35b, tag v1.5) build from their commits.
   and pass now, and the variants that were not kept.
 
 Release 2.2 needed no ECO or metal change beyond the layout's own final
-stage, so no such script of an earlier layout is kept.
+stage, so no such script of an earlier layout is kept. After the release
+commit, commit 4071a20 changes only the directed benches (one task for the
+holders of a round); they print the same lines, and the RTL and the layout
+are those of run 042.
 
 The table below gives each target of the specification against the measured
 figure, from run 042: the sign-off command and the project's own checks.
