@@ -39,8 +39,6 @@ module lcu_bank
   output logic [SLOT_W-1:0]    write_slot,
   output slot_t                write_data,
   input  logic                 write_take,
-  input  logic                 write_hold,
-  input  logic [2:0]           write_done,
 
   output logic                 slot_want,
   input  logic                 slot_valid,
@@ -50,6 +48,7 @@ module lcu_bank
 
   output bank_events_t         events,
   output logic [3:0]           occupancy,
+  output logic [$clog2(WRITE_QUEUE):0] write_claims,
   output logic                 idle
 );
 
@@ -147,7 +146,6 @@ module lcu_bank
   logic [WRITE_PTR_W:0]   write_used;
   logic                   write_room;
   logic                   write_idle;
-  logic [4:0]             write_held;
   logic [JOB_PTR_W:0]     job_used;
   logic                   job_room;
   logic signed [SPARE_W-1:0] slot_spare;
@@ -812,6 +810,10 @@ module lcu_bank
   assign write_data_in.port = update_op.port;
   assign write_data_in.source = update_op.source;
 
+  function automatic logic [WRITE_PTR_W-1:0] write_next(input logic [WRITE_PTR_W-1:0] pointer);
+    return pointer == WRITE_PTR_W'(WRITE_QUEUE - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
   for (genvar k = 0; k < WRITE_QUEUE; k++) begin : g_write_entry
     logic              entry_clk;
     logic [SLOT_W-1:0] slot;
@@ -840,8 +842,12 @@ module lcu_bank
       write_count <= '0;
       write_used <= '0;
     end else begin
-      write_read <= write_read + WRITE_PTR_W'(write_take);
-      write_tail <= write_tail + WRITE_PTR_W'(acquire_enqueue);
+      if (write_take) begin
+        write_read <= write_next(write_read);
+      end
+      if (acquire_enqueue) begin
+        write_tail <= write_next(write_tail);
+      end
       write_count <= write_count + (WRITE_PTR_W + 1)'(acquire_enqueue)
                      - (WRITE_PTR_W + 1)'(write_take);
       write_used <= write_used + (WRITE_PTR_W + 1)'(issue_acquire)
@@ -850,21 +856,23 @@ module lcu_bank
     end
   end
 
-  // Slot writes taken into a wait controller's held queue and not yet in its
-  // SRAM. A job or an end result also waits until none is held.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_held <= '0;
-    end else begin
-      write_held <= write_held + 5'(write_hold) - 5'(write_done);
+  assign write_room = write_used < (WRITE_PTR_W + 1)'(WRITE_QUEUE);
+  assign write_claims = write_used;
+  assign write_idle = write_used == '0;
+  assign write_valid = write_count != '0;
+
+  // Head read by compare, as in the lanes, since nine entries leave pointer
+  // values past the end
+  always_comb begin
+    write_slot = write_slot_store[0];
+    write_data = write_data_store[0];
+    for (int k = 1; k < WRITE_QUEUE; k++) begin
+      if (write_read == WRITE_PTR_W'(k)) begin
+        write_slot = write_slot_store[k];
+        write_data = write_data_store[k];
+      end
     end
   end
-
-  assign write_room = write_used < (WRITE_PTR_W + 1)'(WRITE_QUEUE);
-  assign write_idle = write_used == '0 && write_held == '0;
-  assign write_valid = write_count != '0;
-  assign write_slot = write_slot_store[write_read];
-  assign write_data = write_data_store[write_read];
 
   // ---------------------------------------------------------------------------
   // Job buffer
@@ -924,7 +932,7 @@ module lcu_bank
   end
 
   assign job_room = job_used < (JOB_PTR_W + 1)'(JOB_DEPTH);
-  assign job_valid = job_count != '0 && job_pending[job_read] == '0 && write_held == '0;
+  assign job_valid = job_count != '0 && job_pending[job_read] == '0;
   assign job.bank = BANK_ID;
   assign job.frame = job_store[job_read].frame;
   assign job.head = job_store[job_read].head;

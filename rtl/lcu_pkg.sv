@@ -33,7 +33,7 @@ package lcu_pkg;
   localparam int SLOT_BUFFER   = 16;
   localparam int PORT_QUEUE    = 8;
   localparam int WALK_QUEUE    = 4;
-  localparam int WRITE_QUEUE   = 8;
+  localparam int WRITE_QUEUE   = 9;
 
   // Register map
   localparam logic [5:0] REG_ID         = 6'h00;

@@ -228,14 +228,10 @@ module lcu_top
   bank_events_t      bank_events [BANKS];
   logic [BANKS-1:0]  bank_idle;
   logic [3:0]        occupancy [BANKS];
+  logic [$clog2(WRITE_QUEUE):0] write_claims [BANKS];
 
-  // Per macro, the wait controllers' take of each bank's slot write, and
-  // the takes into and writes from its held queue
+  // Per macro, the wait controllers' take of each bank's slot write
   logic [BANKS-1:0]  wait_bank_take [WAIT_RAMS];
-  logic [BANKS-1:0]  wait_bank_held [WAIT_RAMS];
-  logic [BANKS-1:0]  wait_bank_written [WAIT_RAMS];
-  logic [BANKS-1:0]  write_hold;
-  logic [2:0]        write_done [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [WALKERS-1:0] wop_valid;
@@ -245,16 +241,11 @@ module lcu_top
     end
 
     // Only the controller that owns the slot sees the queue head, so an OR is
-    // enough for the takes. Held writes of several controllers can reach their
-    // SRAMs in one cycle.
+    // enough for the takes
     always_comb begin
       write_take[b] = 1'b0;
-      write_hold[b] = 1'b0;
-      write_done[b] = '0;
       for (int m = 0; m < WAIT_RAMS; m++) begin
         write_take[b] = write_take[b] || wait_bank_take[m][b];
-        write_hold[b] = write_hold[b] || wait_bank_held[m][b];
-        write_done[b] = write_done[b] + 3'(wait_bank_written[m][b]);
       end
     end
 
@@ -287,14 +278,13 @@ module lcu_top
       .write_slot     (write_slot[b]),
       .write_data     (write_data[b]),
       .write_take     (write_take[b]),
-      .write_hold     (write_hold[b]),
-      .write_done     (write_done[b]),
       .slot_want      (slot_want[b]),
       .slot_valid     (slot_valid[b]),
       .slot_number    (slot_number[b]),
       .pool_exhausted (pool_exhausted),
       .events         (bank_events[b]),
       .occupancy      (occupancy[b]),
+      .write_claims   (write_claims[b]),
       .idle           (bank_idle[b])
     );
   end
@@ -302,12 +292,17 @@ module lcu_top
   // Request admission
   // A burst from the ports lands two cycles after they are made ready, behind
   // at most two more issues. Each bank admits only as many requests as then
-  // still find a free dirty entry without a reserved write-back. The ports
-  // take the places in turn, the next ones after those that had the last.
+  // still find a free dirty entry without a reserved write-back, and a place
+  // in its slot write queue, since every acquire claims one until its Update.
+  // The ports take the places in turn, the next ones after those that had the
+  // last.
   localparam logic [3:0] ADMIT_ENTRIES = 4'(DIRTY_ENTRIES - 2);
 
   logic [2:0] admit_places;
   logic [1:0] admit_first;
+
+  localparam int CLAIM_W = $clog2(WRITE_QUEUE) + 1;
+  localparam logic [CLAIM_W-1:0] ADMIT_WRITES = CLAIM_W'(WRITE_QUEUE - 2);
 
   always_comb begin
     admit_places = 3'(PORTS);
@@ -316,6 +311,11 @@ module lcu_top
         admit_places = '0;
       end else if (ADMIT_ENTRIES - occupancy[b] < 4'(admit_places)) begin
         admit_places = 3'(ADMIT_ENTRIES - occupancy[b]);
+      end
+      if (write_claims[b] >= ADMIT_WRITES) begin
+        admit_places = '0;
+      end else if (ADMIT_WRITES - write_claims[b] < CLAIM_W'(admit_places)) begin
+        admit_places = 3'(ADMIT_WRITES - write_claims[b]);
       end
     end
   end
@@ -374,8 +374,6 @@ module lcu_top
       .bank_address   (bank_address),
       .bank_data      (write_data),
       .bank_take      (wait_bank_take[m]),
-      .bank_held      (wait_bank_held[m]),
-      .bank_written   (wait_bank_written[m]),
       .walker_valid   (walker_valid),
       .walker_address (walker_read_address),
       .walker_take    (walker_take),

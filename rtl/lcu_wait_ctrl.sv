@@ -17,8 +17,6 @@ module lcu_wait_ctrl
   input  logic [7:0]         bank_address [BANKS],
   input  slot_t              bank_data [BANKS],
   output logic [BANKS-1:0]   bank_take,
-  output logic [BANKS-1:0]   bank_held,
-  output logic [BANKS-1:0]   bank_written,
 
   input  logic [WALKERS-1:0] walker_valid,
   input  logic [7:0]         walker_address [WALKERS],
@@ -34,8 +32,6 @@ module lcu_wait_ctrl
 );
 
   localparam int WALK_BITS = $clog2(WALKERS);
-  localparam int HELD      = 2;
-  localparam int HELD_W    = $clog2(HELD);
 
   logic                 walker_found;
   logic [WALK_BITS-1:0] walker_index;
@@ -43,17 +39,8 @@ module lcu_wait_ctrl
   logic                 write_found;
   logic [2:0]           write_index;
   logic                 walker_pick;
-  logic                 held_pick;
   logic                 write_pick;
-  logic                 hold_pick;
   logic                 list_pick;
-
-  logic [2:0]           held_bank [HELD];
-  logic [7:0]           held_address [HELD];
-  slot_t                held_data [HELD];
-  logic [HELD_W-1:0]    held_read;
-  logic [HELD_W-1:0]    held_write;
-  logic [HELD_W:0]      held_count;
 
   logic                 sram_enable;
   logic                 sram_write;
@@ -67,10 +54,8 @@ module lcu_wait_ctrl
 
   // A walker read goes first, because a walk's two-cycle step leaves no
   // spare cycle. The two walkers read in different parities, so at most one
-  // read arrives in a cycle. A slot write that meets a walker read, or finds
-  // older ones held, is taken into the held queue, so that its bank's queue
-  // still moves on. Held writes go to the SRAM in order in the cycles without
-  // a walker read, and the free-list command takes the cycles left.
+  // read arrives in a cycle. Slot writes take the other cycles, and the
+  // free-list command those left.
   always_comb begin
     walker_found = 1'b0;
     walker_index = '0;
@@ -100,20 +85,12 @@ module lcu_wait_ctrl
   end
 
   assign walker_pick = !init_active && walker_found;
-  assign held_pick = !init_active && !walker_found && held_count != '0;
-  assign write_pick = !init_active && !walker_found && held_count == '0 && write_found;
-  assign hold_pick = !init_active && write_found && !write_pick
-                     && (held_count != (HELD_W + 1)'(HELD) || held_pick);
-  assign list_pick = !init_active && !walker_found && held_count == '0 && !write_found && list_valid;
+  assign write_pick = !init_active && !walker_found && write_found;
+  assign list_pick = !init_active && !walker_found && !write_found && list_valid;
 
   always_comb begin
     bank_take = '0;
-    bank_take[write_index] = write_pick || hold_pick;
-    bank_held = '0;
-    bank_held[write_index] = hold_pick;
-    for (int b = 0; b < BANKS; b++) begin
-      bank_written[b] = held_pick && held_bank[held_read] == 3'(b);
-    end
+    bank_take[write_index] = write_pick;
     walker_take = '0;
     walker_take[walker_index] = walker_pick;
   end
@@ -123,32 +100,8 @@ module lcu_wait_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= '0;
-    end else if (write_pick || hold_pick) begin
+    end else if (write_pick) begin
       pointer <= write_index + 3'd1;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Held slot writes
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_read <= '0;
-      held_write <= '0;
-      held_count <= '0;
-    end else begin
-      held_read <= held_read + HELD_W'(held_pick);
-      held_write <= held_write + HELD_W'(hold_pick);
-      held_count <= held_count + (HELD_W + 1)'(hold_pick) - (HELD_W + 1)'(held_pick);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hold_pick) begin
-      held_bank[held_write] <= write_index;
-      held_address[held_write] <= bank_address[write_index];
-      held_data[held_write] <= bank_data[write_index];
     end
   end
 
@@ -164,17 +117,13 @@ module lcu_wait_ctrl
     sram_write_data = '0;
     sram_write_data.next = {2'(MACRO), init_address + 8'd1};
     if (!init_active) begin
-      sram_enable = walker_pick || held_pick || write_pick || list_pick;
+      sram_enable = walker_pick || write_pick || list_pick;
       sram_write = list_cmd.write;
       sram_address = list_cmd.address;
       sram_write_data = list_cmd.data;
       if (walker_pick) begin
         sram_write = 1'b0;
         sram_address = walker_address[walker_index];
-      end else if (held_pick) begin
-        sram_write = 1'b1;
-        sram_address = held_address[held_read];
-        sram_write_data = held_data[held_read];
       end else if (write_pick) begin
         sram_write = 1'b1;
         sram_address = bank_address[write_index];
