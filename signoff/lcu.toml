@@ -141,8 +141,9 @@ defines  = ["LCU_FLAT_TOP"]
 
 # An acquire of a free frame in bank 5 granted by edge 8 while bank 5's slot
 # writes wait at one wait controller, behind a burst of bank 1 and behind two
-# walks that read it in every cycle, and a walk of bank 5's frame released
-# while its slot writes are held there
+# walks that read it in every cycle, a walk of bank 5's frame released while
+# its slot writes wait there, and an acquire of a free frame in bank 2 granted
+# by edge 8 while readers park in bank 2 behind two walks on one wait SRAM
 [[extra_bench]]
 top      = "lcu_slot_write_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
