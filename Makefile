@@ -243,6 +243,17 @@ sim: check-walkers
 	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES) --top $$top || status=1; \
 	done; exit $$status
 
+# Benches of open items, outside sim and CI. Each fails while its item stands
+# (README, open items).
+OPEN_DIRECTED := lcu_slot_credit_tb
+
+.PHONY: sim-open
+sim-open:
+	status=0; for top in $(OPEN_DIRECTED); do \
+	  echo "run $$top"; \
+	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES) tb/$$top.sv --top $$top || status=1; \
+	done; exit $$status
+
 # The top accepts two walkers only, so three and four must stop the
 # elaboration with the top's message and two must run
 WALKERS_LOG := $(BUILD)/logs/walkers_range.log

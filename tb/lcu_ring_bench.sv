@@ -200,6 +200,27 @@ module lcu_ring_bench
     await_grants(keys, 50);
   endtask
 
+  // Resets both domains and forgets the requests of the round before
+  task automatic fresh_unit();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    expected.delete();
+    taken_at.delete();
+    risen_at.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      queue[p].delete();
+      order[p].delete();
+    end
+    release_resets();
+  endtask
+
+  task automatic all_granted();
+    foreach (expected[key])
+      if (!risen_at.exists(key))
+        error($sformatf("acquire of frame 0x%03h on port %0d never granted", expected[key].frame,
+                        key / 65536));
+  endtask
+
   task automatic await_taken(int key, int limit);
     repeat (limit) begin
       if (taken_at.exists(key))

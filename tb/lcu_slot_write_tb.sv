@@ -61,20 +61,6 @@ module lcu_slot_write_tb #(
   // Rounds
   // ---------------------------------------------------------------------------
 
-  // Resets both domains and forgets the requests of the round before
-  task automatic fresh_unit();
-    tb.rst_n      = 1'b0;
-    tb.ring_rst_n = 1'b0;
-    tb.expected.delete();
-    tb.taken_at.delete();
-    tb.risen_at.delete();
-    for (int p = 0; p < PORTS; p++) begin
-      tb.queue[p].delete();
-      tb.order[p].delete();
-    end
-    tb.release_resets();
-  endtask
-
   // Latency of an uncontended acquire, from the edge that takes it to the
   // rise of its grant
   task automatic probe_grant(int probe, logic [11:0] frame, int bank, int limit,
@@ -86,13 +72,6 @@ module lcu_slot_write_tb #(
     if (latency < 0 || latency > GRANT_LIMIT)
       tb.error($sformatf("uncontended acquire of frame 0x%03h in bank %0d granted at edge %0d, limit %0d",
                          frame, bank, latency, GRANT_LIMIT));
-  endtask
-
-  task automatic all_granted();
-    foreach (tb.expected[key])
-      if (!tb.risen_at.exists(key))
-        tb.error($sformatf("acquire of frame 0x%03h on port %0d never granted",
-                           tb.expected[key].frame, key / 65536));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -116,7 +95,7 @@ module lcu_slot_write_tb #(
     queued_frame = tb.frame_at(5, 70 + round);
     free_frame   = tb.frame_at(5, 100 + round);
 
-    fresh_unit();
+    tb.fresh_unit();
 
     tb.take_holders('{0, 1, 2}, '{walk_frame, short_frame, queued_frame});
     repeat (10) @(posedge tb.clk);
@@ -142,7 +121,7 @@ module lcu_slot_write_tb #(
     void'(tb.push(2, queued_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
     tb.await_grants(queued, WAIT_LIMIT);
     repeat (50) @(posedge tb.clk);
-    all_granted();
+    tb.all_granted();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -171,7 +150,7 @@ module lcu_slot_write_tb #(
     held_frame   = tb.frame_at(7, 160 + round);
     free_frame   = tb.frame_at(7, 100 + round);
 
-    fresh_unit();
+    tb.fresh_unit();
 
     // Holders
     tb.take_holders('{0, 1, 2, 2, 0}, '{first_frame, second_frame, queued_frame, fill_frame,
@@ -216,7 +195,7 @@ module lcu_slot_write_tb #(
     void'(tb.push(2, fill_frame, OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
     tb.await_grants(waiters, WAIT_LIMIT);
     repeat (50) @(posedge tb.clk);
-    all_granted();
+    tb.all_granted();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -241,7 +220,7 @@ module lcu_slot_write_tb #(
     walk_frame   = tb.frame_at(1, 20 + round);
     parked_frame = tb.frame_at(5, 40 + round);
 
-    fresh_unit();
+    tb.fresh_unit();
 
     // Holders and the long walk
     tb.take_holders('{0, 2}, '{walk_frame, parked_frame});
@@ -266,7 +245,7 @@ module lcu_slot_write_tb #(
     overlap = tb.risen_at.exists(waiters[0]) && tb.risen_at.exists(walkers[$]) &&
               tb.risen_at[waiters[0]] < tb.risen_at[walkers[$]];
     repeat (50) @(posedge tb.clk);
-    all_granted();
+    tb.all_granted();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -310,7 +289,7 @@ module lcu_slot_write_tb #(
     int          probe;
     longint      start;
 
-    fresh_unit();
+    tb.fresh_unit();
 
     foreach (frames[i])
       if (tb.frame_at(banks[i], int'(frames[i][11:3])) != frames[i])
@@ -376,7 +355,7 @@ module lcu_slot_write_tb #(
     void'(tb.push(3, frames[3], OP_RELEASE_EXCLUSIVE, STATUS_EXCLUSIVE, 1'b0));
     tb.await_grants(waiters, WAIT_LIMIT);
     repeat (50) @(posedge tb.clk);
-    all_granted();
+    tb.all_granted();
   endtask
 
   // After the initialization banks 1 and 5 hold only slots of wait SRAM 1,
@@ -457,7 +436,7 @@ module lcu_slot_write_tb #(
     tb.drain(200);
     repeat (100) @(posedge tb.clk);
 
-    all_granted();
+    tb.all_granted();
     grants = tb.risen_at.size();
 
     // Two walks on frames of bank 1 read wait SRAM 1 in every cycle while
