@@ -116,16 +116,14 @@ buffers). The bench runs are named by their ``+test`` argument.
        grants a wrong tag.
      - high
      - A bank releases a job only after its earlier slot writes were taken by
-       their controllers and while none of its slot writes waits in a
-       controller's held queue. A pushed free slot is popped only after its
-       linking write was taken.
+       their controllers, and an end operation only after all of them. A
+       pushed free slot is popped only after its linking write was taken.
      - ``model/lcu_messages.m`` (counterexample without the rule),
        ``handoff`` (a first waiter parked behind three slot writes of its bank
        while the wait controllers are busy, and its frame released in the next
-       cycle, which fails with the rule removed), the held rounds of
-       ``lcu_slot_write_tb`` (a frame released while its slot writes are held
-       behind a walk, which fails with the held part of the rule removed),
-       ``conflict``, ``exhaust``
+       cycle, which fails with the rule removed), the rounds of
+       ``lcu_slot_write_tb`` that release a frame while its slot writes wait
+       behind a walk, ``conflict``, ``exhaust``
    * - DR-10
      - Refused reader skipped
      - Reader R1 is refused at 511. A release lowers the count before the grant

@@ -279,10 +279,14 @@ acquires in flight to any one bank, sends no further acquire and has no parked
 acquire. The Interface Specification, section 8, states the rule.
 
 The request ports are held not ready, all of them or some in turn, while the
-fullest bank holds too many dirty words and operations to take a burst of four
-within the latency limit (Specification, section 5.6). Under the testbench's
-uniform workload this keeps the block at 2.1 to 2.7 requests a cycle, so the
-tag pipelines must not count on a ready request port in every cycle.
+fullest bank holds too many dirty words and operations, or too many claims on
+its slot write queue, to take a burst of four within the latency limit
+(Specification, section 5.6). Under the testbench's uniform workload this
+keeps the block at 2.2 to 2.7 requests a cycle, so the tag pipelines must not
+count on a ready request port in every cycle. While a bank's slot writes wait
+behind two walks that read one wait SRAM in every cycle, all four ports can
+stay not ready until a walk moves on, 17 cycles in the slot write bench's
+rounds (run 043).
 
 
 11. What the Block Does Not Check

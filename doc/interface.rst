@@ -323,8 +323,10 @@ sustains at least two requests a cycle in total (the specification's figure).
 A port's ready falls when its requests back up behind a bank queue, so one busy
 bank can hold back a port whose next request targets it. Ready also falls on
 every port, or on some ports in turn, while the fullest bank holds too many dirty
-words and operations to take a burst of four within the limit (Specification,
-section 5.6). The latency of an acquire counts from the edge that accepts it.
+words and operations, or too many claims on its slot write queue, to take a
+burst of four within the limit (Specification, section 5.6). The second holds
+the ports for as long as a bank's slot writes wait behind two walks on one wait
+SRAM. The latency of an acquire counts from the edge that accepts it.
 
 The hand-off latency runs from edge 0 of the release that starts a hand-off to
 the rise of ``gnt<N>_valid`` for the first parked acquire. It holds while the

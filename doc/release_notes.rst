@@ -7,14 +7,311 @@ Sigulda-LCU Release Notes
 =========================
 
 
-1. Release 2.2
+1. Release 2.3
+==============
+
+Release 2.3 of Sigulda-LCU is the commit tagged v2.3. It mends the
+uncontended acquire latency of release 2.2 in one new layout of the same
+outline: while two walks read one wait SRAM in every cycle and a bank parks
+acquires whose slot writes go there, an acquire of a free frame in that bank
+is granted at edge 5 after its acceptance. Every target of the specification
+is met on its layout and in every bench of the sign-off command and of
+``make sim``, but for one case of the latency limit that a probe found and
+that stays open (section 6). ``signoff/pending`` holds no row.
+
+Its layout was built from a clean checkout of commit ac551b8 by ``make
+signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`` (run 043):
+``SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels,
+record``, with all eleven planted faults caught, and the project's checks
+passed (scan flush, ``scan_en`` hold checks, reset check, workload seeds,
+layout targets). The release commit adds the record and the documents, and
+commit 9287c6e the open-item bench and two shared round helpers of the
+directed benches, none of them an input of the layout. Release 2.3 is signed
+off by that run; no separate run with the release bars was made for it.
+
+
+2. Changes Since Release 2.2
+============================
+
+The outline, the floorplan, the scan order, the constraints and the wire RC
+tables are release 2.2's. The changes are the following.
+
+* RTL, request admission: each bank registers its claims on its slot write
+  queue, and the ports get only as many places as the fullest bank's queue
+  can still take after two more issues, 7 less its claims (Specification,
+  section 5.6). Before, a bank whose slot writes waited behind two walks on
+  one wait SRAM stopped taking acquires, also those granted at once.
+* RTL, banks: the slot write queue holds nine entries, so that a burst of
+  four behind three acquires in flight still gets four places
+  (Specification, section 5.4). The held counter is gone, and the DR-9 rule
+  is the job's wait for the slot writes queued ahead of it and the end
+  operation's wait for all of them (Specification, section 6.4).
+* RTL, wait controllers: the held queue is gone. A walker read goes first,
+  a slot write takes the other cycles and the free-list command those left
+  (Specification, section 6.2).
+* Testbench: the slot write bench gains 30 rounds of an acquire on a free
+  frame of bank 2 while two walks read wait SRAM 0 and port 3 parks 8 to 22
+  readers in bank 2, with 15 and with 24 readers parked on frame 2 before,
+  and its rounds of a job behind waiting slot writes keep what they send and
+  check. The open-item bench ``lcu_slot_credit_tb`` runs under ``make
+  sim-open``, outside ``make sim`` and CI. The planted DR-9 fault removes
+  both remaining parts of the rule.
+* Documents: the admission (Specification, section 5.6, Interface
+  Specification, section 7, Integration Notes), the wait controllers and
+  the ordering rule (Specification, sections 6.2 and 6.4), the sizes
+  (Specification, sections 5.4 and 8).
+
+The new rounds read as below on release 2.2's RTL and now (run 043). The
+probe is the acquire on frame 67, its edge counted from its acceptance.
+
+=================================  =============================================  ==========================
+Rounds                             Release 2.2                                    Release 2.3
+=================================  =============================================  ==========================
+24 readers on frame 2, 8 to 15     probe at edge 5                                probe at edge 5
+24 readers on frame 2, 16 to 22    probe at edges 18, 19, 20, 21, 22, 22, 22      probe at edge 5
+15 readers on frame 2, 8 to 22     probe at edge 5                                probe at edge 5
+Walk grants, all 30 rounds         at most 2 cycles apart                         at most 2 cycles apart
+=================================  =============================================  ==========================
+
+
+3. Targets
+==========
+
+Each target of the specification is listed below with its figure from run
+043. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
+10 ps hold).
+
+=================================  ===========================================  ===========================================================  ======
+Target                             Specification                                Run 043                                                      Status
+=================================  ===========================================  ===========================================================  ======
+Sustained requests a cycle         at least 2.0                                 2.672 (bench ``workload``), 2.228 lowest over seeds 0 to 45  met
+Walker grant spacing               one waiter every two cycles for each walker  2 cycles, also under other traffic (3)                       met
+Uncontended acquire latency        at most 8 cycles                             5 to 8 on every judged acquire (1) (4)                       open (6)
+Transfers after a reset falls      none into logic in reset                     edge 2 the last, 20 resets                                   met
+Setup, func, SS / TT / FF          met                                          +23.9 / +226.4 / +300.0 ps                                   met
+Hold, func, SS / TT / FF           met, also at FF                              +33.5 / +21.6 / +9.7 ps                                      met
+Setup and hold, shift, worst       met                                          +5297.3 / +9.7 ps                                            met
+``scan_en`` hold at ``ring_clk``   at the launch edge                           590 of 590 endpoints with a hold check (5)                   met
+Port budgets                       530 ps in, 590 ps out                        met, port skew 12.2 ps (limit 58.8)                          met
+Die area                           at most 42,500 um2                           42,285 um2 (183.816 x 230.040 um)                            met
+Starting utilization, aspect       56% +/- 1, 1:1 to 1.5:1                      56.48%, 1.258:1 (final 59.7%)                                met
+SLVT share                         at most 25%                                  0%                                                           met
+Static IR drop                     within 3% a rail                             0.66% (4.64 mV), 59.7 mW at TT                               met
+Wire delay, placement estimate     signed mean within 5%                        -0.2% (mean absolute 16.2%)                                  met
+Wire delay, global-route estimate  signed mean within 5%                        +3.7% (mean absolute 10.6%)                                  met
+Net capacitance, both estimates    within 10%                                   +0.3% and -0.0%                                              met
+Routed WNS against post-CTS        -15 to +60 ps                                -4.9 ps                                                      met
+Clock pin transition               at most 80 ps                                62.4 ps worst                                                met
+Full scan, eight chains            flush and reset check                        scan flush 9 of 9 checks pass, reset check                   met
+Coverage, lines and branches       90%                                          99.7% / 99.5%                                                met
+Mutants, all and control           85% and 70%                                  100% / 90.0%, 30 of 30 and 18 of 20 (2)                      met
+=================================  ===========================================  ===========================================================  ======
+
+(1) In every run of the bench in the simulator, a latency monitor judges the
+limit from the design's internal state on every acquire of the definition
+(Interface Specification, section 7), with none late in ``make sim``. The
+bench itself judges the acquires that the ports can decide.
+
+(2) By the design's own bench, which binds at a release. The two survivors
+are walker 1 taking the writer flag of another walker's new job (survivor
+92, caught by the walk monitor in ``make sim``) and the Memory stage's reset
+held off in bank 5 (survivor 108), seen only under a reset shorter than
+allowed.
+
+(3) The handoff bench's walks (2.000 on average, at most 2), the directed
+walker rate bench (33 rounds of two walks at once released 0 to 7 cycles
+apart, and 24 rounds of one walk and 24 of two walks while ports 1 to 3 park
+15 to 35 acquires each on a frame of another bank) and the slot write bench's
+30 rounds of two walks while bank 2 parks readers, every gap 2 cycles.
+
+(4) Also in the cases of the slot write bench, whose probe acquires rise at
+edge 7 at the latest behind walks that read one wait SRAM in every cycle and
+behind full slot write queues.
+
+(5) ``make check-scan-en-hold`` finds a hold check at every ``ring_clk``
+endpoint that ``scan_en`` reaches on the release layout. Sign-off's slack
+check covers the same paths in its worst hold figures.
+
+(6) Met in every bench of the sign-off command and of ``make sim``. The
+open-item bench ``lcu_slot_credit_tb`` (``make sim-open``) shows uncontended
+acquires granted 9 to 11 cycles after their acceptance when heavy parking
+has drawn a bank's slot buffer down (section 6).
+
+
+4. Against Release 2.2
+======================
+
+The main figures moved as below (runs 042 and 043).
+
+=================================  ============================  ============================
+Figure                             Release 2.2 (run 042)         Release 2.3 (run 043)
+=================================  ============================  ============================
+Synthesized / placed cells         78,185 / 83,666               77,630 / 83,054
+Starting / final utilization       56.65% / 59.8%                56.48% / 59.7%
+Setup SS / TT / FF (ps)            +15.3 / +234.2 / +331.1       +23.9 / +226.4 / +300.0
+Hold SS / TT / FF (ps)             +30.6 / +19.0 / +7.7          +33.5 / +21.6 / +9.7
+Shift setup / hold (ps)            +5346.4 / +7.7                +5297.3 / +9.7
+Route-stage hold buffers           1,809                         1,082
+Clock skew, port skew (ps)         29.2, 16.5                    24.4, 12.2
+Clock insertion, SS (ps)           328                           332
+Worst clock pin slew               67.0 ps                       62.4 ps
+Static IR drop, power (TT)         0.66%, 60.5 mW                0.66%, 59.7 mW
+Wire delay, placement / GR         -0.4% / -0.2%                 -0.2% (mean absolute 16.2%) / +3.7% (mean absolute 10.6%)
+Net capacitance, placement / GR    +0.7% / +0.5%                 +0.3% / -0.0%
+Stage margin (requirement 7)       -12.5 ps                      -4.9 ps
+Workload requests a cycle          2.669                         2.672
+Workload seeds, lowest / median    2.183 / 2.649                 2.228 / 2.654
+Wire length                        771,442 um                    780,040 um
+Output setup, worst, SS            +113.2 ps (``scan_out[6]``)   +86.5 ps (``gnt3_valid``)
+=================================  ============================  ============================
+
+The worst setup path at SS now runs from a request port's ingress entry
+through the switch to bank 1's slot credit register, where release 2.2's ran
+from a bank's slot write queue through a wait controller's write arbiter to
+the wait SRAM's data pins. The route stage placed 727 fewer hold buffers; no
+census was run to split the drop by endpoint class. The worst output path at
+SS moved to ``gnt3_valid``, whose clock to output at SS reads 753.7 ps in the
+models against 633.0 ps in release 2.2's (``views/compare.rst``); the path
+was not traced.
+
+
+5. Views
+========
+
+The views below were built by ``make views`` from the release layout in run
+043. The committed ones lie in ``views/``, copied from the trial build of the
+same layout, and sign-off's rebuilt check compared each with the one just
+built (run 043).
+
+==================  =========  ==================================================================
+File                Committed  SHA-256
+==================  =========  ==================================================================
+``lcu.gds``         no         b495ce2416affe34d46e567f376a72d79ab8a6a59efbd5817dd32f87939d3401
+``lcu.lef``         yes        76f66026ca3ac9e11fbf225de0bd010199be6d4e5aa830d953b10c6c8ccd5170
+``lcu.v``           no         620464173c15840fc3d1a3343d842936243673e1a15f3472d14ec74a5f58d79c
+``lcu.spef``        no         2e8b8558b0a4d0fc561411b00f26047fc6c50808a8b03a1958b00e827bc265bf
+``lcu_SS.lib``      yes        4375ae785de76b01e51812cefc4f43ab5485959c0e6ddfd8e9d1b88c9443b505
+``lcu_TT.lib``      yes        d323a11a04ca346eeccab5652a5c690641e04998f366d6c51874158a404f18e0
+``lcu_FF.lib``      yes        956633c1aacc98a35a23741656440cec96bd0796cde129d23d4b166babd01802
+``lcu_func.sdc``    yes        a994c1b2cc6e711cc4ac2c8733cc05573899de4a48ad87f59496b98a6b2da2f0
+``lcu_shift.sdc``   yes        db7428594336cae36d1d73ef66b757ecf6a58c2dcbbb9a9915966088277ebee5
+==================  =========  ==================================================================
+
+The GDS, the netlist and the SPEF are build results only. The SPEF carries
+the date of its extraction in its first lines, so a rebuild gives the same
+SPEF with another checksum.
+
+``make views-compare`` compared the models with the block's own timing on
+the release layout, each corner in a session of its own, and its table is
+committed as ``views/compare.rst``. Setup and hold at the request inputs
+agree to within 0.1 ps at every corner. Clock to output agrees to within
+1.3 ps at any pin when the block is timed without its on-chip derates, which
+the models leave to the parent, and the derated block lies 5% above and
+below the model on the late and early arcs.
+
+
+6. Open Items and Weaknesses
+============================
+
+The items below are known and not closed.
+
+* Every acquire that a bank issues claims two slots of its slot buffer until
+  its Update, also one granted at once, and the bank issues an acquire only
+  while two unclaimed slots remain, unless the pool is exhausted. When heavy
+  parking on several ports drains the buffers faster than the free lists
+  refill them, an uncontended acquire waits for slots. ``lcu_slot_credit_tb``
+  (``make sim-open``) parks on all four ports and then sends bursts of three
+  acquires on free frames of one parking bank: the latency monitor finds 91
+  of them granted 9 to 11 cycles after acceptance, 72 with a slot stall at
+  the bank head and 19 behind such an acquire of a lower port. The same
+  kind of probe gave late grants on release 2.2's RTL too. An admission term
+  for the slot claims, like the one for the slot write claims, was built
+  with slot buffers of 18 to 22 entries, and held the ports in the locked
+  testbench's walk-behind-writes rounds so that those failed their count of
+  releases taken right after the waiter, except at 22 entries, which passed
+  at the bound and was not synthesized (run 043). The limit is not met in
+  that case.
+* While a bank's slot writes wait behind two walks that read one wait SRAM
+  in every cycle, its claims keep the admission from giving places, and all
+  four ports stay not ready until the writes move (17 cycles in the slot
+  write bench's rounds). The limit counts from the acceptance and is met,
+  but counted from its first offer the probe of the 15-reader rounds is
+  granted at r+46, where release 2.2 took it at once and granted it at r+29.
+* The walker rate rests on the benches: the locked bench's ``handoff`` test
+  and the directed walker rate and slot write benches. A port request that
+  waits for the walk's bank is the one condition on the rate (Interface
+  Specification, section 5.4), and its effect was not measured.
+* The worst setup path at SS (+23.9 ps) runs from a request port's ingress
+  entry through the switch to a bank's slot credit register.
+* The free-list command of one SRAM waits while a walker reads it or a bank
+  offers a slot write there. The hand-off bound of 81 cycles with other
+  traffic is derived and checked under directed loads only.
+* The route stage's overflow check passes up to two gcell edges over the
+  capacity held back for the detailed router when the router reports their
+  real tracks free (GRT-9010). The release layout has none over it.
+* Requirement 6 is met on the release layout, but the signed mean of the
+  estimates' path error moves with the mix of long and short nets in the
+  worst paths (from -18.3% to +10.8% over release 2.0's trial layouts).
+  Single paths still read 30 to 40% off at the 95th percentile. The tables
+  in force were fitted on two trial layouts of release 2.0 and not again.
+* The wait macros' read data lie about 97 um from the free-list manager and
+  the walkers.
+* ``scan_en`` is timed against eight core periods in ``func``. The spacing of
+  at least 8.878 ns from a change to the next clock edge is a rule for the
+  tester and the chip (Integration Notes), asserted in the benches and the
+  scan flush, not a property of the design.
+* The scan pins stay on the south edge along the west band, as the
+  specification places them (section 11.4).
+* The latency and walk monitors reach inside the design, so they run in the
+  simulator (``make sim``, in CI) but not in the sign-off command's bench,
+  whose design check refuses them. Mutants that only they catch still count
+  as survivors there.
+* Two mutants survive the design's own bench in run 043: walker 1 taking the
+  writer flag of another walker's new job (survivor 92, caught by the walk
+  monitor in ``make sim``) and the Memory stage's reset held off in bank 5
+  (survivor 108), seen only under a reset shorter than allowed.
+* Clock skew reads 24.4 ps and port skew 12.2 ps at SS (limit 58.8), with
+  the same clock tree settings as release 2.2. The layout check's clock tree
+  figures read 72.7 ps between the earliest and the latest clock pin at
+  SS, gates and SRAMs included. Neither was traced.
+* The bank with its per-entry gates was not proved equivalent to release
+  1.4's bank (the checker gave no answer). The bench in both simulators and
+  the workload's 46 seeds stand in.
+* The admission rule, with its dirty entry and slot write terms, is derived
+  for bursts that land behind at most two issues (Specification, section
+  5.6) and is checked by the bench, not proven.
+* Sign-off's comparison of RTL and netlist rests on 20,000 random cycles for
+  11 of its 85,218 compare points, bits of the banks' occupancy.
+* The write-back case expects the RTL's order of dirty entries, which the
+  specification does not fix, and it holds the buffer at twelve entries.
+* SRAM timing rests on typical-only views with a 10% derate, and the SRAMs
+  are black boxes in the GDS. The kit has no antenna rules and no LVS deck.
+* The SDC views refer their port delays to an internal register clock pin,
+  so they apply with the routed netlist.
+* In the router's session the sign-off command's SDC helper counts the SRAM
+  clock pins among the clock's sinks, because their ``is_macro`` property
+  reads 0 there, so the route stage may refer the ``clk`` port budgets to an
+  SRAM clock pin near the mean. Sign-off chooses a register (run 036).
+* ``flow/rc_global_route.tcl``, generated by ``scripts/fit_global_route_rc.py``,
+  says in its comment that the factors lie below one, while the M4 to M7
+  factor is 1.1075. The generator's text is mended at the next fit of the
+  tables, which the layout reads.
+* In the wait controllers the bank write round robin keeps a two-loop
+  search, where the grant switch has the one-loop form, and ``lcu_top``
+  keeps a parity plan written for any ``WALKERS`` value although it takes
+  two only. Both change the netlist and wait for the next RTL change.
+
+
+7. Release 2.2
 ==============
 
 Release 2.2 of Sigulda-LCU is the commit tagged v2.2. It mends the walker
 rate of release 2.1 in one new layout of the same outline: each walker grants
 one waiter every two cycles also while other banks park acquires and the
-other walker walks. The top takes two walkers only. Every target of the
-specification is met on its layout, and ``signoff/pending`` holds no row.
+other walker walks. The top takes two walkers only. Its layout passed
+sign-off, but release 2.2 misses the uncontended latency limit while two
+walks read one wait SRAM and a bank parks acquires whose slot writes go
+there (section 1), which release 2.3 mends.
 
 Its layout was built from a clean checkout of commit 4db03e7 by ``make
 signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`` (run 042):
@@ -28,7 +325,7 @@ views, and was stopped in its faults check after every other sign-off check
 had passed. Its views were committed as commit 4db03e7.
 
 
-2. Changes Since Release 2.1
+8. Changes Since Release 2.1
 ============================
 
 The outline, the floorplan, the scan order, the constraints and the wire RC
@@ -77,8 +374,8 @@ Slot write held rounds             pass, no held queue                        pa
 =================================  =========================================  ==========================
 
 
-3. Targets
-==========
+9. Targets of Release 2.2
+=========================
 
 Each target of the specification is listed below with its figure from run
 042. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
@@ -89,7 +386,7 @@ Target                             Specification                                
 =================================  ===========================================  ===========================================================  ======
 Sustained requests a cycle         at least 2.0                                 2.669 (bench ``workload``), 2.183 lowest over seeds 0 to 45  met
 Walker grant spacing               one waiter every two cycles for each walker  2 cycles, also under other traffic (3)                       met
-Uncontended acquire latency        at most 8 cycles                             5 to 8 on every judged acquire (1) (4)                       met
+Uncontended acquire latency        at most 8 cycles                             5 to 8 on every judged acquire (1) (4)                       missed (6)
 Transfers after a reset falls      none into logic in reset                     edge 2 the last, 20 resets                                   met
 Setup, func, SS / TT / FF          met                                          +15.3 / +234.2 / +331.1 ps                                   met
 Hold, func, SS / TT / FF           met, also at FF                              +30.6 / +19.0 / +7.7 ps                                      met
@@ -136,9 +433,15 @@ endpoint that ``scan_en`` reaches on the release layout. Sign-off's slack
 check covers the same paths in its worst hold figures. Their slacks were not
 read out for this release.
 
+(6) Found after the release: with two walks reading one wait SRAM in every
+cycle and a bank parking acquires whose slot writes go there, the bank took
+no acquire until a walk moved on, and an acquire of a free frame was granted
+up to 22 cycles after its acceptance (the slot write bench of release 2.3 on
+release 2.2's RTL, run 043).
 
-4. Against Release 2.1
-======================
+
+10. Release 2.2 Against Release 2.1
+===================================
 
 The main figures moved as below (runs 041 and 042).
 
@@ -169,8 +472,8 @@ wait controller's write arbiter to the wait SRAM's data pins, where release
 area was not split by unit.
 
 
-5. Views
-========
+11. Views of Release 2.2
+========================
 
 The views below were built by ``make views`` from the release layout in run
 042. The committed ones lie in ``views/``, copied from the first clean run's
@@ -204,8 +507,8 @@ the models leave to the parent, and the derated block lies 5% above and
 below the model on the late and early arcs.
 
 
-6. Open Items and Weaknesses
-============================
+12. Open Items of Release 2.2
+=============================
 
 The items below are known and not closed.
 
@@ -294,8 +597,8 @@ The items below are known and not closed.
   tables, which the layout reads.
 
 
-7. Release 2.1
-==============
+13. Release 2.1
+===============
 
 Release 2.1 of Sigulda-LCU is the commit tagged v2.1. It mends
 three faults of release 2.0 in one new layout of the same outline: no port
@@ -326,8 +629,8 @@ met when walks meet at one wait SRAM (section 12). The delivered build has
 two walkers.
 
 
-8. Changes Since Release 2.0
-============================
+14. Changes Since Release 2.0
+=============================
 
 The outline, the floorplan, the scan order and the wire RC tables are release
 2.0's. The changes are the following.
@@ -385,8 +688,8 @@ arbitration that no release carried (edge 9 or 10 with walker reads first,
 edge 9 with only a full queue's write ahead of them, run 037).
 
 
-9. Targets of Release 2.1
-=========================
+15. Targets of Release 2.1
+==========================
 
 Each target of the specification is listed below with its figure from run
 041. Slacks are sign-off's and include the clock uncertainties (35 ps setup,
@@ -445,7 +748,7 @@ register data pins; the sign-off command's slack check covers the same paths
 in its worst hold figures.
 
 
-10. Release 2.1 Against Release 2.0
+16. Release 2.1 Against Release 2.0
 ===================================
 
 The main figures moved as below (runs 034 and 041).
@@ -476,7 +779,7 @@ valid flags to its outbox lane counts, where release 2.0's ran from a slot
 write queue to a wait SRAM.
 
 
-11. Views of Release 2.1
+17. Views of Release 2.1
 ========================
 
 The views below were built by ``make views`` from run 037's ninth layout,
@@ -512,7 +815,7 @@ and below the model on the late and early arcs. The SDC views now carry the hold
 ``ring_clk`` registers.
 
 
-12. Open Items of Release 2.1
+18. Open Items of Release 2.1
 =============================
 
 The items below are known and not closed.
@@ -590,7 +893,7 @@ The items below are known and not closed.
   tables, which the layout reads.
 
 
-13. Release 2.0
+19. Release 2.0
 ===============
 
 Release 2.0 of Sigulda-LCU is commit 7e96c0d, tagged v2.0. It is the second RTL
@@ -628,7 +931,7 @@ faults check alone (11 of 11). Release 1.5 (commit a9fe35b, tag v1.5) stays
 the release of the first outline and builds from its commit.
 
 
-14. Changes Since Release 1.5
+20. Changes Since Release 1.5
 =============================
 
 The RTL and the locked testbench are unchanged. The changes are the outline,
@@ -699,7 +1002,7 @@ Worst ``scan_en`` path to ``clk``    +65.8 ps            +6,927.4 ps
 ===================================  ==================  ==================
 
 
-15. Targets of Release 2.0
+21. Targets of Release 2.0
 ==========================
 
 Each target of the specification is listed below with its figure from run
@@ -741,7 +1044,7 @@ are from ``make sim`` on the release 2.0 sources, and equal release 1.5's.
 binds at a release, catches 17 of the 20 in control logic (85.0%).
 
 
-16. Against Release 1.5
+22. Against Release 1.5
 =======================
 
 The main figures moved as below (runs 027 and 034).
@@ -769,7 +1072,7 @@ Wire length                        762,217 um                    773,014 um
 =================================  ============================  ============================
 
 
-17. Views of Release 2.0
+23. Views of Release 2.0
 ========================
 
 The views below were built by ``make views`` from run 031's layout, and run
@@ -805,7 +1108,7 @@ leave to the parent, and the derated block lies 5% above and below the model
 on the late and early arcs.
 
 
-18. Open Items of Release 2.0
+24. Open Items of Release 2.0
 =============================
 
 The items below were open at release 2.0.
@@ -870,7 +1173,7 @@ The items below were open at release 2.0.
   moves by it (run 036).
 
 
-19. Release 1.5
+25. Release 1.5
 ===============
 
 Release 1.5 of Sigulda-LCU is commit a9fe35b, tagged v1.5. It keeps the function of release
@@ -904,7 +1207,7 @@ carried 581 of the 1,000 worst paths; on the release layout it reads +1.2%.
 Release 1.5 replaces release 1.4 (commit 2a3fb2f).
 
 
-20. Changes Since Release 1.4
+26. Changes Since Release 1.4
 =============================
 
 * RTL: each entry of the outbox lanes, walker queue, slot buffer, slot write
@@ -1005,7 +1308,7 @@ final utilization is 63.3% (73.7%), and the power at TT is 59.4 mW
 (78.7 mW in release 1.4).
 
 
-21. Starting Utilization
+27. Starting Utilization
 ========================
 
 Run 025 judged three attempts in synthesis and in placement in the frozen
@@ -1045,7 +1348,7 @@ ten dirty entries and a further 720 um2 from structures that the latency
 limit does not size, or a larger outline.
 
 
-22. The Request Admission (Release 1.3)
+28. The Request Admission (Release 1.3)
 =======================================
 
 With the definition restored, the bench failed eight of its twelve runs on
@@ -1077,7 +1380,7 @@ release 1.2's by ``make equiv-units``. The change costs 29,289 synthesized
 cells (114,849 against 85,560) and 5,738 um2 of cell area.
 
 
-23. Targets of Release 1.5
+29. Targets of Release 1.5
 ==========================
 
 Each target of the specification is listed below with its figure from run
@@ -1114,7 +1417,7 @@ workload run, with none late. The bench itself judges the acquires that the
 ports can decide, 14,892 in sign-off's workload run.
 
 
-24. Size
+30. Size
 ========
 
 The requirements estimate about 50,000 cells. Synthesis gives 76,535 cells
@@ -1127,7 +1430,7 @@ times the limits plan's 100,000) is met. The requirements' estimate was
 already far off at release 1.0, because of the banks' queues and buffers.
 
 
-25. Views of Release 1.5
+31. Views of Release 1.5
 ========================
 
 The views below were built by ``make views`` from run 027's layout. The
@@ -1157,7 +1460,7 @@ and clock to output to 1.5 ps without the block's on-chip derate. That
 comparison was not run on run 027's layout.
 
 
-26. Open Items of Release 1.5
+32. Open Items of Release 1.5
 =============================
 
 The items below are known and not closed.
@@ -1229,7 +1532,7 @@ The items below are known and not closed.
   simulator). Every run passes in both.
 
 
-27. Earlier Releases
+33. Earlier Releases
 ====================
 
 Release 1.4 was commit 2a3fb2f (tag v1.4), on the layout of run 022 (sources

@@ -348,7 +348,7 @@ Resource              Entries  Use
 Outbox lane           5        One for each grant port, fall-through to the
                                grant switch
 Job buffer            4        Walk jobs waiting for a walker
-Slot write queue      8        Slot writes waiting for their wait controller
+Slot write queue      9        Slot writes waiting for their wait controller
 Slot buffer           16       Free slots fetched from the free lists
 ====================  =======  ================================================
 
@@ -358,8 +358,10 @@ credits at once. The outbox lane of five and the job buffer of four let a port
 that sends every cycle to one bank, and releases one a cycle, issue back to
 back. Acquires issued one a cycle hold six slots and three slot write entries,
 and a parked acquire keeps up to two slots and one entry until the free lists
-and its wait controller catch up, so the slot buffer of sixteen and the slot
-write queue of eight leave room for a burst behind parked acquires.
+and its wait controller catch up, so the slot buffer of sixteen leaves room
+for a burst behind parked acquires. The slot write queue of nine lets the
+request admission (section 5.6) give a burst of four places while three
+acquires are in flight and no write waits.
 
 5.5 Entry update
 ----------------
@@ -435,10 +437,23 @@ with a free dirty entry for every operation and no reserved write-back, when
 
     occupancy + 2 + n <= 12, that is n <= 10 - occupancy.
 
-The ports are given as many places as the fullest bank allows, at most four.
-A pointer hands the places to the ports in turn and moves past the ports that
-had the last places, so with fewer than four places each port is ready in
-turn. No port is ready while a bank holds a write-back reservation, so that
+Each acquire also claims an entry of its bank's slot write queue from Issue
+until its Update, and keeps it when it parks until its wait controller takes
+the write. A bank issues an acquire only while fewer than nine entries are
+claimed. Each bank registers its claims after every edge as well, and a burst
+of ``n`` acquires issues without waiting for an entry when
+
+    claims + 2 + n <= 9, that is n <= 7 - claims.
+
+A bank with three acquires in flight and no waiting write therefore still
+gives four places. While a bank's slot writes wait behind two walks on their
+wait SRAM (section 6.2), its claims stay high and the ports are held, and
+every acquire that they take afterwards issues at once.
+
+The ports are given as many places as the fullest bank allows by either rule,
+at most four. A pointer hands the places to the ports in turn and moves past
+the ports that had the last places, so with fewer than four places each port
+is ready in turn. No port is ready while a bank holds a write-back reservation, so that
 admitted requests never meet the Issue bubble that it leaves.
 
 The size of the buffer sets how often the ports are held back. The sustained
@@ -494,23 +509,24 @@ acquire is refused.
 --------------------
 
 A wait controller executes one command a cycle on its SRAM. Its arbiter takes
-it from holding registers of the eight banks' slot writes, the walkers' reads
-and one free-list command, and drives the SRAM pins in the same cycle. A walker
-read goes first, because a step of a walk leaves no spare cycle (section 6.3).
-The controller takes one slot write a cycle from the banks, round robin. The
-write goes straight to the SRAM when no walker reads and no earlier write is
-held, and otherwise into a held queue of two entries, whose oldest entry is
-written in every cycle without a walker read. A bank's slot write queue
-therefore moves on while a walker reads the macro, and it waits only while
-the held queue is full. One walk on a macro leaves every other cycle free, so
-the held queue fills by at most one entry in two cycles and takes four slot
-writes in a row. Two walks on one macro leave no free cycle, and the held
-queue then takes two. Four entries passed the same testbench but took the
-starting utilization to 57.26% (section 11.1), and two give 56.65%. The
-free-list command takes the cycles left, and the free-list manager pops and
-links at the other macros meanwhile. Read data is
-broadcast in the next cycle with an owner number (0 or 1 for a walker, 2 for
-the free-list manager).
+it from the walkers' reads, the holding registers of the eight banks' slot
+writes and one free-list command, and drives the SRAM pins in the same cycle. A
+walker read goes first, because a step of a walk leaves no spare cycle (section
+6.3). A slot write takes the other cycles, one a cycle from the banks, round
+robin, and the free-list command takes the cycles left. One walk on a macro
+leaves every other cycle to slot writes. Two walks on one macro leave none, so
+the slot writes of the banks for that macro wait in their slot write queues,
+and the writes queued behind them wait too, until a walk moves to another
+macro or ends.
+
+A bank whose slot writes wait goes on issuing. An acquire that is granted at
+once writes no slot, so it is granted at edge 5 after its acceptance as on an
+idle bank, and a parked acquire queues its write behind the others. When the
+claims on its slot write queue leave fewer places than a burst needs, the
+request admission holds the ports not ready (section 5.6) until the writes
+move. The free-list manager pops and links at the other macros meanwhile. Read
+data is broadcast in the next cycle with an owner number (0 or 1 for a walker,
+2 for the free-list manager).
 
 6.3 Walk protocol
 -----------------
@@ -552,10 +568,9 @@ Two rules keep a walk correct when operations overtake each other.
 
 - A bank releases a job to the walkers, from its job buffer or in an end result,
   only after all slot writes that it queued before that job have been taken by
-  their wait controllers, and while none of its slot writes waits in a held
-  queue (section 6.2). A walker therefore never reads a slot before the write
-  that fills it, and a pushed free slot is popped only after its linking write
-  was taken.
+  their wait controllers, which write them in the same cycle. A walker
+  therefore never reads a slot before the write that fills it, and a pushed
+  free slot is popped only after its linking write was taken.
 - Each walker grant carries its slot and is refused unless the slot is the
   list's head. A reader refused at the maximum count therefore stays at the head,
   and the end operation with reason count full dispatches a new walk as soon as
@@ -676,7 +691,7 @@ Unit                     Group                                       Gates
 Bank                     Dirty word buffer entry, each half          24
 Bank                     Outbox lane entry                           20
 Bank                     Slot buffer entry                           16
-Bank                     Slot write queue entry                      8
+Bank                     Slot write queue entry                      9
 Bank                     Walker queue entry                          4
 Bank                     Job buffer entry                            4
 Bank                     Read data register                          1

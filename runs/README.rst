@@ -61,6 +61,8 @@ fast corner for hold, in ps; a dash means the stage was not reached.
    039    713abe9   stop (22)    +38.1      0         +8.8       0         -       -
    040    de831de   sign-off     +38.1      0         +8.8       0         0       23,886
    041    bd48963   sign-off     +60.9      0         +9.5       1 (23)    0       23,701
+   042    4db03e7   sign-off     +15.3      0         +7.7       0         0       24,011
+   043    ac551b8   sign-off     +23.9      0         +9.7       0         0       23,981
    =====  ========  ===========  =========  ========  =========  ========  ======  ==========
 
 (1) Synthesis estimate before repair, ideal clocks and fan-out wires.
@@ -116,7 +118,7 @@ fast corner for hold, in ps; a dash means the stage was not reached.
 (23) One M2 gcell edge over the capacity held back for the detailed router,
      with its real tracks free; none short of tracks.
 
-``signoff.csv`` holds the main figures of run 041, written by the sign-off
+``signoff.csv`` holds the main figures of run 043, written by the sign-off
 command's ``--record`` option; the command's record check compares later runs
 with it. Runs 007 and 008 failed sign-off (the die area goal and the faults
 check, see their records), and runs 009 and 010 judged run 008's layout again
@@ -167,4 +169,8 @@ passed sign-off (SIGNOFF PASS, 30 passed) and the project's checks. Run 042
 records the mend of the walker rate under other traffic (walker reads first,
 held slot writes, two walkers only), the variants not kept, and the clean
 sign-off of release 2.2 (SIGNOFF PASS, 30 passed), whose project checks
-passed.
+passed. Run 043 records the mend of the uncontended latency while two walks
+read one wait SRAM (slot write claims in the request admission, no held
+queue), the variants measured, a probe that found acquires delayed by slot
+claims under heavy parking, and the clean sign-off of release 2.3 (SIGNOFF
+PASS, 30 passed), whose project checks passed.

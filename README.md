@@ -10,7 +10,7 @@ FIFO order. Four grant ports return the answers, and a register ring on its own
 clock carries status, counters and the bank hash seed. The block is built flat
 in ASAP7 at 850 MHz (level `lcu`, top `lcu_top`).
 
-![Routed layout, run 042](runs/images/042_final_small.png)
+![Routed layout, run 043](runs/images/043_final_small.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register behaviour in [doc/interface.rst](doc/interface.rst), the
@@ -22,64 +22,68 @@ notes in [doc/release_notes.rst](doc/release_notes.rst), the RC correlation in
 
 ## Status
 
-Release 2.2 is the commit tagged v2.2, on the layout of run 042. It mends the
-walker rate of release 2.1 in one new layout of the same outline: each walker
-grants one waiter every two cycles also while other banks park acquires and
-the other walker walks, because a walker read now goes ahead of every other
-command at the wait controllers and slot writes wait in a held queue of their
-own. The top takes two walkers only (`WALKERS` = 2) and refuses any other
-value. Every target of the specification is met, and `signoff/pending` holds
-no row. Run 042 built the layout from a clean checkout of commit 4db03e7 with
-one command and ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`; the project's own checks passed (scan flush
-9 of 9, `scan_en` hold checks, reset check, workload seeds, layout check 9 of
-9). Release 2.2 is signed off by that run; no separate run with the release
-bars was made. Releases 2.1 (commit c859e65, tag v2.1), 2.0 (commit 7e96c0d,
-tag v2.0) and 1.5 (commit a9fe35b, tag v1.5) build from their commits.
+Release 2.3 is the commit tagged v2.3, on the layout of run 043. It mends the
+uncontended acquire latency of release 2.2 in one new layout of the same
+outline: while two walks read one wait SRAM in every cycle and a bank parks
+acquires whose slot writes go there, an acquire of a free frame in that bank
+is now granted at edge 5 after its acceptance, where release 2.2 took up to
+22 cycles. The request admission counts each bank's claims on its slot write
+queue, which holds nine entries, and the wait controllers' held queue is
+gone. Every target of the specification is met on the layout and in every
+bench of the sign-off command and of `make sim`, but for one case of the
+latency limit that a probe found and that stays open: acquires delayed by
+slot credits under heavy parking (below, and `make sim-open`).
+`signoff/pending` holds no row. Run 043 built the layout from a clean checkout of commit ac551b8 with
+one command and ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`; the project's own checks passed (scan flush 9 of 9, `scan_en` hold checks, reset check, workload seeds, layout check 9 of 9).
+Release 2.3 is signed off by that run; no separate run with the release bars
+was made. Releases 2.2 (commit 6fceb98, tag v2.2), 2.1 (commit c859e65, tag
+v2.1), 2.0 (commit 7e96c0d, tag v2.0) and 1.5 (commit a9fe35b, tag v1.5)
+build from their commits.
 
-* Run 042 built the layout from a clean checkout of commit 4db03e7 with
-  `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8` in
-  61 minutes: `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`, with all eleven planted faults caught.
-  A first clean run of commit 67190ad failed only the rebuilt check, on
-  release 2.1's committed views, and was stopped in its faults check; the
-  views of its layout were committed (4db03e7) and the run repeated.
-* Run 042 also records the benches that show the fault on release 2.1's RTL
-  and pass now, and the variants that were not kept.
+* Run 043 built the layout from a clean checkout of commit ac551b8 with
+  `make signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8` in 58
+  minutes: `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`, with all eleven planted faults caught. The layout
+  is the one of the first trial of the same sources, byte for byte (final
+  DEF sha256 e02844238e7dcd53).
+* Run 043 also records the benches that show the fault on release 2.2's RTL
+  and pass now, the variants that were measured and not kept, and the probe
+  of the slot credits.
 
-Release 2.2 needed no ECO or metal change beyond the layout's own final
-stage, so no such script of an earlier layout is kept. After the release
-commit, commit 4071a20 changes only the directed benches (one task for the
-holders of a round); they print the same lines, and the RTL and the layout
-are those of run 042.
+Release 2.3 needed no ECO or metal change beyond the layout's own final
+stage, so no such script of an earlier layout is kept. After the views
+commit ac551b8, commit 9287c6e adds the open-item bench and moves two round
+helpers of the directed benches into the ring bench; the slot write bench
+prints the same lines, and the RTL and the layout are those of run 043.
 
 The table below gives each target of the specification against the measured
-figure, from run 042: the sign-off command and the project's own checks.
+figure, from run 043: the sign-off command and the project's own checks.
 
-| Target | Specification | Measured (run 042) |
+| Target | Specification | Measured (run 043) |
 |---|---|---|
-| Sustained requests a cycle | at least 2.0 | 2.669 (sign-off bench `workload`); 2.183 to 2.692 over seeds 0 to 45, median 2.649, lowest on seed 29 (`make check-seeds`) |
-| Walker grant spacing | one waiter every two cycles for each walker | 2 cycles between every two grants of a walk: two walks at once (33 rounds), one walk and two walks while three ports park acquires on another bank (24 rounds each, 2,460 grants), directed bench `lcu_walker_rate_tb`; bench `handoff` 2.000 on average, at most 2 |
-| Uncontended acquire latency | at most 8 cycles | 5 to 8 on every judged acquire, also behind waiting slot writes (`lcu_slot_write_tb`, edge 7 at the latest); in the simulator's workload run the latency monitor judged none late |
+| Sustained requests a cycle | at least 2.0 | 2.672 (sign-off bench `workload`); 2.228 to 2.685 over seeds 0 to 45, median 2.654, lowest on seed 28 (`make check-seeds`) |
+| Walker grant spacing | one waiter every two cycles for each walker | 2 cycles between every two grants of a walk: two walks at once (33 rounds), one walk and two walks while three ports park acquires on another bank (24 rounds each), two walks while bank 2 parks behind them (30 rounds), directed benches `lcu_walker_rate_tb` and `lcu_slot_write_tb`; bench `handoff` 2.000 on average, at most 2 |
+| Uncontended acquire latency | at most 8 cycles | 5 to 8 on every judged acquire, also behind waiting slot writes and behind two walks on one wait SRAM (`lcu_slot_write_tb`, edge 7 at the latest); the latency monitor judged none late in `make sim`; open: bursts on a bank short of slot credits (below) |
 | Transfers after a reset falls | no port takes a transfer while the logic behind it is in reset | edge 2 is the last edge that transfers (`lcu_reset_edge_tb`, 20 resets) |
-| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +15.3 / +234.2 / +331.1 ps |
-| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +30.6 / +19.0 / +7.7 ps |
-| Setup and hold, shift, worst | met | +5346.4 / +7.7 ps |
+| Setup, func, SS / TT / FF | met, 35 ps uncertainty | +23.9 / +226.4 / +300.0 ps |
+| Hold, func, SS / TT / FF | met, 10 ps uncertainty, also at FF | +33.5 / +21.6 / +9.7 ps |
+| Setup and hold, shift, worst | met | +5297.3 / +9.7 ps |
 | `scan_en` hold at the `ring_clk` registers, func | kept at the launch edge | checked at every endpoint (`make check-scan-en-hold`), 590 endpoints with setup and hold on the final layout, none without or shifted |
-| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 16.5 ps (limit 58.8) |
+| Port budgets | 530 ps in, 590 ps out, ring 4 ns | met (sign-off `sdc`, `slack`); port skew 12.2 ps (limit 58.8) |
 | Die area | at most 42,500 um2 (second outline) | 42,285 um2, 183.816 x 230.040 um |
-| Starting utilization, aspect | 56% +/- 1, 1:1 to 1.5:1 | 56.65%, 1.258:1 (final 59.8%) |
+| Starting utilization, aspect | 56% +/- 1, 1:1 to 1.5:1 | 56.48%, 1.258:1 (final 59.7%) |
 | Pins | request and grant west, ring north | as specified, order checked (`check_floorplan.py`) |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8/M9 mesh with M9 pins |
 | SLVT share | at most 25% of cells | 0% |
-| Static IR drop | within 3% per rail | 0.66% (4.64 mV), 60.5 mW at TT |
-| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | -0.4% (mean absolute 14.2%) |
-| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | -0.2% (mean absolute 8.7%) |
-| Net capacitance, both estimates | within 10% | +0.7% and +0.5% |
-| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | -12.5 ps (20 ps clock tree margin) |
-| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 78,185 synthesized, 83,666 placed (1,809 route-stage hold buffers) |
+| Static IR drop | within 3% per rail | 0.66% (4.64 mV), 59.7 mW at TT |
+| Wire delay, placement estimate against extraction | signed mean within 5% on the 1,000 worst paths | -0.2% (mean absolute 16.2%) |
+| Wire delay, global-route estimate against extraction | signed mean within 5% on the same paths | +3.7% (mean absolute 10.6%) |
+| Net capacitance, both estimates | within 10% | +0.3% and -0.0% |
+| Routed WNS against post-CTS WNS with margin | -15 ps to +60 ps | -4.9 ps (20 ps clock tree margin) |
+| Cells | about 50,000 (limits plan 100,000, bar 150,000) | 77,630 synthesized, 83,054 placed (1,082 route-stage hold buffers) |
 | WALKERS | two to four accepted, nearest 50,000 cells | 2, the only value that the top takes (`make check-walkers`) |
 | Global routing overflow | none before detailed routing | 0 gcell edges short of tracks and none over the held-back capacity |
-| Clock pin transition | at most 80 ps (constraints) | 67.0 ps worst |
-| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 29.2 ps, mean insertion 328 ps at SS |
+| Clock pin transition | at most 80 ps (constraints) | 62.4 ps worst |
+| Clock skew, insertion (sign-off figures) | recorded, no bound given | skew 24.4 ps, mean insertion 332 ps at SS |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% / 99.5%; 100% / 90.0% (30 of 30 and 18 of 20 by the design's own bench, which binds at a release) |
 | DRC, LVS, routing | clean | 0 DRC markers outside the stock rules, LVS and routing clean |
 
@@ -89,25 +93,35 @@ Figures that involve the SRAMs rest on their typical-only timing views (with a
 Open items and known weaknesses (the release notes, section 6, give them in
 full):
 
-* An uncontended acquire still needs a free place in its bank's slot write
-  queue. While two walks read one wait SRAM in every cycle, a bank with more
-  slot writes for it than its eight queued and the two held would keep its
-  acquires waiting until a walk moves on. No bench reached that state, and
-  the limit is not proven there.
-* A job and an end result wait while any slot write of their bank is held,
-  also one queued after the job, so a walk can start later than its own
-  writes alone would allow. The hand-off bounds held in every bench.
-* The worst setup path at SS (+15.3 ps) runs from a bank's slot write queue
-  through a wait controller's write arbiter to the wait SRAM's data pins. A
-  variant that wrote every slot write through the held queue took the
-  arbiter off the pins but cut workload seed 9 to 1.795 requests a cycle.
-* The stage margin reads -12.5 ps, inside the allowed -15 to +60 ps but near
-  its low end (routed WNS +15.3 ps against post-CTS +47.8 ps less 20).
-* The free-list command of one SRAM waits while a walker reads it, a slot
-  write is held there or a bank offers one. The hand-off bound of 81 cycles
-  with other traffic is derived and checked under directed loads only.
+* Every acquire that a bank issues claims two slots of its slot buffer until
+  its Update, also one granted at once, and the bank issues an acquire only
+  while two unclaimed slots remain (unless the pool is exhausted). When heavy
+  parking drains the buffers faster than the free lists refill them, an
+  uncontended acquire waits for slots. The open-item bench
+  `lcu_slot_credit_tb` (`make sim-open`, outside `make sim` and CI) shows it:
+  the latency monitor finds 91 uncontended acquires granted 9 to 11 cycles
+  after acceptance. An admission term for the slot claims, like the one for
+  the slot write claims, held the ports in the locked testbench's
+  walk-behind-writes rounds and failed them with slot buffers of 18 to 20,
+  so it was not kept (run 043).
+* While a bank's slot writes wait behind two walks that read one wait SRAM
+  in every cycle, the admission holds all four ports until the writes move
+  (17 cycles in the slot write bench's rounds). The limit counts from the
+  acceptance, so it is met, but in some rounds the acquire is granted later
+  counted from its first offer than on release 2.2 (r+46 against r+29).
 * The walker rate rests on the benches; its one condition, a port request
   that waits for the walk's bank, was not measured.
+* The free-list command of one SRAM waits while a walker reads it or a bank
+  offers a slot write there. The hand-off bound of 81 cycles with other
+  traffic is derived and checked under directed loads only.
+* The route stage placed 1,082 hold buffers, against 1,809 in release 2.2,
+  and the worst output path at SS now ends at `gnt3_valid` (+86.5 ps), whose
+  clock to output in the models rose from 633.0 to 753.7 ps at SS. Neither
+  was traced. The layout check's clock tree spread reads 72.7 ps at SS,
+  gates and SRAMs included.
+* The route stage's overflow check passes up to two gcell edges over the
+  capacity held back for the detailed router when their real tracks are free
+  (the router's GRT-9010 note); the release layout has none.
 * The wire estimates meet requirement 6, but the signed mean of their path
   error moves with the mix of nets in the worst paths, and single paths still
   read 30 to 40% off. The tables were fitted on release 2.0's trial layouts.
@@ -119,26 +133,57 @@ full):
   simulator in CI and not in the sign-off command's bench. Two mutants
   survive the design's own bench: walker 1 taking the writer flag of another
   walker's new job (survivor 92, which the walk monitor catches in `make
-  sim`), and the Memory stage's reset held off in bank 5, seen only under a
-  reset shorter than allowed.
-* Clock skew reads 29.2 ps and port skew 16.5 ps (limit 58.8),
-  against 19.3 and 10.1 ps on release 2.0's placement; not traced. The route
-  stage placed 1,809 hold buffers, against 1,492 in release 2.1; not traced.
-* The route stage's overflow check passes up to two gcell edges over the
-  capacity held back for the detailed router when their real tracks are free
-  (the router's GRT-9010 note); the release layout has none.
+  sim`), and the Memory stage's reset held off in bank 5 (survivor 108), seen
+  only under a reset shorter than allowed.
 * The bank's per-entry clock gates were not proved equivalent to release
   1.4's bank (the checker gave no answer); the bench runs in both simulators
   and the 46 workload seeds stand in.
-* The admission rule is derived and checked by the bench, not proven.
-  Sign-off's comparison of RTL and netlist rests on random cycles for some
-  compare points.
+* The admission rule, with its dirty entry and slot write terms, is derived
+  and checked by the bench, not proven. Sign-off's comparison of RTL and
+  netlist rests on random cycles for 11 of its 85,218 compare points.
 * The SDC views refer their port delays to an internal register clock pin,
   so they apply with the routed netlist.
 * In the router's session the sign-off command's SDC helper counts the SRAM
   clock pins among the clock's sinks (their `is_macro` property reads 0), so
   the route stage may refer the `clk` port budgets to an SRAM clock pin near
   the mean arrival. Sign-off chooses a register, and no figure moves by it.
+
+## Release 2.3
+
+Release 2.3 keeps release 2.2's outline, floorplan, scan order, constraints
+and wire RC tables, and changes the banks, the top's request admission and
+the wait controllers. The admission gives each bank only as many places as
+its slot write queue can still take after two more issues (7 less its claims,
+with nine entries), so every acquire that the ports take finds its entry when
+it issues. The held queue of the wait controllers and the banks' held counter
+are gone: a slot write waits in its bank's queue until its controller takes
+it in a cycle without a walker read. The slot write bench gains 30 rounds of
+an acquire on a free frame of bank 2 while two walks read wait SRAM 0 and
+port 3 parks readers in bank 2, which fail on release 2.2's RTL in 7 rounds
+and pass now, and the open-item bench `lcu_slot_credit_tb` shows the case
+that stays open. The release notes
+([doc/release_notes.rst](doc/release_notes.rst)) give each target against its
+figure, what moved against release 2.2, the open items and the views with
+their checksums, and the record of run 043 gives the runs.
+
+The table below gives the main figures that moved against release 2.2 (runs
+042 and 043).
+
+| Figure | Release 2.2 (run 042) | Release 2.3 (run 043) |
+|---|---|---|
+| Synthesized / placed cells | 78,185 / 83,666 | 77,630 / 83,054 |
+| Starting / final utilization | 56.65% / 59.8% | 56.48% / 59.7% |
+| Setup, func, SS / TT / FF | +15.3 / +234.2 / +331.1 ps | +23.9 / +226.4 / +300.0 ps |
+| Hold, func, SS / TT / FF | +30.6 / +19.0 / +7.7 ps | +33.5 / +21.6 / +9.7 ps |
+| Shift setup / hold | +5346.4 / +7.7 ps | +5297.3 / +9.7 ps |
+| Route-stage hold buffers | 1,809 | 1,082 |
+| Clock skew, port skew, insertion at SS | 29.2, 16.5, 328 ps | 24.4, 12.2, 332 ps |
+| Worst clock pin slew | 67.0 ps | 62.4 ps |
+| Static IR drop, power at TT | 0.66%, 60.5 mW | 0.66%, 59.7 mW |
+| Wire delay, placement / global-route estimate | -0.4% / -0.2% | -0.2% / +3.7% |
+| Stage margin (requirement 7) | -12.5 ps | -4.9 ps |
+| Workload requests a cycle, lowest seed | 2.669, 2.183 | 2.672, 2.228 |
+| Wire length | 771,442 um | 780,040 um |
 
 ## Release 2.2
 
@@ -347,8 +392,9 @@ stage), `make scan-en-report` (`scan_en`'s buffer tree and the classes of the
 1,000 worst setup paths, `SCAN_EN_STAGE`), `make equiv-units` (each
 unit against an earlier release, `EQUIV_BASE`), `make sim` (the testbench in
 the simulator, after `make check-walkers`, which needs the top to refuse
-every `WALKERS` value but 2) and `make model` (the protocol models, outside
-CI).
+every `WALKERS` value but 2), `make sim-open` (the benches of open items,
+outside CI, each failing while its item stands) and `make model` (the
+protocol models, outside CI).
 
 The scan chains' leaves are ordered by a depth-first walk of the clock tree
 (`SCAN_LEAF_ORDER=tree`, the default), or by location alone
