@@ -53,7 +53,10 @@ Release 2.3 needed no ECO or metal change beyond the layout's own final
 stage, so no such script of an earlier layout is kept. After the views
 commit ac551b8, commit 9287c6e adds the open-item bench and moves two round
 helpers of the directed benches into the ring bench; the slot write bench
-prints the same lines, and the RTL and the layout are those of run 043.
+prints the same lines, and the RTL and the layout are those of run 043. On
+the release commit, sign-off's bench and gatesim checks passed again on run
+043's layout (`signoff run --only bench,gatesim`, 16 of 16 and 24 of 24
+items), and `.ci/run` passed from a clean clone with an empty HOME.
 
 The table below gives each target of the specification against the measured
 figure, from run 043: the sign-off command and the project's own checks.
