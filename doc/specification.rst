@@ -359,9 +359,11 @@ that sends every cycle to one bank, and releases one a cycle, issue back to
 back. Acquires issued one a cycle hold six slots and three slot write entries,
 and a parked acquire keeps up to two slots and one entry until the free lists
 and its wait controller catch up, so the slot buffer of sixteen leaves room
-for a burst behind parked acquires. The slot write queue of nine lets the
-request admission (section 5.6) give a burst of four places while three
-acquires are in flight and no write waits.
+for a burst behind parked acquires while the free lists refill it. Under
+heavier parking an acquire can wait for its two slots (Release Notes,
+section 6). The slot write queue of nine lets the request admission (section
+5.6) give a burst of four places while three acquires are in flight and no
+write waits.
 
 5.5 Entry update
 ----------------
