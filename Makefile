@@ -224,6 +224,7 @@ DIRECTED := lcu_walk_race_tb lcu_dirty_halves_tb
 RING_BENCHES  := tb/lcu_ring_harness.sv tb/lcu_ring_bench.sv tb/lcu_reset_edge_tb.sv \
                  tb/lcu_walker_rate_tb.sv tb/lcu_slot_write_tb.sv
 RING_DIRECTED := lcu_reset_edge_tb lcu_walker_rate_tb lcu_slot_write_tb
+RING_SIM      = $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES)
 
 # One run for each plusargs entry of the design description, or for each word
 # of TESTS (make sim TESTS=+test=handoff)
@@ -240,7 +241,7 @@ sim: check-walkers
 	done
 	status=0; for top in $(RING_DIRECTED); do \
 	  echo "run $$top"; \
-	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES) --top $$top || status=1; \
+	  $(RING_SIM) --top $$top || status=1; \
 	done; exit $$status
 
 # Benches of open items, outside sim and CI. Each fails while its item stands
@@ -251,7 +252,7 @@ OPEN_DIRECTED := lcu_slot_credit_tb
 sim-open:
 	status=0; for top in $(OPEN_DIRECTED); do \
 	  echo "run $$top"; \
-	  $(SIM_RUN) $(RTL) $(filter tb/models/%,$(BENCH)) $(MONITORS) $(RING_BENCHES) tb/$$top.sv --top $$top || status=1; \
+	  $(RING_SIM) tb/$$top.sv --top $$top || status=1; \
 	done; exit $$status
 
 # The top accepts two walkers only, so three and four must stop the

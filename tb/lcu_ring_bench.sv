@@ -167,6 +167,13 @@ module lcu_ring_bench
     repeat (20) @(posedge clk);
   endtask
 
+  // Returns shortly after the next edge, so that a request pushed then is
+  // offered at the edge after it
+  task automatic next_edge();
+    @(posedge clk);
+    #0.2;
+  endtask
+
   task automatic drain(int limit);
     repeat (limit) begin
       @(posedge clk);

@@ -27,13 +27,6 @@ module lcu_slot_credit_tb #(
   // Helpers
   // ---------------------------------------------------------------------------
 
-  // Returns shortly after the next edge, so that a request pushed then is
-  // offered at the edge after it
-  task automatic next_edge();
-    @(posedge tb.clk);
-    #0.2;
-  endtask
-
   function automatic bit ports_idle();
     for (int p = 0; p < PORTS; p++)
       if (tb.queue[p].size() != 0 || tb.req_valid[p])
@@ -71,23 +64,23 @@ module lcu_slot_credit_tb #(
     repeat (20) @(posedge tb.clk);
 
     // Parking on all four ports
-    next_edge();
+    tb.next_edge();
     start = tb.cycle;
     while (tb.cycle < start + parking) begin
       for (int p = 0; p < PORTS; p++)
         if (tb.queue[p].size() == 0)
           waiters.push_back(tb.key_of(p, tb.push(p, held[p], OP_ACQUIRE_SHARED, STATUS_SHARED,
                                                  1'b1)));
-      next_edge();
+      tb.next_edge();
     end
 
     // Last parked acquires accepted, then the offset
     for (int n = 0; n < IDLE_LIMIT && !ports_idle(); n++)
-      next_edge();
+      tb.next_edge();
     if (!ports_idle())
       tb.error($sformatf("parked acquires still offered %0d cycles after parking", IDLE_LIMIT));
     repeat (offset)
-      next_edge();
+      tb.next_edge();
 
     // Burst on bank 3
     for (int p = 0; p < BURST; p++)

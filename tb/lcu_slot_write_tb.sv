@@ -257,10 +257,8 @@ module lcu_slot_write_tb #(
   task automatic after_edge(longint count);
     if (tb.cycle > count)
       tb.error($sformatf("schedule behind, edge %0d passed at edge %0d", count, tb.cycle));
-    while (tb.cycle < count) begin
-      @(posedge tb.clk);
-      #0.2;
-    end
+    while (tb.cycle < count)
+      tb.next_edge();
   endtask
 
   // Largest distance between successive grants of one port's readers
