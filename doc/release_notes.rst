@@ -17,7 +17,8 @@ acquires whose slot writes go there, an acquire of a free frame in that bank
 is granted at edge 5 after its acceptance. Every target of the specification
 is met on its layout and in every bench of the sign-off command and of
 ``make sim``, but for one case of the latency limit that a probe found and
-that stays open (section 6). ``signoff/pending`` holds no row.
+that stays open (section 6), which ``signoff/pending`` lists in its one
+row.
 
 Its layout was built from a clean checkout of commit ac551b8 by ``make
 signoff SIGNOFF_FLAGS=--record THREADS=10 SIGNOFF_JOBS=8`` (run 043):

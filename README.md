@@ -32,8 +32,8 @@ queue, which holds nine entries, and the wait controllers' held queue is
 gone. Every target of the specification is met on the layout and in every
 bench of the sign-off command and of `make sim`, but for one case of the
 latency limit that a probe found and that stays open: acquires delayed by
-slot credits under heavy parking (below, and `make sim-open`).
-`signoff/pending` holds no row. Run 043 built the layout from a clean checkout of commit ac551b8 with
+slot credits under heavy parking (below, and `make sim-open`), which
+`signoff/pending` lists in its one row. Run 043 built the layout from a clean checkout of commit ac551b8 with
 one command and ended `SIGNOFF PASS lcu: 30 passed; not applicable: frozen, antenna, levels, record`; the project's own checks passed (scan flush 9 of 9, `scan_en` hold checks, reset check, workload seeds, layout check 9 of 9).
 Release 2.3 is signed off by that run; no separate run with the release bars
 was made. Releases 2.2 (commit 6fceb98, tag v2.2), 2.1 (commit c859e65, tag
@@ -56,7 +56,11 @@ helpers of the directed benches into the ring bench; the slot write bench
 prints the same lines, and the RTL and the layout are those of run 043. On
 the release commit, sign-off's bench and gatesim checks passed again on run
 043's layout (`signoff run --only bench,gatesim`, 16 of 16 and 24 of 24
-items), and `.ci/run` passed from a clean clone with an empty HOME.
+items), and `.ci/run` passed from a clean clone with an empty HOME. Later
+commits change only the Specification's text, the directed benches (one
+next-edge task in the ring bench, with the same bench lines and sign-off's
+bench and gatesim checks passing again on run 043's layout) and
+`signoff/pending`, whose one row lists the slot credit miss.
 
 The table below gives each target of the specification against the measured
 figure, from run 043: the sign-off command and the project's own checks.
@@ -103,15 +107,16 @@ full):
   uncontended acquire waits for slots. The open-item bench
   `lcu_slot_credit_tb` (`make sim-open`, outside `make sim` and CI) shows it:
   the latency monitor finds 91 uncontended acquires granted 9 to 11 cycles
-  after acceptance. An admission term for the slot claims, like the one for
+  after acceptance (commit 9287c6e, the bench's own commit). An admission term for the slot claims, like the one for
   the slot write claims, held the ports in the locked testbench's
   walk-behind-writes rounds and failed them with slot buffers of 18 to 20,
   so it was not kept (run 043).
 * While a bank's slot writes wait behind two walks that read one wait SRAM
   in every cycle, the admission holds all four ports until the writes move
-  (17 cycles in the slot write bench's rounds). The limit counts from the
-  acceptance, so it is met, but in some rounds the acquire is granted later
-  counted from its first offer than on release 2.2 (r+46 against r+29).
+  (17 cycles in the slot write bench's rounds, run 043). The limit counts
+  from the acceptance, so it is met, but in some rounds the acquire is
+  granted later counted from its first offer than on release 2.2 (r+46
+  against r+29, run 043).
 * The walker rate rests on the benches; its one condition, a port request
   that waits for the walk's bank, was not measured.
 * The free-list command of one SRAM waits while a walker reads it or a bank
